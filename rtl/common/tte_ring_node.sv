@@ -33,9 +33,20 @@ module tte_ring_node (
   logic       own_read;
   logic       own_write;
   logic       own_apply;
+  logic       stream_synced;
+
+  // Wait for an idle cycle after reset
+  // The tail of a frame cut by the end of reset must not be taken as a new header.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_synced <= 1'b0;
+    end else if (!in_valid) begin
+      stream_synced <= 1'b1;
+    end
+  end
 
   // Refuse input in the cycle reset asserts
-  assign in_taken = in_valid & port_rst_n;
+  assign in_taken = in_valid & port_rst_n & stream_synced;
 
   // Decode header
   assign hop = in_data[7:4];
