@@ -175,12 +175,13 @@ because they lie outside any window.
 
 The top forms the arrival time of the peer's reference as::
 
-   t4 = T_cmd + (count - L) x T_core + (lag + fraction - mu) x T_sample
+   t4 = T_cmd + (count - L) x T_core + (lag + fraction - 1 - mu) x T_sample
 
 where count is the summary's first-sample count, L the ``cross_latency``
 register (the core cycles from a sample at the rx pins to its read), lag and
 fraction the summary's peak, and mu the value of ``srv_mu`` that the partition
-took at the command. Subtracting mu removes the interpolator's own steering
+took at the command. The interpolator delays every sample by 1 + mu samples
+(Partition datapath), so one sample is taken off with mu. Subtracting mu removes the interpolator's own steering
 delay, which would otherwise move t4 by 1.017 ns for a mu of half a sample.
 The scheduler never changes ``srv_mu`` of a peer from its ``win_valid`` until
 its ``win_busy`` falls, so the top uses the same value. The count resolves the

@@ -1,0 +1,28 @@
+// Timestamp buffer macro model
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // Replace the addressed word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read the old word, hold the output while disabled
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

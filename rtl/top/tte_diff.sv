@@ -1,0 +1,635 @@
+// Exchange differencing
+
+module tte_diff (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [7:0]   summary_valid,
+  input  logic [511:0] summary_data,
+  input  logic [511:0] cmd_time,
+  input  logic [127:0] cmd_mu,
+  input  logic         msg_valid,
+  input  logic [2:0]   msg_peer,
+  input  logic [3:0]   msg_exchange,
+  input  logic [63:0]  msg_t1,
+  input  logic [63:0]  msg_t2,
+  input  logic [63:0]  msg_t3,
+  input  logic [15:0]  msg_phase,
+  input  logic [15:0]  msg_magnitude,
+  input  logic [63:0]  tod,
+  input  logic         time_valid,
+  input  logic [7:0]   epoch,
+  input  logic [15:0]  cross_latency,
+  input  logic [7:0]   half_turn,
+  input  logic [7:0]   half_turn_set,
+  output logic         meas_valid,
+  output logic [2:0]   meas_peer,
+  output logic [3:0]   meas_exchange,
+  output logic [63:0]  meas_t4,
+  output logic [15:0]  meas_phase,
+  output logic [12:0]  meas_magnitude,
+  output logic         ts_write_valid,
+  output logic [2:0]   ts_write_peer,
+  output logic [3:0]   ts_write_exchange,
+  output logic [255:0] ts_write_data,
+  input  logic         servo_ready,
+  output logic         update_valid,
+  output logic [2:0]   update_peer,
+  output logic [47:0]  update_time_error,
+  output logic [15:0]  update_phase_error,
+  output logic         update_phase_enable
+);
+
+  localparam int WIDTH = 80;
+
+  // Sample period per 2^-16 sample, scaled by 2^16, as the sum of 2^d over these shifts
+  localparam int SAMPLE_SHIFTS [7] = '{0, 2, 4, 6, 7, 11, 17};
+  localparam logic [WIDTH-1:0] SAMPLE_PERIOD = 80'd133333;
+
+  // Collect the constants that the unsigned rows of the arrival sum leave out
+  localparam logic [WIDTH-1:0] ARRIVAL_OFFSET = 80'h8000
+                                                - (80'hFFFF_FFFF << 4)
+                                                - 80'hFFFF_FFFF_FFFF
+                                                - (SAMPLE_PERIOD << 21)
+                                                - 80'd65535 * SAMPLE_PERIOD;
+  localparam logic [WIDTH-1:0] DIFFERENCE_OFFSET = 80'h3_0001;
+
+  typedef logic [WIDTH-1:0] row_t;
+
+  function automatic logic [2*WIDTH-1:0] compress(input row_t a, input row_t b, input row_t c);
+    row_t sum;
+    row_t carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [127:0] compress64(input logic [63:0] a, input logic [63:0] b,
+                                              input logic [63:0] c);
+    logic [63:0] sum;
+    logic [63:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Records per peer
+  logic        message_held [8];
+  logic [3:0]  message_exchange [8];
+  logic [7:0]  message_epoch [8];
+  logic [63:0] message_t1 [8];
+  logic [63:0] message_t2 [8];
+  logic [63:0] message_t3 [8];
+  logic [15:0] message_phase [8];
+
+  logic        report_held [8];
+  logic [3:0]  report_exchange [8];
+  logic [7:0]  report_epoch [8];
+  logic [63:0] report_t4 [8];
+  logic [15:0] report_phase [8];
+
+  logic [7:0]  update_pending;
+  logic [47:0] pending_time_error [8];
+  logic [15:0] pending_phase_error [8];
+  logic        pending_phase_enable [8];
+
+  logic [7:0]  summary_pending;
+  logic [63:0] summary_held [8];
+
+  // Cross latency product
+  logic [23:0] latency_scaled;
+  logic [31:0] latency_pair;
+  logic [47:0] latency_product;
+
+  // Selection
+  logic [7:0]  summary_request;
+  logic [7:0]  record_request;
+  logic [2:0]  summary_peer;
+  logic [2:0]  record_peer;
+  logic        issue_summary;
+  logic        issue_record;
+  logic [2:0]  issue_peer;
+  logic        issue_claim;
+  logic [63:0] selected_summary;
+  logic        summary_matches;
+  logic        snapshot_busy;
+  logic [5:0]  position_high;
+  logic [47:0] latency_row;
+  logic [21:0] position_row;
+  logic [15:0] mu_row;
+
+  // Snapshot of the claimed message
+  logic [63:0] snapshot_t1;
+  logic [63:0] snapshot_t2;
+  logic [63:0] snapshot_t3;
+
+  // Selected job
+  logic        select_valid;
+  logic        select_summary;
+  logic        select_matched;
+  logic [2:0]  select_peer;
+  logic [3:0]  select_exchange;
+  logic [7:0]  select_epoch;
+  logic [7:0]  select_count;
+  logic [21:0] select_position;
+  logic [15:0] select_mu;
+  logic [63:0] select_command;
+  logic [15:0] select_own_phase;
+  logic [15:0] select_peer_phase;
+  logic        select_half_turn;
+  logic        select_phase_enable;
+  logic [12:0] select_magnitude;
+
+  // Arrival tree
+  row_t        arrival_row [18];
+  row_t        arrival_level1 [12];
+  row_t        arrival_level2 [8];
+  row_t        arrival_level3 [6];
+  row_t        arrival_level4 [4];
+  row_t        arrival_level5 [3];
+  row_t        arrival_level6 [2];
+  logic [127:0] base_merge;
+  logic [15:0] phase_difference;
+
+  logic        tree_valid;
+  logic        tree_summary;
+  logic        tree_matched;
+  logic [2:0]  tree_peer;
+  logic [3:0]  tree_exchange;
+  logic [7:0]  tree_epoch;
+  logic [15:0] tree_own_phase;
+  logic [12:0] tree_magnitude;
+  logic        tree_phase_enable;
+  logic [15:0] tree_phase_error;
+  logic [63:0] tree_command;
+  row_t        arrival_sum;
+  row_t        arrival_carry;
+  logic [63:0] base_sum;
+  logic [63:0] base_carry;
+
+  // Difference and arrival rows
+  logic [2*WIDTH-1:0] difference_first;
+  logic [2*WIDTH-1:0] difference_second;
+  logic [2*WIDTH-1:0] difference_last;
+  logic [2*WIDTH-1:0] arrival_merge;
+
+  logic        merge_valid;
+  logic        merge_summary;
+  logic        merge_matched;
+  logic [2:0]  merge_peer;
+  logic [3:0]  merge_exchange;
+  logic [7:0]  merge_epoch;
+  logic [15:0] merge_own_phase;
+  logic [12:0] merge_magnitude;
+  logic        merge_phase_enable;
+  logic [15:0] merge_phase_error;
+  row_t        difference_sum;
+  row_t        difference_carry;
+  row_t        t4_sum;
+  row_t        t4_carry;
+
+  // Segment sums
+  logic [16:0] difference_low;
+  logic [16:0] t4_low;
+  logic [33:0] difference_middle_carry_in;
+  logic [32:0] difference_top_carry_in;
+
+  logic        segment_valid;
+  logic        segment_summary;
+  logic        segment_matched;
+  logic [2:0]  segment_peer;
+  logic [3:0]  segment_exchange;
+  logic [7:0]  segment_epoch;
+  logic [15:0] segment_own_phase;
+  logic [12:0] segment_magnitude;
+  logic        segment_phase_enable;
+  logic [15:0] segment_phase_error;
+  logic        difference_carry16;
+  logic [32:0] difference_middle;
+  logic [32:0] difference_middle_plus_one;
+  logic [31:0] difference_top;
+  logic [31:0] difference_top_plus_one;
+  logic        t4_carry16;
+  logic [32:0] t4_middle;
+  logic        t4_middle_ones;
+  logic [31:0] t4_top;
+
+  // Result
+  logic        difference_carry48;
+  logic [63:0] difference;
+  logic        difference_fits;
+  logic [47:0] time_error;
+  logic        t4_carry48;
+  logic [63:0] t4;
+  logic        finish;
+  logic        record_write;
+  logic [7:0]  record_epoch;
+
+  // Servo side
+  logic [2:0]  lowest_pending;
+  logic        servo_take;
+
+  // Scale the cross latency by T_core
+  // The product follows cross_latency three cycles later, while the register stays still.
+  always_ff @(posedge clk) begin
+    latency_scaled <= {cross_latency, 8'd0} - {4'd0, cross_latency, 4'd0};
+    latency_pair <= {8'd0, latency_scaled} + {latency_scaled, 8'd0};
+    latency_product <= {latency_pair, 16'd0} + {16'd0, latency_pair};
+  end
+
+  // Find the lowest requesting peers
+  assign summary_request = summary_valid | summary_pending;
+
+  always_comb begin
+    for (int peer = 0; peer < 8; peer++) begin
+      record_request[peer] = report_held[peer] && message_held[peer]
+                             && report_exchange[peer] == message_exchange[peer]
+                             && report_epoch[peer] == message_epoch[peer]
+                             && time_valid;
+    end
+  end
+
+  always_comb begin
+    summary_peer = 3'd0;
+    for (int peer = 7; peer >= 0; peer--) begin
+      if (summary_request[peer]) begin
+        summary_peer = 3'(peer);
+      end
+    end
+  end
+
+  always_comb begin
+    record_peer = 3'd0;
+    for (int peer = 7; peer >= 0; peer--) begin
+      if (record_request[peer]) begin
+        record_peer = 3'(peer);
+      end
+    end
+  end
+
+  // Choose a job, summaries first
+  // A matched job holds the snapshot until its buffer write, so a summary that would match
+  // while the snapshot is in use goes to its report record and is matched from there.
+  assign snapshot_busy = (select_valid && select_matched) || (tree_valid && tree_matched)
+                         || (merge_valid && merge_matched) || (segment_valid && segment_matched);
+  assign issue_summary = summary_request != 8'd0;
+  assign issue_record = !issue_summary && record_request != 8'd0 && !snapshot_busy;
+  assign issue_peer = issue_summary ? summary_peer : record_peer;
+  assign selected_summary = summary_valid[summary_peer] ? summary_data[64*summary_peer +: 64]
+                                                        : summary_held[summary_peer];
+  assign summary_matches = message_held[summary_peer]
+                           && message_exchange[summary_peer] == selected_summary[62:59]
+                           && message_epoch[summary_peer] == epoch
+                           && time_valid
+                           && !snapshot_busy;
+  assign issue_claim = issue_summary ? summary_matches : issue_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      summary_pending <= 8'd0;
+    end else begin
+      summary_pending <= summary_request & ~(issue_summary ? 8'd1 << summary_peer : 8'd0);
+    end
+  end
+
+  // Keep each summary beat for a later turn
+  // The collector's beat register takes the first lag beat in the next cycle.
+  always_ff @(posedge clk) begin
+    for (int peer = 0; peer < 8; peer++) begin
+      if (summary_valid[peer]) begin
+        summary_held[peer] <= summary_data[64*peer +: 64];
+      end
+    end
+  end
+
+  // Form lag + fraction as a signed position in 2^-16 sample
+  // One sample is taken off because the interpolator delays every sample by 1 + mu.
+  assign position_high = {1'b0, selected_summary[58:54]} - {5'd0, selected_summary[31]} - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= issue_summary ? time_valid : issue_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_summary <= issue_summary;
+    select_matched <= issue_claim;
+    select_peer <= issue_peer;
+    select_epoch <= epoch;
+    select_peer_phase <= message_phase[issue_peer];
+    select_half_turn <= half_turn[issue_peer];
+    select_phase_enable <= half_turn_set[issue_peer];
+    select_magnitude <= selected_summary[44:32];
+    if (issue_summary) begin
+      select_exchange <= selected_summary[62:59];
+      select_count <= selected_summary[53:46];
+      select_position <= {position_high, selected_summary[30:16], 1'b0};
+      select_mu <= cmd_mu[16*summary_peer +: 16];
+      select_command <= cmd_time[64*summary_peer +: 64];
+      select_own_phase <= selected_summary[15:0];
+    end else begin
+      select_exchange <= report_exchange[record_peer];
+      select_count <= 8'd0;
+      select_position <= 22'd0;
+      select_mu <= 16'd0;
+      select_command <= report_t4[record_peer];
+      select_own_phase <= report_phase[record_peer];
+    end
+  end
+
+  // Copy the message whenever the snapshot is free, so the copy waits for no compare
+  always_ff @(posedge clk) begin
+    if ((issue_summary || issue_record) && !snapshot_busy) begin
+      snapshot_t1 <= message_t1[issue_peer];
+      snapshot_t2 <= message_t2[issue_peer];
+      snapshot_t3 <= message_t3[issue_peer];
+    end
+  end
+
+  // Build the arrival rows, count x T_core - L x T_core + (position - mu) x T_sample + 1/2
+  // Every row is unsigned and ARRIVAL_OFFSET restores the inverted and offset parts.
+  assign latency_row = select_summary ? ~latency_product : 48'hFFFF_FFFF_FFFF;
+  assign position_row = select_position ^ 22'h20_0000;
+  assign mu_row = ~select_mu;
+
+  always_comb begin
+    arrival_row[0] = row_t'({4{select_count}}) << 8;
+    arrival_row[1] = row_t'({4{~select_count}}) << 4;
+    arrival_row[2] = row_t'(latency_row);
+    for (int i = 0; i < 7; i++) begin
+      arrival_row[3+i] = row_t'(position_row) << SAMPLE_SHIFTS[i];
+      arrival_row[10+i] = row_t'(mu_row) << SAMPLE_SHIFTS[i];
+    end
+    arrival_row[17] = ARRIVAL_OFFSET;
+  end
+
+  // Reduce 18 rows to two
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      {arrival_level1[2*i+1], arrival_level1[2*i]} =
+        compress(arrival_row[3*i], arrival_row[3*i+1], arrival_row[3*i+2]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      {arrival_level2[2*i+1], arrival_level2[2*i]} =
+        compress(arrival_level1[3*i], arrival_level1[3*i+1], arrival_level1[3*i+2]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      {arrival_level3[2*i+1], arrival_level3[2*i]} =
+        compress(arrival_level2[3*i], arrival_level2[3*i+1], arrival_level2[3*i+2]);
+    end
+    arrival_level3[4] = arrival_level2[6];
+    arrival_level3[5] = arrival_level2[7];
+    for (int i = 0; i < 2; i++) begin
+      {arrival_level4[2*i+1], arrival_level4[2*i]} =
+        compress(arrival_level3[3*i], arrival_level3[3*i+1], arrival_level3[3*i+2]);
+    end
+    {arrival_level5[1], arrival_level5[0]} = compress(arrival_level4[0], arrival_level4[1], arrival_level4[2]);
+    arrival_level5[2] = arrival_level4[3];
+    {arrival_level6[1], arrival_level6[0]} = compress(arrival_level5[0], arrival_level5[1], arrival_level5[2]);
+  end
+
+  // Compress t2 - t1 + t3 - T_cmd, less the two that the difference rows add
+  always_comb begin
+    logic [127:0] first;
+    first = compress64(snapshot_t2, ~snapshot_t1, snapshot_t3);
+    base_merge = compress64(first[63:0], first[127:64], ~select_command);
+  end
+
+  // Halve the phase difference and apply the half-turn choice
+  assign phase_difference = select_peer_phase - select_own_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tree_valid <= 1'b0;
+    end else begin
+      tree_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tree_summary <= select_summary;
+    tree_matched <= select_matched;
+    tree_peer <= select_peer;
+    tree_exchange <= select_exchange;
+    tree_epoch <= select_epoch;
+    tree_own_phase <= select_own_phase;
+    tree_magnitude <= select_magnitude;
+    tree_phase_enable <= select_phase_enable;
+    tree_phase_error <= {phase_difference[15] ^ select_half_turn, phase_difference[15:1]};
+    tree_command <= select_command;
+    arrival_sum <= arrival_level6[0];
+    arrival_carry <= arrival_level6[1];
+    base_sum <= base_merge[63:0];
+    base_carry <= base_merge[127:64];
+  end
+
+  // Merge into the difference rows, B x 2^16 - C + 2^16 - 1, and the t4 rows, T_cmd x 2^16 + C
+  assign difference_first = compress({base_sum, 16'd0}, {base_carry, 16'd0}, ~arrival_sum);
+  assign difference_second = compress(difference_first[WIDTH-1:0], ~arrival_carry, DIFFERENCE_OFFSET);
+  assign difference_last = compress(difference_first[2*WIDTH-1:WIDTH], difference_second[WIDTH-1:0],
+                                    difference_second[2*WIDTH-1:WIDTH]);
+  assign arrival_merge = compress({tree_command, 16'd0}, arrival_sum, arrival_carry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= tree_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_summary <= tree_summary;
+    merge_matched <= tree_matched;
+    merge_peer <= tree_peer;
+    merge_exchange <= tree_exchange;
+    merge_epoch <= tree_epoch;
+    merge_own_phase <= tree_own_phase;
+    merge_magnitude <= tree_magnitude;
+    merge_phase_enable <= tree_phase_enable;
+    merge_phase_error <= tree_phase_error;
+    difference_sum <= difference_last[WIDTH-1:0];
+    difference_carry <= difference_last[2*WIDTH-1:WIDTH];
+    t4_sum <= arrival_merge[WIDTH-1:0];
+    t4_carry <= arrival_merge[2*WIDTH-1:WIDTH];
+  end
+
+  // Add each 32-bit segment, for both carries into the difference
+  assign difference_low = {1'b0, difference_sum[15:0]} + {1'b0, difference_carry[15:0]};
+  assign t4_low = {1'b0, t4_sum[15:0]} + {1'b0, t4_carry[15:0]};
+
+  // Add one as a carry in below the lowest bit, to keep a single adder
+  assign difference_middle_carry_in = {1'b0, difference_sum[47:16], 1'b1} + {1'b0, difference_carry[47:16], 1'b1};
+  assign difference_top_carry_in = {difference_sum[79:48], 1'b1} + {difference_carry[79:48], 1'b1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_valid <= 1'b0;
+    end else begin
+      segment_valid <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    segment_summary <= merge_summary;
+    segment_matched <= merge_matched;
+    segment_peer <= merge_peer;
+    segment_exchange <= merge_exchange;
+    segment_epoch <= merge_epoch;
+    segment_own_phase <= merge_own_phase;
+    segment_magnitude <= merge_magnitude;
+    segment_phase_enable <= merge_phase_enable;
+    segment_phase_error <= merge_phase_error;
+    difference_carry16 <= difference_low[16];
+    difference_middle <= {1'b0, difference_sum[47:16]} + {1'b0, difference_carry[47:16]};
+    difference_middle_plus_one <= difference_middle_carry_in[33:1];
+    difference_top <= difference_sum[79:48] + difference_carry[79:48];
+    difference_top_plus_one <= difference_top_carry_in[32:1];
+    t4_carry16 <= t4_low[16];
+    t4_middle <= {1'b0, t4_sum[47:16]} + {1'b0, t4_carry[47:16]};
+    t4_middle_ones <= (t4_sum[47:16] ^ t4_carry[47:16]) == '1;
+    t4_top <= t4_sum[79:48] + t4_carry[79:48];
+  end
+
+  // Select the difference segments, halve and saturate to 48 bits
+  assign difference_carry48 = difference_carry16 ? difference_middle_plus_one[32] : difference_middle[32];
+  assign difference = {difference_carry48 ? difference_top_plus_one : difference_top,
+                       difference_carry16 ? difference_middle_plus_one[31:0] : difference_middle[31:0]};
+  assign difference_fits = difference[63:48] == '0 || difference[63:48] == '1;
+  assign time_error = difference_fits ? difference[48:1] : {difference[63], {47{~difference[63]}}};
+
+  // Carry into the t4 segments
+  assign t4_carry48 = t4_middle[32] || (t4_middle_ones && t4_carry16);
+  assign t4 = {t4_top + {31'd0, t4_carry48}, t4_middle[31:0] + {31'd0, t4_carry16}};
+
+  assign finish = segment_valid;
+
+  // Measurement and buffer write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meas_valid <= 1'b0;
+      ts_write_valid <= 1'b0;
+      record_write <= 1'b0;
+    end else begin
+      meas_valid <= finish && segment_summary;
+      ts_write_valid <= finish && segment_matched;
+      record_write <= finish && segment_summary && !segment_matched;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_epoch <= segment_epoch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      meas_peer <= segment_peer;
+      meas_exchange <= segment_exchange;
+      meas_t4 <= t4;
+      meas_phase <= segment_own_phase;
+      meas_magnitude <= segment_magnitude;
+    end
+  end
+
+  assign ts_write_peer = meas_peer;
+  assign ts_write_exchange = meas_exchange;
+  assign ts_write_data = {snapshot_t1, snapshot_t2, snapshot_t3, meas_t4};
+
+  // Keep the message records
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int peer = 0; peer < 8; peer++) begin
+        message_held[peer] <= 1'b0;
+      end
+    end else begin
+      for (int peer = 0; peer < 8; peer++) begin
+        if (msg_valid && msg_peer == 3'(peer)) begin
+          message_held[peer] <= 1'b1;
+        end else if (issue_claim && issue_peer == 3'(peer)) begin
+          message_held[peer] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (msg_valid) begin
+      message_exchange[msg_peer] <= msg_exchange;
+      message_epoch[msg_peer] <= epoch;
+      message_t1[msg_peer] <= msg_t1;
+      message_t2[msg_peer] <= msg_t2;
+      message_t3[msg_peer] <= msg_t3;
+      message_phase[msg_peer] <= msg_phase;
+    end
+  end
+
+  // Keep the report records, written from the measurement registers
+  // A new job of the peer drops its held report, and wins over an older job that is written
+  // in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int peer = 0; peer < 8; peer++) begin
+        report_held[peer] <= 1'b0;
+      end
+    end else begin
+      for (int peer = 0; peer < 8; peer++) begin
+        if ((issue_summary || issue_record) && issue_peer == 3'(peer)) begin
+          report_held[peer] <= 1'b0;
+        end else if (record_write && meas_peer == 3'(peer)) begin
+          report_held[peer] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      report_exchange[meas_peer] <= meas_exchange;
+      report_epoch[meas_peer] <= record_epoch;
+      report_t4[meas_peer] <= meas_t4;
+      report_phase[meas_peer] <= meas_phase;
+    end
+  end
+
+  // Hold one update per peer for the servo
+  always_comb begin
+    lowest_pending = 3'd0;
+    for (int peer = 7; peer >= 0; peer--) begin
+      if (update_pending[peer]) begin
+        lowest_pending = 3'(peer);
+      end
+    end
+  end
+
+  assign update_valid = update_pending != 8'd0;
+  assign update_peer = lowest_pending;
+  assign update_time_error = pending_time_error[lowest_pending];
+  assign update_phase_error = pending_phase_error[lowest_pending];
+  assign update_phase_enable = pending_phase_enable[lowest_pending];
+  assign servo_take = update_valid && servo_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_pending <= 8'd0;
+    end else begin
+      for (int peer = 0; peer < 8; peer++) begin
+        if (finish && segment_matched && segment_peer == 3'(peer)) begin
+          update_pending[peer] <= 1'b1;
+        end else if (servo_take && lowest_pending == 3'(peer)) begin
+          update_pending[peer] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish && segment_matched) begin
+      pending_time_error[segment_peer] <= time_error;
+      pending_phase_error[segment_peer] <= segment_phase_error;
+      pending_phase_enable[segment_peer] <= segment_phase_enable;
+    end
+  end
+
+endmodule
