@@ -1,0 +1,85 @@
+# Peer partition, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks, every one at 100 MHz
+set shift_period 10000
+set core_period 941
+
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name rx_clk -period $shift_period [get_ports rx_clk]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
+
+# Set uncertainty to 3% of the period and 8 ps for hold
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Apply on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test inputs in shift
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Sample interface, timed from rx_clk at its pin as in functional mode
+set rx_inputs [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock rx_clk -max 916 $rx_inputs
+set_input_delay -clock rx_clk -min 0 $rx_inputs
+
+# Report and window ports, with their functional budgets
+set core_outside [at_mean_arrival clk_core]
+set core_inputs [get_ports {rpt_ready srv_mu[*] win_valid win_event[*]}]
+set core_outputs [get_ports {rpt_valid rpt_data[*] rpt_last win_busy}]
+set_input_delay {*}$core_outside -max 376 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 376 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Configuration ring
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid cfg_pending}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Heartbeat
+set rx_outside [at_mean_arrival rx_clk]
+set_output_delay {*}$rx_outside -max 814 [get_ports rx_beat]
+set_output_delay {*}$rx_outside -min 0 [get_ports rx_beat]
+
+# Scan ports, 3 ns each side as at the top
+set scan_budget [dict create clk_core 3000 rx_clk 3000 ring_clk 3000]
+source [file join [file dirname [info script]] tte_peer.scan.sdc]
+
+# Bound the asynchronous resets by one core period
+# Each asserts asynchronously and is released through a synchronizer, so hold is not checked.
+set resets [get_ports {core_rst_n rx_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from $resets
+set_false_path -hold -from $resets
+
+# Leave the raw ring reset to ring_out_valid untimed
+# The reset only forces the outgoing valid low while the next node is held in the same reset, and as
+# a path from port to port it cannot meet both the ring budget and the one-period bound.
+set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+
+# Bound the rx and core crossings by one core period
+# Chains never cross clocks, and the functional crossings stay behind synchronizers, so hold is not checked.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks rx_clk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
+
+# Bound the ring and core crossings by one core period
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]

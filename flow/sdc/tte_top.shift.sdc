@@ -1,0 +1,92 @@
+# Top level, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks, every one at 100 MHz
+set shift_period 10000
+set core_period 941
+set peers {0 1 2 3 4 5 6 7}
+
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+foreach peer $peers {
+  create_clock -name rx_clk_$peer -period $shift_period [get_ports rx_clk_$peer]
+}
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
+set rx_clocks [get_clocks rx_clk_*]
+
+# Set uncertainty to 3% of the period and 8 ps for hold
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Apply on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test inputs in shift, which opens every clock gate
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Sample inputs of each chain, timed from its rx_clk at the pin as in functional mode
+foreach peer $peers {
+  set rx_inputs [get_ports "rx_data_${peer}[*] rx_valid_$peer"]
+  set_input_delay -clock rx_clk_$peer -max 916 $rx_inputs
+  set_input_delay -clock rx_clk_$peer -min 0 $rx_inputs
+}
+
+# Radio timing unit, with the functional budgets
+set core_outside [at_mean_arrival clk_core]
+set tod_inputs [get_ports {tod_in_time[*] tod_in_strobe}]
+set corr_outputs [get_ports {corr_out_word[*] corr_out_peer[*] corr_out_valid}]
+set_input_delay {*}$core_outside -max 612 $tod_inputs
+set_input_delay {*}$core_outside -min 0 $tod_inputs
+set_output_delay {*}$core_outside -max 612 $corr_outputs
+set_output_delay {*}$core_outside -min 0 $corr_outputs
+
+# Message port
+set msg_inputs [get_ports {msg_in_valid msg_in_data[*] msg_out_ready}]
+set msg_outputs [get_ports {msg_in_ready msg_out_valid msg_out_data[*]}]
+set_input_delay {*}$core_outside -max 376 $msg_inputs
+set_input_delay {*}$core_outside -min 0 $msg_inputs
+set_output_delay {*}$core_outside -max 376 $msg_outputs
+set_output_delay {*}$core_outside -min 0 $msg_outputs
+
+# Configuration ring
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Scan ports, 3 ns each side
+set scan_budget [dict create clk_core 3000 rx_clk 3000 ring_clk 3000]
+source [file join [file dirname [info script]] tte_top.scan.sdc]
+
+# Bound the asynchronous resets by one core period
+# Each asserts asynchronously and is released through a synchronizer, so hold is not checked.
+set resets [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
+set_max_delay -ignore_clock_latency $core_period -from $resets
+set_false_path -hold -from $resets
+
+# Leave the raw ring reset to ring_out_valid untimed
+# The reset only forces the outgoing valid low while the ring source is held in the same reset, and
+# as a path from port to port it cannot meet both the ring budget and the one-period bound.
+set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+
+# Bound the rx and core crossings by one core period
+# Chains never cross clocks, and the heartbeats pass synchronizers, so hold is not checked.
+set_max_delay -ignore_clock_latency $core_period -from $rx_clocks -to [get_clocks clk_core]
+set_false_path -hold -from $rx_clocks -to [get_clocks clk_core]
+
+# Bound the ring and core crossings by one core period
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]

@@ -1,0 +1,123 @@
+# Peer partition
+
+PEER := build/tte_peer
+PEER_JSON := designs/tte_peer.json
+PEER_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PEER_JSON)"))["files"]))')
+PEER_SDC := flow/sdc/tte_peer.func.sdc flow/sdc/tte_peer.scan.sdc
+
+# Synthesis
+PEER_SYNTH_ENV := DESIGN=tte_peer CLOCK_PERIOD_PS=941 \
+  VERILOG_FILES="$(PEER_RTL)" SLOW_LIBS="$(SLOW_LIBS_RVT)" DONT_USE="$(DONT_USE)" \
+  FLOP_CELL=$(FLOP_CELL) ASYNC_FLOP_CELL=$(ASYNC_FLOP_CELL) PORT_DRIVER=$(PORT_DRIVER) \
+  TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" BUFFER_CELL="$(BUFFER_CELL)"
+
+# Floorplan: the plan's strip of 150 x 32 um, scaled to the measured area at 58%
+PEER_FLOORPLAN_ENV := DESIGN=tte_peer UTILIZATION=58 PLAN_WIDTH=150 PLAN_HEIGHT=32 \
+  MARGIN_SITES=20 MARGIN_ROWS=4 TAP_DISTANCE=25
+
+# Pins from north to south on each edge, in the order of the data flow
+PEER_WEST_PINS := rx_data[31:16] rx_valid rx_clk rx_rst_n rx_data[15:0]
+PEER_EAST_PINS := ring_in_valid ring_in_data* ring_clk ring_rst_n cfg_pending \
+  win_valid win_event* srv_mu* win_busy clk_core core_rst_n \
+  rpt_ready rpt_valid rpt_last rpt_data* rx_beat \
+  test_mode scan_en scan_in* scan_out* ring_out_valid ring_out_data*
+PEER_PINS_ENV := PIN_LAYER=$(PIN_LAYER) PIN_MARGIN_UM=1 \
+  WEST_PINS="$(PEER_WEST_PINS)" EAST_PINS="$(PEER_EAST_PINS)"
+
+# Scan: synchronizer stages stay plain, chains 0 and 1 core, 2 rx, 3 ring
+PEER_SCAN_ENV := FLOP_CELL=$(FLOP_CELL) SCAN_FLOP_CELL=$(SCAN_FLOP_CELL) \
+  SCAN_EXCLUDE="*sync_stage*" SCAN_ENABLE=scan_en \
+  SCAN_CHAIN_CLOCKS="clk_core clk_core rx_clk ring_clk" SCAN_COLUMN_UM=6
+
+# Power grid
+PEER_PDN_ENV := STRAP_PITCH=5.4
+
+# Placement
+PEER_PLACE_ENV := PLACE_DENSITY=0.66 SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+  DONT_USE="$(DONT_USE)" SDC_FILES="$(PEER_SDC)" RC_TCL=$(RC_TCL)
+
+# Timing repair at placement may grow the cells to 75% of the core
+PEER_REPAIR_ENV := MAX_UTILIZATION=75
+
+# Kit views and cells that the floorplan reads
+PEER_KIT_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SITE=$(SITE) TRACKS_TCL=$(TRACKS_TCL) \
+  TAP_CELL=$(TAP_CELL) FLOP_CELL=$(FLOP_CELL) SCAN_FLOP_CELL=$(SCAN_FLOP_CELL) \
+  TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)"
+
+# Settings every OpenROAD stage reads
+PEER_COMMON_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) REPORT_DIR=$(PEER)/reports \
+  LIBS="$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT)"
+
+peer: $(PEER)/3_place.odb
+
+# Run through global placement, with every constraint and supply check
+ci-peer: $(PEER)/3_1_place_global.odb
+
+# Check the constraints and taps of the placed partition
+early-peer: $(PEER)/3_place.odb
+	$(SIGNOFF) run signoff/tte_peer.toml --early $<
+
+clean-peer:
+	rm -rf $(PEER)
+
+# 1 synthesis
+$(PEER)/1_synth.hash: $(PEER_JSON) $(PEER_RTL) flow/scripts/synth.tcl FORCE
+	$(call stamp,$(PEER_SYNTH_ENV))
+
+$(PEER)/1_synth.v: $(PEER)/1_synth.hash
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "1_synth: synth.tcl"
+	@start=$$(date +%s); \
+	env $(PEER_SYNTH_ENV) RESULT=$@ REPORT_DIR=$(@D)/reports BUILD_DIR=$(@D) \
+	  $(YOSYS) -q -l $(@D)/logs/1_synth.log -c flow/scripts/synth.tcl; \
+	status=$$?; echo "1_synth $$(( $$(date +%s) - start )) s" >> $(@D)/reports/runtimes.txt; exit $$status
+	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(@D)/reports/synth_stat.txt
+
+# 2.1 floorplan: die, rows, tracks and taps
+$(PEER)/2_1_floorplan.hash: $(PEER)/1_synth.v $(PEER_SDC) flow/scripts/floorplan.tcl flow/scripts/open.tcl flow/scripts/constraints.tcl FORCE
+	$(call stamp,$(PEER_FLOORPLAN_ENV) $(PEER_PLACE_ENV) $(PEER_KIT_ENV) $(THREADS))
+
+$(PEER)/2_1_floorplan.odb: $(PEER)/2_1_floorplan.hash
+	$(call openroad_stage,floorplan.tcl,2_1_floorplan,$(PEER_COMMON_ENV) $(PEER_FLOORPLAN_ENV) $(PEER_PLACE_ENV) $(PEER_KIT_ENV) NETLIST=$(PEER)/1_synth.v)
+
+# 2.2 scan flop swap
+$(PEER)/2_2_scan_swap.hash: $(PEER)/2_1_floorplan.odb flow/scripts/scan_swap.py FORCE
+	$(call stamp,$(PEER_SCAN_ENV))
+
+$(PEER)/2_2_scan_swap.odb: $(PEER)/2_2_scan_swap.hash
+	$(call python_stage,scan_swap.py,2_2_scan_swap,$(PEER_SCAN_ENV) INPUT_DB=$(PEER)/2_1_floorplan.odb)
+
+# 2.3 pins
+$(PEER)/2_3_pins.hash: $(PEER)/2_2_scan_swap.odb flow/scripts/pins.py FORCE
+	$(call stamp,$(PEER_PINS_ENV))
+
+$(PEER)/2_3_pins.odb: $(PEER)/2_3_pins.hash
+	$(call python_stage,pins.py,2_3_pins,$(PEER_PINS_ENV) INPUT_DB=$(PEER)/2_2_scan_swap.odb)
+
+# 2.4 power grid
+$(PEER)/2_4_pdn.hash: $(PEER)/2_3_pins.odb flow/scripts/pdn.tcl flow/scripts/fixed_check.tcl flow/scripts/open.tcl FORCE
+	$(call stamp,$(PEER_PDN_ENV) $(THREADS))
+
+$(PEER)/2_4_pdn.odb: $(PEER)/2_4_pdn.hash
+	$(call openroad_stage,pdn.tcl,2_4_pdn,$(PEER_COMMON_ENV) $(PEER_PDN_ENV) INPUT_DB=$(PEER)/2_3_pins.odb)
+
+# 3.1 global placement
+$(PEER)/3_1_place_global.hash: $(PEER)/2_4_pdn.odb $(PEER_SDC) flow/scripts/global_place.tcl flow/scripts/open.tcl flow/scripts/constraints.tcl FORCE
+	$(call stamp,$(PEER_PLACE_ENV) $(THREADS))
+
+$(PEER)/3_1_place_global.odb: $(PEER)/3_1_place_global.hash
+	$(call openroad_stage,global_place.tcl,3_1_place_global,$(PEER_COMMON_ENV) $(PEER_PLACE_ENV) INPUT_DB=$(PEER)/2_4_pdn.odb)
+
+# 3.2 scan chains, stitched by location
+$(PEER)/3_2_scan_stitch.hash: $(PEER)/3_1_place_global.odb flow/scripts/scan_stitch.py FORCE
+	$(call stamp,$(PEER_SCAN_ENV))
+
+$(PEER)/3_2_scan_stitch.odb: $(PEER)/3_2_scan_stitch.hash
+	$(call python_stage,scan_stitch.py,3_2_scan_stitch,$(PEER_SCAN_ENV) INPUT_DB=$(PEER)/3_1_place_global.odb)
+
+# 3.3 repair and detailed placement
+$(PEER)/3_place.hash: $(PEER)/3_2_scan_stitch.odb $(PEER_SDC) flow/scripts/place.tcl flow/scripts/open.tcl flow/scripts/constraints.tcl FORCE
+	$(call stamp,$(PEER_PLACE_ENV) $(PEER_REPAIR_ENV) $(THREADS))
+
+$(PEER)/3_place.odb: $(PEER)/3_place.hash
+	$(call openroad_stage,place.tcl,3_place,$(PEER_COMMON_ENV) $(PEER_PLACE_ENV) $(PEER_REPAIR_ENV) INPUT_DB=$(PEER)/3_2_scan_stitch.odb)
