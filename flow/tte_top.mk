@@ -1,0 +1,56 @@
+# Top level settings
+
+TOP := build/tte_top
+TOP_JSON := design.json
+TOP_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
+TOP_SDC := flow/sdc/tte_top.func.sdc
+TOP_SDC_FILES := $(TOP_SDC) flow/sdc/tte_top.scan.sdc
+
+# The partition is synthesized and placed on its own, so the top reads only its ports
+TOP_RTL := $(filter-out rtl/peer/%,$(TOP_FILES))
+TOP_BLACKBOX_RTL := rtl/peer/tte_peer.sv
+
+# SRAM views from the kit
+SRAM_NAMES := fakeram_256x64 fakeram7_64x256
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
+
+# Partition abstract, from the partition's latest placed database
+ABSTRACT := $(TOP)/abstract
+ABSTRACT_SOURCE ?= $(PEER)/3_place.odb
+ABSTRACT_LEF := $(ABSTRACT)/tte_peer.lef
+ABSTRACT_SLOW_LIB := $(ABSTRACT)/tte_peer_slow.lib
+ABSTRACT_TYPICAL_LIB := $(ABSTRACT)/tte_peer_typical.lib
+ABSTRACT_FAST_LIB := $(ABSTRACT)/tte_peer_fast.lib
+
+# Typical Liberty, for the partition's view at signoff's power corner
+TYPICAL_LIBS_RVT := $(call lib_set,RVT,TT)
+TYPICAL_LIBS_LVT := $(call lib_set,LVT,TT)
+
+# Synthesis, mapped as the partition is
+TOP_SYNTH_ENV := DESIGN=tte_top CLOCK_PERIOD_PS=941 FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
+  VERILOG_FILES="$(TOP_RTL)" BLACKBOX_FILES="$(TOP_BLACKBOX_RTL)" MACRO_LIBS="$(SRAM_LIBS)" \
+  SLOW_LIBS="$(SLOW_LIBS_RVT)" DONT_USE="$(DONT_USE)" \
+  FLOP_CELL=$(FLOP_CELL) ASYNC_FLOP_CELL=$(ASYNC_FLOP_CELL) PORT_DRIVER=$(PORT_DRIVER) \
+  TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" BUFFER_CELL="$(BUFFER_CELL)"
+
+# Floorplan: the top's own cells at 52% of its rows, unless the strips and columns need more
+TOP_FLOORPLAN_ENV := DESIGN=tte_top UTILIZATION=52 TAP_DISTANCE=25 \
+  MACRO_LEFS="$(SRAM_LEFS) $(ABSTRACT_LEF)"
+
+# Scan: synchronizer stages stay plain
+TOP_SCAN_ENV := FLOP_CELL=$(FLOP_CELL) SCAN_FLOP_CELL=$(SCAN_FLOP_CELL) \
+  SCAN_EXCLUDE="*sync_stage*" SCAN_ENABLE=scan_en
+
+# Placement: the top routes signals up to M7
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
+TOP_PLACE_ENV := PLACE_DENSITY=0.60 SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  DONT_USE="$(DONT_USE)" SDC_FILES="$(TOP_SDC)" RC_TCL=$(RC_TCL) \
+  TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" PORT_BUFFER=$(PORT_DRIVER) HELD_PORTS="test_mode scan_en"
+
+# Settings every OpenROAD stage reads
+TOP_COMMON_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) REPORT_DIR=$(TOP)/reports \
+  LIBS="$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_SLOW_LIB)"
+TOP_KIT_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SITE=$(SITE) TRACKS_TCL=$(TRACKS_TCL) \
+  TAP_CELL=$(TAP_CELL) FLOP_CELL=$(FLOP_CELL) SCAN_FLOP_CELL=$(SCAN_FLOP_CELL)

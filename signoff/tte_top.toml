@@ -1,0 +1,125 @@
+include = "signoff/tte_top.limits.toml"
+design = "design.json"
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/tte_top/1_synth.v"
+odb = "build/tte_top/$stage.odb"
+gds = "build/tte_top/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/tte_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/tte_top.shift.sdc"]
+
+# SRAMs, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/top/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/top/models/fakeram7_64x256.sv"]
+
+# Peer partition, from its abstract and its own layout
+[[macro]]
+name = "tte_peer"
+lef = "build/tte_top/abstract/tte_peer.lef"
+gds = "build/tte_peer/6_final.gds"
+lib = { slow = "build/tte_top/abstract/tte_peer_slow.lib", typical = "build/tte_top/abstract/tte_peer_typical.lib", fast = "build/tte_top/abstract/tte_peer_fast.lib" }
+
+# Port budgets in shift mode, where the SDC keeps the functional ones
+
+# Radio timing unit
+[[timing.port]]
+name = "tod_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "corr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.612]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Message port
+[[timing.port]]
+name = "msg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "msg_*"
+modes = ["shift"]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Configuration ring
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n_*"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a reset synchronizer in every domain that it clears"
+
+# Partition heartbeats and apply requests into the scheduler
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_peer_*/rx_beat", "u_peer_*/cfg_pending"]
+reason = "level and toggle from the partitions' rx and ring domains, each into its own two-flop synchronizer"
+
+# Configuration apply handshake between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.*"]
+to = ["u_config.u_request_sync.*", "u_config.u_acknowledge_sync.*", "u_config.u_core_open_sync.*"]
+reason = "request and acknowledge toggles and the core's out-of-reset flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.*"]
+reason = "shadow registers are copied into the core registers only after the request toggle has crossed"
+
+# Feed points of the grid
+# These stand in for the bump positions of the specification: three by three points on the M9 straps
+# of each rail, 129.6 um apart.
+[power]
+sources.VDD = [["M9", 53.96, 51.56], ["M9", 53.96, 181.16], ["M9", 53.96, 310.76],
+               ["M9", 183.56, 51.56], ["M9", 183.56, 181.16], ["M9", 183.56, 310.76],
+               ["M9", 313.16, 51.56], ["M9", 313.16, 181.16], ["M9", 313.16, 310.76]]
+sources.VSS = [["M9", 50.76, 51.56], ["M9", 50.76, 181.16], ["M9", 50.76, 310.76],
+               ["M9", 180.36, 51.56], ["M9", 180.36, 181.16], ["M9", 180.36, 310.76],
+               ["M9", 309.96, 51.56], ["M9", 309.96, 181.16], ["M9", 309.96, 310.76]]
