@@ -33,13 +33,13 @@ their fixes are in Design review.
      - value
      - meaning
    * - ``LAGS``
-     - 16
+     - 8
      - lags per window, the default of ``tte_peer``, never overridden (8 to 24 are accepted)
    * - ``REF_LEN``
      - 64
      - reference samples, each 4-bit I and 4-bit Q
    * - window
-     - 63 + LAGS = 79 samples
+     - 63 + LAGS = 71 samples
      - samples that one window correlates
    * - T_core
      - 941 ps (16/17 ns)
@@ -53,7 +53,12 @@ their fixes are in Design review.
 
 The planned size is about 24,000 placed instances per partition and 16,000 at
 the top. A level's count is every standard cell placed after timing repair,
-taps and buffers included, fill and decap excluded.
+taps and buffers included, fill and decap excluded. The lag count is the
+parameter that moves the partition's size most, and it is set to the value in
+the accepted range of 8 to 24 that comes nearest to the planned size. At
+synthesis the partition took 46,564 cells with 16 lags, each lag lane costing
+about 1,870 cells, so 8 lags is the nearest. Both levels remain above the
+estimate, and the run records give the measured counts and their causes.
 
 
 Clocks and modes
@@ -124,7 +129,7 @@ core cycles on average and every unit accepts one per core cycle.
    * - window control
      - clk_core
      - state machine
-     - takes ``win_valid``, raises the arm level, discards untagged entries, counts cycles to the first tagged sample, feeds 79 tagged samples, starts peak search and report
+     - takes ``win_valid``, raises the arm level, discards untagged entries, counts cycles to the first tagged sample, feeds 63 + LAGS tagged samples, starts peak search and report
    * - interpolator
      - clk_core
      - fixed latency, given in Partition datapath
@@ -164,7 +169,7 @@ The arm level crosses into ``rx_clk`` through two flops, and every sample
 registered after it arrives carries tag 1. The core side reads the FIFO one
 entry per cycle and discards untagged entries. The first tagged entry, read in
 cycle c1, opens the window, and the first-sample count is c1 - c0, saturating
-at 255. The window takes 79 tagged samples, lowers the arm level after the
+at 255. The window takes 63 + LAGS tagged samples, lowers the arm level after the
 79th, and then runs the peak search and the report. ``win_busy`` falls in the
 cycle after the last report beat is accepted.
 

@@ -147,11 +147,12 @@ def peak_cases(rng, lags):
 
     # Tie between two lags, and a flat top of three
     sums = random_sums(1 << 16)
-    sums[4] = (1 << 22, -(1 << 21))
-    sums[11] = (-(1 << 21), 1 << 22)
+    sums[lags // 4] = (1 << 22, -(1 << 21))
+    sums[lags - 1 - lags // 4] = (-(1 << 21), 1 << 22)
     cases.append(sums)
     sums = random_sums(1 << 16)
-    sums[6] = sums[7] = sums[8] = (1 << 23, 1 << 23)
+    middle = lags // 2
+    sums[middle - 1] = sums[middle] = sums[middle + 1] = (1 << 23, 1 << 23)
     cases.append(sums)
 
     # Peaks at both edges and next to them
@@ -174,7 +175,7 @@ def peak_cases(rng, lags):
     for quadrant in range(4):
         sums = random_sums(1 << 10)
         axis = [(1 << 22, 0), (0, 1 << 22), (-(1 << 22), 0), (0, -(1 << 22))][quadrant]
-        sums[5 + quadrant] = axis
+        sums[(lags // 2 - 2 + quadrant) % lags] = axis
         cases.append(sums)
     return cases
 

@@ -9,7 +9,7 @@ specification.
 
 import math
 
-LAGS = 16
+LAGS = 8
 REF_LEN = 64
 
 SAMPLE_BITS = 16

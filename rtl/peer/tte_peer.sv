@@ -1,7 +1,7 @@
 // Peer partition
 
 module tte_peer #(
-  parameter int LAGS = 16
+  parameter int LAGS = 8
 ) (
   input  logic        clk_core,
   input  logic        core_rst_n,

@@ -1,7 +1,7 @@
 // Report collector
 
 module tte_collector #(
-  parameter int LAGS = 16
+  parameter int LAGS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
