@@ -26,8 +26,9 @@ interpolator 1 + mu samples. With mu = 0 the output is ``b``, and mu = 0.5
 delays by one and a half samples.
 
 The steering value ``mu`` is srv_mu, an unsigned fraction of a sample in units
-of 2^-16. The interpolator reads it in three pipeline stages, so you must hold
-it constant from ``clear`` until the last output of the window.
+of 2^-16. The interpolator recodes it into registers every cycle and uses it in
+three pipeline stages, so you must hold it constant from ``clear`` until the
+last output of the window.
 
 The coefficients are six times the Lagrange coefficients, so they are
 integers:
@@ -76,14 +77,18 @@ after each multiplication by mu:
      - Y saturated to -32768 .. 32767
      - 16
 
-The constant 43691 / 2^18 exceeds one sixth by exactly 2^-17 of its value. Each
-multiplication by mu is split into the two bytes of mu, and the multiplication
-by 43691 into the bytes 170 and 171. The two partial products of a step are
-registered, then added with the next coefficient and the rounding constant in
-the following stage, so no stage holds more than one multiplication of about
-22 by 9 bits or one multi-operand addition. The output saturates when the
-cubic overshoots full scale, which takes an input near full scale with
-alternating signs.
+The constant 43691 / 2^18 exceeds one sixth by exactly 2^-17 of its value.
+Each step forms the whole sum before the shift, for example C3 mu + C2 x 2^16 +
+2^15, in 38-bit two's complement, which holds it exactly. Mu is recoded into
+nine radix-4 Booth digits, so a step has nine partial product rows and one row
+that holds the coefficient, the rounding constant and the +1 of every negative
+digit. Four levels of full adders reduce the ten rows to three, which are
+registered. The next stage adds the three rows with one more level of full
+adders and one carry-propagate adder and keeps the bits above the shift. The
+multiplication by 43691 uses the nine rows of its set bits and a row for 2^17
+in the same way. No stage holds more than a partial product array or one
+carry-propagate add. The output saturates when the cubic overshoots full
+scale, which takes an input near full scale with alternating signs.
 
 .. list-table:: Interpolator pipeline
    :header-rows: 1
@@ -97,19 +102,19 @@ alternating signs.
    * - 3
      - C3, C2, C1, C0
    * - 4
-     - C3 times each byte of mu
+     - C3 mu + C2 x 2^16 + 2^15 as three carry-save rows, Booth digits of mu
    * - 5
      - H2
    * - 6
-     - H2 times each byte of mu
+     - H2 mu + C1 x 2^16 + 2^15 as three rows
    * - 7
      - H1
    * - 8
-     - H1 times each byte of mu
+     - H1 mu + C0 x 2^16 + 2^15 as three rows
    * - 9
      - H0
    * - 10
-     - H0 times 170 and 171
+     - H0 x 43691 + 2^17 as three rows
    * - 11
      - Y
    * - 12
@@ -140,13 +145,27 @@ s[n] = a + jb of the window with the conjugate reference r[k] = c + jd:
 
 Only terms with 0 <= n - l < 64 are added, and a window has 63 + LAGS samples
 (n = 0 to 62 + LAGS). A term is at most 2^19 in magnitude and a sum holds 64
-terms, so a sum stays within -2^25 .. 2^25 and the 32-bit accumulators never
-overflow. They do not saturate.
+terms, so a sum stays within -2^25 .. 2^25. Each lane therefore keeps its sums
+in 27 bits, which never overflow, and ``lag_i`` and ``lag_q`` give them
+sign-extended to 32 bits. They do not saturate.
 
 The reference reaches the lanes through a shift register of LAGS entries. When
-sample n is taken, entry 0 loads r[n] (zero from n = 64 on) and entry l loads
-entry l - 1, so entry l holds r[n - l], or zero when n - l is outside the table.
-Only the input of entry 0 selects from the table.
+sample n reaches the lanes, entry 0 loads r[n] (zero from n = 64 on) and entry
+l loads entry l - 1, so entry l holds r[n - l], or zero when n - l is outside
+the table. Only the input of entry 0 selects from the table, and it stores
+each 4-bit value as a select for each magnitude from 1 to 8 and its sign.
+
+No lane has a multiplier. Once per sample, the correlator forms 3, 5 and 7
+times I and Q, and copies them with I and Q into one register bank for every
+four lanes, so that no register drives more than four lanes. A lane selects
+each of its four terms from its bank (2, 4, 6 and 8 times are shifts),
+inverts a term that must be negative, and adds the two terms of I and the two
+of Q to its sums. The +1 of each inverted term enters as a carry. The sums are
+held in carry-save form, a sum vector and a carry vector, so a lane has no
+carry-propagate adder. After the last sample the terms are zero, and each
+cycle moves the lowest set bit of every carry vector up by at least two
+places, so after 14 cycles every carry vector is zero and every sum vector
+holds the exact sum.
 
 .. list-table:: Correlator pipeline
    :header-rows: 1
@@ -154,18 +173,20 @@ Only the input of entry 0 selects from the table.
    * - Stage
      - Registers
    * - 1
-     - sample (zero when none is taken), reference shift register, sample count
+     - sample (zero when none is taken), decoded reference entry, sample count
    * - 2
-     - the two products of every lane, 21 bits each
+     - banks of 1, 3, 5 and 7 times I and Q, reference shift register
    * - 3
-     - the I and Q sums of every lane
+     - the I and Q sums of every lane, each as sum and carry vectors
 
-``done`` is a one-cycle pulse, high 3 cycles after the ``in_valid`` of the last
-sample of the window. The sums are final in that cycle and stay unchanged
-until ``clear``. Samples offered after the last one are ignored. ``clear``
-zeroes the count and the reference shift register, and it zeroes the sums in
-its own cycle and in the next, so a product already in the pipeline is not
-added to the new window. ``lag_i`` and ``lag_q`` show the sums of
+``done`` is a one-cycle pulse, high 17 cycles after the ``in_valid`` of the
+last sample of the window: 3 cycles to the last addition and 14 for the
+carries to settle. The sums are final in that cycle and stay unchanged until
+``clear``. Before ``done``, ``lag_i`` and ``lag_q`` show only the sum vectors,
+which are not yet the sums. Samples offered after the last one are ignored.
+``clear`` zeroes the count and the reference shift register, and it zeroes
+the sums in its own cycle and in the next, so a sample already in the banks is
+not added to the new window. ``lag_i`` and ``lag_q`` show the sums of
 ``lag_select`` without a register, and a ``lag_select`` of LAGS or more reads
 zero.
 
@@ -176,7 +197,9 @@ The peak search reads the lags in order through ``lag_select``, I first and Q
 second, with one squarer. Each sum is reduced to 16 bits as
 ``sat16(sum >> 9)`` and the power of the lag is P = I16^2 + Q16^2, an unsigned
 32-bit value of at most 2^31. The peak lag p is the lag of the largest power,
-and the lowest such lag when several are equal.
+and the lowest such lag when several are equal. The squarer forms eight
+radix-4 Booth rows and reduces them to four in one stage, and adds them in the
+next.
 
 The fraction is the vertex of the parabola through the powers of the peak lag
 and its neighbours:
@@ -214,8 +237,10 @@ CORDIC:
    * - result
      - ((angle + 8) >> 4), 16 bits, in 2^-16 turn
 
-Both shifted values of a step come from x and y before the step. The angles
-A[i] are round(atan(2^-i) / 2 pi x 2^20):
+Both shifted values of a step come from x and y before the step. The first
+cycle of an iteration registers the shifted values and the angle step, each
+inverted where the step subtracts, and the second cycle adds them with a carry
+in. The angles A[i] are round(atan(2^-i) / 2 pi x 2^20):
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +346,9 @@ is the interpolator's whole sample of delay. A time computed from the summary
 must subtract both.
 
 From the ``in_valid`` of the last window sample at the interpolator, the
-correlator's ``done`` follows after 12 + 3 = 15 cycles. With ``start`` issued
-in the cycle after ``done``, the summary is ready 89 cycles after that
-``in_valid`` at LAGS = 16.
+correlator's ``done`` follows after 12 + 17 = 29 cycles. With ``start`` issued
+in the cycle after ``done``, the summary is ready 2 LAGS + 71 cycles after
+that ``in_valid``, which is 87 cycles at LAGS = 8 and 103 at LAGS = 16.
 
 Accuracy
 --------

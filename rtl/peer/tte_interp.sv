@@ -12,8 +12,25 @@ module tte_interp (
 );
 
   localparam int INTERP_LATENCY = 12;
-  localparam logic signed [8:0] SIXTH_HIGH = 9'sd170;
-  localparam logic signed [8:0] SIXTH_LOW = 9'sd171;
+  localparam int WIDTH = 38;
+  localparam int DIGITS = 9;
+  localparam int STEPS = 3;
+
+  // A product in carry-save form, three rows after the first compression
+  typedef logic [WIDTH-1:0] row_t;
+
+  typedef struct packed {
+    row_t first;
+    row_t second;
+    row_t third;
+  } rows_t;
+
+  // Radix-4 Booth digits of mu: select the term, twice the term, and invert
+  typedef struct packed {
+    logic [DIGITS-1:0] once;
+    logic [DIGITS-1:0] twice;
+    logic [DIGITS-1:0] negate;
+  } booth_t;
 
   logic [INTERP_LATENCY:1] valid;
 
@@ -34,9 +51,7 @@ module tte_interp (
   logic signed [19:0] coef1_s3 [2];
   logic signed [18:0] coef0_s3 [2];
 
-  logic signed [27:0] product3_high [2];
-  logic signed [27:0] product3_low [2];
-  logic signed [19:0] coef2_s4 [2];
+  rows_t              rows3 [2];
   logic signed [19:0] coef1_s4 [2];
   logic signed [18:0] coef0_s4 [2];
 
@@ -44,32 +59,107 @@ module tte_interp (
   logic signed [19:0] coef1_s5 [2];
   logic signed [18:0] coef0_s5 [2];
 
-  logic signed [29:0] product2_high [2];
-  logic signed [29:0] product2_low [2];
-  logic signed [19:0] coef1_s6 [2];
+  rows_t              rows2 [2];
   logic signed [18:0] coef0_s6 [2];
 
   logic signed [21:0] horner1 [2];
   logic signed [18:0] coef0_s7 [2];
 
-  logic signed [30:0] product1_high [2];
-  logic signed [30:0] product1_low [2];
-  logic signed [18:0] coef0_s8 [2];
+  rows_t              rows1 [2];
 
   logic signed [21:0] horner0 [2];
 
-  logic signed [30:0] scaled_high [2];
-  logic signed [30:0] scaled_low [2];
+  rows_t              rows_scaled [2];
 
   logic signed [19:0] wide [2];
 
   logic signed [15:0] result [2];
 
-  logic signed [8:0] mu_high;
-  logic signed [8:0] mu_low;
+  booth_t             digits [STEPS];
 
-  assign mu_high = {1'b0, mu[15:8]};
-  assign mu_low = {1'b0, mu[7:0]};
+  // Recode mu into Booth digits
+  function automatic booth_t recode(input logic [15:0] value);
+    logic [18:0] extended;
+    extended = {2'b00, value, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic high;
+      logic middle;
+      logic low;
+      low = extended[2*digit];
+      middle = extended[2*digit+1];
+      high = extended[2*digit+2];
+      recode.once[digit] = middle ^ low;
+      recode.twice[digit] = (high & !middle & !low) | (!high & middle & low);
+      recode.negate[digit] = high;
+    end
+  endfunction
+
+  // Add three rows into two
+  function automatic row_t [1:0] compress(input row_t first, input row_t second, input row_t third);
+    row_t majority;
+    majority = (first & second) | (first & third) | (second & third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = majority << 1;
+  endfunction
+
+  // Reduce ten rows to three in four levels of full adders
+  function automatic rows_t reduce(input row_t [9:0] rows);
+    row_t [1:0] group0;
+    row_t [1:0] group1;
+    row_t [1:0] group2;
+    row_t [1:0] group3;
+    row_t [1:0] group4;
+    row_t [1:0] group5;
+    row_t [1:0] group6;
+    group0 = compress(rows[0], rows[1], rows[2]);
+    group1 = compress(rows[3], rows[4], rows[5]);
+    group2 = compress(rows[6], rows[7], rows[8]);
+    group3 = compress(group0[0], group0[1], group1[0]);
+    group4 = compress(group1[1], group2[0], group2[1]);
+    group5 = compress(group3[0], group3[1], group4[0]);
+    group6 = compress(group5[0], group5[1], group4[1]);
+    reduce.first = group6[0];
+    reduce.second = group6[1];
+    reduce.third = rows[9];
+  endfunction
+
+  // Form term x mu + addend x 2^16 + 2^15 as ten rows and reduce them to three
+  // Each Booth row is inverted for a negative digit, and its +1 goes into the free low bits
+  // of the addend row, below the rounding bit.
+  function automatic rows_t multiply_add(input logic signed [21:0] term, input booth_t booth,
+                                         input logic signed [19:0] addend);
+    row_t [9:0] rows;
+    row_t       extended;
+    extended = WIDTH'(term);
+    rows[9] = (WIDTH'(addend) << 16) | (row_t'(1) << 15);
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      row_t selected;
+      selected = ({WIDTH{booth.once[digit]}} & extended) | ({WIDTH{booth.twice[digit]}} & (extended << 1));
+      rows[digit] = (selected ^ {WIDTH{booth.negate[digit]}}) << (2 * digit);
+      rows[9][2*digit] = rows[9][2*digit] | booth.negate[digit];
+    end
+    multiply_add = reduce(rows);
+  endfunction
+
+  // Form value x 43691 + 2^17 as ten rows and reduce them to three
+  function automatic rows_t scale(input logic signed [21:0] value);
+    row_t [9:0] rows;
+    row_t       extended;
+    extended = WIDTH'(value);
+    rows[0] = extended;
+    for (int bit_index = 1; bit_index < 9; bit_index++) begin
+      rows[bit_index] = extended << (2 * bit_index - 1);
+    end
+    rows[9] = row_t'(1) << 17;
+    scale = reduce(rows);
+  endfunction
+
+  // Add the three rows
+  function automatic row_t resolve(input rows_t rows);
+    row_t [1:0] final_rows;
+    final_rows = compress(rows.first, rows.second, rows.third);
+    resolve = final_rows[0] + final_rows[1];
+  endfunction
 
   // Track valid samples through the pipeline
   always_ff @(posedge clk) begin
@@ -77,6 +167,15 @@ module tte_interp (
       valid <= '0;
     end else begin
       valid <= {valid[INTERP_LATENCY-1:1], in_valid};
+    end
+  end
+
+  // Recode mu once for each multiplying stage
+  // Keep every copy: synthesis would merge the identical registers and undo the fan-out split.
+  for (genvar step = 0; step < STEPS; step++) begin : g_digits
+    (* keep *)
+    always_ff @(posedge clk) begin
+      digits[step] <= recode(mu);
     end
   end
 
@@ -102,6 +201,7 @@ module tte_interp (
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 2; channel++) begin
+      row_t total;
 
       // Form partial sums of the Farrow coefficients
       span_outer[channel] <= 17'(oldest[channel]) - 17'(newest[channel]);
@@ -117,42 +217,39 @@ module tte_interp (
       coef1_s3[channel] <= (20'(slope_positive[channel]) <<< 1) + 20'(slope_positive[channel]) - 20'(slope_negative[channel]);
       coef0_s3[channel] <= (19'(center[channel]) <<< 2) + (19'(center[channel]) <<< 1);
 
-      // Multiply the cubic coefficient by both bytes of mu
-      product3_high[channel] <= coef3[channel] * mu_high;
-      product3_low[channel] <= coef3[channel] * mu_low;
-      coef2_s4[channel] <= coef2_s3[channel];
+      // Multiply the cubic coefficient by mu and add the quadratic one
+      rows3[channel] <= multiply_add(22'(coef3[channel]), digits[0], coef2_s3[channel]);
       coef1_s4[channel] <= coef1_s3[channel];
       coef0_s4[channel] <= coef0_s3[channel];
 
-      // Add the quadratic coefficient and round
-      horner2[channel] <= 21'(((37'(product3_high[channel]) <<< 8) + 37'(product3_low[channel]) + (37'(coef2_s4[channel]) <<< 16) + 37'sd32768) >>> 16);
+      // Round to H2
+      total = resolve(rows3[channel]);
+      horner2[channel] <= total[36:16];
       coef1_s5[channel] <= coef1_s4[channel];
       coef0_s5[channel] <= coef0_s4[channel];
 
-      // Multiply by mu again
-      product2_high[channel] <= horner2[channel] * mu_high;
-      product2_low[channel] <= horner2[channel] * mu_low;
-      coef1_s6[channel] <= coef1_s5[channel];
+      // Multiply by mu again and add the linear coefficient
+      rows2[channel] <= multiply_add(22'(horner2[channel]), digits[1], coef1_s5[channel]);
       coef0_s6[channel] <= coef0_s5[channel];
 
-      // Add the linear coefficient and round
-      horner1[channel] <= 22'(((38'(product2_high[channel]) <<< 8) + 38'(product2_low[channel]) + (38'(coef1_s6[channel]) <<< 16) + 38'sd32768) >>> 16);
+      // Round to H1
+      total = resolve(rows2[channel]);
+      horner1[channel] <= total[37:16];
       coef0_s7[channel] <= coef0_s6[channel];
 
-      // Multiply by mu a third time
-      product1_high[channel] <= horner1[channel] * mu_high;
-      product1_low[channel] <= horner1[channel] * mu_low;
-      coef0_s8[channel] <= coef0_s7[channel];
+      // Multiply by mu a third time and add the constant coefficient
+      rows1[channel] <= multiply_add(horner1[channel], digits[2], 20'(coef0_s7[channel]));
 
-      // Add the constant coefficient and round
-      horner0[channel] <= 22'(((38'(product1_high[channel]) <<< 8) + 38'(product1_low[channel]) + (38'(coef0_s8[channel]) <<< 16) + 38'sd32768) >>> 16);
+      // Round to H0
+      total = resolve(rows1[channel]);
+      horner0[channel] <= total[37:16];
 
       // Multiply by 43691 / 2^18, close to one sixth
-      scaled_high[channel] <= horner0[channel] * SIXTH_HIGH;
-      scaled_low[channel] <= horner0[channel] * SIXTH_LOW;
+      rows_scaled[channel] <= scale(horner0[channel]);
 
-      // Add the halves and round
-      wide[channel] <= 20'(((38'(scaled_high[channel]) <<< 8) + 38'(scaled_low[channel]) + 38'sd131072) >>> 18);
+      // Round to Y
+      total = resolve(rows_scaled[channel]);
+      wide[channel] <= total[37:18];
 
       // Saturate to 16 bits
       if (wide[channel] > 20'sd32767) begin

@@ -48,8 +48,7 @@ module tte_peak #(
   logic        square_valid;
   logic        square_part;
   logic [4:0]  square_lag;
-  logic signed [23:0] square_high;
-  logic signed [24:0] square_low;
+  logic [31:0] square_rows [4];
 
   logic        sum_valid;
   logic        sum_part;
@@ -78,14 +77,30 @@ module tte_peak #(
 
   logic signed [WIDTH-1:0] x;
   logic signed [WIDTH-1:0] y;
-  logic signed [WIDTH-1:0] shifted_x;
-  logic signed [WIDTH-1:0] shifted_y;
+  logic [WIDTH-1:0] addend_x;
+  logic [WIDTH-1:0] addend_y;
+  logic [19:0] addend_angle;
+  logic        subtract_x;
+  logic        subtract_y;
+  logic        subtract_angle;
+  logic [WIDTH:0] next_x;
+  logic [WIDTH:0] next_y;
+  logic [20:0] next_angle;
   logic [19:0] angle;
   logic [19:0] step_angle;
   logic [4:0]  step;
   logic [3:0]  iteration;
 
   assign iteration = step[4:1];
+
+  // Add three rows into two
+  function automatic logic [1:0][31:0] compress(input logic [31:0] first, input logic [31:0] second,
+                                                input logic [31:0] third);
+    logic [31:0] majority;
+    majority = (first & second) | (first & third) | (second & third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = majority << 1;
+  endfunction
 
   // Read the lag being scanned, then the peak lag
   assign lag_select = (state == SCAN) ? 5'(element[5:1]) : best_lag;
@@ -169,18 +184,56 @@ module tte_peak #(
     end
   end
 
-  // Square in two steps
+  // Square in two steps: Booth rows reduced to four, then added
+  // Each row is inverted for a negative digit, and its +1 goes into the last row.
   always_ff @(posedge clk) begin
+    logic [31:0]      extended;
+    logic [16:0]      multiplier;
+    logic [8:0][31:0] rows;
+    logic [1:0][31:0] group0;
+    logic [1:0][31:0] group1;
+    logic [1:0][31:0] group2;
+    logic [1:0][31:0] group3;
+    logic [1:0][31:0] group4;
+
     square_part <= reduce_part;
     square_lag <= reduce_lag;
-    square_high <= reduced * $signed(reduced[15:8]);
-    square_low <= reduced * $signed({1'b0, reduced[7:0]});
+    extended = 32'(reduced);
+    multiplier = {reduced, 1'b0};
+    rows[8] = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      logic        once;
+      logic        twice;
+      logic        negate;
+      logic [31:0] selected;
+      once = multiplier[2*digit+1] ^ multiplier[2*digit];
+      twice = (multiplier[2*digit+2] & !multiplier[2*digit+1] & !multiplier[2*digit])
+            | (!multiplier[2*digit+2] & multiplier[2*digit+1] & multiplier[2*digit]);
+      negate = multiplier[2*digit+2];
+      selected = ({32{once}} & extended) | ({32{twice}} & (extended << 1));
+      rows[digit] = (selected ^ {32{negate}}) << (2 * digit);
+      rows[8][2*digit] = negate;
+    end
+    group0 = compress(rows[0], rows[1], rows[2]);
+    group1 = compress(rows[3], rows[4], rows[5]);
+    group2 = compress(rows[6], rows[7], rows[8]);
+    group3 = compress(group0[0], group0[1], group1[0]);
+    group4 = compress(group1[1], group2[0], group2[1]);
+    square_rows[0] <= group3[0];
+    square_rows[1] <= group3[1];
+    square_rows[2] <= group4[0];
+    square_rows[3] <= group4[1];
   end
 
   always_ff @(posedge clk) begin
+    logic [1:0][31:0] group5;
+    logic [1:0][31:0] group6;
+
     sum_part <= square_part;
     sum_lag <= square_lag;
-    square <= 32'((32'(square_high) <<< 8) + 32'(square_low));
+    group5 = compress(square_rows[0], square_rows[1], square_rows[2]);
+    group6 = compress(group5[0], group5[1], square_rows[3]);
+    square <= group6[0] + group6[1];
   end
 
   // Add the squares of I and Q
@@ -239,15 +292,8 @@ module tte_peak #(
         y <= -y;
       end
     end else if (state == ITERATE && step[0]) begin
-
-      // Rotate toward the positive x axis
-      if (y >= 0) begin
-        x <= x + shifted_y;
-        y <= y - shifted_x;
-      end else begin
-        x <= x - shifted_y;
-        y <= y + shifted_x;
-      end
+      x <= next_x[WIDTH:1];
+      y <= next_y[WIDTH:1];
     end
   end
 
@@ -255,19 +301,30 @@ module tte_peak #(
     if (state == PREPARE) begin
       angle <= (x < 0) ? 20'h80000 : 20'h00000;
     end else if (state == ITERATE && step[0]) begin
-      if (y >= 0) begin
-        angle <= angle + step_angle;
-      end else begin
-        angle <= angle - step_angle;
-      end
+      angle <= next_angle[20:1];
     end
   end
 
-  // Shift by the iteration number
+  // Prepare the addends of the next step, one cycle ahead
+  // x and y hold between the two cycles of a step. Each subtraction is an inverted addend
+  // with a carry in, so the step itself is one plain add per register.
   always_ff @(posedge clk) begin
-    shifted_x <= x >>> iteration;
-    shifted_y <= y >>> iteration;
+    logic signed [WIDTH-1:0] shifted_x;
+    logic signed [WIDTH-1:0] shifted_y;
+    shifted_x = x >>> iteration;
+    shifted_y = y >>> iteration;
+    subtract_x <= y[WIDTH-1];
+    subtract_y <= !y[WIDTH-1];
+    subtract_angle <= y[WIDTH-1];
+    addend_x <= shifted_y ^ {WIDTH{y[WIDTH-1]}};
+    addend_y <= shifted_x ^ {WIDTH{!y[WIDTH-1]}};
+    addend_angle <= step_angle ^ {20{y[WIDTH-1]}};
   end
+
+  // Rotate toward the positive x axis
+  assign next_x = {x, subtract_x} + {addend_x, subtract_x};
+  assign next_y = {y, subtract_y} + {addend_y, subtract_y};
+  assign next_angle = {angle, subtract_angle} + {addend_angle, subtract_angle};
 
   // Look up the arctangent of 2^-i in 2^-20 turn
   always_comb begin
