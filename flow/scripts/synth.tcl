@@ -59,7 +59,14 @@ set constraint_file [open $constraints w]
 puts $constraint_file "set_driving_cell $::env(PORT_DRIVER)"
 puts $constraint_file "set_load 4.0"
 close $constraint_file
-abc -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$lib_args {*}$dont_use
+
+# Write the mapping script
+# The default script rebuilds registered adders into near-ripple chains, so map with delay-driven choices and sizing.
+set abc_script $::env(BUILD_DIR)/abc_speed.script
+set script_file [open $abc_script w]
+puts $script_file [join {"&get -n" "&st" "&dch" "&nf {D}" "&put" "buffer" "upsize {D}" "dnsize {D}" "stime -p"} "\n"]
+close $script_file
+abc -script $abc_script -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$lib_args {*}$dont_use
 
 # Clean up and tie constants
 splitnets
