@@ -1,0 +1,4261 @@
+// Top-level testbench
+`timescale 1ns/1ps
+
+module tte_top_tb;
+
+  localparam int PEERS = 8;
+  localparam int LAGS = 8;
+  localparam int REF_LENGTH = 64;
+  localparam int WINDOW_LENGTH = REF_LENGTH - 1 + LAGS;
+  localparam int BUFFER_WORDS = 16;
+  localparam int LOG_SIZE = 65536;
+  localparam int LOG_MASK = LOG_SIZE - 1;
+
+  // Time of day units (2^-16 ns)
+  localparam longint CORE_STEP = 61680;
+  localparam real SAMPLE_UNITS = 400000.0 / 3.0;
+  localparam real CORE_UNITS = 61680.0 + 16.0 / 17.0;
+  localparam real RX_PERIOD_PS = 2034.5;
+
+  // Ring operations and registers
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_APPLY = 2;
+  localparam int OP_NOOP = 3;
+  localparam int PEER_CTRL = 8'h20;
+  localparam int PEER_STATUS = 8'h21;
+  localparam int TOP_SLOT_PERIOD = 8'h00;
+  localparam int TOP_SLOT_OFFSET = 8'h01;
+  localparam int TOP_PEER_ENABLE = 8'h09;
+  localparam int TOP_CROSS_LATENCY = 8'h0A;
+  localparam int TOP_KP_TIME = 8'h0B;
+  localparam int TOP_KI_TIME = 8'h0C;
+  localparam int TOP_KP_PHASE = 8'h0D;
+  localparam int TOP_KI_PHASE = 8'h0E;
+  localparam int TOP_HALF_TURN = 8'h0F;
+  localparam int TOP_HALF_TURN_SET = 8'h10;
+  localparam int TOP_STATUS = 8'h11;
+
+  // Message types
+  localparam logic [3:0] TYPE_HEADER = 4'd1;
+  localparam logic [3:0] TYPE_READ = 4'd3;
+  localparam logic [3:0] TYPE_CORR_DATA = 4'd4;
+  localparam logic [3:0] TYPE_TS_DATA = 4'd5;
+
+  // Ports of the design
+  logic clk_core = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [PEERS-1:0] rx_clk = '0;
+  logic [PEERS-1:0] rx_rst_n = '0;
+  logic [PEERS-1:0] rx_valid = '0;
+  logic [31:0] rx_data [PEERS];
+  logic msg_in_valid = 1'b0;
+  logic msg_in_ready;
+  logic [127:0] msg_in_data = '0;
+  logic msg_out_valid;
+  logic msg_out_ready = 1'b1;
+  logic [127:0] msg_out_data;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic [63:0] tod_in_time = '0;
+  logic tod_in_strobe = 1'b0;
+  logic [47:0] corr_out_word;
+  logic [2:0] corr_out_peer;
+  logic corr_out_valid;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  tte_top dut (
+    .clk_core       (clk_core),
+    .core_rst_n     (core_rst_n),
+    .rx_clk_0       (rx_clk[0]),
+    .rx_rst_n_0     (rx_rst_n[0]),
+    .rx_data_0      (rx_data[0]),
+    .rx_valid_0     (rx_valid[0]),
+    .rx_clk_1       (rx_clk[1]),
+    .rx_rst_n_1     (rx_rst_n[1]),
+    .rx_data_1      (rx_data[1]),
+    .rx_valid_1     (rx_valid[1]),
+    .rx_clk_2       (rx_clk[2]),
+    .rx_rst_n_2     (rx_rst_n[2]),
+    .rx_data_2      (rx_data[2]),
+    .rx_valid_2     (rx_valid[2]),
+    .rx_clk_3       (rx_clk[3]),
+    .rx_rst_n_3     (rx_rst_n[3]),
+    .rx_data_3      (rx_data[3]),
+    .rx_valid_3     (rx_valid[3]),
+    .rx_clk_4       (rx_clk[4]),
+    .rx_rst_n_4     (rx_rst_n[4]),
+    .rx_data_4      (rx_data[4]),
+    .rx_valid_4     (rx_valid[4]),
+    .rx_clk_5       (rx_clk[5]),
+    .rx_rst_n_5     (rx_rst_n[5]),
+    .rx_data_5      (rx_data[5]),
+    .rx_valid_5     (rx_valid[5]),
+    .rx_clk_6       (rx_clk[6]),
+    .rx_rst_n_6     (rx_rst_n[6]),
+    .rx_data_6      (rx_data[6]),
+    .rx_valid_6     (rx_valid[6]),
+    .rx_clk_7       (rx_clk[7]),
+    .rx_rst_n_7     (rx_rst_n[7]),
+    .rx_data_7      (rx_data[7]),
+    .rx_valid_7     (rx_valid[7]),
+    .msg_in_valid   (msg_in_valid),
+    .msg_in_ready   (msg_in_ready),
+    .msg_in_data    (msg_in_data),
+    .msg_out_valid  (msg_out_valid),
+    .msg_out_ready  (msg_out_ready),
+    .msg_out_data   (msg_out_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .tod_in_time    (tod_in_time),
+    .tod_in_strobe  (tod_in_strobe),
+    .corr_out_word  (corr_out_word),
+    .corr_out_peer  (corr_out_peer),
+    .corr_out_valid (corr_out_valid),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Case bookkeeping
+  // ---------------------------------------------------------------------------------------------
+
+  string test_name = "workload";
+  bit verbose = 1'b0;
+  string case_name = "setup";
+  int case_errors = 0;
+  int total_errors = 0;
+  int cases_run = 0;
+  int cases_passed = 0;
+  string failed_cases[$];
+
+  task automatic fail(input string text);
+    $display("CHECK FAIL [%s] at %0t ns: %s", case_name, $realtime, text);
+    case_errors++;
+    total_errors++;
+  endtask
+
+  task automatic begin_case(input string name);
+    case_name = name;
+    case_errors = 0;
+    cases_run++;
+    $display("CASE %s: %s", test_name, name);
+  endtask
+
+  task automatic end_case();
+    if (case_errors == 0) begin
+      cases_passed++;
+      $display("CASE PASS %s", case_name);
+    end
+    else begin
+      failed_cases.push_back(case_name);
+      $display("CASE FAIL %s (%0d errors)", case_name, case_errors);
+    end
+    case_name = "between cases";
+    case_errors = 0;
+  endtask
+
+  task automatic finish_bench();
+    $display("SUMMARY %s: %0d of %0d cases passed", test_name, cases_passed, cases_run);
+    foreach (failed_cases[i]) begin
+      $display("SUMMARY failed case: %s", failed_cases[i]);
+    end
+    if (total_errors == 0 && cases_run > 0 && cases_passed == cases_run) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL (%0d errors)", total_errors);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------------------------
+
+  // Every bench loop carries unroll_disable and the long tasks run in their own processes, because
+  // the simulator otherwise unrolls and inlines them at each call and the bench takes half an hour to compile.
+
+  real core_period_ns = 0.941;
+  longint core_cycle = 0;
+  real core_edge_ns = 0.0;
+  logic [PEERS-1:0] rx_running = '1;
+  real rx_period_ps [PEERS];
+  real rx_origin_ps [PEERS];
+  longint rx_edge_number [PEERS];
+
+  // Drive the core clock with whole picoseconds that average to the period
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      clk_core = 1'b1;
+      #(high_ps / 1000.0);
+      clk_core = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    core_edge_ns = $realtime;
+  end
+
+  initial begin : ring_clock
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  // Place each rx edge at origin + n x period, rounded to a picosecond, so that a chain's edge times
+  // are known ahead and a period that divides a whole number of core cycles repeats exactly.
+  function automatic real rx_edge_ps(int chain, longint number);
+    return $floor(rx_origin_ps[chain] + number * rx_period_ps[chain] + 0.5);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Receive chains
+  // ---------------------------------------------------------------------------------------------
+
+  // Reference tables, one per peer, 8-bit entries [7:4] I and [3:0] Q
+  logic [7:0] reference_table [PEERS][REF_LENGTH];
+
+  typedef struct {
+    real start_ps;
+    real gain;
+    real phase_turns;
+  } symbol_t;
+
+  symbol_t symbols [PEERS][$];
+  logic [31:0] rx_log [PEERS][LOG_SIZE];
+  real rx_capture_ps [PEERS][LOG_SIZE];
+  longint rx_count [PEERS];
+  int noise_amplitude = 48;
+  int noise_state [PEERS];
+
+  function automatic int signed_nibble(logic [3:0] value);
+    return value[3] ? int'(value) - 16 : int'(value);
+  endfunction
+
+  function automatic int round_real(real value);
+    if (value >= 0.0) begin
+      return $rtoi(value + 0.5);
+    end
+    return -$rtoi(-value + 0.5);
+  endfunction
+
+  function automatic int saturate16(longint value);
+    if (value > 32767) begin
+      return 32767;
+    end
+    if (value < -32768) begin
+      return -32768;
+    end
+    return int'(value);
+  endfunction
+
+  // Shape a reference symbol through a Hann-windowed sinc, as the vector generator does
+  function automatic void shaped_symbol(input int peer, input real position, output real value_i,
+                                        output real value_q);
+    int first;
+    int last;
+    real offset;
+    real sinc;
+    real window;
+    value_i = 0.0;
+    value_q = 0.0;
+    first = $rtoi($floor(position)) - 7;
+    last = $rtoi($floor(position)) + 8;
+    if (first < 0) begin
+      first = 0;
+    end
+    if (last > REF_LENGTH - 1) begin
+      last = REF_LENGTH - 1;
+    end
+    /*verilator unroll_disable*/
+    for (int k = first; k <= last; k++) begin
+      offset = position - k;
+      if (offset > -8.0 && offset < 8.0) begin
+        sinc = (offset == 0.0) ? 1.0 : $sin(3.14159265358979 * offset) / (3.14159265358979 * offset);
+        window = 0.5 + 0.5 * $cos(3.14159265358979 * offset / 8.0);
+        value_i += signed_nibble(reference_table[peer][k][7:4]) * sinc * window;
+        value_q += signed_nibble(reference_table[peer][k][3:0]) * sinc * window;
+      end
+    end
+  endfunction
+
+  int noise_period [PEERS];
+
+  function automatic int next_noise(int chain);
+    int value;
+    if (noise_period[chain] != 0 && rx_count[chain] % noise_period[chain] == 0) begin
+      noise_state[chain] = 32'h1234567 + chain * 7919;
+    end
+    noise_state[chain] = noise_state[chain] * 1103515245 + 12345;
+    value = (noise_state[chain] >>> 8) & 32'hFFFF;
+    return (value % (2 * noise_amplitude + 1)) - noise_amplitude;
+  endfunction
+
+  // Sample value captured at a given time: noise plus every symbol that covers it
+  function automatic logic [31:0] sample_value(int chain, real capture_ps);
+    real total_i;
+    real total_q;
+    real position;
+    real shape_i;
+    real shape_q;
+    real angle;
+    total_i = next_noise(chain);
+    total_q = next_noise(chain);
+    foreach (symbols[chain][n]) begin
+      position = (capture_ps - symbols[chain][n].start_ps) / RX_PERIOD_PS;
+      if (position > -8.0 && position < REF_LENGTH + 8.0) begin
+        shaped_symbol(chain, position, shape_i, shape_q);
+        angle = 2.0 * 3.14159265358979 * symbols[chain][n].phase_turns;
+        total_i += symbols[chain][n].gain * (shape_i * $cos(angle) - shape_q * $sin(angle));
+        total_q += symbols[chain][n].gain * (shape_i * $sin(angle) + shape_q * $cos(angle));
+      end
+    end
+    return {16'(saturate16(round_real(total_i))), 16'(saturate16(round_real(total_q)))};
+  endfunction
+
+  // Retire symbols that lie wholly in the past
+  function automatic void retire_symbols(int chain, real now_ps);
+    while (symbols[chain].size() > 0
+           && now_ps - symbols[chain][0].start_ps > (REF_LENGTH + 16) * RX_PERIOD_PS) begin
+      void'(symbols[chain].pop_front());
+    end
+  endfunction
+
+  // Place a symbol so that its first reference sample falls at start_ps (sorted by start)
+  task automatic place_symbol(input int chain, input real start_ps, input real gain, input real phase_turns);
+    symbol_t symbol;
+    int position;
+    symbol.start_ps = start_ps;
+    symbol.gain = gain;
+    symbol.phase_turns = phase_turns;
+    position = symbols[chain].size();
+    while (position > 0 && symbols[chain][position - 1].start_ps > start_ps) begin
+      position--;
+    end
+    symbols[chain].insert(position, symbol);
+  endtask
+
+  // Drive each chain: data changes at the falling edge and is captured at the next rising edge
+  for (genvar chain = 0; chain < PEERS; chain++) begin : rx_chain
+    initial begin
+      real next_ps;
+      real fall_ps;
+      rx_data[chain] = '0;
+      rx_valid[chain] = 1'b0;
+      rx_count[chain] = 0;
+      rx_edge_number[chain] = 0;
+      noise_state[chain] = 32'h1234567 + chain * 7919;
+      if (rx_period_ps[chain] == 0.0) begin
+        rx_period_ps[chain] = RX_PERIOD_PS;
+      end
+      rx_origin_ps[chain] = 100.0 + $urandom_range(0, 2034);
+      forever begin
+        if (!rx_running[chain]) begin
+          wait (rx_running[chain]);
+          rx_origin_ps[chain] = $realtime * 1000.0 + 300.0 + $urandom_range(0, 2034);
+          rx_edge_number[chain] = 0;
+        end
+        next_ps = rx_edge_ps(chain, rx_edge_number[chain]);
+        if (next_ps > $realtime * 1000.0) begin
+          #((next_ps - $realtime * 1000.0) / 1000.0);
+        end
+        rx_clk[chain] = 1'b1;
+        rx_edge_number[chain]++;
+        next_ps = rx_edge_ps(chain, rx_edge_number[chain]);
+        fall_ps = $floor((rx_edge_ps(chain, rx_edge_number[chain] - 1) + next_ps) / 2.0);
+        #((fall_ps - $realtime * 1000.0) / 1000.0);
+        rx_clk[chain] = 1'b0;
+        if (rx_running[chain]) begin
+          rx_data[chain] = sample_value(chain, next_ps);
+          rx_valid[chain] = 1'b1;
+          rx_log[chain][rx_count[chain] & LOG_MASK] = rx_data[chain];
+          rx_capture_ps[chain][rx_count[chain] & LOG_MASK] = next_ps;
+          rx_count[chain]++;
+          retire_symbols(chain, next_ps);
+        end
+      end
+    end
+  end
+
+  // Find the sample of a chain captured first at or after a time (ps); -1 if none is logged yet
+  function automatic longint sample_at_or_after(int chain, real time_ps);
+    longint low;
+    longint high;
+    longint middle;
+    low = (rx_count[chain] > LOG_SIZE) ? rx_count[chain] - LOG_SIZE : 0;
+    high = rx_count[chain];
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (rx_capture_ps[chain][middle & LOG_MASK] < time_ps) begin
+        low = middle + 1;
+      end
+      else begin
+        high = middle;
+      end
+    end
+    return (low < rx_count[chain]) ? low : -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Peer datapath model (interpolator, correlator, peak search) of the datapath chapter
+  // ---------------------------------------------------------------------------------------------
+
+  int cordic_angle [16];
+
+  initial begin
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      cordic_angle[i] = $rtoi($atan(1.0 / (2.0 ** i)) / (2.0 * 3.14159265358979) * 1048576.0 + 0.5);
+    end
+  end
+
+  function automatic longint interp_channel(longint a, longint b, longint c, longint d, longint mu);
+    longint c3;
+    longint c2;
+    longint c1;
+    longint c0;
+    longint h2;
+    longint h1;
+    longint h0;
+    longint wide;
+    c3 = -a + 3 * b - 3 * c + d;
+    c2 = 3 * a - 6 * b + 3 * c;
+    c1 = -2 * a - 3 * b + 6 * c - d;
+    c0 = 6 * b;
+    h2 = c2 + ((c3 * mu + 32768) >>> 16);
+    h1 = c1 + ((h2 * mu + 32768) >>> 16);
+    h0 = c0 + ((h1 * mu + 32768) >>> 16);
+    wide = (h0 * 43691 + 131072) >>> 18;
+    return longint'(saturate16(wide));
+  endfunction
+
+  function automatic int sample_i(logic [31:0] word);
+    return int'($signed(word[31:16]));
+  endfunction
+
+  function automatic int sample_q(logic [31:0] word);
+    return int'($signed(word[15:0]));
+  endfunction
+
+  typedef struct {
+    int peak_lag;
+    int fraction;
+    int phase;
+    int magnitude;
+    longint sum_i [LAGS];
+    longint sum_q [LAGS];
+    logic [31:0] interpolated [WINDOW_LENGTH];
+  } window_result_t;
+
+  function automatic longint reduce16(longint value);
+    return longint'(saturate16(value >>> 9));
+  endfunction
+
+  function automatic int cordic_phase(longint sum_i, longint sum_q);
+    longint x;
+    longint y;
+    longint z;
+    longint shifted_x;
+    longint shifted_y;
+    x = sum_i;
+    y = sum_q;
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 64'd1 << 19;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      shifted_x = x >>> i;
+      shifted_y = y >>> i;
+      if (y >= 0) begin
+        x = x + shifted_y;
+        y = y - shifted_x;
+        z = z + cordic_angle[i];
+      end
+      else begin
+        x = x - shifted_y;
+        y = y + shifted_x;
+        z = z - cordic_angle[i];
+      end
+      z = z & 64'hFFFFF;
+    end
+    return int'(((z + 8) >> 4) & 64'hFFFF);
+  endfunction
+
+  function automatic void peak_search(inout window_result_t result);
+    longint magnitude [LAGS];
+    longint numerator;
+    longint denominator;
+    longint quotient;
+    /*verilator unroll_disable*/
+    for (int lag = 0; lag < LAGS; lag++) begin
+      magnitude[lag] = reduce16(result.sum_i[lag]) * reduce16(result.sum_i[lag])
+                       + reduce16(result.sum_q[lag]) * reduce16(result.sum_q[lag]);
+    end
+    result.peak_lag = 0;
+    /*verilator unroll_disable*/
+    for (int lag = 1; lag < LAGS; lag++) begin
+      if (magnitude[lag] > magnitude[result.peak_lag]) begin
+        result.peak_lag = lag;
+      end
+    end
+    result.fraction = 0;
+    if (result.peak_lag > 0 && result.peak_lag < LAGS - 1) begin
+      numerator = magnitude[result.peak_lag + 1] - magnitude[result.peak_lag - 1];
+      denominator = 2 * magnitude[result.peak_lag] - magnitude[result.peak_lag - 1]
+                    - magnitude[result.peak_lag + 1];
+      if (denominator > 0) begin
+        quotient = (((numerator < 0) ? -numerator : numerator) << 14) / denominator;
+        result.fraction = int'((numerator < 0) ? -quotient : quotient);
+      end
+    end
+    result.phase = cordic_phase(result.sum_i[result.peak_lag], result.sum_q[result.peak_lag]);
+    result.magnitude = int'((magnitude[result.peak_lag] >> 19) & 64'h1FFF);
+  endfunction
+
+  // Run one window of 79 samples through the datapath with the history cleared
+  function automatic void run_window(input logic [31:0] samples [WINDOW_LENGTH], input logic [7:0] table_entries [REF_LENGTH],
+                                     input int mu, output window_result_t result);
+    longint history_i [3];
+    longint history_q [3];
+    longint out_i;
+    longint out_q;
+    longint a;
+    longint b;
+    longint c;
+    longint d;
+    longint acc_i;
+    longint acc_q;
+    history_i = '{0, 0, 0};
+    history_q = '{0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int n = 0; n < WINDOW_LENGTH; n++) begin
+      out_i = interp_channel(sample_i(samples[n]), history_i[0], history_i[1], history_i[2], mu);
+      out_q = interp_channel(sample_q(samples[n]), history_q[0], history_q[1], history_q[2], mu);
+      result.interpolated[n] = {out_i[15:0], out_q[15:0]};
+      history_i[2] = history_i[1];
+      history_i[1] = history_i[0];
+      history_i[0] = sample_i(samples[n]);
+      history_q[2] = history_q[1];
+      history_q[1] = history_q[0];
+      history_q[0] = sample_q(samples[n]);
+    end
+    /*verilator unroll_disable*/
+    for (int lag = 0; lag < LAGS; lag++) begin
+      acc_i = 0;
+      acc_q = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < REF_LENGTH; k++) begin
+        a = sample_i(result.interpolated[k + lag]);
+        b = sample_q(result.interpolated[k + lag]);
+        c = signed_nibble(table_entries[k][7:4]);
+        d = signed_nibble(table_entries[k][3:0]);
+        acc_i += a * c + b * d;
+        acc_q += b * c - a * d;
+      end
+      result.sum_i[lag] = acc_i;
+      result.sum_q[lag] = acc_q;
+    end
+    peak_search(result);
+  endfunction
+
+  function automatic logic [63:0] summary_word(window_result_t result, int event_number, int count);
+    logic [63:0] word;
+    word = '0;
+    word[62:59] = 4'(event_number);
+    word[58:54] = 5'(result.peak_lag);
+    word[53:46] = 8'(count);
+    word[44:32] = 13'(result.magnitude);
+    word[31:16] = 16'(result.fraction);
+    word[15:0] = 16'(result.phase);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] lag_word(window_result_t result, int lag);
+    return {32'(result.sum_i[lag]), 32'(result.sum_q[lag])};
+  endfunction
+
+  // Window of a chain starting at sample index start
+  function automatic void chain_window(input int chain, input longint start, output logic [31:0] samples [WINDOW_LENGTH]);
+    /*verilator unroll_disable*/
+      for (int n = 0; n < WINDOW_LENGTH; n++) begin
+      samples[n] = rx_log[chain][(start + n) & LOG_MASK];
+    end
+  endfunction
+
+  // Check the bench's own datapath model against the generated peer vectors
+  logic [63:0] vector_words [0:8191];
+
+  task automatic check_model_vectors();
+    int records;
+    int record_words;
+    int base;
+    int mismatches;
+    logic [31:0] samples [WINDOW_LENGTH];
+    logic [7:0] table_entries [REF_LENGTH];
+    window_result_t result;
+    begin_case("bench datapath model against tests/cases/peer vectors");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8192; i++) begin
+      vector_words[i] = 'x;
+    end
+    $readmemh("tests/cases/peer/windows.hex", vector_words);
+    if ($isunknown(vector_words[0]) || vector_words[0][31:16] != LAGS) begin
+      fail("tests/cases/peer/windows.hex missing or not for 16 lags");
+    end
+    else begin
+      records = int'(vector_words[0][15:0]);
+      record_words = int'(vector_words[0][47:32]);
+      mismatches = 0;
+      /*verilator unroll_disable*/
+      for (int r = 0; r < records; r++) begin
+        base = 1 + r * record_words;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 8; k++) begin
+          /*verilator unroll_disable*/
+          for (int j = 0; j < 8; j++) begin
+            table_entries[8 * k + j] = vector_words[base + 1 + k][8 * j +: 8];
+          end
+        end
+        /*verilator unroll_disable*/
+        for (int n = 0; n < WINDOW_LENGTH; n++) begin
+          samples[n] = vector_words[base + 9 + n][31:0];
+        end
+        run_window(samples, table_entries, int'(vector_words[base][15:0]), result);
+        /*verilator unroll_disable*/
+        for (int n = 0; n < WINDOW_LENGTH; n++) begin
+          if (result.interpolated[n] !== vector_words[base + 9 + WINDOW_LENGTH + n][31:0]) begin
+            mismatches++;
+          end
+        end
+        if (summary_word(result, 0, 0) !== vector_words[base + 9 + 2 * WINDOW_LENGTH]) begin
+          fail($sformatf("window vector %0d: model summary %h, vector %h", r, summary_word(result, 0, 0),
+                         vector_words[base + 9 + 2 * WINDOW_LENGTH]));
+        end
+        /*verilator unroll_disable*/
+        for (int lag = 0; lag < LAGS; lag++) begin
+          if (lag_word(result, lag) !== vector_words[base + 10 + 2 * WINDOW_LENGTH + lag]) begin
+            mismatches++;
+          end
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("%0d interpolated samples or lag words differ from the window vectors", mismatches));
+      end
+      $display("  %0d window vectors compared", records);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8192; i++) begin
+      vector_words[i] = 'x;
+    end
+    $readmemh("tests/cases/peer/peak.hex", vector_words);
+    if ($isunknown(vector_words[0]) || vector_words[0][31:16] != LAGS) begin
+      fail("tests/cases/peer/peak.hex missing or not for 16 lags");
+    end
+    else begin
+      records = int'(vector_words[0][15:0]);
+      record_words = int'(vector_words[0][47:32]);
+      /*verilator unroll_disable*/
+      for (int r = 0; r < records; r++) begin
+        base = 1 + r * record_words;
+        /*verilator unroll_disable*/
+        for (int lag = 0; lag < LAGS; lag++) begin
+          result.sum_i[lag] = longint'($signed(vector_words[base + lag][63:32]));
+          result.sum_q[lag] = longint'($signed(vector_words[base + lag][31:0]));
+        end
+        peak_search(result);
+        if (summary_word(result, 0, 0) !== vector_words[base + LAGS]) begin
+          fail($sformatf("peak vector %0d: model summary %h, vector %h", r, summary_word(result, 0, 0),
+                         vector_words[base + LAGS]));
+        end
+      end
+      $display("  %0d peak vectors compared", records);
+    end
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Configuration ring
+  // ---------------------------------------------------------------------------------------------
+
+  logic [31:0] ring_send_queue [$];
+  logic [31:0] ring_returned [$];
+  int ring_sent = 0;
+  int ring_received = 0;
+  int ring_in_flight = 0;
+  bit ring_check_framing = 1'b1;
+
+  // Send queued frames, four bytes on consecutive cycles and one idle cycle after each
+  initial begin : ring_driver
+    logic [31:0] frame;
+    forever begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+      if (ring_send_queue.size() > 0) begin
+        frame = ring_send_queue.pop_front();
+        /*verilator unroll_disable*/
+        for (int b = 3; b >= 0; b--) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = frame[8 * b +: 8];
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        ring_sent++;
+      end
+    end
+  end
+
+  // Collect frames leaving the ring
+  initial begin : ring_monitor
+    logic [31:0] frame;
+    int length;
+    length = 0;
+    forever begin
+      @(posedge ring_clk);
+      if (ring_out_valid === 1'b1) begin
+        frame = {frame[23:0], ring_out_data};
+        length++;
+        if (length == 4) begin
+          ring_returned.push_back(frame);
+          ring_received++;
+        end
+        else if (length > 4 && ring_check_framing) begin
+          fail($sformatf("ring_out frame longer than four bytes (%0d)", length));
+        end
+      end
+      else begin
+        if (length != 0 && length < 4 && ring_check_framing) begin
+          fail($sformatf("ring_out frame of %0d bytes", length));
+        end
+        length = 0;
+      end
+    end
+  end
+
+  function automatic logic [31:0] ring_frame(int hop, int op, int address, int data);
+    return {4'(hop), 2'(op), 2'b00, 8'(address), 16'(data)};
+  endfunction
+
+  // Queue a frame; the caller collects its return with ring_collect
+  task automatic ring_post(input int hop, input int op, input int address, input int data);
+    ring_send_queue.push_back(ring_frame(hop, op, address, data));
+    ring_in_flight++;
+  endtask
+
+  // Wait for every posted frame and check that each came back taken, in order
+  task automatic ring_collect(input logic [31:0] expected [$], output logic [31:0] returned [$]);
+    int waited;
+    returned = {};
+    waited = 0;
+    while (ring_returned.size() < expected.size() && waited < 20000) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_returned.size() < expected.size()) begin
+      fail($sformatf("ring returned %0d of %0d frames", ring_returned.size(), expected.size()));
+    end
+    foreach (expected[i]) begin
+      if (ring_returned.size() == 0) begin
+        break;
+      end
+      returned.push_back(ring_returned.pop_front());
+    end
+    ring_in_flight = 0;
+  endtask
+
+  // Run a list of frames through the ring; writes and applies must come back taken and unchanged
+  task automatic ring_run(input logic [31:0] frames [$], output logic [31:0] returned [$]);
+    foreach (frames[i]) begin
+      ring_send_queue.push_back(frames[i]);
+    end
+    ring_collect(frames, returned);
+    foreach (returned[i]) begin
+      if (returned[i][31:28] != 4'hF) begin
+        fail($sformatf("ring frame %h came back as %h, not taken", frames[i], returned[i]));
+      end
+      else if (frames[i][27:26] != 2'(OP_READ) && returned[i][27:0] != frames[i][27:0]) begin
+        fail($sformatf("ring frame %h came back changed as %h", frames[i], returned[i]));
+      end
+    end
+  endtask
+
+  task automatic ring_write(input int node, input int address, input int data);
+    logic [31:0] frames [$];
+    logic [31:0] returned [$];
+    frames = '{ring_frame(node, OP_WRITE, address, data)};
+    ring_run(frames, returned);
+  endtask
+
+  task automatic ring_apply(input int node);
+    logic [31:0] frames [$];
+    logic [31:0] returned [$];
+    frames = '{ring_frame(node, OP_APPLY, 0, 0)};
+    ring_run(frames, returned);
+  endtask
+
+  task automatic ring_read(input int node, input int address, output int data);
+    logic [31:0] frames [$];
+    logic [31:0] returned [$];
+    frames = '{ring_frame(node, OP_READ, address, 0)};
+    ring_run(frames, returned);
+    data = (returned.size() > 0) ? int'(returned[0][15:0]) : -1;
+  endtask
+
+  // Wait until a node's apply is no longer pending (status bit 0)
+  task automatic ring_wait_applied(input int node);
+    int status;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(node, (node == 0) ? TOP_STATUS : PEER_STATUS, status);
+      tries++;
+    end while (status >= 0 && status[0] && tries < 40);
+    if (status < 0 || status[0]) begin
+      fail($sformatf("apply of ring node %0d still pending after %0d status reads", node, tries));
+    end
+    if (status >= 0 && status[1]) begin
+      fail($sformatf("ring node %0d reports a write refused while pending", node));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Message port
+  // ---------------------------------------------------------------------------------------------
+
+  logic [127:0] msg_in_queue [$];
+  logic [127:0] msg_first_queue [$];
+  bit msg_in_fire = 1'b0;
+  bit msg_in_pause = 1'b0;
+  longint msg_in_taken = 0;
+  longint msg_in_last_cycle = 0;
+  int msg_out_ready_percent = 100;
+
+  typedef struct {
+    longint cycle;
+    int peer;
+    int exchange;
+    int phase;
+    int magnitude;
+    bit aborted;
+    logic [63:0] t4;
+  } measurement_t;
+
+  typedef struct {
+    longint cycle;
+    int peer;
+    int address;
+    logic [63:0] word;
+  } corr_data_t;
+
+  typedef struct {
+    longint cycle;
+    int peer;
+    int address;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    logic [63:0] t4;
+  } ts_data_t;
+
+  typedef struct {
+    longint cycle;
+    int peer;
+    logic [47:0] word;
+  } correction_t;
+
+  measurement_t measurements [$];
+  corr_data_t corr_reads [$];
+  ts_data_t ts_reads [$];
+  correction_t corrections [$];
+  longint msg_out_beats = 0;
+
+  always @(posedge clk_core) begin
+    msg_in_fire = msg_in_valid && (msg_in_ready === 1'b1);
+  end
+
+  // Offer queued beats one after another; a beat is held until taken
+  initial begin : message_driver
+    forever begin
+      @(negedge clk_core);
+      if (msg_in_fire) begin
+        msg_in_valid = 1'b0;
+        msg_in_fire = 1'b0;
+        msg_in_taken++;
+        msg_in_last_cycle = core_cycle;
+      end
+      if (!msg_in_valid && msg_first_queue.size() > 0 && !msg_in_pause) begin
+        msg_in_data = msg_first_queue.pop_front();
+        msg_in_valid = 1'b1;
+      end
+      else if (!msg_in_valid && msg_in_queue.size() > 0 && !msg_in_pause) begin
+        msg_in_data = msg_in_queue.pop_front();
+        msg_in_valid = 1'b1;
+      end
+    end
+  end
+
+  initial begin : message_ready
+    forever begin
+      @(negedge clk_core);
+      msg_out_ready = ($urandom_range(1, 100) <= msg_out_ready_percent);
+    end
+  end
+
+  // Collect outbound beats and check that an offered beat is held until taken
+  initial begin : message_monitor
+    int pending_timestamp;
+    ts_data_t timestamp;
+    logic [127:0] held_data;
+    bit held;
+    pending_timestamp = 0;
+    held = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (held && core_rst_n && msg_out_valid !== 1'b1) begin
+        fail("msg_out_valid fell before its beat was taken");
+      end
+      if (held && core_rst_n && msg_out_valid === 1'b1 && msg_out_data !== held_data) begin
+        fail("msg_out_data changed while its beat waited for msg_out_ready");
+      end
+      held = 1'b0;
+      if (msg_out_valid === 1'b1 && !msg_out_ready) begin
+        held = 1'b1;
+        held_data = msg_out_data;
+      end
+      if (msg_out_valid === 1'b1 && msg_out_ready) begin
+        msg_out_beats++;
+        if (pending_timestamp == 2) begin
+          timestamp.t1 = msg_out_data[127:64];
+          timestamp.t2 = msg_out_data[63:0];
+          pending_timestamp = 1;
+        end
+        else if (pending_timestamp == 1) begin
+          timestamp.t3 = msg_out_data[127:64];
+          timestamp.t4 = msg_out_data[63:0];
+          ts_reads.push_back(timestamp);
+          pending_timestamp = 0;
+        end
+        else begin
+          case (msg_out_data[127:124])
+            TYPE_HEADER: begin
+              measurement_t measurement;
+              measurement.cycle = core_cycle;
+              measurement.peer = int'(msg_out_data[123:121]);
+              measurement.exchange = int'(msg_out_data[120:117]);
+              measurement.phase = int'(msg_out_data[116:101]);
+              measurement.magnitude = int'(msg_out_data[100:85]);
+              measurement.aborted = msg_out_data[84];
+              measurement.t4 = msg_out_data[63:0];
+              measurements.push_back(measurement);
+              if (measurement.aborted) begin
+                fail($sformatf("measurement beat for peer %0d marked aborted", measurement.peer));
+              end
+            end
+            TYPE_CORR_DATA: begin
+              corr_data_t data;
+              data.cycle = core_cycle;
+              data.peer = int'(msg_out_data[123:121]);
+              data.address = int'(msg_out_data[119:112]);
+              data.word = msg_out_data[63:0];
+              corr_reads.push_back(data);
+            end
+            TYPE_TS_DATA: begin
+              timestamp.cycle = core_cycle;
+              timestamp.peer = int'(msg_out_data[123:121]);
+              timestamp.address = int'(msg_out_data[117:112]);
+              pending_timestamp = 2;
+            end
+            default: begin
+              fail($sformatf("msg_out beat of unknown type %0d", msg_out_data[127:124]));
+            end
+          endcase
+        end
+      end
+      if (!core_rst_n) begin
+        pending_timestamp = 0;
+      end
+    end
+  end
+
+  // Collect correction words
+  always @(posedge clk_core) begin
+    if (corr_out_valid === 1'b1) begin
+      correction_t correction;
+      correction.cycle = core_cycle;
+      correction.peer = int'(corr_out_peer);
+      correction.word = corr_out_word;
+      corrections.push_back(correction);
+    end
+  end
+
+  // Check that no port offers or takes a transfer while its domain's reset is asserted
+  always @(posedge clk_core) begin
+    if (!core_rst_n && msg_in_ready !== 1'b0) begin
+      fail($sformatf("msg_in_ready is %b while core_rst_n is asserted", msg_in_ready));
+    end
+    if (!core_rst_n && msg_out_valid !== 1'b0) begin
+      fail("msg_out_valid is not low while core_rst_n is asserted");
+    end
+    if (!core_rst_n && corr_out_valid !== 1'b0) begin
+      fail("corr_out_valid is not low while core_rst_n is asserted");
+    end
+    if (core_rst_n && core_cycle > 200 && $isunknown({msg_in_ready, msg_out_valid, corr_out_valid})) begin
+      fail("a message or correction control output is unknown");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid is not low while ring_rst_n is asserted");
+    end
+  end
+
+  task automatic msg_send(input logic [127:0] beat);
+    msg_in_queue.push_back(beat);
+  endtask
+
+  // Wait until every queued beat has been taken (false on time-out)
+  task automatic msg_drain(input int limit, output bit done);
+    int waited;
+    waited = 0;
+    while ((msg_in_queue.size() > 0 || msg_first_queue.size() > 0 || msg_in_valid) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    done = (msg_in_queue.size() == 0 && !msg_in_valid);
+  endtask
+
+  function automatic logic [127:0] header_beat(int peer, int exchange, int phase, int magnitude, logic [63:0] t1);
+    logic [127:0] beat;
+    beat = '0;
+    beat[127:124] = TYPE_HEADER;
+    beat[123:121] = 3'(peer);
+    beat[120:117] = 4'(exchange);
+    beat[116:101] = 16'(phase);
+    beat[100:85] = 16'(magnitude);
+    beat[63:0] = t1;
+    return beat;
+  endfunction
+
+  function automatic logic [127:0] read_beat(int peer, int buffer, int address);
+    logic [127:0] beat;
+    beat = '0;
+    beat[127:124] = TYPE_READ;
+    beat[123:121] = 3'(peer);
+    beat[120] = 1'(buffer);
+    beat[119:112] = 8'(address);
+    return beat;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets and small helpers
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    #0.2;
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input real length_ns);
+    #0.2;
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(input int chain, input real length_ns);
+    rx_rst_n[chain] = 1'b0;
+    #(length_ns);
+    rx_rst_n[chain] = 1'b1;
+  endtask
+
+  // Load the time of day through the port (one-cycle strobe)
+  longint tod_load_cycle = -1;
+  logic [63:0] tod_loaded_value = '0;
+
+  task automatic tod_load(input logic [63:0] value);
+    @(negedge clk_core);
+    tod_in_time = value;
+    tod_in_strobe = 1'b1;
+    @(negedge clk_core);
+    tod_load_cycle = core_cycle;
+    tod_loaded_value = value;
+    tod_in_strobe = 1'b0;
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // Top datapath arithmetic (time of day, t4, differencing, servo)
+  // ---------------------------------------------------------------------------------------------
+
+  // Time of day history: each load or reset starts a segment at a known core cycle
+  typedef struct {
+    longint cycle;
+    logic [63:0] value;
+    int phase;
+    bit valid;
+    int epoch;
+  } tod_segment_t;
+
+  tod_segment_t tod_segments [$];
+  int tod_load_delay = 2;
+
+  function automatic logic [63:0] tod_advance(logic [63:0] value, int phase, longint cycles);
+    longint whole;
+    longint rest;
+    logic [63:0] result;
+    whole = cycles / 17;
+    rest = cycles % 17;
+    result = value + 64'(whole) * 64'd1048576;
+    /*verilator unroll_disable*/
+    for (longint i = 0; i < rest; i++) begin
+      result += CORE_STEP + ((((phase + i) % 17) != 16) ? 1 : 0);
+    end
+    return result;
+  endfunction
+
+  function automatic int tod_segment_index(longint cycle);
+    /*verilator unroll_disable*/
+      for (int i = tod_segments.size() - 1; i >= 0; i--) begin
+      if (tod_segments[i].cycle <= cycle) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] tod_at(longint cycle);
+    int i;
+    i = tod_segment_index(cycle);
+    if (i < 0) begin
+      return '0;
+    end
+    return tod_advance(tod_segments[i].value, tod_segments[i].phase, cycle - tod_segments[i].cycle);
+  endfunction
+
+  function automatic int epoch_at(longint cycle);
+    int i;
+    i = tod_segment_index(cycle);
+    return (i < 0) ? 0 : tod_segments[i].epoch;
+  endfunction
+
+  function automatic bit time_valid_at(longint cycle);
+    int i;
+    i = tod_segment_index(cycle);
+    return (i < 0) ? 1'b0 : tod_segments[i].valid;
+  endfunction
+
+  // Correction added to T_cmd: (count - L) x T_core + (lag - 1 + fraction - mu) x T_sample, one rounding
+  function automatic longint arrival_correction(int count, int lag, int fraction, int mu, int latency);
+    longint position;
+    longint scaled;
+    position = (longint'(lag) - 1) * 65536 + 2 * longint'(fraction);
+    scaled = longint'(count) * 64'sh0F0F0F0F0 - longint'(latency) * 64'sh0F0F0F0F0 + position * 133333
+             - longint'(mu) * 133333 + 32768;
+    return scaled >>> 16;
+  endfunction
+
+  function automatic longint saturate48(longint value);
+    if (value > 64'sh7FFF_FFFF_FFFF) begin
+      return 64'sh7FFF_FFFF_FFFF;
+    end
+    if (value < -64'sh8000_0000_0000) begin
+      return -64'sh8000_0000_0000;
+    end
+    return value;
+  endfunction
+
+  // Offset ((t2 - t1) - (t4 - t3)) / 2 from a 64-bit sum, floored and saturated to 48 bits
+  function automatic longint time_error(logic [63:0] t1, logic [63:0] t2, logic [63:0] t3, logic [63:0] t4);
+    logic [63:0] difference;
+    difference = t2 - t1 + t3 - t4;
+    return saturate48(longint'($signed(difference)) >>> 1);
+  endfunction
+
+  function automatic int phase_error(int peer_phase, int own_phase, bit choice);
+    logic [15:0] difference;
+    logic [15:0] error;
+    difference = 16'(peer_phase - own_phase);
+    error = 16'(($signed(difference) >>> 1) + (choice ? 32768 : 0));
+    return int'($signed(error));
+  endfunction
+
+  int kp_time = 0;
+  int ki_time = 0;
+  int kp_phase = 0;
+  int ki_phase = 0;
+  logic [7:0] half_turn = '0;
+  logic [7:0] half_turn_set = '0;
+  int cross_latency = 0;
+  longint time_integrator [PEERS];
+  longint phase_integrator [PEERS];
+
+  // PI update of one peer with gains in unsigned Q8.8; mu is centred at half a sample
+  function automatic longint saturate_wide(logic signed [95:0] value, int bits);
+    logic signed [95:0] high;
+    logic signed [95:0] low;
+    high = (96'sd1 <<< (bits - 1)) - 1;
+    low = -(96'sd1 <<< (bits - 1));
+    if (value > high) begin
+      return longint'(high);
+    end
+    if (value < low) begin
+      return longint'(low);
+    end
+    return longint'(value);
+  endfunction
+
+  function automatic void servo_update(input int peer, input longint error, input int phase_err, input bit phase_enable,
+                                       input int gain_kp_time, input int gain_ki_time, input int gain_kp_phase,
+                                       input int gain_ki_phase, output longint correction, output int mu);
+    logic signed [95:0] integrator;
+    logic signed [95:0] product;
+    logic signed [95:0] value;
+    integrator = 96'(signed'(time_integrator[peer]));
+    product = 96'(signed'(longint'(gain_kp_time + gain_ki_time))) * 96'(signed'(error));
+    correction = saturate_wide(integrator + (product >>> 8), 48);
+    product = 96'(signed'(longint'(gain_ki_time))) * 96'(signed'(error));
+    time_integrator[peer] = saturate_wide(integrator + (product >>> 8), 48);
+    mu = -1;
+    if (phase_enable) begin
+      value = 32768 + 96'(signed'(phase_integrator[peer]))
+              + ((96'(signed'(longint'(gain_kp_phase + gain_ki_phase))) * 96'(signed'(longint'(phase_err)))) >>> 8);
+      mu = (value < 0) ? 0 : (value > 65535) ? 65535 : int'(value);
+      value = 96'(signed'(phase_integrator[peer]))
+              + ((96'(signed'(longint'(gain_ki_phase))) * 96'(signed'(longint'(phase_err)))) >>> 8);
+      phase_integrator[peer] = saturate_wide(value, 16);
+    end
+  endfunction
+
+  // Check the bench's top arithmetic against the generated top vectors
+  task automatic check_top_vectors();
+    int steps;
+    int base;
+    logic [63:0] word [21];
+    longint correction;
+    int mu;
+    longint error;
+    int phase_err;
+    int mismatches;
+    logic [63:0] t4;
+    begin_case("bench top datapath arithmetic against tests/cases/top vectors");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8192; i++) begin
+      vector_words[i] = 'x;
+    end
+    $readmemh("tests/cases/top/datapath_exchanges.hex", vector_words);
+    if ($isunknown(vector_words[0])) begin
+      fail("tests/cases/top/datapath_exchanges.hex missing");
+    end
+    else begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < PEERS; k++) begin
+        time_integrator[k] = 0;
+        phase_integrator[k] = 0;
+      end
+      steps = int'(vector_words[0]);
+      mismatches = 0;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < steps; s++) begin
+        base = 1 + 21 * s;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 21; i++) begin
+          word[i] = vector_words[base + i];
+        end
+        if (word[0][6]) begin
+          t4 = word[8] + 64'(arrival_correction(int'(word[7][53:46]), int'(word[7][58:54]),
+                                                 int'($signed(word[7][31:16])), int'(word[9]), int'(word[10])));
+          if (t4 !== word[15]) begin
+            mismatches++;
+            $display("  step %0d: t4 %h, vector %h", s, t4, word[15]);
+          end
+        end
+        if (word[0][2]) begin
+          error = time_error(word[3], word[4], word[5], word[15]);
+          phase_err = phase_error(int'(word[6]), int'(word[7][15:0]), word[0][4]);
+          servo_update(int'(word[1]), error, phase_err, word[0][3], int'(word[11]), int'(word[12]), int'(word[13]),
+                       int'(word[14]), correction, mu);
+          if (48'(error) !== word[16][47:0] || 16'(phase_err) !== word[17][15:0]
+              || 48'(correction) !== word[18][47:0] || (mu >= 0) !== word[19][0]
+              || (mu >= 0 && 16'(mu) !== word[20][15:0])) begin
+            mismatches++;
+            $display("  step %0d: error %h phase %h correction %h mu %0d, vector %h %h %h %h", s, 48'(error),
+                     16'(phase_err), 48'(correction), mu, word[16], word[17], word[18], word[20]);
+          end
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("%0d of %0d top vector steps differ from the bench's arithmetic", mismatches, steps));
+      end
+      $display("  %0d top vector steps compared", steps);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8192; i++) begin
+      vector_words[i] = 'x;
+    end
+    $readmemh("tests/cases/top/datapath_tod.hex", vector_words);
+    if ($isunknown(vector_words[0])) begin
+      fail("tests/cases/top/datapath_tod.hex missing");
+    end
+    else begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < int'(vector_words[0]); c++) begin
+        if (tod_advance(vector_words[1 + 3 * c], 16, longint'(vector_words[2 + 3 * c])) !== vector_words[3 + 3 * c]) begin
+          fail($sformatf("time of day case %0d: bench %h, vector %h", c,
+                         tod_advance(vector_words[1 + 3 * c], 16, longint'(vector_words[2 + 3 * c])), vector_words[3 + 3 * c]));
+        end
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      time_integrator[k] = 0;
+      phase_integrator[k] = 0;
+    end
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Exchange scoreboard
+  // ---------------------------------------------------------------------------------------------
+
+  typedef struct {
+    bit valid;
+    int exchange;
+    int epoch;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    int phase;
+    longint cycle;
+  } message_hold_t;
+
+  typedef struct {
+    bit valid;
+    int exchange;
+    int epoch;
+    logic [63:0] t4;
+    int phase;
+    longint cycle;
+  } report_hold_t;
+
+  typedef struct {
+    logic [47:0] word;
+    bit phase_enabled;
+    int mu;
+    int exchange;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    logic [63:0] t4;
+    longint cycle;
+  } update_t;
+
+  typedef struct {
+    longint taken_cycle;
+    logic [127:0] data;
+  } taken_beat_t;
+
+  message_hold_t held_message [PEERS];
+  report_hold_t held_report [PEERS];
+  update_t expected_updates [PEERS][$];
+  update_t done_updates [PEERS][$];
+  taken_beat_t taken_beats [$];
+  int steering [PEERS];
+  int steering_before [PEERS];
+  int steering_history_value [PEERS][$];
+  longint steering_history_cycle [PEERS][$];
+  longint steering_cycle [PEERS];
+  bit engine_enabled = 1'b1;
+  longint unexpected_corrections = 0;
+  longint checked_corrections = 0;
+  longint last_correction_cycle [PEERS];
+
+  // Record every taken input beat for the scoreboard
+  always @(posedge clk_core) begin
+    if (msg_in_valid && msg_in_ready === 1'b1 && core_rst_n) begin
+      taken_beat_t beat;
+      beat.taken_cycle = core_cycle;
+      beat.data = msg_in_data;
+      taken_beats.push_back(beat);
+    end
+  end
+
+  task automatic scoreboard_reset();
+    /*verilator unroll_disable*/
+      for (int k = 0; k < PEERS; k++) begin
+      held_message[k].valid = 1'b0;
+      held_report[k].valid = 1'b0;
+      expected_updates[k] = {};
+      time_integrator[k] = 0;
+      phase_integrator[k] = 0;
+      steering[k] = 0;
+      steering_before[k] = 0;
+      steering_cycle[k] = core_cycle;
+      command_candidates[k] = {};
+      steering_history_value[k] = '{0};
+      windows[k] = {};
+      steering_history_cycle[k] = '{core_cycle};
+    end
+  endtask
+
+  // Start a new time-of-day segment at a reset (epoch 0, time invalid) or a load
+  task automatic tod_reset_segment(longint cycle);
+    tod_segment_t segment;
+    segment.cycle = cycle;
+    segment.value = '0;
+    segment.phase = 16;
+    segment.valid = 1'b0;
+    segment.epoch = 0;
+    tod_segments.push_back(segment);
+  endtask
+
+  task automatic tod_load_segment(longint cycle, logic [63:0] value);
+    tod_segment_t segment;
+    segment.cycle = cycle;
+    segment.value = value;
+    segment.phase = 16;
+    segment.valid = 1'b1;
+    segment.epoch = (tod_segments.size() > 0) ? (tod_segments[$].epoch + 1) % 256 : 1;
+    tod_segments.push_back(segment);
+  endtask
+
+  function automatic void try_match(int peer);
+    update_t update;
+    longint correction;
+    int mu;
+    if (!held_message[peer].valid || !held_report[peer].valid) begin
+      return;
+    end
+    if (held_message[peer].exchange != held_report[peer].exchange) begin
+      return;
+    end
+    if (held_message[peer].epoch != held_report[peer].epoch) begin
+      held_message[peer].valid = 1'b0;
+      held_report[peer].valid = 1'b0;
+      return;
+    end
+    update.exchange = held_message[peer].exchange;
+    update.t1 = held_message[peer].t1;
+    update.t2 = held_message[peer].t2;
+    update.t3 = held_message[peer].t3;
+    update.t4 = held_report[peer].t4;
+    servo_update(peer, time_error(update.t1, update.t2, update.t3, update.t4),
+                 phase_error(held_message[peer].phase, held_report[peer].phase, half_turn[peer]), half_turn_set[peer],
+                 kp_time, ki_time, kp_phase, ki_phase, correction, mu);
+    update.word = 48'(correction);
+    update.phase_enabled = half_turn_set[peer];
+    update.mu = (mu >= 0) ? mu : steering[peer];
+    update.cycle = core_cycle;
+    if (verbose) begin
+      $display("  expect peer %0d exchange %0d word %h mu %0d at cycle %0d (t4 %h)", peer, update.exchange, update.word,
+               update.mu, core_cycle, update.t4);
+    end
+    expected_updates[peer].push_back(update);
+    held_message[peer].valid = 1'b0;
+    held_report[peer].valid = 1'b0;
+  endfunction
+
+  // Feed taken message beats and measurements to the held registers, and check corrections
+  int header_pending = 0;
+  logic [127:0] header_data;
+  int measurements_seen = 0;
+
+  initial begin : exchange_engine
+    scoreboard_reset();
+    forever begin
+      @(negedge clk_core);
+      while (taken_beats.size() > 0) begin
+        taken_beat_t beat;
+        beat = taken_beats.pop_front();
+        if (header_pending) begin
+          int peer;
+          header_pending = 0;
+          peer = int'(header_data[123:121]);
+          held_message[peer].valid = 1'b1;
+          held_message[peer].exchange = int'(header_data[120:117]);
+          held_message[peer].phase = int'(header_data[116:101]);
+          held_message[peer].t1 = header_data[63:0];
+          held_message[peer].t2 = beat.data[127:64];
+          held_message[peer].t3 = beat.data[63:0];
+          held_message[peer].epoch = epoch_at(beat.taken_cycle);
+          held_message[peer].cycle = beat.taken_cycle;
+          if (engine_enabled) begin
+            try_match(peer);
+          end
+        end
+        else if (beat.data[127:124] == TYPE_HEADER) begin
+          header_pending = 1;
+          header_data = beat.data;
+        end
+      end
+      while (measurements_seen < measurements.size()) begin
+        measurement_t measurement;
+        measurement = measurements[measurements_seen];
+        measurements_seen++;
+        if (!time_valid_at(measurement.cycle - 12)) begin
+          continue;
+        end
+        held_report[measurement.peer].valid = 1'b1;
+        held_report[measurement.peer].exchange = measurement.exchange;
+        held_report[measurement.peer].phase = measurement.phase;
+        held_report[measurement.peer].t4 = measurement.t4;
+        held_report[measurement.peer].epoch = window_epoch(measurement.peer, measurement.cycle);
+        held_report[measurement.peer].cycle = measurement.cycle;
+        if (engine_enabled) begin
+          try_match(measurement.peer);
+        end
+      end
+      while (corrections.size() > 0) begin
+        correction_t correction;
+        correction = corrections.pop_front();
+        check_correction(correction);
+      end
+    end
+  end
+
+  // Epoch of a window's T_cmd, estimated from the measurement cycle (tests keep loads far away)
+  function automatic int window_epoch(int peer, longint measurement_cycle);
+    return epoch_at(measurement_cycle - 300);
+  endfunction
+
+  function automatic void check_correction(correction_t correction);
+    update_t expected;
+    int peer;
+    peer = correction.peer;
+    last_correction_cycle[peer] = correction.cycle;
+    if (expected_updates[peer].size() == 0) begin
+      unexpected_corrections++;
+      $display("CHECK FAIL [%s] at %0t ns: correction for peer %0d (word %h) that no exchange explains",
+               case_name, $realtime, peer, correction.word);
+      case_errors++;
+      total_errors++;
+      return;
+    end
+    expected = expected_updates[peer].pop_front();
+    checked_corrections++;
+    if (correction.word !== expected.word) begin
+      $display("CHECK FAIL [%s] at %0t ns: correction for peer %0d exchange %0d is %h, scoreboard %h",
+               case_name, $realtime, peer, expected.exchange, correction.word, expected.word);
+      case_errors++;
+      total_errors++;
+    end
+    expected.cycle = correction.cycle;
+    done_updates[peer].push_back(expected);
+    if (expected.phase_enabled) begin
+      steering_before[peer] = steering[peer];
+      steering[peer] = expected.mu;
+      steering_cycle[peer] = correction.cycle;
+      steering_history_value[peer].push_back(expected.mu);
+      steering_history_cycle[peer].push_back(correction.cycle);
+    end
+  endfunction
+
+  // Fail for every expected correction that did not arrive
+  task automatic check_no_expected_left(input string where);
+    /*verilator unroll_disable*/
+      for (int k = 0; k < PEERS; k++) begin
+      if (expected_updates[k].size() != 0) begin
+        fail($sformatf("%s: %0d expected corrections of peer %0d did not arrive (exchange %0d first)", where,
+                       expected_updates[k].size(), k, expected_updates[k][0].exchange));
+        expected_updates[k] = {};
+      end
+    end
+  endtask
+
+  // Send a peer message of one exchange: header and t2/t3 beat back to back
+  task automatic send_message(input int peer, input int exchange, input int phase, input logic [63:0] t1,
+                              input logic [63:0] t2, input logic [63:0] t3);
+    msg_first_queue.push_back(header_beat(peer, exchange, phase, 16'h1234, t1));
+    msg_first_queue.push_back({t2, t3});
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Window identification
+  // ---------------------------------------------------------------------------------------------
+
+  typedef struct {
+    bit found;
+    int peer;
+    int exchange;
+    longint start;
+    int mu;
+    bit newest_table;
+    window_result_t result;
+    logic [63:0] words [BUFFER_WORDS];
+    measurement_t measurement;
+  } window_record_t;
+
+  window_record_t windows [PEERS][$];
+  longint dropped_windows = 0;
+  longint windows_checked = 0;
+
+  // Read one correlation word over the message port
+  // Run read_corr_word in its own process so that the simulator builds its body once
+  int read_corr_word_peer;
+  int read_corr_word_address;
+  logic [63:0] read_corr_word_word;
+  bit read_corr_word_ok;
+  int read_corr_word_requests = 0;
+  bit read_corr_word_lock = 1'b0;
+  int read_corr_word_served = 0;
+
+  initial begin
+    forever begin
+      wait (read_corr_word_requests != read_corr_word_served);
+      read_corr_word_job(read_corr_word_peer, read_corr_word_address, read_corr_word_word, read_corr_word_ok);
+      read_corr_word_served++;
+    end
+  end
+
+  task automatic read_corr_word(input int peer, input int address, output logic [63:0] word, output bit ok);
+    while (read_corr_word_lock) begin
+      @(posedge clk_core);
+    end
+    read_corr_word_lock = 1'b1;
+    read_corr_word_peer = peer;
+    read_corr_word_address = address;
+    read_corr_word_requests++;
+    wait (read_corr_word_served == read_corr_word_requests);
+    word = read_corr_word_word;
+    ok = read_corr_word_ok;
+    read_corr_word_lock = 1'b0;
+  endtask
+
+  task automatic read_corr_word_job(input int peer, input int address, output logic [63:0] word, output bit ok);
+    int waited;
+    bit found;
+    msg_send(read_beat(peer, 0, address));
+    waited = 0;
+    found = 1'b0;
+    while (!found && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+      foreach (corr_reads[i]) begin
+        if (corr_reads[i].peer == peer && corr_reads[i].address == address) begin
+          word = corr_reads[i].word;
+          corr_reads.delete(i);
+          found = 1'b1;
+          break;
+        end
+      end
+    end
+    ok = found;
+  endtask
+
+  // Run read_ts_word in its own process so that the simulator builds its body once
+  int read_ts_word_peer;
+  int read_ts_word_exchange;
+  ts_data_t read_ts_word_data;
+  bit read_ts_word_ok;
+  int read_ts_word_requests = 0;
+  bit read_ts_word_lock = 1'b0;
+  int read_ts_word_served = 0;
+
+  initial begin
+    forever begin
+      wait (read_ts_word_requests != read_ts_word_served);
+      read_ts_word_job(read_ts_word_peer, read_ts_word_exchange, read_ts_word_data, read_ts_word_ok);
+      read_ts_word_served++;
+    end
+  end
+
+  task automatic read_ts_word(input int peer, input int exchange, output ts_data_t data, output bit ok);
+    while (read_ts_word_lock) begin
+      @(posedge clk_core);
+    end
+    read_ts_word_lock = 1'b1;
+    read_ts_word_peer = peer;
+    read_ts_word_exchange = exchange;
+    read_ts_word_requests++;
+    wait (read_ts_word_served == read_ts_word_requests);
+    data = read_ts_word_data;
+    ok = read_ts_word_ok;
+    read_ts_word_lock = 1'b0;
+  endtask
+
+  task automatic read_ts_word_job(input int peer, input int exchange, output ts_data_t data, output bit ok);
+    int waited;
+    bit found;
+    int address;
+    address = ((peer % 4) << 4) | exchange;
+    msg_send(read_beat(peer, 1, address));
+    waited = 0;
+    found = 1'b0;
+    while (!found && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+      foreach (ts_reads[i]) begin
+        if (ts_reads[i].peer == peer && ts_reads[i].address == address) begin
+          data = ts_reads[i];
+          ts_reads.delete(i);
+          found = 1'b1;
+          break;
+        end
+      end
+    end
+    ok = found;
+  endtask
+
+  // Lag 0 sums of a candidate window, a quick filter before the full model
+  function automatic void quick_lag0(input int chain, input longint start, input int mu, input bit newest,
+                                     output longint sum_i, output longint sum_q);
+    longint x_i [4];
+    longint x_q [4];
+    longint out_i;
+    longint out_q;
+    longint c;
+    longint d;
+    sum_i = 0;
+    sum_q = 0;
+    x_i = '{0, 0, 0, 0};
+    x_q = '{0, 0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int n = 0; n < REF_LENGTH; n++) begin
+      x_i[3] = x_i[2];
+      x_i[2] = x_i[1];
+      x_i[1] = x_i[0];
+      x_i[0] = sample_i(rx_log[chain][(start + n) & LOG_MASK]);
+      x_q[3] = x_q[2];
+      x_q[2] = x_q[1];
+      x_q[1] = x_q[0];
+      x_q[0] = sample_q(rx_log[chain][(start + n) & LOG_MASK]);
+      out_i = interp_channel(x_i[0], x_i[1], x_i[2], x_i[3], mu);
+      out_q = interp_channel(x_q[0], x_q[1], x_q[2], x_q[3], mu);
+      c = signed_nibble(newest ? reference_table[chain][n][7:4] : reference_previous[chain][n][7:4]);
+      d = signed_nibble(newest ? reference_table[chain][n][3:0] : reference_previous[chain][n][3:0]);
+      sum_i += out_i * c + out_q * d;
+      sum_q += out_q * c - out_i * d;
+    end
+  endfunction
+
+  // Find the window start and steering that reproduce the correlation words
+  function automatic void search_window(input int chain, input logic [63:0] words [BUFFER_WORDS], input int mu_candidates [$],
+                                        input longint first, input longint last, inout window_record_t record);
+    search_table(chain, words, mu_candidates, first, last, 1'b1, record);
+    if (!record.found) begin
+      search_table(chain, words, mu_candidates, first, last, 1'b0, record);
+    end
+  endfunction
+
+  function automatic void search_table(input int chain, input logic [63:0] words [BUFFER_WORDS], input int mu_candidates [$],
+                                       input longint first, input longint last, input bit newest,
+                                       inout window_record_t record);
+    longint sum_i;
+    longint sum_q;
+    logic [31:0] samples [WINDOW_LENGTH];
+    window_result_t result;
+    bit same;
+    record.found = 1'b0;
+    foreach (mu_candidates[m]) begin
+      /*verilator unroll_disable*/
+      for (longint start = last; start >= first && !record.found; start--) begin
+        quick_lag0(chain, start, mu_candidates[m], newest, sum_i, sum_q);
+        if ({32'(sum_i), 32'(sum_q)} == words[0]) begin
+          chain_window(chain, start, samples);
+          run_window(samples, newest ? reference_table[chain] : reference_previous[chain], mu_candidates[m], result);
+          same = 1'b1;
+          /*verilator unroll_disable*/
+          for (int lag = 0; lag < LAGS; lag++) begin
+            if (lag_word(result, lag) !== words[lag]) begin
+              same = 1'b0;
+            end
+          end
+          if (same) begin
+            record.found = 1'b1;
+            record.start = start;
+            record.mu = mu_candidates[m];
+            record.result = result;
+            record.newest_table = newest;
+          end
+        end
+      end
+      if (record.found) begin
+        break;
+      end
+    end
+  endfunction
+
+  // Report the candidate window that matches the most words, under both tables and shifted by one lag
+  task automatic diagnose_window(input int chain, input logic [63:0] words [BUFFER_WORDS], input longint first,
+                                 input longint last);
+    logic [31:0] samples [WINDOW_LENGTH];
+    window_result_t result;
+    int best;
+    int best_shifted;
+    longint best_start;
+    int same;
+    int shifted;
+    best = -1;
+    best_shifted = -1;
+    best_start = -1;
+    for (longint start = first; start <= last; start++) begin
+      chain_window(chain, start, samples);
+      run_window(samples, reference_table[chain], 0, result);
+      same = 0;
+      shifted = 0;
+      for (int lag = 0; lag < LAGS; lag++) begin
+        same += (lag_word(result, lag) === words[lag]);
+        shifted += (lag > 0 && lag_word(result, lag) === words[lag - 1]);
+      end
+      if (same > best) begin
+        best = same;
+        best_start = start;
+        for (int lag = 0; lag < LAGS; lag++) begin
+          if (lag_word(result, lag) !== words[lag]) begin
+            $display("  diagnosis: start %0d, lag %0d reads %h, model %h", start, lag, words[lag], lag_word(result, lag));
+          end
+        end
+      end
+      if (shifted > best_shifted) begin
+        best_shifted = shifted;
+      end
+    end
+    $display("  diagnosis: best window start %0d matches %0d of %0d words; shifted by one lag at most %0d", best_start,
+             best, LAGS, best_shifted);
+  endtask
+
+  // Identify the window behind a measurement and check its beat against the model
+  task automatic identify_window(input measurement_t measurement, output window_record_t record);
+    bit ok;
+    int mu_candidates [$];
+    longint first;
+    longint last;
+    real measurement_ps;
+    record.peer = measurement.peer;
+    record.exchange = measurement.exchange;
+    record.measurement = measurement;
+    record.found = 1'b0;
+    /*verilator unroll_disable*/
+    for (int lag = 0; lag < BUFFER_WORDS; lag++) begin
+      read_corr_word(measurement.peer, (measurement.exchange << 4) | lag, record.words[lag], ok);
+      if (!ok) begin
+        fail($sformatf("no read data for correlation word %0d of peer %0d event %0d", lag, measurement.peer,
+                       measurement.exchange));
+        return;
+      end
+    end
+    measurement_ps = measurement_time_ps(measurement);
+    first = sample_at_or_after(measurement.peer, measurement_ps - 3000.0 * core_period_ns * 1000.0);
+    last = sample_at_or_after(measurement.peer, measurement_ps - 170.0 * core_period_ns * 1000.0);
+    if (first < 0) begin
+      first = 0;
+    end
+    if (last < 0) begin
+      last = rx_count[measurement.peer] - WINDOW_LENGTH;
+    end
+    // Steering values in force while the window could have been commanded, newest first
+    mu_candidates = {};
+    for (int i = steering_history_value[measurement.peer].size() - 1; i >= 0; i--) begin
+      mu_candidates.push_back(steering_history_value[measurement.peer][i]);
+      if (steering_history_cycle[measurement.peer][i] < measurement.cycle - 700) begin
+        break;
+      end
+    end
+    if (verbose) begin
+      mu_candidates.push_back(0);
+      mu_candidates.push_back(32768);
+    end
+    search_window(measurement.peer, record.words, mu_candidates, first, last, record);
+    windows_checked++;
+    if (verbose) begin
+      $display("  identify peer %0d event %0d at cycle %0d: found %0d start %0d mu %h lag %0d fraction %0d t4 %h", measurement.peer,
+               measurement.exchange, measurement.cycle, record.found, record.start, record.mu, record.result.peak_lag,
+               record.result.fraction, measurement.t4);
+    end
+    if (!record.found) begin
+      dropped_windows++;
+      $display("  correlation words read: %h %h %h %h ...", record.words[0], record.words[1], record.words[2],
+               record.words[3]);
+      if (verbose) begin
+        diagnose_window(measurement.peer, record.words, first, last);
+      end
+      fail($sformatf("peer %0d event %0d: no run of consecutive samples with srv_mu %h or %h reproduces the correlation words (lost or repeated sample, wrong steering or wrong buffer word)",
+                     measurement.peer, measurement.exchange, steering[measurement.peer],
+                     steering_before[measurement.peer]));
+      return;
+    end
+    // A steering value written well before the command must be the one used
+    for (int i = steering_history_value[measurement.peer].size() - 1; i >= 0; i--) begin
+      if (steering_history_cycle[measurement.peer][i] < measurement.cycle - 420) begin
+        if (record.mu != steering_history_value[measurement.peer][i]) begin
+          fail($sformatf("peer %0d event %0d ran with srv_mu %h; %h was written %0d cycles before its measurement",
+                         measurement.peer, measurement.exchange, record.mu, steering_history_value[measurement.peer][i],
+                         measurement.cycle - steering_history_cycle[measurement.peer][i]));
+        end
+        break;
+      end
+    end
+    // Words beyond the lag count are written zero
+    /*verilator unroll_disable*/
+    for (int lag = LAGS; lag < BUFFER_WORDS; lag++) begin
+      if (record.words[lag] !== '0) begin
+        fail($sformatf("peer %0d event %0d: buffer word %0d beyond the %0d lags is %h, not zero", measurement.peer,
+                       measurement.exchange, lag, LAGS, record.words[lag]));
+      end
+    end
+    if (measurement.phase != record.result.phase) begin
+      fail($sformatf("peer %0d event %0d: measurement phase %h, model %h", measurement.peer, measurement.exchange,
+                     measurement.phase, record.result.phase));
+    end
+    if (measurement.magnitude != record.result.magnitude) begin
+      fail($sformatf("peer %0d event %0d: measurement magnitude %h, model %h", measurement.peer,
+                     measurement.exchange, measurement.magnitude, record.result.magnitude));
+    end
+    check_t4(record);
+    windows[measurement.peer].push_back(record);
+  endtask
+
+  function automatic real measurement_time_ps(measurement_t measurement);
+    return core_edge_ns * 1000.0 - (core_cycle - measurement.cycle) * core_period_ns * 1000.0;
+  endfunction
+
+  // Core cycle whose rising edge is the last at or before a time (ps)
+  function automatic longint cycle_at_ps(real time_ps);
+    return core_cycle - longint'($ceil((core_edge_ns * 1000.0 - time_ps) / (core_period_ns * 1000.0)));
+  endfunction
+
+  // Time of day of an instant between core edges, as a real number of units
+  function automatic real tod_real_at_ps(real time_ps);
+    longint cycle;
+    real edge_ps;
+    cycle = cycle_at_ps(time_ps);
+    edge_ps = core_edge_ns * 1000.0 - (core_cycle - cycle) * core_period_ns * 1000.0;
+    return real'(tod_at(cycle)) + (time_ps - edge_ps) / (core_period_ns * 1000.0) * CORE_UNITS;
+  endfunction
+
+  // t4 must be T_cmd + the model's correction for one command cycle c0 and count, with the first
+  // tagged read c1 = c0 + count a few cycles after the first window sample's capture edge, and c0 on
+  // the peer's slot grid (the candidates of consecutive windows must differ by whole slot periods).
+  longint command_candidates [PEERS][$];
+  int crossing_min = 1000;
+  int crossing_max = -1000;
+  bit t4_check_enabled = 1'b1;
+
+  function automatic void forget_slot_grid();
+    /*verilator unroll_disable*/
+      for (int k = 0; k < PEERS; k++) begin
+      command_candidates[k] = {};
+    end
+  endfunction
+
+  function automatic void check_t4(input window_record_t record);
+    real first_ps;
+    longint capture_cycle;
+    longint c0;
+    longint candidates [$];
+    longint kept [$];
+    int delays [$];
+    logic [63:0] t4;
+    first_ps = rx_capture_ps[record.peer][record.start & LOG_MASK];
+    capture_cycle = cycle_at_ps(first_ps);
+    if (!t4_check_enabled || !time_valid_at(capture_cycle - 300) || epoch_at(capture_cycle - 300) != epoch_at(capture_cycle)) begin
+      command_candidates[record.peer] = {};
+      return;
+    end
+    /*verilator unroll_disable*/
+    for (longint c1 = capture_cycle + 1; c1 <= capture_cycle + 12; c1++) begin
+      /*verilator unroll_disable*/
+      for (int count = 0; count < 256; count++) begin
+        c0 = c1 - count;
+        t4 = tod_at(c0) + 64'(arrival_correction(count, record.result.peak_lag, record.result.fraction, record.mu,
+                                                  cross_latency));
+        if (t4 == record.measurement.t4) begin
+          if (verbose) begin
+            $display("  t4 of peer %0d event %0d fits command cycle %0d, count %0d, first read %0d cycles after capture",
+                     record.peer, record.exchange, c0, count, c1 - capture_cycle);
+          end
+          candidates.push_back(c0);
+          delays.push_back(int'(c1 - capture_cycle));
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      $display("CHECK FAIL [%s] at %0t ns: peer %0d event %0d: t4 %h is not T_cmd + the correction for any command cycle and count with the first read 1 to 12 cycles after the first sample's capture",
+               case_name, $realtime, record.peer, record.exchange, record.measurement.t4);
+      case_errors++;
+      total_errors++;
+      command_candidates[record.peer] = {};
+      return;
+    end
+    kept = {};
+    foreach (candidates[i]) begin
+      if (command_candidates[record.peer].size() == 0) begin
+        kept.push_back(candidates[i]);
+      end
+      else begin
+        foreach (command_candidates[record.peer][j]) begin
+          if ((candidates[i] - command_candidates[record.peer][j]) % slot_period == 0) begin
+            kept.push_back(candidates[i]);
+            break;
+          end
+        end
+      end
+    end
+    if (kept.size() == 0) begin
+      $display("CHECK FAIL [%s] at %0t ns: peer %0d event %0d: no command cycle fits both t4 and the slot grid of the peer's earlier windows",
+               case_name, $realtime, record.peer, record.exchange);
+      case_errors++;
+      total_errors++;
+      kept = candidates;
+    end
+    command_candidates[record.peer] = kept;
+    foreach (delays[i]) begin
+      if (delays[i] < crossing_min) begin
+        crossing_min = delays[i];
+      end
+      if (delays[i] > crossing_max) begin
+        crossing_max = delays[i];
+      end
+    end
+  endfunction
+
+  // Identify every new measurement in the background
+  bit identify_enabled = 1'b1;
+  int identified_seen = 0;
+  int identify_busy = 0;
+
+  initial begin : identifier
+    forever begin
+      @(negedge clk_core);
+      while (identify_enabled && identified_seen < measurements.size()) begin
+        automatic measurement_t measurement = measurements[identified_seen];
+        identified_seen++;
+        identify_busy++;
+        fork
+          begin
+            window_record_t record;
+            identify_window(measurement, record);
+            identify_busy--;
+          end
+        join_none
+      end
+    end
+  end
+
+  task automatic wait_identified(input int limit);
+    int waited;
+    waited = 0;
+    while ((identify_busy > 0 || (identify_enabled && identified_seen < measurements.size())) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (identify_busy > 0) begin
+      fail("window identification did not finish");
+    end
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // Configuration
+  // ---------------------------------------------------------------------------------------------
+
+  int slot_period = 4096;
+  int slot_offset [PEERS];
+  logic [7:0] peer_enable = '0;
+  logic [7:0] peer_ctrl = '0;
+  logic [7:0] reference_previous [PEERS][REF_LENGTH];
+  int reference_seed = 1;
+
+  // Draw a new random reference table for a peer (the old one is kept for the apply checks)
+  task automatic new_reference(input int peer);
+    int value_i;
+    int value_q;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < REF_LENGTH; n++) begin
+      reference_previous[peer][n] = reference_table[peer][n];
+      value_i = $urandom_range(0, 15);
+      value_q = $urandom_range(0, 15);
+      reference_table[peer][n] = {4'(value_i), 4'(value_q)};
+    end
+  endtask
+
+  function automatic void reference_frames(input int peer, inout logic [31:0] frames [$]);
+    /*verilator unroll_disable*/
+      for (int a = 0; a < REF_LENGTH / 2; a++) begin
+      frames.push_back(ring_frame(peer + 1, OP_WRITE, a, {reference_table[peer][2 * a + 1], reference_table[peer][2 * a]}));
+    end
+  endfunction
+
+  // Write reference tables and ctrl of the peers in a mask, then apply and confirm each apply
+  // Run configure_peers in its own process so that the simulator builds its body once
+  logic [7:0] configure_peers_mask;
+  bit configure_peers_tables;
+  int configure_peers_requests = 0;
+  bit configure_peers_lock = 1'b0;
+  int configure_peers_served = 0;
+
+  initial begin
+    forever begin
+      wait (configure_peers_requests != configure_peers_served);
+      configure_peers_job(configure_peers_mask, configure_peers_tables);
+      configure_peers_served++;
+    end
+  end
+
+  task automatic configure_peers(input logic [7:0] mask, input bit tables);
+    while (configure_peers_lock) begin
+      @(posedge clk_core);
+    end
+    configure_peers_lock = 1'b1;
+    configure_peers_mask = mask;
+    configure_peers_tables = tables;
+    configure_peers_requests++;
+    wait (configure_peers_served == configure_peers_requests);
+    configure_peers_lock = 1'b0;
+  endtask
+
+  task automatic configure_peers_job(input logic [7:0] mask, input bit tables);
+    logic [31:0] frames [$];
+    logic [31:0] returned [$];
+    frames = {};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      if (mask[k]) begin
+        if (tables) begin
+          reference_frames(k, frames);
+        end
+        frames.push_back(ring_frame(k + 1, OP_WRITE, PEER_CTRL, peer_ctrl[k]));
+      end
+    end
+    ring_run(frames, returned);
+    frames = {};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      if (mask[k]) begin
+        frames.push_back(ring_frame(k + 1, OP_APPLY, 0, 0));
+      end
+    end
+    ring_run(frames, returned);
+    repeat (64) @(posedge ring_clk);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      if (mask[k]) begin
+        ring_wait_applied(k + 1);
+      end
+    end
+  endtask
+
+  // Write every top register from the bench's values, apply and confirm
+  // Run configure_top in its own process so that the simulator builds its body once
+
+  int configure_top_requests = 0;
+  bit configure_top_lock = 1'b0;
+  int configure_top_served = 0;
+
+  initial begin
+    forever begin
+      wait (configure_top_requests != configure_top_served);
+      configure_top_job();
+      configure_top_served++;
+    end
+  end
+
+  task automatic configure_top();
+    while (configure_top_lock) begin
+      @(posedge clk_core);
+    end
+    configure_top_lock = 1'b1;
+    configure_top_requests++;
+    wait (configure_top_served == configure_top_requests);
+    configure_top_lock = 1'b0;
+  endtask
+
+  task automatic configure_top_job();
+    logic [31:0] frames [$];
+    logic [31:0] returned [$];
+    frames = {};
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_SLOT_PERIOD, slot_period));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      frames.push_back(ring_frame(0, OP_WRITE, TOP_SLOT_OFFSET + k, slot_offset[k]));
+    end
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_PEER_ENABLE, peer_enable));
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_CROSS_LATENCY, cross_latency));
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_KP_TIME, kp_time));
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_KI_TIME, ki_time));
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_KP_PHASE, kp_phase));
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_KI_PHASE, ki_phase));
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_HALF_TURN, half_turn));
+    frames.push_back(ring_frame(0, OP_WRITE, TOP_HALF_TURN_SET, half_turn_set));
+    frames.push_back(ring_frame(0, OP_APPLY, 0, 0));
+    ring_run(frames, returned);
+    repeat (64) @(posedge ring_clk);
+    ring_wait_applied(0);
+    forget_slot_grid();
+  endtask
+
+  // Reset every domain together and start the scoreboard afresh
+  task automatic bring_up();
+    #0.2;
+    core_rst_n = 1'b0;
+    #0.2;
+    ring_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tod_reset_segment(core_cycle);
+    #(60.0 + $urandom_range(0, 1000) / 100.0);
+    rx_rst_n = '1;
+    #($urandom_range(0, 300) / 100.0);
+    ring_rst_n = 1'b1;
+    #($urandom_range(0, 300) / 100.0);
+    core_rst_n = 1'b1;
+    scoreboard_reset();
+    repeat (12) @(posedge ring_clk);
+  endtask
+
+  // Load the time of day and record the segment that it starts
+  task automatic load_time(input logic [63:0] value);
+    longint strobe_cycle;
+    @(negedge clk_core);
+    tod_in_time = value;
+    tod_in_strobe = 1'b1;
+    strobe_cycle = core_cycle + 1;
+    @(negedge clk_core);
+    tod_in_strobe = 1'b0;
+    tod_load_segment(strobe_cycle + tod_load_delay - 1, value);
+  endtask
+
+  // Standard start: all domains reset, time loaded, the peers in a mask configured and enabled
+  task automatic standard_start(input logic [7:0] mask, input int period, input int first_offset, input int offset_step);
+    int rank;
+    bring_up();
+    rank = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      new_reference(k);
+      slot_offset[k] = first_offset + rank * offset_step;
+      if (mask[k]) begin
+        rank++;
+      end
+    end
+    peer_ctrl = mask;
+    peer_enable = mask;
+    slot_period = period;
+    load_time(64'h0000_1000_0000_0000);
+    configure_peers(mask, 1'b1);
+    configure_top();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Exchange helpers
+  // ---------------------------------------------------------------------------------------------
+
+  int next_exchange [PEERS];
+  longint peer_offset_units [PEERS];
+  longint path_delay_units = 64'd100 * 65536;
+
+  // First-sample time (ps) and exchange number of a peer's first window after a time, counted in
+  // slot periods from its last identified window
+  function automatic void predict_window(input int peer, input real after_ps, output real window_ps, output int exchange);
+    real step_ps;
+    window_ps = -1.0;
+    exchange = -1;
+    if (windows[peer].size() == 0) begin
+      return;
+    end
+    window_ps = rx_capture_ps[peer][windows[peer][$].start & LOG_MASK];
+    exchange = windows[peer][$].exchange;
+    step_ps = slot_period * core_period_ns * 1000.0;
+    while (window_ps <= after_ps) begin
+      window_ps += step_ps;
+      exchange = (exchange + 1) % 16;
+    end
+  endfunction
+
+  function automatic real predict_window_ps(int peer, real after_ps);
+    real window_ps;
+    int exchange;
+    predict_window(peer, after_ps, window_ps, exchange);
+    return window_ps;
+  endfunction
+
+  // Place a symbol so that a window at least 350 cycles ahead sees its peak near a chosen lag
+  task automatic place_in_window(input int peer, input real lag_position, input real gain, input real phase_turns,
+                                 output real symbol_ps, output int exchange);
+    real window_ps;
+    wait_identified(4000);
+    predict_window(peer, $realtime * 1000.0 + 350.0 * core_period_ns * 1000.0, window_ps, exchange);
+    symbol_ps = -1.0;
+    if (window_ps > 0.0) begin
+      symbol_ps = window_ps + (lag_position * LAGS / 16.0 - 1.0) * RX_PERIOD_PS;
+      place_symbol(peer, symbol_ps, gain, phase_turns);
+    end
+  endtask
+
+  task automatic place_in_next_window(input int peer, input real lag_position, input real gain, input real phase_turns,
+                                      output real symbol_ps);
+    int exchange;
+    place_in_window(peer, lag_position, gain, phase_turns, symbol_ps, exchange);
+  endtask
+
+  // Timestamps of an exchange around an expected t4, with the peer's offset and a fixed path delay
+  task automatic exchange_times(input int peer, input logic [63:0] t4, output logic [63:0] t1, output logic [63:0] t2,
+                                output logic [63:0] t3);
+    t3 = t4 - path_delay_units + peer_offset_units[peer];
+    t2 = t3 - 64'd50000 * 65536 / 1000;
+    t1 = t2 - peer_offset_units[peer] - path_delay_units;
+  endtask
+
+  // Wait until a peer has produced a number of measurements in total
+  task automatic wait_measurements(input int peer, input int total, input int limit, output bit ok);
+    int waited;
+    int count;
+    waited = 0;
+    ok = 1'b0;
+    while (waited < limit) begin
+      count = 0;
+      foreach (measurements[i]) begin
+        if (measurements[i].peer == peer) begin
+          count++;
+        end
+      end
+      if (count >= total) begin
+        ok = 1'b1;
+        break;
+      end
+      repeat (8) @(posedge clk_core);
+      waited += 8;
+    end
+  endtask
+
+  function automatic int measurement_count(int peer);
+    int count;
+    count = 0;
+    foreach (measurements[i]) begin
+      if (measurements[i].peer == peer) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int last_measurement(int peer);
+    /*verilator unroll_disable*/
+      for (int i = measurements.size() - 1; i >= 0; i--) begin
+      if (measurements[i].peer == peer) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Wait for the scoreboard to drain: no expected correction left and no identification running
+  task automatic settle(input int limit);
+    int waited;
+    bit pending;
+    waited = 0;
+    while ((msg_first_queue.size() > 0 || msg_in_valid) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    repeat (4) @(posedge clk_core);
+    do begin
+      @(posedge clk_core);
+      waited++;
+      pending = (identify_busy > 0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < PEERS; k++) begin
+        if (expected_updates[k].size() > 0) begin
+          pending = 1'b1;
+        end
+      end
+    end while (pending && waited < limit);
+    wait_identified(2000);
+    check_no_expected_left("settle");
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // Figures
+  // ---------------------------------------------------------------------------------------------
+
+  longint figure_peer_update = -1;
+  longint figure_report_to_correction = -1;
+  longint figure_report_to_correction_low = -1;
+  longint figure_message_to_correction = -1;
+
+  // Find the correction of a peer's exchange among the checked updates
+  function automatic longint correction_cycle_of(int peer, int exchange, longint after_cycle);
+    foreach (done_updates[peer][i]) begin
+      if (done_updates[peer][i].exchange == exchange && done_updates[peer][i].cycle > after_cycle) begin
+        return done_updates[peer][i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // test=workload
+  // ---------------------------------------------------------------------------------------------
+
+  // Run one round: symbols in every enabled peer's next window; messages before (held) or right after
+  // each measurement
+  task automatic workload_round(input logic [7:0] mask, input bit message_first, input string label);
+    int earlier [PEERS];
+    int exchange [PEERS];
+    real symbol_ps;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    logic [7:0] waiting;
+    int index;
+    int waited;
+    wait_identified(4000);
+    for (int k = 0; k < PEERS; k++) begin
+      earlier[k] = measurement_count(k);
+      exchange[k] = -1;
+      if (mask[k]) begin
+        place_in_window(k, 7.0 + $urandom_range(0, 100) / 100.0, 1500.0, $urandom_range(0, 999) / 1000.0, symbol_ps,
+                        exchange[k]);
+        if (message_first && exchange[k] >= 0) begin
+          exchange_times(k, 64'(longint'(tod_real_at_ps(symbol_ps))), t1, t2, t3);
+          send_message(k, exchange[k], $urandom_range(0, 65535), t1, t2, t3);
+        end
+      end
+    end
+    waiting = mask;
+    waited = 0;
+    while (waiting != 0 && waited < 4 * slot_period + 2000) begin
+      @(posedge clk_core);
+      waited++;
+      for (int k = 0; k < PEERS; k++) begin
+        if (waiting[k] && measurement_count(k) > earlier[k]) begin
+          index = last_measurement(k);
+          earlier[k] = measurement_count(k);
+          if (exchange[k] < 0 || measurements[index].exchange == exchange[k]) begin
+            waiting[k] = 1'b0;
+            if (!message_first) begin
+              exchange_times(k, measurements[index].t4, t1, t2, t3);
+              send_message(k, measurements[index].exchange, $urandom_range(0, 65535), t1, t2, t3);
+            end
+          end
+        end
+      end
+    end
+    if (waiting != 0) begin
+      fail($sformatf("%s: no measurement from peers %b", label, waiting));
+    end
+    settle(4000);
+  endtask
+
+  task automatic test_workload();
+    int index;
+    longint correction;
+    longint burst [$];
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    int rounds;
+    check_model_vectors();
+    check_top_vectors();
+
+    begin_case("workload: all eight peers configured over the ring and enabled");
+    kp_time = 16'h0080;
+    ki_time = 16'h0010;
+    kp_phase = 16'h0040;
+    ki_phase = 16'h0008;
+    half_turn = 8'h00;
+    half_turn_set = 8'hFF;
+    cross_latency = nominal_cross_latency;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      peer_offset_units[k] = (k + 1) * 64'd3000 - 64'd12000;
+    end
+    standard_start(8'hFF, 1024, 300, 40);
+    end_case();
+
+    begin_case("workload: first windows of every chain, report before message");
+    workload_round(8'hFF, 1'b0, "first round");
+    end_case();
+
+    // Messages held first: each report's update meets no contention
+    rounds = 3;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < rounds; r++) begin
+      begin_case($sformatf("workload: round %0d, symbol in every window, message before report", r + 1));
+      workload_round(8'hFF, 1'b1, "message-first round");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < PEERS; k++) begin
+        index = last_measurement(k);
+        if (index >= 0) begin
+          correction = correction_cycle_of(k, measurements[index].exchange, measurements[index].cycle - 100);
+          if (correction < 0) begin
+            fail($sformatf("no correction for peer %0d exchange %0d", k, measurements[index].exchange));
+          end
+          else begin
+            // The summary enters the top at least 7 cycles before its measurement beat leaves
+            // (input register and decode 2, hand-off 1, t4 3, output register 1), so this is a lower bound
+            if (correction - measurements[index].cycle + 7 > figure_report_to_correction_low) begin
+              figure_report_to_correction_low = correction - measurements[index].cycle + 7;
+            end
+            report_latency_bound(k, index, correction);
+          end
+        end
+      end
+      end_case();
+    end
+
+    // Reports held first, then all eight messages back to back: eight updates wait together
+    begin_case("workload: eight exchanges completed together, peer update interval");
+    begin
+      int earlier [PEERS];
+      int exchange [PEERS];
+      real symbol_ps;
+      logic [7:0] waiting;
+      int waited;
+      longint start_cycle;
+      wait_identified(4000);
+      for (int k = 0; k < PEERS; k++) begin
+        earlier[k] = measurement_count(k);
+        place_in_window(k, 6.5, 1500.0, 0.3, symbol_ps, exchange[k]);
+      end
+      waiting = 8'hFF;
+      waited = 0;
+      while (waiting != 0 && waited < 4 * slot_period) begin
+        @(posedge clk_core);
+        waited++;
+        for (int k = 0; k < PEERS; k++) begin
+          if (measurement_count(k) > earlier[k] && measurements[last_measurement(k)].exchange == exchange[k]) begin
+            waiting[k] = 1'b0;
+          end
+        end
+      end
+      if (waiting != 0) begin
+        fail($sformatf("no measurement from peers %b", waiting));
+      end
+      repeat (20) @(posedge clk_core);
+      start_cycle = core_cycle;
+      for (int k = PEERS - 1; k >= 0; k--) begin
+        index = last_measurement(k);
+        exchange_times(k, measurements[index].t4, t1, t2, t3);
+        send_message(k, measurements[index].exchange, $urandom_range(0, 65535), t1, t2, t3);
+      end
+      settle(3000);
+      burst = {};
+      for (int k = 0; k < PEERS; k++) begin
+        foreach (done_updates[k][i]) begin
+          if (done_updates[k][i].cycle > start_cycle) begin
+            burst.push_back(done_updates[k][i].cycle);
+          end
+        end
+      end
+      burst.sort();
+      if (burst.size() != PEERS) begin
+        fail($sformatf("%0d corrections in the burst, expected 8", burst.size()));
+      end
+      figure_peer_update = 0;
+      for (int i = 1; i < burst.size(); i++) begin
+        if (burst[i] - burst[i - 1] > figure_peer_update) begin
+          figure_peer_update = burst[i] - burst[i - 1];
+        end
+      end
+      $display("  burst of %0d corrections over %0d cycles", burst.size(),
+               (burst.size() > 0) ? burst[$] - burst[0] : 0);
+      if (figure_peer_update > 8) begin
+        fail($sformatf("peer updates %0d cycles apart while others waited, the specification allows 8", figure_peer_update));
+      end
+    end
+    end_case();
+
+    begin_case("workload: every window reproduced from consecutive samples (no sample dropped with gating active)");
+    $display("  %0d windows identified, %0d without a matching run of samples", windows_checked, dropped_windows);
+    $display("  first tagged read %0d to %0d core cycles after the first sample's capture edge", crossing_min, crossing_max);
+    if (windows_checked < 4 * PEERS) begin
+      fail($sformatf("only %0d windows were checked", windows_checked));
+    end
+    end_case();
+
+    $display("FIGURE peer_update_cycles %0d", figure_peer_update);
+    $display("FIGURE report_to_correction_cycles %0d", figure_report_to_correction);
+    $display("FIGURE dropped_samples_top %0d", dropped_windows);
+    $display("  report to correction: at most %0d cycles (window timing), at least %0d cycles (measurement beat)",
+             figure_report_to_correction, figure_report_to_correction_low);
+    begin_case("workload: report to correction within 20 core cycles");
+    if (figure_report_to_correction < 0 || figure_report_to_correction > 20) begin
+      fail($sformatf("report to correction figure %0d, the specification allows 20", figure_report_to_correction));
+    end
+    end_case();
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // Single exchanges
+  // ---------------------------------------------------------------------------------------------
+
+  localparam int ORDER_REPORT_FIRST = 0;
+  localparam int ORDER_MESSAGE_FIRST = 1;
+  localparam int ORDER_NO_MESSAGE = 2;
+
+  // One exchange on one peer: a symbol in its next window, and the peer message in the order asked
+  // Run one_exchange in its own process so that the simulator builds its body once
+  int one_exchange_peer;
+  int one_exchange_order;
+  real one_exchange_lag_position;
+  real one_exchange_phase_turns;
+  int one_exchange_peer_phase;
+  longint one_exchange_forward_extra;
+  int one_exchange_index;
+  real one_exchange_symbol_ps;
+  int one_exchange_requests = 0;
+  bit one_exchange_lock = 1'b0;
+  int one_exchange_served = 0;
+
+  initial begin
+    forever begin
+      wait (one_exchange_requests != one_exchange_served);
+      one_exchange_job(one_exchange_peer, one_exchange_order, one_exchange_lag_position, one_exchange_phase_turns, one_exchange_peer_phase, one_exchange_forward_extra, one_exchange_index, one_exchange_symbol_ps);
+      one_exchange_served++;
+    end
+  end
+
+  task automatic one_exchange(input int peer, input int order, input real lag_position, input real phase_turns, input int peer_phase, input longint forward_extra, output int index, output real symbol_ps);
+    while (one_exchange_lock) begin
+      @(posedge clk_core);
+    end
+    one_exchange_lock = 1'b1;
+    one_exchange_peer = peer;
+    one_exchange_order = order;
+    one_exchange_lag_position = lag_position;
+    one_exchange_phase_turns = phase_turns;
+    one_exchange_peer_phase = peer_phase;
+    one_exchange_forward_extra = forward_extra;
+    one_exchange_requests++;
+    wait (one_exchange_served == one_exchange_requests);
+    index = one_exchange_index;
+    symbol_ps = one_exchange_symbol_ps;
+    one_exchange_lock = 1'b0;
+  endtask
+
+  task automatic one_exchange_job(input int peer, input int order, input real lag_position, input real phase_turns,
+                                  input int peer_phase, input longint forward_extra, output int index,
+                                  output real symbol_ps);
+    int earlier;
+    int exchange;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    bit ok;
+    place_in_window(peer, lag_position, 1500.0, phase_turns, symbol_ps, exchange);
+    earlier = measurement_count(peer);
+    if (order == ORDER_MESSAGE_FIRST) begin
+      if (exchange < 0) begin
+        exchange = (earlier > 0) ? (measurements[last_measurement(peer)].exchange + 1) % 16 : 0;
+      end
+      exchange_times(peer, 64'(longint'(tod_real_at_ps((symbol_ps > 0.0) ? symbol_ps : $realtime * 1000.0))), t1, t2, t3);
+      send_message(peer, exchange, peer_phase, t1, t2 + 64'(forward_extra), t3);
+    end
+    index = -1;
+    do begin
+      wait_measurements(peer, earlier + 1, 4 * slot_period + 2000, ok);
+      if (ok) begin
+        index = last_measurement(peer);
+        earlier++;
+      end
+    end while (ok && exchange >= 0 && measurements[index].exchange != exchange);
+    if (!ok) begin
+      fail($sformatf("no measurement from peer %0d", peer));
+      return;
+    end
+    if (order == ORDER_REPORT_FIRST) begin
+      exchange_times(peer, measurements[index].t4, t1, t2, t3);
+      send_message(peer, measurements[index].exchange, (peer_phase < 0) ? measurements[index].phase : peer_phase, t1,
+                   t2 + 64'(forward_extra), t3);
+    end
+    settle(3000);
+  endtask
+
+  function automatic int window_of(int peer, int exchange, longint after_cycle);
+    /*verilator unroll_disable*/
+      for (int i = windows[peer].size() - 1; i >= 0; i--) begin
+      if (windows[peer][i].exchange == exchange && windows[peer][i].measurement.cycle > after_cycle) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // R1: t4 of a symbol placed at a known time, within one core cycle plus the fraction error
+  real last_fraction_error = 0.0;
+
+  task automatic check_symbol_time(input int peer, input int index, input real symbol_ps, output real error_cycles);
+    int w;
+    real estimate;
+    real truth;
+    real fraction_error;
+    real tolerance;
+    window_record_t record;
+    error_cycles = 1.0e9;
+    w = window_of(peer, measurements[index].exchange, measurements[index].cycle - 1);
+    if (w < 0) begin
+      fail($sformatf("peer %0d exchange %0d: window not identified", peer, measurements[index].exchange));
+      return;
+    end
+    record = windows[peer][w];
+    estimate = record.result.peak_lag + record.result.fraction / 32768.0 - record.mu / 65536.0 - 1.0;
+    truth = (symbol_ps - rx_capture_ps[peer][record.start & LOG_MASK]) / RX_PERIOD_PS;
+    fraction_error = estimate - truth;
+    last_fraction_error = (fraction_error < 0.0 ? -fraction_error : fraction_error) * SAMPLE_UNITS / CORE_UNITS;
+    error_cycles = (real'(measurements[index].t4) - tod_real_at_ps(symbol_ps)) / CORE_UNITS;
+    tolerance = 1.0 + (fraction_error < 0.0 ? -fraction_error : fraction_error) * SAMPLE_UNITS / CORE_UNITS + 0.001;
+    $display("  peer %0d exchange %0d: symbol at lag %.3f, fraction error %.3f sample, t4 error %.3f core cycles",
+             peer, measurements[index].exchange, truth + 1.0, fraction_error, error_cycles);
+    if (error_cycles > tolerance || error_cycles < -tolerance) begin
+      fail($sformatf("peer %0d exchange %0d: t4 is %.3f core cycles from the symbol's time, allowed %.3f", peer,
+                     measurements[index].exchange, error_cycles, tolerance));
+    end
+  endtask
+
+  // Peer phase that makes the scoreboard's phase loop give a wanted srv_mu (closest value)
+  function automatic int phase_for_mu(int peer, int own_phase, int wanted);
+    longint saved_time;
+    longint saved_phase;
+    longint correction;
+    int mu;
+    int best;
+    int best_distance;
+    int distance;
+    saved_time = time_integrator[peer];
+    saved_phase = phase_integrator[peer];
+    best = 0;
+    best_distance = 1 << 20;
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 65536; phase++) begin
+      phase_integrator[peer] = saved_phase;
+      servo_update(peer, 0, phase_error(phase, own_phase, half_turn[peer]), 1'b1, 0, 0, kp_phase, ki_phase, correction, mu);
+      distance = (mu > wanted) ? mu - wanted : wanted - mu;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best = phase;
+      end
+    end
+    time_integrator[peer] = saved_time;
+    phase_integrator[peer] = saved_phase;
+    return best;
+  endfunction
+
+  // While time-valid is low a summary gives no measurement and no update (Top datapath, Records and
+  // matching); watch a peer for two slot periods
+  task automatic expect_silence(input int peer, input string label);
+    int earlier;
+    int corrections_before;
+    longint unexpected_before;
+    unexpected_before = unexpected_corrections;
+    earlier = measurement_count(peer);
+    corrections_before = done_updates[peer].size();
+    repeat (2 * slot_period + 400) @(posedge clk_core);
+    if (measurement_count(peer) != earlier) begin
+      fail($sformatf("%s: %0d measurements from peer %0d while the time was not valid", label,
+                     measurement_count(peer) - earlier, peer));
+    end
+    if (done_updates[peer].size() != corrections_before || unexpected_corrections != unexpected_before) begin
+      fail($sformatf("%s: a correction while the time was not valid", label));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test=exchange
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_exchange();
+    int index;
+    int index_a;
+    int index_b;
+    int held_exchange;
+    real symbol_ps;
+    real error_a;
+    real error_b;
+    real fraction_a;
+    real error_cycles;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    int phase_bins [4];
+    bit ok;
+    ts_data_t timestamp;
+
+    check_top_vectors();
+
+    begin_case("exchange: peers 0 to 3 configured, time loaded");
+    kp_time = 16'h0100;
+    ki_time = 16'h0020;
+    kp_phase = 16'h0100;
+    ki_phase = 16'h0000;
+    half_turn = 8'h00;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      peer_offset_units[k] = 64'd5000 * (k + 1);
+    end
+    standard_start(8'h0F, 800, 150, 90);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      one_exchange(k, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    end
+    end_case();
+
+    // R1 over several rx phases
+    begin_case("exchange R1: symbol at a known time gives t4 within one core cycle plus the fraction error");
+    phase_bins = '{0, 0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        one_exchange(k, ORDER_REPORT_FIRST, 5.0 + round * 1.37 + k * 0.29, 0.1 * k + 0.05 * round, 0, 0, index, symbol_ps);
+        if (index >= 0 && symbol_ps > 0.0) begin
+          check_symbol_time(k, index, symbol_ps, error_cycles);
+          phase_bins[$rtoi(4.0 * (symbol_ps / (core_period_ns * 1000.0) - $floor(symbol_ps / (core_period_ns * 1000.0))))]++;
+        end
+      end
+    end
+    $display("  rx phase against clk_core in quarters: %0d %0d %0d %0d", phase_bins[0], phase_bins[1], phase_bins[2],
+             phase_bins[3]);
+    if ((phase_bins[0] > 0) + (phase_bins[1] > 0) + (phase_bins[2] > 0) + (phase_bins[3] > 0) < 3) begin
+      fail("the symbols covered fewer than three quarters of the core period");
+    end
+    end_case();
+
+    // S1: both orders for one exchange
+    begin_case("exchange S1: report before message");
+    one_exchange(1, ORDER_REPORT_FIRST, 7.3, 0.2, 0, 0, index, symbol_ps);
+    if (index >= 0 && correction_cycle_of(1, measurements[index].exchange, measurements[index].cycle - 50) < 0) begin
+      fail("no correction for the exchange");
+    end
+    end_case();
+
+    begin_case("exchange S1: message before report");
+    one_exchange(1, ORDER_MESSAGE_FIRST, 7.6, 0.4, 0, 0, index, symbol_ps);
+    if (index >= 0 && correction_cycle_of(1, measurements[index].exchange, measurements[index].cycle - 50) < 0) begin
+      fail("no correction for the exchange");
+    end
+    end_case();
+
+    // S1: a late copy of the last message stays held; the next report must not pair with it
+    begin_case("exchange S1: report of a later exchange while the message of exchange e is held");
+    index = last_measurement(1);
+    held_exchange = measurements[index].exchange;
+    exchange_times(1, measurements[index].t4, t1, t2, t3);
+    send_message(1, held_exchange, 0, t1, t2 + 64'd777777, t3);
+    repeat (20) @(posedge clk_core);
+    one_exchange(1, ORDER_NO_MESSAGE, 7.0, 0.1, 0, 0, index, symbol_ps);
+    $display("  message of exchange %0d held, report of exchange %0d arrived", held_exchange,
+             (index >= 0) ? measurements[index].exchange : -1);
+    if (index >= 0) begin
+      if (correction_cycle_of(1, measurements[index].exchange, measurements[index].cycle - 50) >= 0
+          || correction_cycle_of(1, held_exchange, measurements[index].cycle - 50) >= 0) begin
+        fail("a correction came from a report and a message of different exchanges");
+      end
+      exchange_times(1, measurements[index].t4, t1, t2, t3);
+      send_message(1, measurements[index].exchange, 0, t1, t2, t3);
+      settle(2000);
+      if (correction_cycle_of(1, measurements[index].exchange, measurements[index].cycle - 50) < 0) begin
+        fail("no correction once the matching message arrived");
+      end
+      read_ts_word(1, measurements[index].exchange, timestamp, ok);
+      if (!ok) begin
+        fail("no timestamp read data");
+      end
+      else if (timestamp.t1 !== t1 || timestamp.t2 !== t2 || timestamp.t3 !== t3 || timestamp.t4 !== measurements[index].t4) begin
+        fail($sformatf("timestamp buffer holds %h %h %h %h, the exchange was %h %h %h %h", timestamp.t1, timestamp.t2,
+                       timestamp.t3, timestamp.t4, t1, t2, t3, measurements[index].t4));
+      end
+    end
+    end_case();
+
+    // S2: srv_mu at half a sample leaves t4 in place
+    begin_case("exchange S2: srv_mu of half a sample does not move t4");
+    one_exchange(2, ORDER_REPORT_FIRST, 7.25, 0.3, 0, 0, index_a, symbol_ps);
+    if (index_a >= 0) begin
+      check_symbol_time(2, index_a, symbol_ps, error_a);
+      fraction_a = last_fraction_error;
+    end
+    half_turn_set = 8'h04;
+    configure_top();
+    index = last_measurement(2);
+    one_exchange(2, ORDER_REPORT_FIRST, 7.25, 0.3, -1, 0, index, symbol_ps);
+    $display("  srv_mu of peer 2 after the phase update: %h", steering[2]);
+    if (steering[2] != 16'h8000) begin
+      fail($sformatf("the phase loop gave srv_mu %h, the case needs 8000", steering[2]));
+    end
+    half_turn_set = 8'h00;
+    configure_top();
+    one_exchange(2, ORDER_REPORT_FIRST, 7.25, 0.3, 0, 0, index_b, symbol_ps);
+    if (index_b >= 0) begin
+      int w;
+      w = window_of(2, measurements[index_b].exchange, measurements[index_b].cycle - 1);
+      if (w >= 0 && windows[2][w].mu != 16'h8000) begin
+        fail($sformatf("the window ran with srv_mu %h, not 8000", windows[2][w].mu));
+      end
+      check_symbol_time(2, index_b, symbol_ps, error_b);
+      if (error_b - error_a > 1.0 + fraction_a + last_fraction_error
+          || error_a - error_b > 1.0 + fraction_a + last_fraction_error) begin
+        fail($sformatf("t4 moved by %.3f core cycles with srv_mu at half a sample", error_b - error_a));
+      end
+    end
+    end_case();
+
+    // R10: a step of the time between t1 and t4 puts the two halves in different epochs
+    begin_case("exchange R10: tod_in_strobe between message and window command skips the exchange");
+    begin
+      int earlier;
+      int exchange;
+      earlier = measurement_count(3);
+      exchange = (measurements[last_measurement(3)].exchange + 1) % 16;
+      place_in_next_window(3, 7.0, 1500.0, 0.0, symbol_ps);
+      exchange_times(3, 64'(longint'(tod_real_at_ps(symbol_ps))), t1, t2, t3);
+      send_message(3, exchange, 0, t1, t2, t3);
+      repeat (40) @(posedge clk_core);
+      load_time(tod_at(core_cycle) + 64'd1000000000);
+      wait_measurements(3, earlier + 1, 4 * slot_period, ok);
+      settle(2000);
+      if (correction_cycle_of(3, exchange, core_cycle - 3 * slot_period) >= 0) begin
+        fail("an exchange across a step of the time was differenced");
+      end
+      one_exchange(3, ORDER_MESSAGE_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+      if (index >= 0 && correction_cycle_of(3, measurements[index].exchange, measurements[index].cycle - 50) < 0) begin
+        fail("no correction for the next exchange in the new epoch");
+      end
+    end
+    end_case();
+
+    begin_case("exchange R10: correction saturates instead of wrapping");
+    one_exchange(0, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 64'sh0100_0000_0000_0000, index, symbol_ps);
+    one_exchange(0, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 64'sh0100_0000_0000_0000, index, symbol_ps);
+    if (done_updates[0].size() > 0 && done_updates[0][$].word !== 48'h7FFF_FFFF_FFFF) begin
+      fail($sformatf("correction %h, expected the positive limit", done_updates[0][$].word));
+    end
+    kp_time = 16'h0200;
+    ki_time = 16'h0000;
+    configure_top();
+    one_exchange(0, ORDER_REPORT_FIRST, 7.0, 0.0, 0, -64'sh0200_0000_0000_0000, index, symbol_ps);
+    if (done_updates[0].size() > 0 && done_updates[0][$].word !== 48'h8000_0000_0000) begin
+      fail($sformatf("correction %h, expected the negative limit", done_updates[0][$].word));
+    end
+    end_case();
+
+    // R10: core reset alone in mid-traffic
+    begin_case("exchange R10: core reset alone in mid-traffic, exchanges skipped until the time is loaded");
+    begin
+      int earlier;
+      index = last_measurement(0);
+      exchange_times(0, measurements[index].t4, t1, t2, t3);
+      send_message(0, (measurements[index].exchange + 1) % 16, 0, t1, t2, t3);
+      repeat ($urandom_range(100, 400)) @(posedge clk_core);
+      core_reset_alone(45.0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        earlier = measurement_count(k);
+      end
+      configure_peers(8'h0F, 1'b0);
+      configure_top();
+      expect_silence(0, "after the core reset");
+      load_time(64'h0000_2000_0000_0000);
+      one_exchange(0, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+      if (index >= 0 && measurements[index].exchange > 4) begin
+        fail($sformatf("exchange number %0d soon after a core reset; it restarts at 0", measurements[index].exchange));
+      end
+      one_exchange(0, ORDER_MESSAGE_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+      if (index >= 0 && correction_cycle_of(0, measurements[index].exchange, measurements[index].cycle - 50) < 0) begin
+        fail("no correction after the time was loaded again");
+      end
+    end
+    end_case();
+  endtask
+
+  // Core reset alone: the scoreboard drops its held parts, epoch 0 and time invalid
+  longint reset_end_cycle = 0;
+
+  task automatic core_reset_alone(input real length_ns);
+    wait_identified(3000);
+    #0.2;
+    core_rst_n = 1'b0;
+    tod_reset_segment(core_cycle);
+    #(length_ns);
+    core_rst_n = 1'b1;
+    reset_end_cycle = core_cycle;
+    wait_identified(3000);
+    scoreboard_reset();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      done_updates[k] = {};
+    end
+    repeat (20) @(posedge clk_core);
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // test=phase
+  // ---------------------------------------------------------------------------------------------
+
+  // Check that the window after a phase update ran with the scoreboard's srv_mu
+  // Run check_next_steering in its own process so that the simulator builds its body once
+  int check_next_steering_peer;
+  string check_next_steering_label;
+  int check_next_steering_requests = 0;
+  bit check_next_steering_lock = 1'b0;
+  int check_next_steering_served = 0;
+
+  initial begin
+    forever begin
+      wait (check_next_steering_requests != check_next_steering_served);
+      check_next_steering_job(check_next_steering_peer, check_next_steering_label);
+      check_next_steering_served++;
+    end
+  end
+
+  task automatic check_next_steering(input int peer, input string label);
+    while (check_next_steering_lock) begin
+      @(posedge clk_core);
+    end
+    check_next_steering_lock = 1'b1;
+    check_next_steering_peer = peer;
+    check_next_steering_label = label;
+    check_next_steering_requests++;
+    wait (check_next_steering_served == check_next_steering_requests);
+    check_next_steering_lock = 1'b0;
+  endtask
+
+  task automatic check_next_steering_job(input int peer, input string label);
+    int index;
+    int w;
+    real symbol_ps;
+    one_exchange(peer, ORDER_NO_MESSAGE, 7.0, 0.0, 0, 0, index, symbol_ps);
+    if (index < 0) begin
+      return;
+    end
+    w = window_of(peer, measurements[index].exchange, measurements[index].cycle - 1);
+    if (w < 0) begin
+      fail($sformatf("%s: window not identified", label));
+    end
+    else if (windows[peer][w].mu != steering[peer]) begin
+      fail($sformatf("%s: window ran with srv_mu %h, scoreboard %h", label, windows[peer][w].mu, steering[peer]));
+    end
+    else begin
+      $display("  %s: window ran with srv_mu %h as expected", label, windows[peer][w].mu);
+    end
+  endtask
+
+  task automatic test_phase();
+    int index;
+    real symbol_ps;
+    int path_mu [$];
+    int peer_phase;
+    int spread;
+
+    begin_case("phase: peers 4 and 5 configured, time loaded, no half-turn choice set");
+    kp_time = 16'h0100;
+    ki_time = 16'h0000;
+    kp_phase = 16'h0080;
+    ki_phase = 16'h0000;
+    half_turn = 8'h00;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    standard_start(8'h30, 800, 150, 300);
+    one_exchange(4, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    one_exchange(5, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    end_case();
+
+    // R3: the peer reports the path phase plus its own 0.25 turn; the path phase must cancel
+    begin_case("phase R3: a known path phase cancels in the phase difference");
+    half_turn_set = 8'h10;
+    configure_top();
+    path_mu = {};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      real path;
+      path = (i == 0) ? 0.10 : (i == 1) ? 0.47 : 0.85;
+      peer_phase = $rtoi((path + 0.25) * 65536.0) & 16'hFFFF;
+      one_exchange(4, ORDER_MESSAGE_FIRST, 8.0, path, peer_phase, 0, index, symbol_ps);
+      if (index >= 0) begin
+        $display("  path %.2f turn: own phase %h, peer phase %h, srv_mu %h", path, measurements[index].phase, peer_phase,
+                 steering[4]);
+      end
+      path_mu.push_back(steering[4]);
+      check_next_steering(4, $sformatf("path phase %.2f", path));
+    end
+    spread = 0;
+    foreach (path_mu[i]) begin
+      if (((path_mu[i] - path_mu[0]) & 16'hFFFF) > spread && ((path_mu[i] - path_mu[0]) & 16'hFFFF) < 32768) begin
+        spread = (path_mu[i] - path_mu[0]) & 16'hFFFF;
+      end
+      if (((path_mu[0] - path_mu[i]) & 16'hFFFF) > spread && ((path_mu[0] - path_mu[i]) & 16'hFFFF) < 32768) begin
+        spread = (path_mu[0] - path_mu[i]) & 16'hFFFF;
+      end
+    end
+    $display("  srv_mu spread over the path phases: %0d", spread);
+    if (spread > 256) begin
+      fail($sformatf("the phase loop's steering moved by %0d with the path phase", spread));
+    end
+    end_case();
+
+    // S6: half a turn between the carriers
+    begin_case("phase S6: carriers half a turn apart, no phase correction before half_turn_set");
+    half_turn_set = 8'h00;
+    configure_top();
+    one_exchange(5, ORDER_MESSAGE_FIRST, 7.0, 0.2, $rtoi((0.2 + 0.5) * 65536.0) & 16'hFFFF, 0, index, symbol_ps);
+    if (steering[5] != 0) begin
+      fail("the scoreboard moved srv_mu without half_turn_set");
+    end
+    check_next_steering(5, "half_turn_set 0");
+    end_case();
+
+    begin_case("phase S6: carriers half a turn apart, half_turn 0 chosen and set");
+    half_turn = 8'h00;
+    half_turn_set = 8'h20;
+    configure_top();
+    one_exchange(5, ORDER_MESSAGE_FIRST, 7.0, 0.2, $rtoi((0.2 + 0.5) * 65536.0) & 16'hFFFF, 0, index, symbol_ps);
+    $display("  srv_mu after the update: %h", steering[5]);
+    check_next_steering(5, "half_turn 0");
+    end_case();
+
+    begin_case("phase S6: carriers half a turn apart, half_turn 1 chosen and set");
+    half_turn = 8'h20;
+    configure_top();
+    one_exchange(5, ORDER_MESSAGE_FIRST, 7.0, 0.2, $rtoi((0.2 + 0.5) * 65536.0) & 16'hFFFF, 0, index, symbol_ps);
+    $display("  srv_mu after the update: %h", steering[5]);
+    check_next_steering(5, "half_turn 1");
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test=tod
+  // ---------------------------------------------------------------------------------------------
+
+  // Strobe the time of day in the cycle after a given core cycle's rising edge
+  task automatic load_time_at(input longint cycle, input logic [63:0] value);
+    while (core_cycle < cycle - 1) begin
+      @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    tod_in_time = value;
+    tod_in_strobe = 1'b1;
+    @(negedge clk_core);
+    tod_in_strobe = 1'b0;
+    tod_load_segment(cycle + tod_load_delay - 1, value);
+  endtask
+
+  task automatic test_tod();
+    int index;
+    int index_a;
+    int index_b;
+    int w_a;
+    int w_b;
+    real symbol_ps;
+    real window_ps;
+    longint step;
+    longint load_cycle;
+    bit ok;
+    int earlier;
+
+    begin_case("tod: peer 3 on an rx clock of exactly 786 periods in 1,700 core cycles");
+    kp_time = 16'h0100;
+    ki_time = 16'h0000;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    standard_start(8'h08, 1700, 200, 0);
+    one_exchange(3, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    end_case();
+
+    // R4: two windows 1,700 cycles apart see the same samples, so t4 differs by the time of day alone
+    begin_case("tod R4: 17 x 100 cycles add exactly 1,700 x 61,680 + 1,600 units");
+    earlier = measurement_count(3);
+    window_ps = predict_window_ps(3, $realtime * 1000.0 + 100.0 * core_period_ns * 1000.0);
+    place_symbol(3, window_ps + (LAGS / 2.0 - 1.5) * RX_PERIOD_PS, 1500.0, 0.3);
+    place_symbol(3, window_ps + (LAGS / 2.0 - 1.5) * RX_PERIOD_PS + 1700.0 * core_period_ns * 1000.0, 1500.0, 0.3);
+    wait_measurements(3, earlier + 2, 3 * slot_period + 2000, ok);
+    wait_identified(4000);
+    if (ok) begin
+      index_b = last_measurement(3);
+      index_a = -1;
+      /*verilator unroll_disable*/
+      for (int i = index_b - 1; i >= 0; i--) begin
+        if (measurements[i].peer == 3) begin
+          index_a = i;
+          break;
+        end
+      end
+      step = longint'(measurements[index_b].t4 - measurements[index_a].t4);
+      w_a = window_of(3, measurements[index_a].exchange, measurements[index_a].cycle - 1);
+      w_b = window_of(3, measurements[index_b].exchange, measurements[index_b].cycle - 1);
+      $display("  t4 step %0d units, exact value %0d", step, 64'd1700 * 61680 + 1600);
+      if (w_a >= 0 && w_b >= 0) begin
+        $display("  window starts %0d samples apart, lags %0d and %0d, fractions %0d and %0d",
+                 windows[3][w_b].start - windows[3][w_a].start, windows[3][w_a].result.peak_lag,
+                 windows[3][w_b].result.peak_lag, windows[3][w_a].result.fraction, windows[3][w_b].result.fraction);
+        if (windows[3][w_b].start - windows[3][w_a].start != 786
+            || windows[3][w_a].result.fraction != windows[3][w_b].result.fraction) begin
+          fail("the two windows did not see the same samples, so the step cannot be judged");
+        end
+      end
+      if (step != 64'd1700 * 61680 + 1600) begin
+        fail($sformatf("t4 advanced by %0d units over 1,700 cycles, exactly %0d expected", step, 64'd1700 * 61680 + 1600));
+      end
+    end
+    else begin
+      fail("two measurements did not arrive");
+    end
+    end_case();
+
+    // R4 with a load: the same time loaded 1,700 cycles after the first load repeats t4 exactly
+    begin_case("tod R4: the same time loaded again 1,700 cycles later repeats t4 exactly");
+    earlier = measurement_count(3);
+    window_ps = predict_window_ps(3, $realtime * 1000.0 + 600.0 * core_period_ns * 1000.0);
+    load_cycle = cycle_at_ps(window_ps) - 400;
+    place_symbol(3, window_ps + (LAGS / 2.0 - 1.5) * RX_PERIOD_PS, 1500.0, 0.3);
+    place_symbol(3, window_ps + (LAGS / 2.0 - 1.5) * RX_PERIOD_PS + 1700.0 * core_period_ns * 1000.0, 1500.0, 0.3);
+    load_time_at(load_cycle, 64'h0000_3000_0000_0000);
+    load_time_at(load_cycle + 1700, 64'h0000_3000_0000_0000);
+    wait_measurements(3, earlier + 2, 3 * slot_period + 2000, ok);
+    wait_identified(4000);
+    if (ok) begin
+      index_b = last_measurement(3);
+      /*verilator unroll_disable*/
+      for (int i = index_b - 1; i >= 0; i--) begin
+        if (measurements[i].peer == 3) begin
+          index_a = i;
+          break;
+        end
+      end
+      $display("  t4 %h and %h", measurements[index_a].t4, measurements[index_b].t4);
+      w_a = window_of(3, measurements[index_a].exchange, measurements[index_a].cycle - 1);
+      w_b = window_of(3, measurements[index_b].exchange, measurements[index_b].cycle - 1);
+      if (w_a >= 0 && w_b >= 0) begin
+        $display("  window starts %0d samples apart, lags %0d and %0d, fractions %0d and %0d",
+                 windows[3][w_b].start - windows[3][w_a].start, windows[3][w_a].result.peak_lag,
+                 windows[3][w_b].result.peak_lag, windows[3][w_a].result.fraction, windows[3][w_b].result.fraction);
+      end
+      if (measurements[index_a].t4 !== measurements[index_b].t4) begin
+        fail($sformatf("t4 differs by %0d units after the same load", longint'(measurements[index_b].t4 - measurements[index_a].t4)));
+      end
+      if (measurements[index_a].t4 < 64'h0000_3000_0000_0000
+          || measurements[index_a].t4 > 64'h0000_3000_0000_0000 + 64'd600 * 61681) begin
+        fail($sformatf("t4 %h does not follow the loaded time %h", measurements[index_a].t4, 64'h0000_3000_0000_0000));
+      end
+    end
+    else begin
+      fail("two measurements did not arrive");
+    end
+    end_case();
+
+    // Epoch: report held, then a load, then its message
+    begin_case("tod: report before a load and its message after it are not differenced");
+    one_exchange(3, ORDER_NO_MESSAGE, 7.0, 0.0, 0, 0, index, symbol_ps);
+    load_time(tod_at(core_cycle) + 64'd5000000);
+    begin
+      logic [63:0] t1;
+      logic [63:0] t2;
+      logic [63:0] t3;
+      exchange_times(3, measurements[index].t4, t1, t2, t3);
+      send_message(3, measurements[index].exchange, 0, t1, t2, t3);
+      settle(1000);
+      if (correction_cycle_of(3, measurements[index].exchange, measurements[index].cycle - 10) >= 0) begin
+        fail("the halves of one exchange from two epochs were differenced");
+      end
+    end
+    one_exchange(3, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    if (index >= 0 && correction_cycle_of(3, measurements[index].exchange, measurements[index].cycle - 10) < 0) begin
+      fail("no correction for the next exchange");
+    end
+    end_case();
+
+    // R10: a load between a window's command and its summary; the report keeps the epoch of T_cmd
+    begin_case("tod R10: time loaded between a window command and its summary, the exchange is not differenced");
+    begin
+      int exchange;
+      logic [63:0] t1;
+      logic [63:0] t2;
+      logic [63:0] t3;
+      place_in_window(3, 8.0, 1500.0, 0.0, symbol_ps, exchange);
+      earlier = measurement_count(3);
+      while ($realtime * 1000.0 < symbol_ps + 30.0 * RX_PERIOD_PS) begin
+        @(posedge clk_core);
+      end
+      load_time(tod_at(core_cycle) + 64'd7000000);
+      wait_measurements(3, earlier + 1, 3 * slot_period, ok);
+      index = last_measurement(3);
+      $display("  measurement of exchange %0d (window %0d) with t4 %h", measurements[index].exchange, exchange,
+               measurements[index].t4);
+      exchange_times(3, measurements[index].t4, t1, t2, t3);
+      send_message(3, measurements[index].exchange, 0, t1, t2, t3);
+      settle(1500);
+      if (unexpected_corrections != 0) begin
+        fail("the exchange whose command preceded the load was differenced with a message taken after it");
+      end
+    end
+    end_case();
+
+    // Time-valid after a core reset
+    begin_case("tod: time-valid cleared by core reset, a strobe in reset or in the first cycles after it ignored");
+    #0.2;
+    core_rst_n = 1'b0;
+    tod_reset_segment(core_cycle);
+    repeat (10) @(posedge clk_core);
+    @(negedge clk_core);
+    tod_in_time = 64'h0000_4000_0000_0000;
+    tod_in_strobe = 1'b1;
+    @(negedge clk_core);
+    tod_in_strobe = 1'b0;
+    repeat (40) @(posedge clk_core);
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    reset_end_cycle = core_cycle;
+    tod_in_strobe = 1'b1;
+    @(negedge clk_core);
+    tod_in_strobe = 1'b0;
+    scoreboard_reset();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      done_updates[k] = {};
+    end
+    repeat (30) @(posedge clk_core);
+    configure_peers(8'h08, 1'b0);
+    configure_top();
+    expect_silence(3, "strobes in reset and in the first cycle after it");
+    end_case();
+
+    begin_case("tod: a load sets time-valid and exchanges are differenced again");
+    load_time(64'h0000_5000_0000_0000);
+    one_exchange(3, ORDER_MESSAGE_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    if (index >= 0 && correction_cycle_of(3, measurements[index].exchange, measurements[index].cycle - 10) < 0) begin
+      fail("no correction after the load");
+    end
+    if (index >= 0 && (measurements[index].t4 < 64'h0000_5000_0000_0000
+                       || measurements[index].t4 > 64'h0000_5000_0000_0000 + 64'd60000 * 61681)) begin
+      fail($sformatf("t4 %h does not follow the loaded time", measurements[index].t4));
+    end
+    end_case();
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // test=gating
+  // ---------------------------------------------------------------------------------------------
+
+  // Wait until a peer is between windows: its last measurement is at least some cycles old
+  task automatic wait_between_windows(input int peer, input int cycles_after);
+    int index;
+    bit ok;
+    wait_measurements(peer, measurement_count(peer) + 1, 3 * slot_period, ok);
+    wait_identified(4000);
+    index = last_measurement(peer);
+    while (core_cycle < measurements[index].cycle + cycles_after) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Send one beat and wait until it is taken
+  task automatic send_and_wait(input logic [127:0] beat, output bit ok);
+    longint earlier;
+    int waited;
+    earlier = msg_in_taken;
+    msg_send(beat);
+    waited = 0;
+    while (msg_in_taken == earlier && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    @(negedge clk_core);
+    ok = (msg_in_taken != earlier);
+  endtask
+
+  task automatic test_gating();
+    int index;
+    real symbol_ps;
+    logic [63:0] word;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    bit ok;
+    int data;
+    int answered;
+    window_record_t record;
+
+    begin_case("gating: peers 6 and 7, gates closing between windows");
+    kp_time = 16'h0100;
+    ki_time = 16'h0010;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    standard_start(8'hC0, 2000, 300, 900);
+    one_exchange(6, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    one_exchange(7, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    end_case();
+
+    // R6: message and correlation gates, requests after every idle gap from 0 to 40 cycles
+    begin_case("gating R6: read requests after idle gaps of 0 to 40 cycles, each answered with the right word");
+    record = windows[6][$];
+    answered = 0;
+    /*verilator unroll_disable*/
+    for (int gap = 0; gap <= 40; gap++) begin
+      repeat (gap) @(posedge clk_core);
+      read_corr_word(6, (record.exchange << 4) | (gap % LAGS), word, ok);
+      if (!ok) begin
+        fail($sformatf("read request after a gap of %0d cycles not answered", gap));
+      end
+      else if (word !== record.words[gap % LAGS]) begin
+        fail($sformatf("read after a gap of %0d cycles returned %h, buffer word %h", gap, word, record.words[gap % LAGS]));
+      end
+      else begin
+        answered++;
+      end
+    end
+    $display("  %0d of 41 read requests answered correctly", answered);
+    end_case();
+
+    begin_case("gating R6: header, 200 idle cycles, then the t2/t3 beat");
+    one_exchange(6, ORDER_NO_MESSAGE, 7.0, 0.0, 0, 0, index, symbol_ps);
+    exchange_times(6, measurements[index].t4, t1, t2, t3);
+    send_and_wait(header_beat(6, measurements[index].exchange, 0, 16'h0100, t1), ok);
+    repeat (200) @(posedge clk_core);
+    send_and_wait({t2, t3}, ok);
+    settle(1000);
+    if (correction_cycle_of(6, measurements[index].exchange, measurements[index].cycle - 10) < 0) begin
+      fail("no correction for the split message");
+    end
+    end_case();
+
+    begin_case("gating R6: measurement held by msg_out_ready low for 400 cycles");
+    msg_out_ready_percent = 0;
+    identify_enabled = 1'b0;
+    begin
+      int earlier;
+      earlier = measurement_count(7);
+      place_in_next_window(7, 7.0, 1500.0, 0.0, symbol_ps);
+      repeat (slot_period + 400) @(posedge clk_core);
+      msg_out_ready_percent = 100;
+      wait_measurements(7, earlier + 1, 2000, ok);
+      if (!ok) begin
+        fail("the held measurement was lost");
+      end
+    end
+    index = last_measurement(7);
+    exchange_times(7, measurements[index].t4, t1, t2, t3);
+    send_message(7, measurements[index].exchange, 0, t1, t2, t3);
+    identify_enabled = 1'b1;
+    settle(4000);
+    if (correction_cycle_of(7, measurements[index].exchange, measurements[index].cycle - 10) < 0) begin
+      fail("no correction after the held measurement");
+    end
+    end_case();
+
+    begin_case("gating R6: message completing an exchange after 600 idle cycles (servo gate)");
+    one_exchange(7, ORDER_NO_MESSAGE, 7.0, 0.0, 0, 0, index, symbol_ps);
+    while (core_cycle < measurements[index].cycle + 600) begin
+      @(posedge clk_core);
+    end
+    $display("  message sent %0d cycles after the measurement", core_cycle - measurements[index].cycle);
+    exchange_times(7, measurements[index].t4, t1, t2, t3);
+    send_message(7, measurements[index].exchange, 0, t1, t2, t3);
+    settle(1000);
+    if (correction_cycle_of(7, measurements[index].exchange, measurements[index].cycle - 10) < 0) begin
+      fail("no correction");
+    end
+    end_case();
+
+    begin_case("gating R6: read-outs at every cycle offset after a measurement (corr gate closing)");
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 24; offset += 3) begin
+      int earlier;
+      earlier = measurement_count(6);
+      identify_enabled = 1'b0;
+      place_in_next_window(6, 7.0, 1500.0, 0.0, symbol_ps);
+      wait_measurements(6, earlier + 1, 3 * slot_period, ok);
+      index = last_measurement(6);
+      while (core_cycle < measurements[index].cycle + offset) begin
+        @(posedge clk_core);
+      end
+      identify_enabled = 1'b1;
+      wait_identified(4000);
+    end
+    end_case();
+
+    // R7: rx reset and ring reset, each while the affected gate is closed
+    begin_case("gating R7: rx reset alone while gate peer_6 is closed, next window without stale samples");
+    wait_between_windows(6, 300);
+    pulse_rx_reset(6, 40.0);
+    one_exchange(6, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    if (index >= 0 && correction_cycle_of(6, measurements[index].exchange, measurements[index].cycle - 10) < 0) begin
+      fail("no correction after the rx reset");
+    end
+    end_case();
+
+    begin_case("gating R7: ring reset alone while the partition gates are closed");
+    wait_between_windows(7, 300);
+    ring_check_framing = 1'b0;
+    pulse_ring_reset(40.0);
+    ring_returned = {};
+    repeat (10) @(posedge ring_clk);
+    ring_check_framing = 1'b1;
+    ring_read(7, 0, data);
+    if (data != 0) begin
+      fail($sformatf("reference register of peer 6 reads %h after ring reset, reset value 0", data));
+    end
+    ring_read(0, TOP_SLOT_PERIOD, data);
+    if (data != 16'h1000) begin
+      fail($sformatf("slot_period reads %h after ring reset, reset value 1000", data));
+    end
+    one_exchange(6, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    one_exchange(7, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    configure_peers(8'hC0, 1'b1);
+    configure_top();
+    one_exchange(6, ORDER_MESSAGE_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    end_case();
+
+    // S5: applies to a gated partition
+    begin_case("gating S5: apply to a closed partition is taken, the next window uses the new table whole");
+    wait_between_windows(7, 300);
+    new_reference(7);
+    configure_peers(8'h80, 1'b1);
+    one_exchange(7, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    if (windows[7].size() > 0 && !windows[7][$].newest_table) begin
+      fail("the window after the apply used the old reference table");
+    end
+    end_case();
+
+    begin_case("gating S5: applies at many times around windows, every window uses one table whole");
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 6; trial++) begin
+      int earlier;
+      earlier = measurement_count(7);
+      new_reference(7);
+      place_in_next_window(7, 7.0, 1500.0, 0.0, symbol_ps);
+      while ($realtime * 1000.0 < symbol_ps - (120.0 - 60.0 * trial) * core_period_ns * 1000.0 - 2000.0) begin
+        @(posedge clk_core);
+      end
+      configure_peers(8'h80, 1'b1);
+      wait_measurements(7, earlier + 1, 3 * slot_period, ok);
+      wait_identified(4000);
+      if (windows[7].size() > 0) begin
+        $display("  trial %0d: window used the %s table", trial, windows[7][$].newest_table ? "new" : "old");
+      end
+    end
+    end_case();
+
+    begin_case("gating S5: write while an apply is pending is refused and flagged until status is read");
+    begin
+      logic [31:0] frames [$];
+      logic [31:0] returned [$];
+      real symbol_ps;
+      place_in_next_window(7, 7.0, 1500.0, 0.0, symbol_ps);
+      while ($realtime * 1000.0 < symbol_ps) begin
+        @(posedge clk_core);
+      end
+      frames = '{ring_frame(8, OP_APPLY, 0, 0), ring_frame(8, OP_WRITE, PEER_CTRL, 0)};
+      ring_run(frames, returned);
+      repeat (64) @(posedge ring_clk);
+      ring_read(8, PEER_STATUS, data);
+      if (data < 0 || !data[1]) begin
+        fail($sformatf("status %h after a write during a pending apply, bit 1 expected", data));
+      end
+      ring_read(8, PEER_CTRL, data);
+      if (data != 1) begin
+        fail($sformatf("ctrl reads %h, the refused write must not change it", data));
+      end
+      ring_read(8, PEER_STATUS, data);
+      if (data < 0 || data[1]) begin
+        fail($sformatf("status %h after it was read, bit 1 must be clear", data));
+      end
+    end
+    one_exchange(7, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test=readout
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_readout();
+    int index;
+    real symbol_ps;
+    logic [63:0] word;
+    logic [63:0] first_word [LAGS];
+    bit seen_new [LAGS];
+    bit ok;
+    ts_data_t timestamp;
+    int reads;
+    int changed;
+
+    begin_case("readout: peers 0 and 5 configured, exchanges completed");
+    kp_time = 16'h0100;
+    ki_time = 16'h0010;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    standard_start(8'h21, 900, 150, 400);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      one_exchange(0, ORDER_REPORT_FIRST, 7.0, 0.1, 0, 0, index, symbol_ps);
+      one_exchange(5, ORDER_MESSAGE_FIRST, 7.0, 0.1, 0, 0, index, symbol_ps);
+    end
+    end_case();
+
+    begin_case("readout: correlation words of several events read again over the message port");
+    msg_out_ready_percent = 60;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k += 5) begin
+      foreach (windows[k][w]) begin
+        if (window_of(k, windows[k][w].exchange, windows[k][w].measurement.cycle - 1) != w) begin
+          continue;
+        end
+        /*verilator unroll_disable*/
+        for (int lag = 0; lag < LAGS; lag++) begin
+          read_corr_word(k, (windows[k][w].exchange << 4) | lag, word, ok);
+          if (!ok || word !== windows[k][w].words[lag]) begin
+            fail($sformatf("peer %0d event %0d lag %0d reads %h, buffer word %h", k, windows[k][w].exchange, lag, word,
+                           windows[k][w].words[lag]));
+          end
+        end
+      end
+    end
+    end_case();
+
+    begin_case("readout: timestamp words of completed exchanges, three consecutive beats");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k += 5) begin
+      foreach (done_updates[k][i]) begin
+        bit newest;
+        newest = 1'b1;
+        /*verilator unroll_disable*/
+        for (int j = i + 1; j < done_updates[k].size(); j++) begin
+          if (done_updates[k][j].exchange == done_updates[k][i].exchange) begin
+            newest = 1'b0;
+          end
+        end
+        if (!newest) begin
+          continue;
+        end
+        read_ts_word(k, done_updates[k][i].exchange, timestamp, ok);
+        if (!ok) begin
+          fail($sformatf("no timestamp read data for peer %0d exchange %0d", k, done_updates[k][i].exchange));
+        end
+        else if (timestamp.t1 !== done_updates[k][i].t1 || timestamp.t2 !== done_updates[k][i].t2
+                 || timestamp.t3 !== done_updates[k][i].t3 || timestamp.t4 !== done_updates[k][i].t4) begin
+          fail($sformatf("peer %0d exchange %0d: buffer holds %h %h %h %h", k, done_updates[k][i].exchange,
+                         timestamp.t1, timestamp.t2, timestamp.t3, timestamp.t4));
+        end
+      end
+    end
+    msg_out_ready_percent = 100;
+    end_case();
+
+    // A read-out meets the report's writes: each read returns the old word or the new one, never a
+    // mixture, the change happens once, and the last reads return the written word
+    begin_case("readout: read-outs of a correlation buffer while a report writes it");
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 2; trial++) begin
+      int earlier;
+      int event_number;
+      real window_ps;
+      longint stop_cycle;
+      earlier = measurement_count(0);
+      identify_enabled = 1'b0;
+      place_in_window(0, 7.0, 1500.0, 0.0, symbol_ps, event_number);
+      /*verilator unroll_disable*/
+      for (int lag = 0; lag < LAGS; lag++) begin
+        read_corr_word(0, (event_number << 4) | lag, first_word[lag], ok);
+        seen_new[lag] = 1'b0;
+      end
+      window_ps = symbol_ps - (7.0 * LAGS / 16.0 - 1.0) * RX_PERIOD_PS;
+      while ($realtime * 1000.0 < window_ps + 150.0 * core_period_ns * 1000.0) begin
+        @(posedge clk_core);
+      end
+      reads = 0;
+      changed = 0;
+      stop_cycle = -1;
+      while (stop_cycle < 0 || core_cycle < stop_cycle) begin
+        int lag;
+        lag = (reads + trial) % LAGS;
+        read_corr_word(0, (event_number << 4) | lag, word, ok);
+        reads++;
+        if (!ok) begin
+          fail("read-out not answered");
+          break;
+        end
+        if (word !== first_word[lag]) begin
+          if (seen_new[lag]) begin
+            fail($sformatf("lag %0d changed a second time during the report (%h)", lag, word));
+          end
+          else begin
+            changed++;
+          end
+          seen_new[lag] = 1'b1;
+          first_word[lag] = word;
+        end
+        if (stop_cycle < 0 && measurement_count(0) > earlier
+            && measurements[last_measurement(0)].exchange == event_number) begin
+          stop_cycle = core_cycle + 60;
+        end
+        if (reads > 2000) begin
+          fail("the report did not arrive during the read-outs");
+          break;
+        end
+      end
+      // Read every lag once more after the report
+      /*verilator unroll_disable*/
+      for (int lag = 0; lag < LAGS; lag++) begin
+        read_corr_word(0, (event_number << 4) | lag, word, ok);
+        if (ok && word !== first_word[lag]) begin
+          if (seen_new[lag]) begin
+            fail($sformatf("lag %0d changed a second time after the report (%h)", lag, word));
+          end
+          seen_new[lag] = 1'b1;
+          first_word[lag] = word;
+        end
+      end
+      identify_enabled = 1'b1;
+      wait_identified(4000);
+      $display("  trial %0d: %0d read-outs during the report, %0d words changed while it was written", trial, reads, changed);
+      if (windows[0].size() > 0 && windows[0][$].exchange == event_number) begin
+        /*verilator unroll_disable*/
+        for (int lag = 0; lag < LAGS; lag++) begin
+          if (first_word[lag] !== windows[0][$].words[lag]) begin
+            fail($sformatf("lag %0d: last read-out %h, written word %h", lag, first_word[lag], windows[0][$].words[lag]));
+          end
+        end
+      end
+      else begin
+        fail("the report's window was not identified");
+      end
+    end
+    end_case();
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // test=resets
+  // ---------------------------------------------------------------------------------------------
+
+  // After a reset of some domains: restore what the reset cleared and prove one exact exchange per peer
+  // Run recover_and_check in its own process so that the simulator builds its body once
+  logic [7:0] recover_and_check_mask;
+  bit recover_and_check_core_was_reset;
+  bit recover_and_check_ring_was_reset;
+  string recover_and_check_label;
+  int recover_and_check_requests = 0;
+  bit recover_and_check_lock = 1'b0;
+  int recover_and_check_served = 0;
+
+  initial begin
+    forever begin
+      wait (recover_and_check_requests != recover_and_check_served);
+      recover_and_check_job(recover_and_check_mask, recover_and_check_core_was_reset, recover_and_check_ring_was_reset, recover_and_check_label);
+      recover_and_check_served++;
+    end
+  end
+
+  task automatic recover_and_check(input logic [7:0] mask, input bit core_was_reset, input bit ring_was_reset, input string label);
+    while (recover_and_check_lock) begin
+      @(posedge clk_core);
+    end
+    recover_and_check_lock = 1'b1;
+    recover_and_check_mask = mask;
+    recover_and_check_core_was_reset = core_was_reset;
+    recover_and_check_ring_was_reset = ring_was_reset;
+    recover_and_check_label = label;
+    recover_and_check_requests++;
+    wait (recover_and_check_served == recover_and_check_requests);
+    recover_and_check_lock = 1'b0;
+  endtask
+
+  task automatic recover_and_check_job(input logic [7:0] mask, input bit core_was_reset, input bit ring_was_reset,
+                                   input string label);
+    int index;
+    real symbol_ps;
+    repeat (10) @(posedge ring_clk);
+    ring_returned = {};
+    if (core_was_reset) begin
+      load_time(64'h0000_6000_0000_0000 + core_cycle * 64'd61681);
+    end
+    if (ring_was_reset) begin
+      configure_peers(mask, 1'b1);
+      configure_top();
+    end
+    else if (core_was_reset) begin
+      configure_peers(mask, 1'b0);
+      configure_top();
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      if (mask[k]) begin
+        one_exchange(k, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+        if (index >= 0 && correction_cycle_of(k, measurements[index].exchange, measurements[index].cycle - 10) < 0) begin
+          fail($sformatf("%s: no correction for peer %0d", label, k));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    int index;
+    real symbol_ps;
+    bit ok;
+    int data;
+    int earlier;
+    logic [31:0] frames [$];
+    logic [31:0] returned [$];
+    int ready_cycle;
+
+    begin_case("resets: peers 1 and 2 configured; chain 5 enabled with a clock that never runs (R8)");
+    kp_time = 16'h0100;
+    ki_time = 16'h0010;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    standard_start(8'h26, 700, 120, 150);
+    one_exchange(1, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    one_exchange(2, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    if (measurement_count(5) != 0) begin
+      fail($sformatf("%0d measurements from chain 5, whose rx_clk never ran", measurement_count(5)));
+    end
+    end_case();
+
+    // Each reset alone in mid-traffic
+    begin_case("resets: core_rst_n alone in mid-window with a message held");
+    one_exchange(1, ORDER_NO_MESSAGE, 7.0, 0.0, 0, 0, index, symbol_ps);
+    place_in_next_window(1, 7.0, 1500.0, 0.0, symbol_ps);
+    while ($realtime * 1000.0 < symbol_ps + 20.0 * RX_PERIOD_PS) begin
+      @(posedge clk_core);
+    end
+    core_reset_alone(40.0);
+    recover_and_check(8'h06, 1'b1, 1'b0, "after core reset");
+    end_case();
+
+    begin_case("resets: ring_rst_n alone with frames in flight and windows running");
+    frames = {};
+    /*verilator unroll_disable*/
+    for (int a = 0; a < 8; a++) begin
+      frames.push_back(ring_frame(2, OP_READ, a, 0));
+    end
+    foreach (frames[i]) begin
+      ring_send_queue.push_back(frames[i]);
+    end
+    repeat (13) @(posedge ring_clk);
+    ring_check_framing = 1'b0;
+    pulse_ring_reset(40.0);
+    repeat (12) @(posedge ring_clk);
+    ring_send_queue = {};
+    repeat (20) @(posedge ring_clk);
+    ring_returned = {};
+    ring_check_framing = 1'b1;
+    one_exchange(2, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    recover_and_check(8'h06, 1'b0, 1'b1, "after ring reset");
+    end_case();
+
+    begin_case("resets: rx_rst_n_1 alone in mid-window, the window is abandoned and chain 2 runs on");
+    earlier = measurement_count(1);
+    place_in_next_window(1, 7.0, 1500.0, 0.0, symbol_ps);
+    while ($realtime * 1000.0 < symbol_ps + 30.0 * RX_PERIOD_PS) begin
+      @(posedge clk_core);
+    end
+    pulse_rx_reset(1, 40.0);
+    repeat (500) @(posedge clk_core);
+    wait_identified(4000);
+    foreach (measurements[i]) begin
+      if (i >= 0 && measurements[i].peer == 1 && measurements[i].cycle > core_cycle - 500) begin
+        fail("a measurement came from the window cut by the rx reset");
+      end
+    end
+    recover_and_check(8'h06, 1'b0, 1'b0, "after rx reset");
+    end_case();
+
+    // First cycle after each reset ends
+    begin_case("resets: read request offered in the first cycle after core_rst_n rises");
+    #0.2;
+    core_rst_n = 1'b0;
+    tod_reset_segment(core_cycle);
+    #40.0;
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    msg_send(read_beat(1, 0, 0));
+    ready_cycle = 0;
+    /*verilator unroll_disable*/
+    for (int c = 1; c <= 20; c++) begin
+      @(posedge clk_core);
+      if (msg_in_ready === 1'b1 && ready_cycle == 0) begin
+        ready_cycle = c;
+      end
+    end
+    $display("  msg_in_ready first high %0d cycles after core_rst_n rose", ready_cycle);
+    if (ready_cycle != 0 && ready_cycle < 4) begin
+      fail($sformatf("msg_in_ready rose %0d cycles after the reset, no earlier than the fourth allowed", ready_cycle));
+    end
+    begin
+      logic [63:0] word;
+      int waited;
+      waited = 0;
+      while (corr_reads.size() == 0 && waited < 500) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (corr_reads.size() != 1) begin
+        fail($sformatf("%0d answers to the read request offered at the end of reset", corr_reads.size()));
+      end
+      corr_reads = {};
+    end
+    scoreboard_reset();
+    recover_and_check(8'h06, 1'b1, 1'b0, "after the first-cycle access");
+    end_case();
+
+    begin_case("resets: ring frame started in the first cycle after ring_rst_n rises is dropped whole");
+    ring_check_framing = 1'b0;
+    #0.2;
+    ring_rst_n = 1'b0;
+    #40.0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_returned = {};
+    ring_send_queue.push_back(ring_frame(0, OP_WRITE, TOP_SLOT_OFFSET + 7, 16'h0123));
+    repeat (20) @(posedge ring_clk);
+    ring_check_framing = 1'b1;
+    if (ring_returned.size() != 0) begin
+      fail($sformatf("%0d frames left the ring from a frame cut by the end of reset", ring_returned.size()));
+    end
+    ring_returned = {};
+    ring_read(0, TOP_SLOT_OFFSET + 7, data);
+    if (data != 0) begin
+      fail($sformatf("slot_offset_7 reads %h; the cut frame must write nothing", data));
+    end
+    recover_and_check(8'h06, 1'b0, 1'b1, "after the cut frame");
+    end_case();
+
+    begin_case("resets: tod_in_strobe in the cycle reset asserts and in the first cycle after it is ignored");
+    @(negedge clk_core);
+    tod_in_time = 64'h0000_7000_0000_0000;
+    tod_in_strobe = 1'b1;
+    #0.2;
+    #0.2;
+    core_rst_n = 1'b0;
+    tod_reset_segment(core_cycle);
+    @(negedge clk_core);
+    tod_in_strobe = 1'b0;
+    #40.0;
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    tod_in_strobe = 1'b1;
+    @(negedge clk_core);
+    tod_in_strobe = 1'b0;
+    scoreboard_reset();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      done_updates[k] = {};
+    end
+    repeat (20) @(posedge clk_core);
+    configure_peers(8'h06, 1'b0);
+    configure_top();
+    expect_silence(1, "strobes at the edges of the reset");
+    load_time(64'h0000_7000_0000_0000);
+    end_case();
+
+    // Minimum length, alone and together, from random points in the traffic
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 5; trial++) begin
+      int which;
+      which = (trial == 4) ? 7 : $urandom_range(1, 6);
+      begin_case($sformatf("resets: 40 ns pulse of %s%s%s at a random point",
+                           which[0] ? "core " : "", which[1] ? "ring " : "", which[2] ? "rx_1 " : ""));
+      repeat ($urandom_range(10, slot_period)) @(posedge clk_core);
+      if (which[1]) begin
+        ring_check_framing = 1'b0;
+      end
+      if (which[0]) begin
+        #0.2;
+        core_rst_n = 1'b0;
+        tod_reset_segment(core_cycle);
+      end
+      if (which[1]) begin
+        #0.2;
+        ring_rst_n = 1'b0;
+      end
+      if (which[2]) begin
+        rx_rst_n[1] = 1'b0;
+      end
+      #40.0;
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      rx_rst_n[1] = 1'b1;
+      if (which[0]) begin
+        reset_end_cycle = core_cycle;
+        wait_identified(3000);
+        scoreboard_reset();
+        /*verilator unroll_disable*/
+        for (int k = 0; k < PEERS; k++) begin
+          done_updates[k] = {};
+        end
+      end
+      repeat (20) @(posedge ring_clk);
+      ring_send_queue = {};
+      ring_returned = {};
+      ring_check_framing = 1'b1;
+      recover_and_check(8'h06, which[0], which[1], "after the pulse");
+      end_case();
+    end
+
+    // A reset in each ring cycle of an apply handshake
+    begin_case("resets: core or ring reset in each ring cycle of an apply crossing");
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 8; offset++) begin
+      ring_send_queue.push_back(ring_frame(2, OP_APPLY, 0, 0));
+      repeat (5 + offset) @(posedge ring_clk);
+      @(negedge ring_clk);
+      if (offset % 2 == 0) begin
+        #0.2;
+        core_rst_n = 1'b0;
+        tod_reset_segment(core_cycle);
+        #40.0;
+        core_rst_n = 1'b1;
+      end
+      else begin
+        ring_check_framing = 1'b0;
+        #0.2;
+        ring_rst_n = 1'b0;
+        #40.0;
+        ring_rst_n = 1'b1;
+      end
+      repeat (80) @(posedge ring_clk);
+      ring_returned = {};
+      ring_check_framing = 1'b1;
+      ring_read(2, PEER_STATUS, data);
+      if (data < 0 || data[0]) begin
+        fail($sformatf("peer 1 status %h after a reset in ring cycle %0d of an apply: still pending", data, offset));
+      end
+      ring_read(2, PEER_STATUS, data);
+    end
+    wait_identified(3000);
+    scoreboard_reset();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      done_updates[k] = {};
+    end
+    recover_and_check(8'h06, 1'b1, 1'b1, "after the apply crossing resets");
+    end_case();
+
+    // R8: a chain stopped and restarted under reset
+    begin_case("resets R8: chain 2 stopped, reset, restarted, and released");
+    wait_between_windows(2, 50);
+    rx_running[2] = 1'b0;
+    repeat (200) @(posedge clk_core);
+    rx_rst_n[2] = 1'b0;
+    repeat (100) @(posedge clk_core);
+    rx_running[2] = 1'b1;
+    #40.0;
+    rx_rst_n[2] = 1'b1;
+    recover_and_check(8'h04, 1'b0, 1'b0, "after the restart");
+    end_case();
+
+    begin_case("resets R8: chain 2 stopped in mid-window, the window is abandoned");
+    begin
+      int stopped_exchange;
+      place_in_window(2, 7.0, 1500.0, 0.0, symbol_ps, stopped_exchange);
+      while ($realtime * 1000.0 < symbol_ps + 20.0 * RX_PERIOD_PS) begin
+        @(posedge clk_core);
+      end
+      rx_running[2] = 1'b0;
+      repeat (600) @(posedge clk_core);
+      foreach (measurements[i]) begin
+        if (measurements[i].peer == 2 && measurements[i].exchange == stopped_exchange
+            && measurements[i].cycle > core_cycle - 900) begin
+          fail($sformatf("a measurement came from window %0d, whose rx_clk stopped", stopped_exchange));
+        end
+      end
+    end
+    rx_rst_n[2] = 1'b0;
+    rx_running[2] = 1'b1;
+    #40.0;
+    rx_rst_n[2] = 1'b1;
+    recover_and_check(8'h04, 1'b0, 1'b0, "after the stopped window");
+    if (measurement_count(5) != 0) begin
+      fail("chain 5, whose rx_clk never ran, produced a measurement");
+    end
+    end_case();
+
+    // R9: reset at each phase of a transfer
+    begin_case("resets R9: core reset while a read request waits on msg_in and while msg_out is held");
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 3; phase++) begin
+      int answers;
+      corr_reads = {};
+      msg_out_ready_percent = (phase == 2) ? 0 : 100;
+      msg_send(read_beat(1, 0, 0));
+      repeat (phase) @(posedge clk_core);
+      #0.3;
+      #0.2;
+      core_rst_n = 1'b0;
+      tod_reset_segment(core_cycle);
+      #40.0;
+      core_rst_n = 1'b1;
+      msg_out_ready_percent = 100;
+      repeat (200) @(posedge clk_core);
+      answers = corr_reads.size();
+      $display("  reset %0d cycles after the request: %0d answers", phase, answers);
+      if (answers > 1) begin
+        fail("a read request was answered twice around a reset");
+      end
+      if (msg_in_queue.size() != 0 || msg_in_valid) begin
+        fail("the offered beat was never taken after the reset");
+      end
+    end
+    wait_identified(3000);
+    scoreboard_reset();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      done_updates[k] = {};
+    end
+    recover_and_check(8'h06, 1'b1, 1'b0, "after the message port resets");
+    end_case();
+
+    begin_case("resets R9: ring reset at each byte of a frame, nothing partial leaves the ring");
+    /*verilator unroll_disable*/
+    for (int cut = 0; cut < 5; cut++) begin
+      ring_send_queue.push_back(ring_frame(0, OP_WRITE, TOP_SLOT_OFFSET + 7, 16'h0055 + cut));
+      @(posedge ring_in_valid);
+      repeat (cut) @(posedge ring_clk);
+      #1.0;
+      #0.2;
+      ring_rst_n = 1'b0;
+      #40.0;
+      ring_rst_n = 1'b1;
+      repeat (30) @(posedge ring_clk);
+      if (ring_returned.size() != 0) begin
+        fail($sformatf("a frame cut at byte %0d left the ring", cut));
+      end
+      ring_returned = {};
+      ring_read(0, TOP_SLOT_OFFSET + 7, data);
+      if (data != 0) begin
+        fail($sformatf("a frame cut at byte %0d wrote slot_offset_7 (%h)", cut, data));
+      end
+    end
+    recover_and_check(8'h06, 1'b0, 1'b1, "after the cut frames");
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test selection
+  // ---------------------------------------------------------------------------------------------
+
+  // One rx_clk cycle to the FIFO write, two synchronizer stages and the read register: 4.2 to
+  // 5.2 core cycles from the capture edge, so the host sets 5
+  int nominal_cross_latency = 5;
+
+  // Upper bound of report-to-correction latency for an exchange whose message was held. The summary
+  // beat cannot enter the top before: the window's last sample is captured, written into the FIFO one
+  // rx_clk cycle later, seen through the two pointer synchronizer stages (read no earlier than the
+  // second core edge after the write), and then 2 LAGS + 71 cycles of interpolator, correlator and peak search
+  // (Peer datapath arithmetic, Timing of the estimate). Counting from that earliest edge gives a figure
+  // that is never below the true latency; it exceeds it by the window control and report registers.
+  task automatic report_latency_bound(input int peer, input int index, input longint correction);
+    int w;
+    real write_ps;
+    longint earliest;
+    w = window_of(peer, measurements[index].exchange, measurements[index].cycle - 1);
+    if (w < 0) begin
+      fail($sformatf("peer %0d exchange %0d: window not identified, latency not measured", peer,
+                     measurements[index].exchange));
+      return;
+    end
+    write_ps = rx_capture_ps[peer][(windows[peer][w].start + WINDOW_LENGTH - 1) & LOG_MASK] + rx_period_ps[peer];
+    earliest = cycle_at_ps(write_ps) + 2 + 2 * LAGS + 71;
+    if (correction - earliest > figure_report_to_correction) begin
+      figure_report_to_correction = correction - earliest;
+    end
+  endtask
+
+  initial begin : main
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (test_name == "tod") begin
+      rx_period_ps[3] = 1599700.0 / 786.0;
+      noise_period[3] = 786;
+    end
+    if (test_name == "resets") begin
+      rx_running[5] = 1'b0;
+    end
+    $display("BENCH tte_top_tb test=%s period_ns=%.3f", test_name, core_period_ns);
+    case (test_name)
+      "workload": begin
+        watchdog_ns = 200000.0;
+        test_workload();
+      end
+      "exchange": begin
+        watchdog_ns = 200000.0;
+        test_exchange();
+      end
+      "phase": begin
+        watchdog_ns = 100000.0;
+        test_phase();
+      end
+      "tod": begin
+        watchdog_ns = 100000.0;
+        test_tod();
+      end
+      "gating": begin
+        watchdog_ns = 150000.0;
+        test_gating();
+      end
+      "resets": begin
+        watchdog_ns = 200000.0;
+        test_resets();
+      end
+      "readout": begin
+        watchdog_ns = 100000.0;
+        test_readout();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    check_no_expected_left("end of run");
+    if (unexpected_corrections != 0) begin
+      $display("  %0d corrections that no exchange explains", unexpected_corrections);
+    end
+    $display("  %0d windows identified, %0d corrections checked", windows_checked, checked_corrections);
+    finish_bench();
+  end
+
+  // Watchdog
+  real watchdog_ns = 60000.0;
+
+  initial begin : watchdog
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #1000;
+    end
+    $display("CHECK FAIL [%s] watchdog expired at %0t ns", case_name, $realtime);
+    total_errors++;
+    failed_cases.push_back({case_name, " (watchdog)"});
+    finish_bench();
+  end
+
+endmodule
