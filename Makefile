@@ -9,7 +9,7 @@ FLOW_DIR := $(CURDIR)/flow
 
 include flow/asap7.mk
 
-.PHONY: all peer ci-peer early-peer clean-peer FORCE
+.PHONY: all peer peer-cts ci-peer early-peer clean-peer FORCE
 .DELETE_ON_ERROR:
 
 all: peer
@@ -49,3 +49,34 @@ include flow/tte_peer.mk
 
 # Top level: flow/top/ adds the stages of tte_top and the targets top, ci-top and early-top
 -include flow/top/tte_top.mk
+
+# Continuous integration: the README's test command
+# Function and mutants at both levels, the partition through global placement
+# with its scan chains, the floorplan check and its fault case, and the early
+# constraint checks of both levels.
+CI_OUT := build/signoff
+CI_CORES := 7
+
+.PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top
+
+ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top
+	@echo "ci: every step passed"
+
+ci-function-peer:
+	$(SIGNOFF) run signoff/tte_peer.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/ci.tte_peer
+
+ci-function-top:
+	$(SIGNOFF) run signoff/tte_top.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/ci.tte_top
+
+ci-flow: $(PEER)/3_2_scan_stitch.odb
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py tte_peer $<
+	$(OPENROAD) -python -no_splash -exit tests/cases/floorplan/move_rx_pin.py $< $(PEER)/fault_rx_pin.odb
+	@if $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py tte_peer $(PEER)/fault_rx_pin.odb; then \
+	  echo "ci: the floorplan check passed a design with rx_valid on the east edge"; exit 1; \
+	else echo "ci: the floorplan check failed on the moved rx pin, as it must"; fi
+
+ci-early-peer: $(PEER)/3_2_scan_stitch.odb
+	$(SIGNOFF) run signoff/tte_peer.toml --early $< --out $(CI_OUT)/ci.tte_peer.early
+
+ci-early-top: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/tte_top.toml --early $< --out $(CI_OUT)/ci.tte_top.early

@@ -28,6 +28,7 @@ module tte_peer #(
   output logic        win_busy,
   output logic        cfg_pending,
   output logic        rx_beat,
+  output logic        rx_rst_n_east,
   // Scan ports are connected when the chains are inserted
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
@@ -43,6 +44,7 @@ module tte_peer #(
   logic         window_command;
   logic         report_ready;
   logic         report_valid;
+  logic         window_busy;
   logic         arm;
   logic         write_open;
   logic         write_full;
@@ -108,6 +110,7 @@ module tte_peer #(
   assign window_command = win_valid & core_rst_n;
   assign report_ready = rpt_ready & core_rst_n;
   assign rpt_valid = report_valid & core_rst_n;
+  assign win_busy = window_busy & core_rst_n;
 
   // Capture samples
   tte_rx_capture u_rx_capture (
@@ -149,7 +152,7 @@ module tte_peer #(
     .win_event         (win_event),
     .srv_mu            (srv_mu),
     .windows_enabled   (windows_enabled),
-    .win_busy          (win_busy),
+    .win_busy          (window_busy),
     .arm               (arm),
     .sample_valid      (sample_valid),
     .sample_data       (sample_data),
@@ -278,10 +281,14 @@ module tte_peer #(
     .clk             (clk_core),
     .rst_n           (core_rst_n_sync),
     .core_port_rst_n (core_rst_n),
-    .window_busy     (win_busy),
+    .window_busy     (window_busy),
     .ref_table       (ref_table),
     .windows_enabled (windows_enabled)
   );
+
+  // Pass the raw rx reset across to the east edge
+  // The top's own rx reset synchronizer takes it there, so the reset needs no top wire across the strip.
+  assign rx_rst_n_east = rx_rst_n;
 
   assign scan_out = 4'd0;
 
