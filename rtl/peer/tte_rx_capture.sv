@@ -46,13 +46,14 @@ module tte_rx_capture (
   assign write_valid = sample_valid & write_open & ~write_full;
   assign write_data = {gap_pending, sample_tag, sample_data};
 
-  // Mark the entry after a refused tagged sample
+  // Mark the entry after a tagged sample refused by a full FIFO
+  // A sample offered while the write side is held in clear is not taken and is no gap.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap_pending <= 1'b0;
     end else if (write_valid) begin
       gap_pending <= 1'b0;
-    end else if (sample_valid && sample_tag) begin
+    end else if (sample_valid && sample_tag && write_open && write_full) begin
       gap_pending <= 1'b1;
     end
   end
