@@ -356,7 +356,8 @@ Report
 A report is a summary beat and then LAGS lag beats, or a summary alone when
 aborted. The partition holds each beat until it is taken. The top's
 ``rpt_ready`` comes from an always-on register, and the collector takes one
-beat per cycle, except for one cycle after a read-out collision (see below).
+beat per cycle. A read-out of the same correlation buffer waits until the
+report's writes leave the buffer free, so it can wait up to about 17 cycles.
 ``win_busy`` falls in the cycle after the beat with ``rpt_last`` is taken.
 
 Window command
@@ -380,6 +381,16 @@ taken at the top for a measurement, a read request for read data. The port
 holds at most one waiting measurement per peer and one read-out. A type 5
 read-out leaves as three consecutive transfers, and a measurement waits
 behind a read-out that has started.
+
+Outbound message timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``msg_out`` is idle and ``msg_out_ready`` is 1, the measurement beat of a
+summary is valid exactly 9 cycles after the cycle in which the summary beat
+was taken at the top. When the peer's message for the same exchange is
+already held and the servo is free, ``corr_out_valid`` follows 16 cycles after
+the summary was taken, within the 20 cycles that the specification allows.
+Verification uses the first rule to find when a summary entered the top.
 
 Time of day and correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +447,7 @@ nothing and reads 0.
      - ``cross_latency``
      - RW
      - 0x0000
-     - L, unsigned core cycles, used in t4
+     - L, unsigned core cycles, used in t4. The crossing from a sample's rx edge to its read takes 4.2 to 5.2 core cycles (one rx period, two synchronizer edges and the read register), so 5 is the nominal value; the host may calibrate it
    * - 0x0B
      - ``kp_time``
      - RW

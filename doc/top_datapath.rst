@@ -102,24 +102,34 @@ interpolator delays every sample by 1 + mu samples. t4 is formed modulo 2^64.
 
 One rounding is applied, to the nearest unit with halves rounded up, after all terms are
 added. K_C has the byte pattern 0xF0 repeated, so count x K_C is two shifted copies of
-the count repeated four times, and L x K_C is computed beside the datapath in three
-registered steps from ``cross_latency``. A change of ``cross_latency`` therefore reaches t4
-three cycles later, which matters only while the register is being written.
+the count repeated four times, and L x K_C is computed beside the datapath in four
+registered steps from ``cross_latency``, none with an add wider than 24 bits. A change of
+``cross_latency`` therefore reaches t4 four cycles later, which matters only while the
+register is being written.
 
 Records and matching
 --------------------
 
 ``tte_diff`` keeps two records per peer. A message record holds t1, t2, t3, the peer phase,
 the exchange number and the epoch at which the message was taken. A report record holds
-t4, the own phase, the exchange number and the epoch. A newer message or report replaces
-the held one of the same peer.
+t4, the own phase, the exchange number and the epoch of T_cmd, which the scheduler records
+with T_cmd and passes on ``cmd_epoch``. A time load between a window command and its
+summary therefore keeps that report from pairing with a message taken after the load. A
+newer message or report replaces the held one of the same peer.
 
 An exchange is differenced when both records of a peer are held, their exchange numbers
 and epochs are equal, and ``time_valid`` is high. The common case takes a shortcut. When a
 summary enters the pipeline and the message of the same exchange is already held in the
-current epoch, the summary is differenced at once and no report record is written. When
-the message comes later, the report record is written and the match is taken from the two
-records. Both records are released when differencing starts.
+epoch of the summary's T_cmd, the summary is differenced at once and no report record is
+written. When the message comes later, the report record is written and the match is taken
+from the two records. Both records are released when differencing starts.
+
+Each job is granted in one cycle and decided in the next. The grant looks only at request
+bits, and the decision compares the records of every peer in parallel and then picks the
+granted peer's result, so no compare follows a wide select. Because the records are read
+one cycle after the grant, a message taken in the grant cycle is already in the record
+that the job reads. A message taken in the decision cycle is kept, and the held message
+that it replaces is the one differenced.
 
 A summary taken while ``time_valid`` is low gives no measurement, no report record and no
 update. Aborted reports never reach ``tte_diff``. A ``tod_in_strobe`` between the two
@@ -241,25 +251,30 @@ Cycles are counted from the cycle in which ``summary_valid[k]`` is high (cycle 0
    * - Stage
      - Register at end of cycle
      - Work
-   * - select
+   * - grant
      - 0
-     - lowest requesting peer, summaries first; record mux; position lag x 2^16 + 2 x fraction
-   * - arrival tree
+     - summary fields of every valid peer held; lowest requesting peer, summaries first,
+       into one-hot grant registers
+   * - select
      - 1
+     - one-hot reads of the granted peer's registers; match from the per-peer compares;
+       message snapshot; position lag x 2^16 + 2 x fraction
+   * - arrival tree
+     - 2
      - 18 unsigned rows of C to two rows (six levels of 3:2 counters); t2 - t1 + t3 - T_cmd
        to two rows; phase error
    * - merge
-     - 2
+     - 3
      - difference rows for D x 2^16 and t4 rows, three levels of 3:2 counters
    * - segments
-     - 3
-     - 16-bit carry and 32-bit segment sums, with and without carry in
-   * - result
      - 4
+     - 16-bit carry and 32-bit segment sums of D and of t4, with and without carry in
+   * - result
+     - 5
      - segment select, halving and saturation into the update register of the peer; t4
        into the measurement register
    * - record
-     - 5
+     - 6
      - report record written from the measurement register
 
 .. list-table:: tte_servo, cycles after the update is taken
@@ -276,24 +291,25 @@ Cycles are counted from the cycle in which ``summary_valid[k]`` is high (cycle 0
      - 17 partial product rows to two
    * - product
      - j + 2
-     - 35-bit add; integrator read for the next stage
+     - 18-bit and 17-bit segment sums of the product, the upper with and without carry
+       in; integrator read for the next stage
    * - accumulate
      - j + 3
-     - carry-save sum of the time products, or phase sum
+     - product segment select; carry-save sum of the time products, or phase sum
    * - total
      - j + 4
-     - 33-bit halves of the 66-bit sum, the upper half for both carries
+     - three 22-bit segment sums of the 66-bit sum, the upper two with and without carry in
    * - output
      - j + 5
-     - scale by 2^-8, saturate, ``corr_out_*`` and ``mu_*`` port registers, or
+     - segment select, scale by 2^-8, saturate, ``corr_out_*`` and ``mu_*`` registers, or
        integrator write
 
-The update register is written at the end of cycle 4 and ``update_valid`` is high in
-cycle 5. If the servo is idle it takes the update in cycle 5. Issue 2 reaches the output
-stage at the end of cycle 5 + 7, so ``corr_out_valid`` and ``mu_valid`` are high in cycle
-13. With the report collector's two cycles from the accepted summary beat to
-``summary_valid``, a report reaches the east edge in 15 cycles, inside the
-specification's limit of 20.
+The update register is written at the end of cycle 5 and ``update_valid`` is high in
+cycle 6. If the servo is idle it takes the update in cycle 6. Issue 2 reaches the output
+stage at the end of cycle 6 + 7, so ``corr_out_valid`` and ``mu_valid`` of ``tte_servo``
+are high in cycle 14. The report collector takes two cycles from the accepted summary beat
+to ``summary_valid``, and the always-on correction port register of the top adds one, so
+a report reaches the east edge in 17 cycles, inside the specification's limit of 20.
 
 .. list-table:: Report-to-correction latency without contention
    :header-rows: 1
@@ -302,16 +318,18 @@ specification's limit of 20.
      - Cycles
    * - report input register and summary decode (collector)
      - 2
-   * - selection into the differencing pipeline
-     - 1
+   * - grant and selection into the differencing pipeline
+     - 2
    * - differencing to the update register
      - 4
    * - servo, update taken to the last time product summed
      - 7
-   * - correction output register
+   * - servo output register
+     - 1
+   * - correction port register at the east edge
      - 1
    * - total
-     - 15
+     - 17
 
 The servo is ready whenever its step counter is idle and takes a new update every 8
 cycles while updates are pending. ``tte_diff`` holds one update per peer and always offers
@@ -321,13 +339,14 @@ for a peer replaces a pending one that the servo has not taken.
 Contention and hold rules
 -------------------------
 
-Summaries enter the pipeline one per cycle, lowest peer first, ahead of matches from the
-records. Eight summaries in one cycle are all inside the pipeline by cycle 7.
-``tte_diff`` copies every summary beat in its valid cycle, because the collector's beat
-register takes the first lag beat in the next cycle. ``cmd_time[k]`` and ``cmd_mu[k]`` are
-read when the summary enters the pipeline, so they must stay unchanged for 8 cycles after
-``summary_valid[k]``. The scheduler holds them until the window's ``win_busy`` falls, at
-least 16 cycles later.
+Summaries are granted one per cycle, lowest peer first, ahead of matches from the
+records. Eight summaries in one cycle are all granted by the end of cycle 7 and selected
+by cycle 8. ``tte_diff`` copies the fields of every summary beat in its valid cycle,
+because the collector's beat register takes the first lag beat in the next cycle.
+``cmd_time[k]`` and ``cmd_mu[k]`` are read in the select stage, so they must stay
+unchanged from cycle 0 to cycle 8. The scheduler holds them until the window's
+``win_busy`` falls, which with 8 lags is cycle 8 at the earliest, and a waiting steering
+value is written at the end of that cycle.
 
 A matched job keeps a copy of t1, t2 and t3 for its buffer write and holds that copy for
 five cycles. A summary that would match while the copy is in use writes its report record
@@ -354,7 +373,7 @@ a wrap of all 64 bits. All of them match.
    * - Figure
      - Result
    * - ``summary_valid`` to ``corr_out_valid``, no contention
-     - 13 cycles for every timed exchange
+     - 14 cycles for every timed exchange
    * - interval between updates taken by the servo, eight pending
      - 8 cycles
    * - value mismatches against the model
@@ -379,15 +398,15 @@ slow-corner libraries).
      - 484
      - 143
    * - ``tte_diff``
-     - 23,648
-     - 5,093
+     - 22,209
+     - 5,201
    * - ``tte_servo``
-     - 6,343
-     - 1,151
+     - 6,462
+     - 1,182
 
-Most of ``tte_diff`` is per-peer state with its write enables and 8-to-1 read
-multiplexers: the records (about 2,500 flip-flops), the copied summary beats (about 500)
-and the pending updates (about 530). Together these units
+Most of ``tte_diff`` is per-peer state with its write enables and one-hot read selects:
+the records (about 2,500 flip-flops), the summary fields (about 500) and the pending
+updates (about 530). Together these units
 exceed the planned size of the whole top level, which is about 16,000 placed instances
 outside the partitions.
 

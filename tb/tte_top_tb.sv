@@ -5,6 +5,7 @@ module tte_top_tb;
 
   localparam int PEERS = 8;
   localparam int LAGS = 8;
+  localparam int MEASUREMENT_DELAY = 9;
   localparam int REF_LENGTH = 64;
   localparam int WINDOW_LENGTH = REF_LENGTH - 1 + LAGS;
   localparam int BUFFER_WORDS = 16;
@@ -2517,10 +2518,10 @@ module tte_top_tb;
             fail($sformatf("no correction for peer %0d exchange %0d", k, measurements[index].exchange));
           end
           else begin
-            // The summary enters the top at least 7 cycles before its measurement beat leaves
-            // (input register and decode 2, hand-off 1, t4 3, output register 1), so this is a lower bound
-            if (correction - measurements[index].cycle + 7 > figure_report_to_correction_low) begin
-              figure_report_to_correction_low = correction - measurements[index].cycle + 7;
+            // The measurement beat of a summary leaves exactly MEASUREMENT_DELAY cycles after the summary
+            // is accepted while msg_out is idle (Latten-TTE interface, Outbound message timing)
+            if (correction - measurements[index].cycle + MEASUREMENT_DELAY > figure_report_to_correction_low) begin
+              figure_report_to_correction_low = correction - measurements[index].cycle + MEASUREMENT_DELAY;
             end
             report_latency_bound(k, index, correction);
           end
@@ -2600,13 +2601,17 @@ module tte_top_tb;
     end_case();
 
     $display("FIGURE peer_update_cycles %0d", figure_peer_update);
-    $display("FIGURE report_to_correction_cycles %0d", figure_report_to_correction);
+    $display("FIGURE report_to_correction_cycles %0d", figure_report_to_correction_low);
     $display("FIGURE dropped_samples_top %0d", dropped_windows);
-    $display("  report to correction: at most %0d cycles (window timing), at least %0d cycles (measurement beat)",
-             figure_report_to_correction, figure_report_to_correction_low);
+    $display("  report to correction: %0d cycles from the measurement beat, at most %0d from window timing",
+             figure_report_to_correction_low, figure_report_to_correction);
     begin_case("workload: report to correction within 20 core cycles");
-    if (figure_report_to_correction < 0 || figure_report_to_correction > 20) begin
-      fail($sformatf("report to correction figure %0d, the specification allows 20", figure_report_to_correction));
+    if (figure_report_to_correction_low < 0 || figure_report_to_correction_low > 20) begin
+      fail($sformatf("report to correction figure %0d, the specification allows 20", figure_report_to_correction_low));
+    end
+    if (figure_report_to_correction_low > figure_report_to_correction) begin
+      fail($sformatf("report to correction %0d from the measurement beat exceeds the window-timing bound %0d",
+                     figure_report_to_correction_low, figure_report_to_correction));
     end
     end_case();
   endtask

@@ -6,6 +6,7 @@ module tte_diff (
   input  logic [7:0]   summary_valid,
   input  logic [511:0] summary_data,
   input  logic [511:0] cmd_time,
+  input  logic [63:0]  cmd_epoch,
   input  logic [127:0] cmd_mu,
   input  logic         msg_valid,
   input  logic [2:0]   msg_peer,
@@ -92,26 +93,51 @@ module tte_diff (
   logic [15:0] pending_phase_error [8];
   logic        pending_phase_enable [8];
 
+  // Summary fields per peer: exchange, lag, count, magnitude, fraction and phase
   logic [7:0]  summary_pending;
-  logic [63:0] summary_held [8];
+  logic [61:0] summary_held [8];
 
   // Cross latency product
-  logic [23:0] latency_scaled;
-  logic [31:0] latency_pair;
+  logic [19:0] latency_scaled;
+  logic [23:0] latency_pair_high;
+  logic [7:0]  latency_pair_low;
+  logic [16:0] latency_product_middle;
+  logic [15:0] latency_product_low;
+  logic [15:0] latency_pair_top;
   logic [47:0] latency_product;
 
-  // Selection
+  // Arbitration
   logic [7:0]  summary_request;
+  logic [7:0]  record_match;
   logic [7:0]  record_request;
-  logic [2:0]  summary_peer;
-  logic [2:0]  record_peer;
+  logic [7:0]  summary_first;
+  logic [7:0]  record_first;
   logic        issue_summary;
   logic        issue_record;
+  logic [7:0]  issue_grant;
   logic [2:0]  issue_peer;
-  logic        issue_claim;
-  logic [63:0] selected_summary;
-  logic        summary_matches;
+
+  logic        grant_valid;
+  logic        grant_summary;
+  logic [7:0]  grant;
+  logic [7:0]  grant_summary_select;
+  logic [7:0]  grant_record_select;
+  logic [2:0]  grant_peer;
+
+  // Selection
+  logic [7:0]  summary_match;
+  logic        claim;
   logic        snapshot_busy;
+  logic [61:0] granted_summary;
+  logic [63:0] granted_command;
+  logic [15:0] granted_mu;
+  logic [7:0]  granted_epoch;
+  logic [3:0]  granted_exchange;
+  logic [15:0] granted_own_phase;
+  logic [15:0] granted_peer_phase;
+  logic [63:0] granted_t1;
+  logic [63:0] granted_t2;
+  logic [63:0] granted_t3;
   logic [5:0]  position_high;
   logic [47:0] latency_row;
   logic [21:0] position_row;
@@ -192,6 +218,9 @@ module tte_diff (
   logic [16:0] t4_low;
   logic [33:0] difference_middle_carry_in;
   logic [32:0] difference_top_carry_in;
+  logic [33:0] t4_middle_carry_in;
+  logic [32:0] t4_top_carry_in;
+  logic [31:0] difference_top_sum;
 
   logic        segment_valid;
   logic        segment_summary;
@@ -208,10 +237,13 @@ module tte_diff (
   logic [32:0] difference_middle_plus_one;
   logic [31:0] difference_top;
   logic [31:0] difference_top_plus_one;
+  logic        difference_top_fits;
+  logic        difference_top_plus_one_fits;
   logic        t4_carry16;
   logic [32:0] t4_middle;
-  logic        t4_middle_ones;
+  logic [32:0] t4_middle_plus_one;
   logic [31:0] t4_top;
+  logic [31:0] t4_top_plus_one;
 
   // Result
   logic        difference_carry48;
@@ -228,123 +260,171 @@ module tte_diff (
   logic [2:0]  lowest_pending;
   logic        servo_take;
 
-  // Scale the cross latency by T_core
-  // The product follows cross_latency three cycles later, while the register stays still.
+  // Scale the cross latency by T_core in four registered steps
+  // L x 0xF0F0F0F0 is S = L x 0xF0 repeated at byte offsets, added as S + S x 2^8 and then that sum
+  // plus itself x 2^16, with the last sum split at bit 32. The product follows cross_latency four
+  // cycles later, while the register stays still.
   always_ff @(posedge clk) begin
-    latency_scaled <= {cross_latency, 8'd0} - {4'd0, cross_latency, 4'd0};
-    latency_pair <= {8'd0, latency_scaled} + {latency_scaled, 8'd0};
-    latency_product <= {latency_pair, 16'd0} + {16'd0, latency_pair};
+    latency_scaled <= {cross_latency, 4'd0} - {4'd0, cross_latency};
+    latency_pair_low <= {latency_scaled[3:0], 4'd0};
+    latency_pair_high <= {latency_scaled, 4'd0} + {8'd0, latency_scaled[19:4]};
+    latency_product_low <= {latency_pair_high[7:0], latency_pair_low};
+    latency_product_middle <= {1'b0, latency_pair_high[23:8]} + {1'b0, latency_pair_high[7:0], latency_pair_low};
+    latency_pair_top <= latency_pair_high[23:8];
+    latency_product <= {latency_pair_top + {15'd0, latency_product_middle[16]}, latency_product_middle[15:0],
+                        latency_product_low};
   end
 
-  // Find the lowest requesting peers
+  // Request a turn for each summary and each matched record pair
   assign summary_request = summary_valid | summary_pending;
 
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
-      record_request[peer] = report_held[peer] && message_held[peer]
-                             && report_exchange[peer] == message_exchange[peer]
-                             && report_epoch[peer] == message_epoch[peer]
-                             && time_valid;
+      record_match[peer] = report_held[peer] && message_held[peer]
+                           && report_exchange[peer] == message_exchange[peer]
+                           && report_epoch[peer] == message_epoch[peer];
+      record_request[peer] = record_match[peer] && time_valid && !grant[peer];
     end
   end
 
+  // Grant the lowest requesting peer, summaries first
   always_comb begin
-    summary_peer = 3'd0;
+    summary_first = 8'd0;
+    record_first = 8'd0;
     for (int peer = 7; peer >= 0; peer--) begin
       if (summary_request[peer]) begin
-        summary_peer = 3'(peer);
+        summary_first = 8'd1 << peer;
+      end
+      if (record_request[peer]) begin
+        record_first = 8'd1 << peer;
       end
     end
   end
+
+  assign issue_summary = summary_request != 8'd0;
+  assign issue_record = !issue_summary && record_request != 8'd0;
+  assign issue_grant = issue_summary ? summary_first : record_first;
 
   always_comb begin
-    record_peer = 3'd0;
-    for (int peer = 7; peer >= 0; peer--) begin
-      if (record_request[peer]) begin
-        record_peer = 3'(peer);
+    issue_peer = 3'd0;
+    for (int peer = 0; peer < 8; peer++) begin
+      if (issue_grant[peer]) begin
+        issue_peer = 3'(peer);
       end
     end
   end
-
-  // Choose a job, summaries first
-  // A matched job holds the snapshot until its buffer write, so a summary that would match
-  // while the snapshot is in use goes to its report record and is matched from there.
-  assign snapshot_busy = (select_valid && select_matched) || (tree_valid && tree_matched)
-                         || (merge_valid && merge_matched) || (segment_valid && segment_matched);
-  assign issue_summary = summary_request != 8'd0;
-  assign issue_record = !issue_summary && record_request != 8'd0 && !snapshot_busy;
-  assign issue_peer = issue_summary ? summary_peer : record_peer;
-  assign selected_summary = summary_valid[summary_peer] ? summary_data[64*summary_peer +: 64]
-                                                        : summary_held[summary_peer];
-  assign summary_matches = message_held[summary_peer]
-                           && message_exchange[summary_peer] == selected_summary[62:59]
-                           && message_epoch[summary_peer] == epoch
-                           && time_valid
-                           && !snapshot_busy;
-  assign issue_claim = issue_summary ? summary_matches : issue_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       summary_pending <= 8'd0;
+      grant_valid <= 1'b0;
+      grant_summary <= 1'b0;
+      grant <= 8'd0;
+      grant_summary_select <= 8'd0;
+      grant_record_select <= 8'd0;
     end else begin
-      summary_pending <= summary_request & ~(issue_summary ? 8'd1 << summary_peer : 8'd0);
+      summary_pending <= summary_request & ~(issue_summary ? summary_first : 8'd0);
+      grant_valid <= issue_summary || issue_record;
+      grant_summary <= issue_summary;
+      grant <= issue_grant;
+      grant_summary_select <= issue_summary ? summary_first : 8'd0;
+      grant_record_select <= issue_record ? record_first : 8'd0;
     end
   end
 
-  // Keep each summary beat for a later turn
+  always_ff @(posedge clk) begin
+    grant_peer <= issue_peer;
+  end
+
+  // Keep the fields of each summary beat for its turn
   // The collector's beat register takes the first lag beat in the next cycle.
   always_ff @(posedge clk) begin
     for (int peer = 0; peer < 8; peer++) begin
       if (summary_valid[peer]) begin
-        summary_held[peer] <= summary_data[64*peer +: 64];
+        summary_held[peer] <= {summary_data[64*peer+46 +: 17], summary_data[64*peer +: 45]};
       end
     end
   end
 
+  // Decide the match of the granted job from the registers of each peer
+  // A matched job holds the snapshot until its buffer write, so a summary that would match
+  // while the snapshot is in use goes to its report record and is matched from there.
+  always_comb begin
+    for (int peer = 0; peer < 8; peer++) begin
+      summary_match[peer] = message_held[peer]
+                            && message_exchange[peer] == summary_held[peer][61:58]
+                            && message_epoch[peer] == cmd_epoch[8*peer +: 8];
+    end
+  end
+
+  assign snapshot_busy = (select_valid && select_matched) || (tree_valid && tree_matched)
+                         || (merge_valid && merge_matched) || (segment_valid && segment_matched);
+  assign claim = time_valid && !snapshot_busy
+                 && ((grant_summary_select & summary_match) | (grant_record_select & record_match)) != 8'd0;
+
+  // Read the granted peer's registers through one-hot selects
+  always_comb begin
+    granted_summary = '0;
+    granted_command = '0;
+    granted_mu = '0;
+    granted_epoch = '0;
+    granted_exchange = '0;
+    granted_own_phase = '0;
+    granted_peer_phase = '0;
+    granted_t1 = '0;
+    granted_t2 = '0;
+    granted_t3 = '0;
+    for (int peer = 0; peer < 8; peer++) begin
+      granted_summary = granted_summary | ({62{grant_summary_select[peer]}} & summary_held[peer]);
+      granted_command = granted_command | ({64{grant_summary_select[peer]}} & cmd_time[64*peer +: 64])
+                        | ({64{grant_record_select[peer]}} & report_t4[peer]);
+      granted_mu = granted_mu | ({16{grant_summary_select[peer]}} & cmd_mu[16*peer +: 16]);
+      granted_epoch = granted_epoch | ({8{grant_summary_select[peer]}} & cmd_epoch[8*peer +: 8]);
+      granted_exchange = granted_exchange | ({4{grant_record_select[peer]}} & report_exchange[peer]);
+      granted_own_phase = granted_own_phase | ({16{grant_record_select[peer]}} & report_phase[peer]);
+      granted_peer_phase = granted_peer_phase | ({16{grant[peer]}} & message_phase[peer]);
+      granted_t1 = granted_t1 | ({64{grant[peer]}} & message_t1[peer]);
+      granted_t2 = granted_t2 | ({64{grant[peer]}} & message_t2[peer]);
+      granted_t3 = granted_t3 | ({64{grant[peer]}} & message_t3[peer]);
+    end
+  end
+
   // Form lag + fraction as a signed position in 2^-16 sample
-  // One sample is taken off because the interpolator delays every sample by 1 + mu.
-  assign position_high = {1'b0, selected_summary[58:54]} - {5'd0, selected_summary[31]} - 6'd1;
+  // One sample is taken off because the interpolator delays every sample by 1 + mu. A record
+  // job reads no summary, so its position, count and mu are zero.
+  assign position_high = {1'b0, granted_summary[57:53]} - {5'd0, granted_summary[31]} - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= issue_summary ? time_valid : issue_record;
+      select_valid <= grant_valid && (grant_summary ? time_valid : claim);
     end
   end
 
   always_ff @(posedge clk) begin
-    select_summary <= issue_summary;
-    select_matched <= issue_claim;
-    select_peer <= issue_peer;
-    select_epoch <= epoch;
-    select_peer_phase <= message_phase[issue_peer];
-    select_half_turn <= half_turn[issue_peer];
-    select_phase_enable <= half_turn_set[issue_peer];
-    select_magnitude <= selected_summary[44:32];
-    if (issue_summary) begin
-      select_exchange <= selected_summary[62:59];
-      select_count <= selected_summary[53:46];
-      select_position <= {position_high, selected_summary[30:16], 1'b0};
-      select_mu <= cmd_mu[16*summary_peer +: 16];
-      select_command <= cmd_time[64*summary_peer +: 64];
-      select_own_phase <= selected_summary[15:0];
-    end else begin
-      select_exchange <= report_exchange[record_peer];
-      select_count <= 8'd0;
-      select_position <= 22'd0;
-      select_mu <= 16'd0;
-      select_command <= report_t4[record_peer];
-      select_own_phase <= report_phase[record_peer];
-    end
+    select_summary <= grant_summary;
+    select_matched <= claim;
+    select_peer <= grant_peer;
+    select_epoch <= granted_epoch;
+    select_peer_phase <= granted_peer_phase;
+    select_half_turn <= (grant & half_turn) != 8'd0;
+    select_phase_enable <= (grant & half_turn_set) != 8'd0;
+    select_magnitude <= granted_summary[44:32];
+    select_exchange <= granted_summary[61:58] | granted_exchange;
+    select_count <= granted_summary[52:45];
+    select_position <= grant_summary ? {position_high, granted_summary[30:16], 1'b0} : 22'd0;
+    select_mu <= granted_mu;
+    select_command <= granted_command;
+    select_own_phase <= granted_summary[15:0] | granted_own_phase;
   end
 
   // Copy the message whenever the snapshot is free, so the copy waits for no compare
   always_ff @(posedge clk) begin
-    if ((issue_summary || issue_record) && !snapshot_busy) begin
-      snapshot_t1 <= message_t1[issue_peer];
-      snapshot_t2 <= message_t2[issue_peer];
-      snapshot_t3 <= message_t3[issue_peer];
+    if (grant_valid && !snapshot_busy) begin
+      snapshot_t1 <= granted_t1;
+      snapshot_t2 <= granted_t2;
+      snapshot_t3 <= granted_t3;
     end
   end
 
@@ -462,7 +542,10 @@ module tte_diff (
 
   // Add one as a carry in below the lowest bit, to keep a single adder
   assign difference_middle_carry_in = {1'b0, difference_sum[47:16], 1'b1} + {1'b0, difference_carry[47:16], 1'b1};
+  assign difference_top_sum = difference_sum[79:48] + difference_carry[79:48];
   assign difference_top_carry_in = {difference_sum[79:48], 1'b1} + {difference_carry[79:48], 1'b1};
+  assign t4_middle_carry_in = {1'b0, t4_sum[47:16], 1'b1} + {1'b0, t4_carry[47:16], 1'b1};
+  assign t4_top_carry_in = {t4_sum[79:48], 1'b1} + {t4_carry[79:48], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -485,24 +568,28 @@ module tte_diff (
     difference_carry16 <= difference_low[16];
     difference_middle <= {1'b0, difference_sum[47:16]} + {1'b0, difference_carry[47:16]};
     difference_middle_plus_one <= difference_middle_carry_in[33:1];
-    difference_top <= difference_sum[79:48] + difference_carry[79:48];
+    difference_top <= difference_top_sum;
     difference_top_plus_one <= difference_top_carry_in[32:1];
+    difference_top_fits <= difference_top_sum[31:16] == '0 || difference_top_sum[31:16] == '1;
+    difference_top_plus_one_fits <= difference_top_carry_in[32:17] == '0 || difference_top_carry_in[32:17] == '1;
     t4_carry16 <= t4_low[16];
     t4_middle <= {1'b0, t4_sum[47:16]} + {1'b0, t4_carry[47:16]};
-    t4_middle_ones <= (t4_sum[47:16] ^ t4_carry[47:16]) == '1;
+    t4_middle_plus_one <= t4_middle_carry_in[33:1];
     t4_top <= t4_sum[79:48] + t4_carry[79:48];
+    t4_top_plus_one <= t4_top_carry_in[32:1];
   end
 
   // Select the difference segments, halve and saturate to 48 bits
+  // Each top segment's range check is formed beside its adder, so only selects follow the carry.
   assign difference_carry48 = difference_carry16 ? difference_middle_plus_one[32] : difference_middle[32];
   assign difference = {difference_carry48 ? difference_top_plus_one : difference_top,
                        difference_carry16 ? difference_middle_plus_one[31:0] : difference_middle[31:0]};
-  assign difference_fits = difference[63:48] == '0 || difference[63:48] == '1;
+  assign difference_fits = difference_carry48 ? difference_top_plus_one_fits : difference_top_fits;
   assign time_error = difference_fits ? difference[48:1] : {difference[63], {47{~difference[63]}}};
 
-  // Carry into the t4 segments
-  assign t4_carry48 = t4_middle[32] || (t4_middle_ones && t4_carry16);
-  assign t4 = {t4_top + {31'd0, t4_carry48}, t4_middle[31:0] + {31'd0, t4_carry16}};
+  // Select the t4 segments
+  assign t4_carry48 = t4_carry16 ? t4_middle_plus_one[32] : t4_middle[32];
+  assign t4 = {t4_carry48 ? t4_top_plus_one : t4_top, t4_carry16 ? t4_middle_plus_one[31:0] : t4_middle[31:0]};
 
   assign finish = segment_valid;
 
@@ -547,7 +634,7 @@ module tte_diff (
       for (int peer = 0; peer < 8; peer++) begin
         if (msg_valid && msg_peer == 3'(peer)) begin
           message_held[peer] <= 1'b1;
-        end else if (issue_claim && issue_peer == 3'(peer)) begin
+        end else if (claim && grant[peer]) begin
           message_held[peer] <= 1'b0;
         end
       end
@@ -566,8 +653,8 @@ module tte_diff (
   end
 
   // Keep the report records, written from the measurement registers
-  // A new job of the peer drops its held report, and wins over an older job that is written
-  // in the same cycle.
+  // A new summary of the peer drops its held report, and wins over an older job that is written
+  // in the same cycle. A record job releases the report only when it claims the pair.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int peer = 0; peer < 8; peer++) begin
@@ -575,7 +662,7 @@ module tte_diff (
       end
     end else begin
       for (int peer = 0; peer < 8; peer++) begin
-        if ((issue_summary || issue_record) && issue_peer == 3'(peer)) begin
+        if (grant[peer] && (grant_summary || claim)) begin
           report_held[peer] <= 1'b0;
         end else if (record_write && meas_peer == 3'(peer)) begin
           report_held[peer] <= 1'b1;

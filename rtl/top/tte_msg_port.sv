@@ -44,6 +44,9 @@ module tte_msg_port (
   localparam logic [3:0] TYPE_CORR_DATA = 4'd4;
   localparam logic [3:0] TYPE_TS_DATA = 4'd5;
 
+  // One measurement per peer and one read-out can wait
+  localparam int JOBS = 9;
+
   logic [127:0] in_data;
   logic         in_valid;
   logic         ready;
@@ -73,6 +76,8 @@ module tte_msg_port (
   logic         ts_hit;
   logic         read_data_ready;
   logic [255:0] read_word;
+  logic [63:0]  corr_word;
+  logic [255:0] ts_word;
   logic [1:0]   read_beat;
   logic         read_finish;
 
@@ -84,10 +89,9 @@ module tte_msg_port (
   logic [7:0]   slot_release;
   logic         meas_push;
 
-  logic [3:0]   job_entry [16];
-  logic [3:0]   job_write_pointer;
-  logic [3:0]   job_read_pointer;
-  logic [4:0]   job_count;
+  logic [3:0]   job_entry [JOBS];
+  logic [3:0]   job_count;
+  logic [3:0]   job_base;
   logic         job_available;
   logic         head_read;
   logic [2:0]   head_peer;
@@ -99,15 +103,19 @@ module tte_msg_port (
   logic [127:0] out_data;
   logic         out_taken;
   logic         out_free;
-  logic         out_load;
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic         job_load;
   logic [127:0] next_beat;
 
   // Gate the port handshakes with the region and the raw reset
+  // The raw reset stays out of the internal transfer terms: the synchronized reset asserts with
+  // it and clears every state register at the same edge.
   assign msg_in_ready = ready & gate_open & core_rst_n;
   assign msg_out_valid = out_valid & gate_open & core_rst_n;
   assign msg_out_data = out_data;
-  assign in_take = msg_in_valid & msg_in_ready;
-  assign out_taken = msg_out_valid & msg_out_ready;
+  assign in_take = msg_in_valid & ready & gate_open;
+  assign out_taken = msg_out_ready & out_valid & gate_open;
 
   // Register the input beat
   // The ready register is low whenever the held beat cannot leave at the next edge, so it also guards the capture.
@@ -207,12 +215,21 @@ module tte_msg_port (
   assign ts_read_address = read_address[5:0];
   assign corr_read_pending = |corr_request;
 
-  // Keep the word read
+  // Keep the word read, selected by the one-hot request registers
+  always_comb begin
+    corr_word = '0;
+    for (int peer = 0; peer < 8; peer++) begin
+      corr_word = corr_word | ({64{corr_request[peer]}} & corr_read_data[64*peer +: 64]);
+    end
+    ts_word = ({256{ts_request[0]}} & ts_read_data[255:0]) | ({256{ts_request[1]}} & ts_read_data[511:256]);
+  end
+
+  // Capture in every cycle of a pending request
+  // The request register clears at the edge that takes the word, so the last capture is the
+  // read data, and the enable never waits for the buffers' valid.
   always_ff @(posedge clk) begin
-    if (corr_hit) begin
-      read_word[63:0] <= corr_read_data[64*read_peer +: 64];
-    end else if (ts_hit) begin
-      read_word <= ts_read_data[256*read_peer[2] +: 256];
+    if (corr_read_pending || ts_request != 2'd0) begin
+      read_word <= {ts_word[255:64], corr_word | ts_word[63:0]};
     end
   end
 
@@ -227,14 +244,16 @@ module tte_msg_port (
   end
 
   // Pick the next output job
-  assign job_available = (job_count != 5'd0);
-  assign head_read = job_entry[job_read_pointer][3];
-  assign head_peer = job_entry[job_read_pointer][2:0];
+  assign job_available = (job_count != 4'd0);
+  assign head_read = job_entry[0][3];
+  assign head_peer = job_entry[0][2:0];
+  // Load a beat whenever the skid register is empty
+  // The load decision uses registers only, so msg_out_ready steers the output registers and
+  // never reaches the job queue.
   assign head_ready = job_available & (~head_read | read_data_ready);
   assign job_last_beat = ~head_read | ~read_timestamp | (read_beat == 2'd2);
-  assign out_free = ~out_valid | out_taken;
-  assign out_load = out_free & head_ready;
-  assign job_pop = out_load & job_last_beat;
+  assign job_load = head_ready & ~skid_valid;
+  assign job_pop = job_load & job_last_beat;
   assign read_finish = job_pop & head_read;
 
   // Form the beat
@@ -253,20 +272,30 @@ module tte_msg_port (
     end
   end
 
-  // Drive the output register
+  // Drive the output register, from the skid register first
+  assign out_free = ~out_valid | out_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= 1'b1;
-    end else if (out_taken) begin
-      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid | job_load;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid | job_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= next_beat;
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : next_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      skid_data <= next_beat;
     end
   end
 
@@ -275,7 +304,7 @@ module tte_msg_port (
       read_beat <= 2'd0;
     end else if (job_pop) begin
       read_beat <= 2'd0;
-    end else if (out_load && head_read) begin
+    end else if (job_load && head_read) begin
       read_beat <= read_beat + 2'd1;
     end
   end
@@ -309,29 +338,31 @@ module tte_msg_port (
     end
   end
 
-  // Queue jobs in order of arrival
-  // A read and a measurement that arrive together are queued read first.
+  // Queue jobs in order of arrival, the head always in entry 0
+  // The queue shifts on each pop, so the head needs no read select. A read and a measurement
+  // that arrive together are queued read first.
+  assign job_base = job_count - 4'(job_pop);
+
   always_ff @(posedge clk) begin
-    if (read_accept) begin
-      job_entry[job_write_pointer] <= {1'b1, in_data[123:121]};
-    end
-    if (meas_push) begin
-      job_entry[job_write_pointer + 4'(read_accept)] <= {1'b0, meas_peer};
+    for (int index = 0; index < JOBS; index++) begin
+      if (read_accept && job_base == 4'(index)) begin
+        job_entry[index] <= {1'b1, in_data[123:121]};
+      end else if (meas_push && job_base + 4'(read_accept) == 4'(index)) begin
+        job_entry[index] <= {1'b0, meas_peer};
+      end else if (job_pop && index < JOBS - 1) begin
+        job_entry[index] <= job_entry[(index + 1) % JOBS];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_write_pointer <= 4'd0;
-      job_read_pointer <= 4'd0;
-      job_count <= 5'd0;
+      job_count <= 4'd0;
     end else begin
-      job_write_pointer <= job_write_pointer + 4'(read_accept) + 4'(meas_push);
-      job_read_pointer <= job_read_pointer + 4'(job_pop);
-      job_count <= job_count + 5'(read_accept) + 5'(meas_push) - 5'(job_pop);
+      job_count <= job_base + 4'(read_accept) + 4'(meas_push);
     end
   end
 
-  assign busy = in_valid | read_busy | job_available | out_valid;
+  assign busy = in_valid | read_busy | job_available | out_valid | skid_valid;
 
 endmodule

@@ -9,6 +9,7 @@ module tte_scheduler (
   input  logic [127:0] slot_offset,
   input  logic [7:0]   peer_enable,
   input  logic [63:0]  tod,
+  input  logic [7:0]   epoch,
   input  logic [7:0]   rx_beat,
   input  logic [7:0]   cfg_pending,
   input  logic [7:0]   win_busy,
@@ -17,6 +18,7 @@ module tte_scheduler (
   output logic [31:0]  win_event,
   output logic [127:0] srv_mu,
   output logic [511:0] cmd_time,
+  output logic [63:0]  cmd_epoch,
   output logic [127:0] cmd_mu,
   input  logic         mu_valid,
   input  logic [2:0]   mu_peer,
@@ -61,6 +63,7 @@ module tte_scheduler (
   logic [7:0]  peer_busy;
   logic [3:0]  event_number [8];
   logic [63:0] command_time [8];
+  logic [7:0]  command_epoch [8];
   logic [15:0] mu_current [8];
   logic [15:0] mu_next [8];
   logic [7:0]  mu_pending;
@@ -193,11 +196,12 @@ module tte_scheduler (
     end
   end
 
-  // Record the command time
+  // Record the command time and its epoch
   always_ff @(posedge clk) begin
     for (int peer = 0; peer < 8; peer++) begin
       if (command_valid[peer]) begin
         command_time[peer] <= tod;
+        command_epoch[peer] <= epoch;
       end
     end
   end
@@ -340,6 +344,7 @@ module tte_scheduler (
       srv_mu[16*peer +: 16] = mu_current[peer];
       cmd_mu[16*peer +: 16] = mu_current[peer];
       cmd_time[64*peer +: 64] = command_time[peer];
+      cmd_epoch[8*peer +: 8] = command_epoch[peer];
     end
   end
 

@@ -85,6 +85,10 @@ module tte_servo (
   logic [2:0]  product_index;
   logic [2:0]  product_peer;
   logic        product_enable;
+  logic [18:0] product_low;
+  logic [16:0] product_high;
+  logic [16:0] product_high_plus_one;
+  logic [17:0] high_product_carry_in;
   row_t        product;
 
   logic [47:0] time_integrator [8];
@@ -107,12 +111,14 @@ module tte_servo (
   logic        total_valid;
   logic        total_correction;
   logic [2:0]  total_peer;
-  logic [32:0] total_low;
-  logic        total_low_carry;
-  logic [32:0] total_high;
-  logic [32:0] total_high_plus_one;
-  logic [33:0] low_add;
-  logic [33:0] high_carry_in;
+  logic [22:0] total_low;
+  logic [22:0] total_middle;
+  logic [22:0] total_middle_plus_one;
+  logic [21:0] total_high;
+  logic [21:0] total_high_plus_one;
+  logic [23:0] middle_carry_in;
+  logic [22:0] high_carry_in;
+  logic        total_carry44;
   logic [SUM_WIDTH-1:0] total;
   logic        total_fits;
   logic [47:0] total_saturated;
@@ -255,7 +261,9 @@ module tte_servo (
     multiply_carry <= level6[1];
   end
 
-  // Add the two rows
+  // Add the two rows in an 18-bit and a 17-bit segment, the upper for both carries
+  assign high_product_carry_in = {multiply_sum[34:18], 1'b1} + {multiply_carry[34:18], 1'b1};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -268,8 +276,12 @@ module tte_servo (
     product_index <= multiply_index;
     product_peer <= multiply_peer;
     product_enable <= multiply_enable;
-    product <= multiply_sum + multiply_carry;
+    product_low <= {1'b0, multiply_sum[17:0]} + {1'b0, multiply_carry[17:0]};
+    product_high <= multiply_sum[34:18] + multiply_carry[34:18];
+    product_high_plus_one <= high_product_carry_in[17:1];
   end
+
+  assign product = {product_low[18] ? product_high_plus_one : product_high, product_low[17:0]};
 
   // Read the integrators of the peer, with the centre added for the steering value
   // The read is one cycle ahead of its use. A second update of the same peer reads in the
@@ -321,9 +333,9 @@ module tte_servo (
     end
   end
 
-  // Add the accumulator in two halves, the upper for both carries
-  assign low_add = {1'b0, accumulate_sum[32:0]} + {1'b0, accumulate_carry[32:0]};
-  assign high_carry_in = {accumulate_sum[65:33], 1'b1} + {accumulate_carry[65:33], 1'b1};
+  // Add the accumulator in three 22-bit segments, the upper two for both carries
+  assign middle_carry_in = {1'b0, accumulate_sum[43:22], 1'b1} + {1'b0, accumulate_carry[43:22], 1'b1};
+  assign high_carry_in = {accumulate_sum[65:44], 1'b1} + {accumulate_carry[65:44], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,14 +348,17 @@ module tte_servo (
   always_ff @(posedge clk) begin
     total_correction <= accumulate_correction;
     total_peer <= accumulate_peer;
-    total_low <= low_add[32:0];
-    total_low_carry <= low_add[33];
-    total_high <= accumulate_sum[65:33] + accumulate_carry[65:33];
-    total_high_plus_one <= high_carry_in[33:1];
+    total_low <= {1'b0, accumulate_sum[21:0]} + {1'b0, accumulate_carry[21:0]};
+    total_middle <= {1'b0, accumulate_sum[43:22]} + {1'b0, accumulate_carry[43:22]};
+    total_middle_plus_one <= middle_carry_in[23:1];
+    total_high <= accumulate_sum[65:44] + accumulate_carry[65:44];
+    total_high_plus_one <= high_carry_in[22:1];
   end
 
-  // Scale by 2^-8 and saturate to 48 bits
-  assign total = {total_low_carry ? total_high_plus_one : total_high, total_low};
+  // Select the segments, scale by 2^-8 and saturate to 48 bits
+  assign total_carry44 = total_low[22] ? total_middle_plus_one[22] : total_middle[22];
+  assign total = {total_carry44 ? total_high_plus_one : total_high,
+                  total_low[22] ? total_middle_plus_one[21:0] : total_middle[21:0], total_low[21:0]};
   assign total_fits = total[65:55] == '0 || total[65:55] == '1;
   assign total_saturated = total_fits ? total[55:8] : {total[65], {47{~total[65]}}};
 
