@@ -65,6 +65,7 @@ module tte_top (
   logic           ring_rst_n_sync;
   logic           ring_rst_n_core;
   logic [7:0]     rx_rst_n_core;
+  logic [7:0]     rx_rst_n_east;
 
   logic [7:0]     peer_gate_enable;
   logic [7:0]     peer_gate_open;
@@ -149,6 +150,7 @@ module tte_top (
   logic           msg_busy;
 
   logic [511:0]   cmd_time;
+  logic [63:0]    cmd_epoch;
   logic [127:0]   cmd_mu;
   logic           meas_valid;
   logic           meas_taken;
@@ -196,51 +198,53 @@ module tte_top (
     .rst_n_sync (ring_rst_n_core)
   );
 
+  // Synchronize each rx reset from its partition's east edge
+  // The partition passes the raw rx reset across its strip, where the top has no rows for a buffer.
   tte_reset_sync u_rx_reset_core_sync_0 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_0),
+    .rst_n      (rx_rst_n_east[0]),
     .rst_n_sync (rx_rst_n_core[0])
   );
 
   tte_reset_sync u_rx_reset_core_sync_1 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_1),
+    .rst_n      (rx_rst_n_east[1]),
     .rst_n_sync (rx_rst_n_core[1])
   );
 
   tte_reset_sync u_rx_reset_core_sync_2 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_2),
+    .rst_n      (rx_rst_n_east[2]),
     .rst_n_sync (rx_rst_n_core[2])
   );
 
   tte_reset_sync u_rx_reset_core_sync_3 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_3),
+    .rst_n      (rx_rst_n_east[3]),
     .rst_n_sync (rx_rst_n_core[3])
   );
 
   tte_reset_sync u_rx_reset_core_sync_4 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_4),
+    .rst_n      (rx_rst_n_east[4]),
     .rst_n_sync (rx_rst_n_core[4])
   );
 
   tte_reset_sync u_rx_reset_core_sync_5 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_5),
+    .rst_n      (rx_rst_n_east[5]),
     .rst_n_sync (rx_rst_n_core[5])
   );
 
   tte_reset_sync u_rx_reset_core_sync_6 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_6),
+    .rst_n      (rx_rst_n_east[6]),
     .rst_n_sync (rx_rst_n_core[6])
   );
 
   tte_reset_sync u_rx_reset_core_sync_7 (
     .clk        (clk_core),
-    .rst_n      (rx_rst_n_7),
+    .rst_n      (rx_rst_n_east[7]),
     .rst_n_sync (rx_rst_n_core[7])
   );
 
@@ -332,6 +336,7 @@ module tte_top (
     .slot_offset       (slot_offset),
     .peer_enable       (peer_enable),
     .tod               (tod),
+    .epoch             (epoch),
     .rx_beat           (rx_beat),
     .cfg_pending       (cfg_pending),
     .win_busy          (win_busy),
@@ -340,6 +345,7 @@ module tte_top (
     .win_event         (win_event),
     .srv_mu            (srv_mu),
     .cmd_time          (cmd_time),
+    .cmd_epoch         (cmd_epoch),
     .cmd_mu            (cmd_mu),
     .mu_valid          (mu_valid),
     .mu_peer           (mu_peer),
@@ -445,6 +451,7 @@ module tte_top (
     .win_busy       (win_busy[0]),
     .cfg_pending    (cfg_pending[0]),
     .rx_beat        (rx_beat[0]),
+    .rx_rst_n_east  (rx_rst_n_east[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -474,6 +481,7 @@ module tte_top (
     .win_busy       (win_busy[1]),
     .cfg_pending    (cfg_pending[1]),
     .rx_beat        (rx_beat[1]),
+    .rx_rst_n_east  (rx_rst_n_east[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -503,6 +511,7 @@ module tte_top (
     .win_busy       (win_busy[2]),
     .cfg_pending    (cfg_pending[2]),
     .rx_beat        (rx_beat[2]),
+    .rx_rst_n_east  (rx_rst_n_east[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -532,6 +541,7 @@ module tte_top (
     .win_busy       (win_busy[3]),
     .cfg_pending    (cfg_pending[3]),
     .rx_beat        (rx_beat[3]),
+    .rx_rst_n_east  (rx_rst_n_east[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -561,6 +571,7 @@ module tte_top (
     .win_busy       (win_busy[4]),
     .cfg_pending    (cfg_pending[4]),
     .rx_beat        (rx_beat[4]),
+    .rx_rst_n_east  (rx_rst_n_east[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -590,6 +601,7 @@ module tte_top (
     .win_busy       (win_busy[5]),
     .cfg_pending    (cfg_pending[5]),
     .rx_beat        (rx_beat[5]),
+    .rx_rst_n_east  (rx_rst_n_east[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -619,6 +631,7 @@ module tte_top (
     .win_busy       (win_busy[6]),
     .cfg_pending    (cfg_pending[6]),
     .rx_beat        (rx_beat[6]),
+    .rx_rst_n_east  (rx_rst_n_east[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -648,6 +661,7 @@ module tte_top (
     .win_busy       (win_busy[7]),
     .cfg_pending    (cfg_pending[7]),
     .rx_beat        (rx_beat[7]),
+    .rx_rst_n_east  (rx_rst_n_east[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (4'd0),
@@ -977,6 +991,7 @@ module tte_top (
     .summary_valid       (summary_valid),
     .summary_data        (summary_data),
     .cmd_time            (cmd_time),
+    .cmd_epoch           (cmd_epoch),
     .cmd_mu              (cmd_mu),
     .msg_valid           (msg_valid),
     .msg_peer            (msg_peer),
