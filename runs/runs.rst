@@ -1,0 +1,97 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at the
+slow corner (SS, 5% OCV, 3% setup uncertainty) with ideal clocks before the
+clock tree. Hold, global-route overflow and DRC counts are not yet measured,
+because no run has reached routing. Cell counts of the top exclude the
+partitions and SRAMs. SRAM timing uses the abstract fakeram model, so every
+top figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - placed cells
+     - area
+   * - p01
+     - tte_peer, 16 lags
+     - detailed placement
+     - -790.0
+     - -565,868
+     - not run
+     - not run
+     - not run
+     - 78,106
+     - core 251.3 x 54.0 um, 70.4% used
+   * - p02
+     - tte_peer, 16 lags
+     - detailed placement
+     - -1.2 (-252.9 before repair)
+     - -1.6
+     - not run
+     - not run
+     - not run
+     - 47,049
+     - core 231.2 x 49.7 um, 61.6% used
+   * - p03
+     - tte_peer, 8 lags
+     - detailed placement
+     - -107.2 (-414.3 before repair)
+     - -4,456
+     - not run
+     - not run
+     - not run
+     - 38,332
+     - about 60% used
+   * - p04
+     - tte_peer, 8 lags
+     - detailed placement
+     - +6.1 (-7.3 before repair)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,027
+     - 60.3% used
+   * - p05
+     - tte_peer, 8 lags
+     - clock tree
+     - +0.9 (-21.4 before repair)
+     - 0
+     - +10.1 (-355.8 before repair)
+     - not run
+     - not run
+     - 38,941
+     - core 236.5 x 40.5 um, 61.2% used
+   * - t01
+     - tte_top
+     - detailed placement
+     - -519
+     - -167,800
+     - not run
+     - not run
+     - not run
+     - 58,729
+     - die 354.2 x 434.2 um, rows 21.4% used
+   * - t02
+     - tte_top
+     - detailed placement
+     - +1.4 (-306.1 before repair)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,994
+     - die 359.4 x 360.7 um, rows 26.6% used
+
+The records below explain the runs that changed the design or the flow:
+:doc:`p01_first_placement`, :doc:`p04_delay_mapping` and
+:doc:`t01_first_top`.
