@@ -158,6 +158,7 @@
   "spec": "doc/specification.rst",
   "model": "model/top_model.py",
   "macros": [
+    "tte_peer",
     "fakeram_256x64",
     "fakeram7_64x256"
   ],
