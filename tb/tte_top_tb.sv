@@ -4130,6 +4130,8 @@ module tte_top_tb;
         fail("the offered beat was never taken after the reset");
       end
     end
+    // Drop the answer to the last phase's request, or a later read of the same address takes it
+    corr_reads = {};
     wait_identified(3000);
     scoreboard_reset();
     /*verilator unroll_disable*/
