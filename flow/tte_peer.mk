@@ -11,16 +11,22 @@ PEER_SYNTH_ENV := DESIGN=tte_peer CLOCK_PERIOD_PS=941 \
   FLOP_CELL=$(FLOP_CELL) ASYNC_FLOP_CELL=$(ASYNC_FLOP_CELL) PORT_DRIVER=$(PORT_DRIVER) \
   TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" BUFFER_CELL="$(BUFFER_CELL)"
 
-# Floorplan: the plan's strip of 150 x 32 um, scaled to the measured area at 58%
-PEER_FLOORPLAN_ENV := DESIGN=tte_peer UTILIZATION=58 PLAN_WIDTH=150 PLAN_HEIGHT=32 \
-  MARGIN_SITES=20 MARGIN_ROWS=4 TAP_DISTANCE=25
+# Floorplan: a strip shaped so that the top's die comes out square
+# The top stacks 8 strips with 7 channels of 2.16 um and margins of 2.16 um, so its height is
+# 8 h + 19.44 um. East of one strip it adds a 1.08 um halo, the 15.12 um gate gap, the two
+# timestamp buffers (33.25 um each, wider than the correlation columns) around a 15.12 um
+# channel with their halos, the 14 um east region and both margins, so its width is w + 120.9 um.
+# With w = wc + 2.16 and h = hc + 2.16 (core plus margins), a square die needs
+# wc = 8 hc - 86.34, and the core area A at 58% fixes hc from hc (8 hc - 86.34) = A.
+PEER_FLOORPLAN_ENV := DESIGN=tte_peer UTILIZATION=58 STRIP_COUNT=8 TOP_HEIGHT_ADDED_UM=19.44 \
+  TOP_WIDTH_ADDED_UM=120.9 MARGIN_SITES=20 MARGIN_ROWS=4 TAP_DISTANCE=25
 
 # Pins from north to south on each edge, in the order of the data flow
 PEER_WEST_PINS := rx_data[31:16] rx_valid rx_clk rx_rst_n rx_data[15:0]
 PEER_EAST_PINS := ring_in_valid ring_in_data* ring_clk ring_rst_n cfg_pending \
   win_valid win_event* srv_mu* win_busy clk_core core_rst_n \
   rpt_ready rpt_valid rpt_last rpt_data* rx_beat \
-  test_mode scan_en scan_in* scan_out* ring_out_valid ring_out_data*
+  rx_rst_n_east test_mode scan_en scan_in* scan_out* ring_out_valid ring_out_data*
 PEER_PINS_ENV := PIN_LAYER=$(PIN_LAYER) PIN_MARGIN_UM=1 \
   WEST_PINS="$(PEER_WEST_PINS)" EAST_PINS="$(PEER_EAST_PINS)"
 
@@ -39,6 +45,12 @@ PEER_PLACE_ENV := PLACE_DENSITY=0.66 SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS
 # Timing repair at placement may grow the cells to 75% of the core
 PEER_REPAIR_ENV := MAX_UTILIZATION=75
 
+# Clock tree: BUFx12 at the root, BUFx4 to BUFx12 below, hold repaired at both corners
+# The hold margin covers the 4 to 6 ps by which flat timing at the top reads a block's hold worse.
+PEER_CTS_ENV := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 \
+  HOLD_MARGIN_PS=10 SLOW_LIBS="$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT)" FAST_LIBS="$(FAST_LIBS_RVT) $(FAST_LIBS_LVT)"
+
 # Kit views and cells that the floorplan reads
 PEER_KIT_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SITE=$(SITE) TRACKS_TCL=$(TRACKS_TCL) \
   TAP_CELL=$(TAP_CELL) FLOP_CELL=$(FLOP_CELL) SCAN_FLOP_CELL=$(SCAN_FLOP_CELL) \
@@ -49,6 +61,9 @@ PEER_COMMON_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) REPORT_DIR=$(PEER)/re
   LIBS="$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT)"
 
 peer: $(PEER)/3_place.odb
+
+# Add the clock tree and its repair
+peer-cts: $(PEER)/4_cts.odb
 
 # Run through global placement, with every constraint and supply check
 ci-peer: $(PEER)/3_1_place_global.odb
@@ -121,3 +136,11 @@ $(PEER)/3_place.hash: $(PEER)/3_2_scan_stitch.odb $(PEER_SDC) flow/scripts/place
 
 $(PEER)/3_place.odb: $(PEER)/3_place.hash
 	$(call openroad_stage,place.tcl,3_place,$(PEER_COMMON_ENV) $(PEER_PLACE_ENV) $(PEER_REPAIR_ENV) INPUT_DB=$(PEER)/3_2_scan_stitch.odb)
+
+# 4 clock tree, then setup and hold repair
+$(PEER)/4_cts.hash: $(PEER)/3_place.odb $(PEER_SDC) flow/scripts/cts.tcl flow/scripts/constraints.tcl FORCE
+	$(call stamp,$(PEER_PLACE_ENV) $(PEER_REPAIR_ENV) $(PEER_CTS_ENV) $(THREADS))
+
+$(PEER)/4_cts.odb: $(PEER)/4_cts.hash
+	$(call openroad_stage,cts.tcl,4_cts,$(PEER_COMMON_ENV) $(PEER_PLACE_ENV) $(PEER_REPAIR_ENV) $(PEER_CTS_ENV) \
+	  INPUT_DB=$(PEER)/3_place.odb)

@@ -35,15 +35,14 @@ TOP_SYNTH_ENV := DESIGN=tte_top CLOCK_PERIOD_PS=941 FLOW_SCRIPTS=$(FLOW_DIR)/scr
   TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" BUFFER_CELL="$(BUFFER_CELL)"
 
 # Floorplan: the top's own cells at 52% of its rows, unless the strips and columns need more
-TOP_FLOORPLAN_ENV := DESIGN=tte_top UTILIZATION=52 TAP_DISTANCE=25 \
+TOP_FLOORPLAN_ENV := DESIGN=tte_top UTILIZATION=$(TOP_UTILIZATION) TAP_DISTANCE=25 \
   MACRO_LEFS="$(SRAM_LEFS) $(ABSTRACT_LEF)"
 
-# Scan: synchronizer stages stay plain
+# Scan: synchronizer stages stay plain, chains 0 to 7 core, 8 ring, 9 to 16 the partitions' rx chains
 TOP_SCAN_ENV := FLOP_CELL=$(FLOP_CELL) SCAN_FLOP_CELL=$(SCAN_FLOP_CELL) \
-  SCAN_EXCLUDE="*sync_stage*" SCAN_ENABLE=scan_en
+  SCAN_EXCLUDE="*sync_stage*" SCAN_ENABLE=scan_en SCAN_COLUMN_UM=6
 
 # Placement: the top routes signals up to M7
-TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 TOP_PLACE_ENV := PLACE_DENSITY=0.60 SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   DONT_USE="$(DONT_USE)" SDC_FILES="$(TOP_SDC)" RC_TCL=$(RC_TCL) \

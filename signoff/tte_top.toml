@@ -81,6 +81,49 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan ports in functional mode, by the clock of their chain as in the partition
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]", "scan_in[16]"]
+modes = ["func"]
+input_ns = [0.0, 0.814]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]"]
+modes = ["func"]
+output_ns = [0.0, 0.814]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -13,7 +13,32 @@ link_design $::env(DESIGN)
 source $::env(FLOW_DIR)/scripts/constraints.tcl
 
 # Remove the synthesis buffers, which repair replaces once cells are placed
+# A cell that drives an output port straight from an input port stays, or the two ports would share one net.
+set feed_throughs {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inputs [lmap pin [[$iterm getInst] getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      set pin
+    }]
+    if {[$iterm isOutputSignal] && [llength $inputs] == 1
+        && [lsearch -exact [lmap other [[[lindex $inputs 0] getNet] getBTerms] {$other getIoType}] INPUT] >= 0} {
+      lappend feed_throughs [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $feed_throughs]} {
+  set_dont_touch [get_cells $feed_throughs]
+}
 remove_buffers
+if {[llength $feed_throughs]} {
+  unset_dont_touch [get_cells $feed_throughs]
+  puts "floorplan: kept the feed-through buffers [join $feed_throughs {, }]"
+}
 
 # Give every tied pin a tie cell of its own, so no constant net has a long slew
 foreach tie [list $::env(TIE_HIGH) $::env(TIE_LOW)] {
@@ -46,8 +71,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set core_area [expr {$cell_area / ($::env(UTILIZATION) / 100.0)}]
 
-# Keep the plan's strip shape and scale it to the measured area
-# The height is snapped up to whole rows, the width up to whole sites.
+# Shape the strip so that the top's die is square
+# The top's die is STRIP_COUNT strip dies high plus TOP_HEIGHT_ADDED_UM, and one strip die wide plus
+# TOP_WIDTH_ADDED_UM. Equal sides give core_width = STRIP_COUNT core_height + offset, and the core
+# area then fixes the height. The height is snapped up to whole rows, the width up to whole sites.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(SITE)]
   if {$found ne "NULL"} {
@@ -56,15 +83,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set scale [expr {sqrt($core_area / ($::env(PLAN_WIDTH) * $::env(PLAN_HEIGHT)))}]
-set core_height [expr {ceil($::env(PLAN_HEIGHT) * $scale / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set strips $::env(STRIP_COUNT)
 set margin_x [expr {$::env(MARGIN_SITES) * $site_width}]
 set margin_y [expr {$::env(MARGIN_ROWS) * $row_height}]
+set offset [expr {$strips * 2 * $margin_y + $::env(TOP_HEIGHT_ADDED_UM) - $::env(TOP_WIDTH_ADDED_UM) - 2 * $margin_x}]
+set square_height [expr {(-$offset + sqrt($offset * $offset + 4.0 * $strips * $core_area)) / (2.0 * $strips)}]
+set core_height [expr {ceil($square_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: %d cells, %.1f um2 with scan flops, core %.1f um2 at %s%%" $cell_count $cell_area $core_area $::env(UTILIZATION)]
-puts [format "floorplan: plan shape scaled by %.3f, core %.3f x %.3f um, die %.3f x %.3f um" $scale $core_width $core_height $die_width $die_height]
+set top_width [expr {$die_width + $::env(TOP_WIDTH_ADDED_UM)}]
+set top_height [expr {$strips * $die_height + $::env(TOP_HEIGHT_ADDED_UM)}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, top die about %.1f x %.1f um" \
+  $core_width $core_height $die_width $die_height $top_width $top_height]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -80,8 +112,8 @@ tapcell \
 
 # Record the sizes for the stages that follow
 set size_file [open $::env(REPORT_DIR)/floorplan.txt w]
-puts $size_file [format "cells %d\ncell_area_um2 %.1f\ncore_um %.3f %.3f\ndie_um %.3f %.3f\nscale %.3f" \
-  $cell_count $cell_area $core_width $core_height $die_width $die_height $scale]
+puts $size_file [format "cells %d\ncell_area_um2 %.1f\ncore_um %.3f %.3f\ndie_um %.3f %.3f\ntop_die_um %.1f %.1f" \
+  $cell_count $cell_area $core_width $core_height $die_width $die_height $top_width $top_height]
 close $size_file
 
 write_db $::env(OUTPUT_DB)

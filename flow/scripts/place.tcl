@@ -28,6 +28,24 @@ set report $::env(REPORT_DIR)/3_place.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/3_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/3_place_electrical.txt
 
+# List the worst endpoints with the unit that each path starts and ends in
+# A unit is the first level of a name, so a path between the partition's own registers reads "top".
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_[a-z_]+?)(_[0-9]+)?[./]} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+set worst [open $::env(REPORT_DIR)/3_place_worst.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  puts $worst [format "%8.1f  %-14s %-14s %s -> %s" [get_property $path slack] \
+    [unit_of $start] [unit_of $end] [get_full_name $start] [get_full_name $end]]
+}
+close $worst
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_count 0

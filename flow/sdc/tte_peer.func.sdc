@@ -83,6 +83,11 @@ set resets [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
+# Bound the rx reset's feed-through to the east edge by half a core period
+# rx_rst_n_east is the raw reset, asynchronous, for the top's own rx reset synchronizer, which gets
+# the other half for its wire. Hold is not checked, as for the reset itself.
+set_max_delay -ignore_clock_latency [expr {$core_period / 2.0}] -from [get_ports rx_rst_n] -to [get_ports rx_rst_n_east]
+
 # Leave the raw ring reset to ring_out_valid untimed
 # The reset only forces the outgoing valid low while the next node is held in the same reset, and as
 # a path from port to port it cannot meet both the ring budget and the one-period bound.

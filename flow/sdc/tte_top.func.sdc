@@ -27,6 +27,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Derate the SRAMs by 10% each way
+# The kit gives fakeram_256x64 and fakeram7_64x256 a typical view only, so the slow and fast corners
+# take that view with twice the cells' derate in place of their own.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
 # Hold the test inputs in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
@@ -86,10 +93,13 @@ set resets [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
-# Leave the raw ring reset to ring_out_valid untimed
-# The reset only forces the outgoing valid low while the ring source is held in the same reset, and
-# as a path from port to port it cannot meet both the ring budget and the one-period bound.
-set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+# Leave the raw ring reset through each partition's ring valid gating untimed
+# The gating only forces ring_out_valid low while ring_rst_n is low. As it asserts, the next node's
+# input register is held in reset by the same reset through its synchronizer, and as it is released
+# the gated register stays low for three more ring cycles, so no edge passes this way. The last
+# partition's gating drives the ring_out_valid port, which also cannot meet both the ring budget and
+# the one-period bound as a path from port to port.
+set_false_path -from [get_ports ring_rst_n] -through [get_pins u_peer_*/ring_out_valid]
 
 # Bound the rx and core crossings by one core period
 # Each partition's heartbeat passes a synchronizer in the scheduler, so hold is not checked.

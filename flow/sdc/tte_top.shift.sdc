@@ -24,6 +24,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Derate the SRAMs by 10% each way
+# The kit gives fakeram_256x64 and fakeram7_64x256 a typical view only, so the slow and fast corners
+# take that view with twice the cells' derate in place of their own.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
 # Hold the test inputs in shift, which opens every clock gate
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
@@ -32,12 +39,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Sample inputs of each chain, timed from its rx_clk at the pin as in functional mode
-foreach peer $peers {
-  set rx_inputs [get_ports "rx_data_${peer}[*] rx_valid_$peer"]
-  set_input_delay -clock rx_clk_$peer -max 916 $rx_inputs
-  set_input_delay -clock rx_clk_$peer -min 0 $rx_inputs
-}
+# Bound the sample inputs by one core period, as asynchronous inputs
+# In shift every capture register takes its scan input, so no sample is taken from these ports,
+# and their functional budget from the front end does not apply. Hold is not checked.
+set rx_inputs [get_ports {rx_data_*[*] rx_valid_*}]
+set_max_delay -ignore_clock_latency $core_period -from $rx_inputs
+set_false_path -hold -from $rx_inputs
 
 # Radio timing unit, with the functional budgets
 set core_outside [at_mean_arrival clk_core]
@@ -75,10 +82,13 @@ set resets [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
-# Leave the raw ring reset to ring_out_valid untimed
-# The reset only forces the outgoing valid low while the ring source is held in the same reset, and
-# as a path from port to port it cannot meet both the ring budget and the one-period bound.
-set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+# Leave the raw ring reset through each partition's ring valid gating untimed
+# The gating only forces ring_out_valid low while ring_rst_n is low. As it asserts, the next node's
+# input register is held in reset by the same reset through its synchronizer, and as it is released
+# the gated register stays low for three more ring cycles, so no edge passes this way. The last
+# partition's gating drives the ring_out_valid port, which also cannot meet both the ring budget and
+# the one-period bound as a path from port to port.
+set_false_path -from [get_ports ring_rst_n] -through [get_pins u_peer_*/ring_out_valid]
 
 # Bound the rx and core crossings by one core period
 # Chains never cross clocks, and the heartbeats pass synchronizers, so hold is not checked.

@@ -7,26 +7,26 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Give each constant load a tie cell of its own
-# Synthesis leaves one tie cell of each kind, whose nets reach the partitions' scan inputs across the die.
+# Synthesis leaves one tie cell of each kind, whose nets reach loads across the die.
 foreach tie [list $::env(TIE_HIGH) $::env(TIE_LOW)] {
   repair_tie_fanout -separation 1 [lindex $tie 0]/[lindex $tie 1]
 }
 
 # Buffer every data port, and by hand those that case analysis holds, which buffer_ports skips
-# An rx port goes straight into its partition's west edge, 2 um away, where no row can hold a
-# buffer, so nets that reach only partition pins are kept as they are.
-set partition_nets {}
+# A port on the west edge goes straight into its partition's rx pin, 2 um away, where no row can
+# hold a buffer, so those ports are kept as they are.
+set die [[ord::get_db_block] getDieArea]
+set west_nets {}
 foreach port [[ord::get_db_block] getBTerms] {
-  set net [$port getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] && [llength [lsearch -all -inline -not [lmap iterm $loads {[[$iterm getInst] getMaster] isBlock}] 1]] == 0} {
-    lappend partition_nets [$net getName]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  if {[$box xMin] == [$die xMin] && [$port getNet] ne "NULL"} {
+    lappend west_nets [[$port getNet] getName]
   }
 }
-set_dont_touch $partition_nets
+set_dont_touch $west_nets
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-unset_dont_touch $partition_nets
-puts "place: [llength $partition_nets] ports that reach only partition pins left unbuffered"
+unset_dont_touch $west_nets
+puts "place: [llength $west_nets] west ports left unbuffered"
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach name $::env(HELD_PORTS) {
   set port [[ord::get_db_block] findBTerm $name]
@@ -38,6 +38,25 @@ foreach name $::env(HELD_PORTS) {
 # Repair slew, capacitance and fanout, then legalize around the fixed macros
 # repair_design skips a net that case analysis holds, yet test_mode reaches every regional gate
 # and partition across the die, so the held ports are freed for the repair and the SDC read again.
+estimate_parasitics -placement
+foreach name $::env(HELD_PORTS) {
+  unset_case_analysis [get_ports $name]
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+detailed_placement
+
+# Record the slack that the logic gives before timing repair
+estimate_parasitics -placement
+set design_wns [sta::worst_slack_cmd max]
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/3_place_paths_before_repair.txt
+
+# Repair setup by sizing, LVT swaps and buffers
+repair_timing -setup -repair_tns 100
+
+# Repair slew again, since timing repair can take out a repeater of a long wire, then legalize
 estimate_parasitics -placement
 foreach name $::env(HELD_PORTS) {
   unset_case_analysis [get_ports $name]
@@ -96,6 +115,7 @@ set report $::env(REPORT_DIR)/3_place.txt
 set summary [open $report w]
 puts $summary [format "wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "wns_before_timing_repair_ps %.1f" [sta::time_sta_ui $design_wns]]
 puts $summary [format "top_cells %d" $cell_count]
 puts $summary [format "top_cell_area_um2 %.1f" $cell_area]
 puts $summary [format "top_utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]

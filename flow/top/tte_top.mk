@@ -1,5 +1,9 @@
 # Top level stages
 
+# Starting utilization of the top's rows and its signal layers, set here for the floorplan check
+TOP_UTILIZATION := 52
+TOP_SIGNAL_LAYERS := M2-M7
+
 include flow/tte_top.mk
 
 .PHONY: top ci-top early-top abstract clean-top
@@ -83,13 +87,20 @@ $(TOP)/3_1_place_global.hash: $(TOP)/2_3_pdn.odb $(TOP_SDC_FILES) flow/scripts/g
 $(TOP)/3_1_place_global.odb: $(TOP)/3_1_place_global.hash
 	$(call openroad_stage,global_place.tcl,3_1_place_global,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) INPUT_DB=$(TOP)/2_3_pdn.odb)
 
-# 3.2 repair, detailed placement and the timing report
-$(TOP)/3_place.hash: $(TOP)/3_1_place_global.odb $(TOP_SDC_FILES) flow/top/place.tcl flow/scripts/open.tcl \
+# 3.2 scan chains through the top's flops and the partitions' chains
+$(TOP)/3_2_scan_stitch.hash: $(TOP)/3_1_place_global.odb flow/top/scan_stitch.py FORCE
+	$(call stamp,$(TOP_SCAN_ENV))
+
+$(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.hash
+	$(call python_stage,../top/scan_stitch.py,3_2_scan_stitch,$(TOP_SCAN_ENV) INPUT_DB=$(TOP)/3_1_place_global.odb)
+
+# 3.3 repair, detailed placement and the timing report
+$(TOP)/3_place.hash: $(TOP)/3_2_scan_stitch.odb $(TOP_SDC_FILES) flow/top/place.tcl flow/scripts/open.tcl \
     flow/scripts/constraints.tcl FORCE
 	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call openroad_stage,../top/place.tcl,3_place,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) INPUT_DB=$(TOP)/3_1_place_global.odb)
+	$(call openroad_stage,../top/place.tcl,3_place,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) INPUT_DB=$(TOP)/3_2_scan_stitch.odb)
 
 # Layout picture of the placed top
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top/image.tcl
