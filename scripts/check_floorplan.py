@@ -153,9 +153,9 @@ if level == "tte_top":
     check("macro count", len(corr_buffers) == 8 and len(partitions) == 8,
           f"{len(corr_buffers)} correlation buffers and {len(partitions)} partitions")
     if corr_buffers:
-        middle = sum(inst.getBBox().xCenter() for inst in corr_buffers) / len(corr_buffers)
+        middle = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in corr_buffers) / len(corr_buffers)
         wrong = [inst.getName() for inst in corr_buffers
-                 if (inst.getBBox().xCenter() < middle) != (inst.getOrient() == "MY")]
+                 if ((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 < middle) != (inst.getOrient() == "MY")]
         check("correlation buffer orientation", not wrong,
               ", ".join(wrong) or "west column MY, east column R0, pin edges facing the channel")
     strip_west = {inst.getBBox().xMin() for inst in partitions}
@@ -201,8 +201,20 @@ for head in sorted(chain_heads, key=lambda bterm: bterm.getName()):
     length = 0
     last = None
     while net is not None:
-        followers = [iterm for reached in through_buffers(net) for iterm in reached.getITerms()
+        reached_nets = through_buffers(net)
+        followers = [iterm for reached in reached_nets for iterm in reached.getITerms()
                      if iterm.getMTerm().getName() == "SI"]
+        partition_pins = [iterm for reached in reached_nets for iterm in reached.getITerms()
+                          if iterm.getInst().getMaster().getName() == "tte_peer"
+                          and re.fullmatch(r"scan_in\[\d+\]", iterm.getMTerm().getName())]
+        if not followers and len(partition_pins) == 1:
+            # Step through a partition's own chain, which its level checks
+            pin = partition_pins[0]
+            bit = re.search(r"\d+", pin.getMTerm().getName()).group(0)
+            net = pin.getInst().findITerm(f"scan_out[{bit}]").getNet()
+            length += 1
+            last = pin.getInst()
+            continue
         if len(followers) != 1:
             break
         flop = followers[0].getInst()
