@@ -584,7 +584,7 @@ Ports around a reset
      - while it is low
      - first transfer after it rises
    * - ``core_rst_n``
-     - ``msg_in_ready``, ``msg_out_valid``, ``rpt_valid``, ``rpt_ready``, ``win_valid`` and ``corr_out_valid`` are 0, and ``win_busy`` is 0 from the first core edge of the reset. ``tod_in_strobe`` is ignored.
+     - ``msg_in_ready``, ``msg_out_valid``, ``rpt_valid``, ``rpt_ready``, ``win_valid`` and ``corr_out_valid`` are 0, and ``win_busy`` is 0 from the first core edge of the reset. ``tod_in_strobe`` is ignored. A read request that the port took and has not answered is dropped, and the host repeats it.
      - ``msg_in_ready`` rises no earlier than the fourth core cycle after the reset rises, and a beat offered earlier waits. A strobe before that cycle is ignored, so the timing unit loads again. A partition takes ``win_valid`` from that cycle as well.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 and no byte is taken.
