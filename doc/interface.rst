@@ -321,6 +321,11 @@ its west edge.
      - 1
      - rx_clk
      - toggles every ``rx_clk`` cycle while the rx side is out of reset
+   * - ``rx_rst_n_east``
+     - out
+     - 1
+     - asynchronous
+     - ``rx_rst_n`` passed through the strip to the east edge, raw and active low, for the top's rx reset synchronizer; the top has no rows under the strip to buffer it
    * - ``scan_en``
      - in
      - 1
