@@ -80,3 +80,20 @@ ci-early-peer: $(PEER)/3_2_scan_stitch.odb
 
 ci-early-top: $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/tte_top.toml --early $< --out $(CI_OUT)/ci.tte_top.early
+
+# Own checks that the sign-off command does not make
+.PHONY: checks check-xcheck check-gates check-slvt
+checks: check-xcheck check-gates check-slvt
+
+check-xcheck:
+	@mkdir -p build/checks
+	scripts/reset_xcheck.sh
+	@if scripts/reset_xcheck.sh --never-reset core_rst_n tte_peer > build/checks/xcheck_fault.log 2>&1; then \
+	  echo "checks: the reset check passed with core_rst_n never asserted"; exit 1; \
+	else echo "checks: the reset check failed with core_rst_n never asserted, as it must"; fi
+
+check-gates: $(TOP)/3_place.odb $(PEER)/3_place.odb
+	$(OPENROAD) -python -no_splash -exit scripts/gate_coverage.py $^
+
+check-slvt: $(TOP)/3_place.odb $(PEER)/3_place.odb
+	$(OPENROAD) -python -no_splash -exit scripts/slvt_share.py $^

@@ -11,4 +11,5 @@ radio unit's baseband SoC, built in ASAP7 at 1.0625 GHz.
    interface
    datapath
    top_datapath
+   checks
    design_review
