@@ -87,10 +87,10 @@ module tte_scheduler (
   logic        corr_enable_next;
   logic        servo_enable_next;
   logic        msg_enable_next;
-  logic [7:0]  peer_enable_register;
-  logic        corr_enable_register;
-  logic        servo_enable_register;
-  logic        msg_enable_register;
+  logic [7:0]  peer_disable_register;
+  logic        corr_disable_register;
+  logic        servo_disable_register;
+  logic        msg_disable_register;
 
   // Synchronize heartbeats and apply flags
   tte_sync #(
@@ -305,24 +305,26 @@ module tte_scheduler (
   assign msg_enable_next = core_hold | msg_in_seen | msg_busy | servo_enable_next;
 
   // Drive one enable register per gate
-  // Each open flag repeats its enable in a separate register, so the enable register drives its gate alone.
+  // Each register holds the inverted enable, so the kit's QN-only flop drives the gate's enable pin with no
+  // inverter between. Each open flag repeats its enable in a separate register, so the enable register
+  // drives its gate alone.
   // The open flags are low during reset, which keeps every boundary handshake idle then and keeps synthesis
   // from merging them with the enable registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      peer_enable_register <= 8'hFF;
-      corr_enable_register <= 1'b1;
-      servo_enable_register <= 1'b1;
-      msg_enable_register <= 1'b1;
+      peer_disable_register <= 8'h00;
+      corr_disable_register <= 1'b0;
+      servo_disable_register <= 1'b0;
+      msg_disable_register <= 1'b0;
       peer_gate_open <= 8'h00;
       corr_gate_open <= 1'b0;
       servo_gate_open <= 1'b0;
       msg_gate_open <= 1'b0;
     end else begin
-      peer_enable_register <= peer_enable_next;
-      corr_enable_register <= corr_enable_next;
-      servo_enable_register <= servo_enable_next;
-      msg_enable_register <= msg_enable_next;
+      peer_disable_register <= ~peer_enable_next;
+      corr_disable_register <= ~corr_enable_next;
+      servo_disable_register <= ~servo_enable_next;
+      msg_disable_register <= ~msg_enable_next;
       peer_gate_open <= peer_enable_next;
       corr_gate_open <= corr_enable_next;
       servo_gate_open <= servo_enable_next;
@@ -330,10 +332,10 @@ module tte_scheduler (
     end
   end
 
-  assign peer_gate_enable = peer_enable_register;
-  assign corr_gate_enable = corr_enable_register;
-  assign servo_gate_enable = servo_enable_register;
-  assign msg_gate_enable = msg_enable_register;
+  assign peer_gate_enable = ~peer_disable_register;
+  assign corr_gate_enable = ~corr_disable_register;
+  assign servo_gate_enable = ~servo_disable_register;
+  assign msg_gate_enable = ~msg_disable_register;
 
   // Drive the partitions and the differencing unit
   assign win_valid = command_valid & peer_gate_open;
