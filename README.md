@@ -34,12 +34,12 @@ rest on the abstract SRAM model and are estimates.
 | clk_core insertion delay | <= 595 ps | partition tree alone 263 to 362 ps; top trunk not built | p05 |
 | clk_core skew | <= 100 ps across both levels | partition alone 99 ps; across levels not measured | p05 |
 | timing interface port registers | 545 +/- 25 ps | not measured, trunk not built | |
-| regional gate coverage | >= 85% of clk_core flops | not measured | |
+| regional gate coverage | >= 85% of clk_core flops | 96.4% | `scripts/gate_coverage.py` on the placed top of t03 |
 | report to correction | <= 20 core cycles | 17 | top bench, run test=workload |
 | peer update interval | <= 8 core cycles | 8 | top bench, run test=workload |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | partition and top benches, run test=workload |
 | sustained samples | >= 4,096 | 4,189 | partition bench, run test=workload |
-| SLVT share | <= 28% of cells | 0% (SLVT is not used), LVT 0% | p04 |
+| SLVT share | <= 28% of cells | 0% of 344,994 cells (SLVT is not used) | `scripts/slvt_share.py` on p05 and t03 |
 | static IR drop | <= 2.5% per rail (1.0% partition, 1.5% top) | not run | |
 | outline aspect ratio | <= 1.3:1 | 1.004 (359.4 x 360.7 um) | t02 |
 | starting utilization | 58% partition, 52% top | partition 58% at the floorplan, 60.3% placed; top rows 26.6% | p04, t02 |
@@ -58,11 +58,16 @@ cells, and the differencing unit's per-peer records take 22,000 of the top's.
   register and gate coverage scripts.
 - Routing, antenna repair, fill, GDS and the hand-off views (LEF, Liberty,
   netlist, SPEF, SDC) of both levels, and the full `signoff` runs.
-- Flat timing across the levels, the scan flush simulation, the four-state
-  reset simulation, the SLVT and utilization scripts, static IR drop.
-- Two top bench runs fail and stay listed in `tb/pending`: the R4 time-of-day
-  cases (their exact expectation does not allow the one-cycle crossing step)
-  and two R9 reset cases (one correlation word lost after a reset).
+- Flat timing across the levels, the scan flush simulation and static IR drop.
+  The four-state reset check passes 10 of 10 outputs (`make check-xcheck`).
+- Three partition mutants in control logic survive and need better tests: two
+  reset synchronizer stages that are never reset, and a constant in the peak
+  search's issue condition.
+- Three top bench runs fail and stay listed in `tb/pending`: the R4
+  time-of-day cases (their exact expectation does not allow the one-cycle
+  crossing step), an R1 margin under a random start (`cross_latency` counts
+  whole cycles), and a read request dropped by a core reset that the bench
+  does not repeat. Top mutants and coverage wait for a passing top bench.
 - The top's utilization cannot reach 52%: the strips set the die's height,
   and the SRAM columns and channels set its width.
 - The parabolic fraction on squared magnitudes carries a bias of up to about
