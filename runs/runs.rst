@@ -92,6 +92,34 @@ top figure is an estimate.
      - 53,994
      - die 359.4 x 360.7 um, rows 26.6% used
 
+.. list-table:: Later runs
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - placed cells
+     - area
+   * - t03
+     - tte_top, enable registers held inverted
+     - detailed placement
+     - -41.8 (-279.4 before repair)
+     - -41.8
+     - not run
+     - not run
+     - not run
+     - 54,585
+     - die 359.9 x 360.7 um, rows 26.8% used
+
+In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
+tree. In t03 the one failing endpoint is the functional-mode budget of
+``scan_out[7]``, a wire from ``u_peer_7`` at the south to the north edge.
+
 The records below explain the runs that changed the design or the flow:
 :doc:`p01_first_placement`, :doc:`p04_delay_mapping` and
 :doc:`t01_first_top`.

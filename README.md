@@ -14,7 +14,7 @@ east edge. The design is built in ASAP7 for a core clock of 941 ps
 
 ![Placed top level](runs/tte_top_place.png)
 
-The picture is the placed top of run t02 (`make top`, scaled down): the eight
+The picture is the placed top of run t03 (`make top`, scaled down): the eight
 partition strips on the west edge, the correlation buffers in two columns with
 the west column mirrored, and the timestamp buffers on the north.
 
@@ -29,7 +29,7 @@ rest on the abstract SRAM model and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, placed setup | 941 ps, WNS >= -47 ps at placement | partition +2.1 ps, top +1.4 ps | flow runs p05 (placement stage), t02 |
+| core clock, placed setup | 941 ps, WNS >= -47 ps at placement | partition +2.1 ps, top -41.8 ps (one scan output port path; +1.4 ps in t02 before the enable change) | p05 (placement stage), t03 |
 | hold after the partition's tree | >= 0 | partition +10.1 ps | p05 |
 | clk_core insertion delay | <= 595 ps | partition tree alone 263 to 362 ps; top trunk not built | p05 |
 | clk_core skew | <= 100 ps across both levels | partition alone 99 ps; across levels not measured | p05 |
@@ -41,9 +41,9 @@ rest on the abstract SRAM model and are estimates.
 | sustained samples | >= 4,096 | 4,189 | partition bench, run test=workload |
 | SLVT share | <= 28% of cells | 0% of 344,994 cells (SLVT is not used) | `scripts/slvt_share.py` on p05 and t03 |
 | static IR drop | <= 2.5% per rail (1.0% partition, 1.5% top) | not run | |
-| outline aspect ratio | <= 1.3:1 | 1.004 (359.4 x 360.7 um) | t02 |
-| starting utilization | 58% partition, 52% top | partition 58% at the floorplan, 60.3% placed; top rows 26.6% | p04, t02 |
-| planned size | about 24,000 per partition, 16,000 top | partition 38,242 placed, top 53,994 placed | p05 (placement stage), t02 |
+| outline aspect ratio | <= 1.3:1 | 1.002 (359.9 x 360.7 um) | t03 |
+| starting utilization | 58% partition, 52% top | partition 58% at the floorplan, 60.3% placed; top rows 26.8% | p05, t03 |
+| planned size | about 24,000 per partition, 16,000 top | partition 38,242 placed, top 54,585 placed | p05 (placement stage), t03 |
 | coverage | 90% of lines and branches | partition passes; top not run | `signoff run ... --only coverage` |
 
 The lag count is 8, the value in the accepted range of 8 to 24 that comes
