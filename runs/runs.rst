@@ -121,5 +121,5 @@ tree. In t03 the one failing endpoint is the functional-mode budget of
 ``scan_out[7]``, a wire from ``u_peer_7`` at the south to the north edge.
 
 The records below explain the runs that changed the design or the flow:
-:doc:`p01_first_placement`, :doc:`p04_delay_mapping` and
-:doc:`t01_first_top`.
+p01_first_placement.rst, p04_delay_mapping.rst and
+t01_first_top.rst.
