@@ -120,6 +120,6 @@ In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
 ``scan_out[7]``, a wire from ``u_peer_7`` at the south to the north edge.
 
-The records below explain the runs that changed the design or the flow:
-p01_first_placement.rst, p04_delay_mapping.rst and
-t01_first_top.rst.
+The records of runs p01 (first placement of the partition), p04
+(delay-driven logic mapping) and t01 (first placement of the top) explain the
+runs that changed the design or the flow.
