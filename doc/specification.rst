@@ -780,7 +780,10 @@ per-peer registers when the message arrives. The bound assumes that the
 exchange's message is already held. When the message comes last, the
 correction follows its t2/t3 beat within the same bound. The stage split
 inside t4, differencing and the servo is in Top datapath, and any change there
-must keep the total at 20 or less.
+must keep the total at 20 or less. As built, the summary reaches
+``corr_out_valid`` in 16 cycles, with the always-on correction port register
+after the servo, and the top bench's workload run measures 17 cycles counted
+to the cycle in which ``corr_out_valid`` is seen.
 
 Peer update
 ~~~~~~~~~~~
