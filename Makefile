@@ -50,6 +50,9 @@ include flow/tte_peer.mk
 # Top level: flow/top/ adds the stages of tte_top and the targets top, ci-top and early-top
 -include flow/top/tte_top.mk
 
+# Hand-off views of both levels
+-include flow/views.mk
+
 # Continuous integration: the README's test command
 # Function, coverage and mutants at both levels, the partition through global placement
 # with its scan chains, the floorplan check and its fault case, and the early

@@ -52,3 +52,9 @@ max = 0
 [[goal]]
 figure = "bench_sustained_samples"
 min = 4096
+
+# Outline at RTL freeze, from the specification's 58% starting utilization
+# About 5,570 um2 of cells, scan flops counted, over a 9,610 um2 core and its border, rounded up.
+[[goal]]
+figure = "die_area_um2"
+max = 10200

@@ -136,3 +136,11 @@ max = 8
 [[goal]]
 figure = "bench_report_to_correction_cycles"
 max = 20
+
+# Outline at RTL freeze, from the specification's 52% starting utilization at the top
+# Eight partitions at 10,159 um2 with their channels (about 85,000 um2), ten SRAMs with their halos
+# (about 10,100 um2), the top's own 8,250 um2 of cells at 52% (15,900 um2), a west column of rows for
+# the sample ports' buffers and the core border: about 115,300 um2, rounded up.
+[[goal]]
+figure = "die_area_um2"
+max = 116000
