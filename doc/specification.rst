@@ -436,9 +436,10 @@ nothing and reads 0.
 Clock gating
 ------------
 
-``clk_core`` has eleven regional gates on the spine: one per partition
-(``peer_0`` to ``peer_7``, placed beside the partition's ``clk_core`` pin) and
-one each for the ``corr``, ``servo`` and ``msg`` regions. The scheduler, the
+``clk_core`` has eleven regional gates: one per partition (``peer_0`` to
+``peer_7``, on the spine and placed in the collector channel at the height of
+the partition's ``clk_core`` pin) and one each for the ``corr``, ``servo`` and
+``msg`` regions, on a root of their own at the port. The scheduler, the
 time of day, the timing interface port registers, the top configuration's
 core side, the ``srv_mu`` and window command registers and the gate enable
 registers are always on. Each gate is an ``ICGx1_ASAP7_75t_R`` behind
@@ -607,33 +608,68 @@ The targets allow at most 595 ps of ``clk_core`` insertion delay to every flop
 and SRAM, at most 100 ps of skew, and the timing interface's port registers
 within 545 +/- 25 ps, at SS with OCV. Every sink must therefore lie in one
 100 ps window that contains 520 to 570 ps and ends at 595 ps or earlier. The
-plan places every sink between 500 and 590 ps, which leaves 5 ps to the
-insertion limit and 10 ps to the skew limit.
+plan places every region's sinks between 510 and 580 ps, and every port
+register between 530 and 560 ps, which leaves 15 ps to the insertion limit,
+30 ps to the skew limit and 10 ps to each end of the port window.
 
-.. list-table:: Latency at SS with 5% OCV
+``clk_core`` enters at the middle of the east edge. A root buffer beside the
+port drives five branches, each of which is padded at its start until its
+sinks' mean arrival reaches 545 ps:
+
+.. list-table:: Trunk branches at SS with 5% OCV
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - branch
+     - path
+     - sinks
+   * - partitions
+     - spine buffer in the collector channel, north and south halves, the partition's gate at the height of its ``clk_core`` pin, then the partition's own tree
+     - every partition register
+   * - top regions
+     - a root of its own, then the ``corr``, ``servo`` and ``msg`` gates at the middle of their regions' registers and a tree under each
+     - the gated top registers and the SRAM clock pins
+   * - port registers
+     - a root of its own and one tree
+     - the always-on registers that capture or launch a ``tod_*``, ``corr_out_*`` or ``msg_*`` port
+   * - always-on
+     - a root of its own and one tree
+     - the other always-on registers
+   * - ring
+     - ``ring_clk`` is a clock of its own, with a tree to the same leaf slew
+     - the ring registers and the partitions' ring pins
+
+.. list-table:: Latency budget at SS with 5% OCV
    :header-rows: 1
    :widths: 60 40
 
    * - segment
      - planned latency
-   * - port to spine tap, root delay included
-     - 270 ps
-   * - regional gate
-     - 35 ps
-   * - partition or region subtree
-     - 240 ps
+   * - port and root buffer
+     - 30 ps
+   * - partitions: spine, halves and wire to the gate
+     - 120 ps
+   * - partitions: regional gate and the wire over the correlation buffer to the pin
+     - 50 ps
+   * - partitions: pads
+     - the rest, about 60 ps
+   * - partition's own tree, mean (routed partition)
+     - 285 ps
+   * - top regions: gate and tree
+     - 250 to 300 ps, padded to 545 ps
    * - sink arrival, mean
      - 545 ps
    * - sink arrival, range
-     - 500 to 590 ps
+     - 510 to 580 ps
    * - timing interface port registers
-     - 520 to 570 ps
+     - 530 to 560 ps
 
-The always-on sinks tap the spine through a buffer in place of the gate, so
-they arrive at the same mean. The timing interface's port registers lie
-beside the clock's entry on the east edge, so their branch is padded to reach
-545 ps. The partition's subtree is fixed when it is hardened, and the top
-balances its trunk and gates to the eight partition pins.
+Each SRAM clock pin is driven by a buffer of its own beside the pin, a copy
+of the nearest leaf buffer of its region's tree on that leaf's input net, so
+that it arrives with the registers of its region. The partition's subtree is
+fixed when it is hardened, and the top balances its trunk and gates to the
+eight partition pins.
+
 
 Gate enable
 ~~~~~~~~~~~
@@ -798,123 +834,131 @@ cycles the servo is busy for at most 64 of them.
 Floorplan
 ---------
 
-Each partition must touch the west edge, where its samples arrive, so the
-eight partitions are strips stacked in one column on the west side, with
-``u_peer_0`` at the north and ``u_peer_7`` at the south, in ring order. Each
-strip has its rx pins on its west edge and every other pin on its east edge.
-The strips are 2 um apart, and these channels are plain and hold no cells.
-Every area of the top that holds cells is at least 14 um wide, because
-narrower rows get no taps.
+The top is laid out as the data flows. Samples enter on the west edge, each
+partition reports on its east edge, the collectors write the correlation
+buffers beside the report pins, the message port and its timestamp buffers
+sit under the north edge, and the corrections leave from port registers
+against the east edge, where ``clk_core`` enters.
 
-East of the strips, a column of rows 14 um wide holds the regional gates,
-their enable registers and the ring's daisy chain. The correlation buffers
-follow in two columns of four, one row of two buffers per pair of peers, rows
-in strip order from the north. The west column is mirrored (MY), so its pins
-face east and both columns' pin edges face a collector channel between them.
-The two timestamp buffers sit above the columns at the north, the west one
-mirrored, with their pins facing a message channel that runs from the north
-edge down between them. The servo, differencing unit, scheduler and time of
-day lie east of the columns, with the timing interface port registers
-against the east edge. Every macro keeps a 1 um halo.
+Each partition must touch the west edge, where its samples arrive, so the
+eight partitions are strips stacked in one column, with ``u_peer_0`` at the
+north and ``u_peer_7`` at the south, in ring order. Each strip has its rx
+pins on its west edge and every other pin on its east edge. The strips stand
+on a 43.2 um pitch, a multiple of the 2.16 um row and M4 track step, so the
+plain channels between them are 0.54 um wide and hold no cells.
+
+.. list-table:: Top floorplan, um from the south-west corner of the die
+   :header-rows: 1
+   :widths: 40 20 24 16
+
+   * - region
+     - x
+     - y
+     - orientation
+   * - rx buffer column (rows)
+     - 2.16 to 4.536
+     - 2.16 to 347.22
+     -
+   * - strips ``u_peer_0`` to ``u_peer_7``, 238.14 x 42.66
+     - 5.616 to 243.756
+     - 304.56 - 43.2 k to 347.22 - 43.2 k
+     - R0
+   * - correlation buffer k, beside strip k
+     - 246.24 to 262.96
+     - 304.56 - 43.2 k to 346.56 - 43.2 k
+     - MY
+   * - collector channel (rows)
+     - 264.04 to 278.856
+     - 2.16 to 347.22
+     -
+   * - timestamp buffer, peers 0 to 3
+     - 279.936 to 313.186
+     - 295.92 to 342.72
+     - R0
+   * - timestamp buffer, peers 4 to 7
+     - 279.936 to 313.186
+     - 246.24 to 293.04
+     - R0
+   * - message port buffers (rows)
+     - 264.04 to 313.2
+     - 343.8 to 347.22
+     -
+   * - servo, differencing, scheduler, time of day (rows)
+     - 264.04 to 313.2
+     - 2.16 to 245.16
+     -
+
+The correlation buffers are mirrored, so their pins face east into the
+collector channel, and the timestamp buffers face west into the same
+channel. A band of rows above the timestamp buffers holds the buffers of the
+message ports. The collectors, the regional gates with their enable registers, the
+correlation read-out and the message port logic are placed in the channel.
+The partitions' report and clock pins reach it over the correlation buffers
+on M5 to M7, which the SRAMs leave free. The servo, the differencing unit,
+the scheduler and the time of day lie in the rows under the timestamp
+buffers, with the timing interface port registers against the east edge.
+Every macro keeps a 1.08 um halo on each side.
+
+The rx buffer column holds one ``BUFx4_ASAP7_75t_R`` for each sample port
+(``rx_data_k``, ``rx_valid_k``, ``rx_rst_n_k``) and one for each forwarded
+clock ``rx_clk_k``, on the row of its pin, 280 buffers in all. Each buffer is
+fixed and drives every load of its port, and the column is blocked to every
+other cell.
 
 The SRAM sizes come from the kit's abstract views: ``fakeram_256x64`` is
 16.72 x 42.0 um and ``fakeram7_64x256`` is 33.25 x 46.8 um, both with their
 pins on one vertical edge on M4. These and every other SRAM figure here (area,
 power for IR) rest on the abstract fakeram model and are estimates.
 
-.. list-table:: First floorplan, um from the south-west corner of the core
+The outline follows from the strips and the starting utilization. The strip
+stack is 8 x 42.66 + 7 x 0.54 = 345.06 um high, which with the 2.16 um core
+margin gives a die 349.38 um high. Across, the rx column and its halo
+(3.456 um), the strips (238.14 um), their halo and the correlation column
+(19.2 um with halos) and the timestamp buffers (33.25 um with a halo) are
+fixed, and the collector channel is widened in steps of 0.432 um until the
+top's own cells, 7,519.8 um2 with every flop counted as its scan flop, fill
+52% of the top's rows. The channel then is 14.688 um wide and the rows hold
+14,400.8 um2, so the top starts at 52.2%.
+
+.. list-table:: Outline at the starting utilization
    :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - region
-     - x
-     - y
-     - orientation
-   * - strips ``u_peer_0`` to ``u_peer_7``, 155 x 32
-     - 0 to 155
-     - 238 - 34k to 270 - 34k
-     - R0
-   * - gate and ring column (rows)
-     - 156 to 170
-     - 0 to 270
-     -
-   * - correlation buffers, west column (even peers)
-     - 171 to 187.72
-     - rows below
-     - MY
-   * - collector channel (rows)
-     - 188.72 to 202.72
-     - 0 to 221
-     -
-   * - correlation buffers, east column (odd peers)
-     - 203.72 to 220.44
-     - rows below
-     - R0
-   * - correlation buffer rows, south edges
-     -
-     - 178.2 (peers 0, 1), 134.2 (2, 3), 90.2 (4, 5), 46.2 (6, 7)
-     -
-   * - timestamp buffer, peers 0 to 3
-     - 171 to 204.25
-     - 222.2 to 269
-     - MY
-   * - message channel (rows)
-     - 205.25 to 219.25
-     - 222 to 270
-     -
-   * - timestamp buffer, peers 4 to 7
-     - 220.25 to 253.5
-     - 222.2 to 269
-     - R0
-   * - servo, differencing, scheduler, time of day (rows)
-     - 221.44 to 255
-     - 0 to 221
-     -
-
-The core is 255 x 270 um, an aspect ratio of 1.06:1. The die adds the core
-margin of the floorplan script. The sizes from the first synthesis replace
-these figures.
-
-The first guess was about 231 x 270 um. Its strips are right in height
-(8 x 32 + 7 x 2 = 270 um), and 81 um east of the strips would hold the
-correlation columns (14 + 16.72 + 14 + 16.72 um plus halos, leaving about
-15 um for the east rows). The north row does not fit, because the two
-timestamp buffers are 66.5 um wide together and need a 14 um message channel
-between them, so the region east of the strips must be about 100 um wide. The
-strips are 155 um long instead of 150 so that they start at 58%.
-
-.. list-table:: Area at the first guess of 0.12 um2 per instance
-   :header-rows: 1
-   :widths: 44 28 28
+   :widths: 50 25 25
 
    * - item
-     - partition
-     - top
-   * - standard cells
-     - 24,000 x 0.12 = 2,880 um2
-     - 16,000 x 0.12 = 1,920 um2
-   * - SRAMs
-     -
-     - 8 x 702.2 + 2 x 1,556.1 = 8,730 um2
-   * - outline
-     - 155 x 32 = 4,960 um2
-     - 68,850 - 8 x 4,960 = 29,170 um2 outside the strips
-   * - utilization, cells and SRAMs over outline
-     - 58%
-     - 36.5%
+     - tte_peer
+     - tte_top
+   * - cells, scan flops counted
+     - 5,542.3 um2
+     - 7,519.8 um2
+   * - rows for the cells
+     - 9,557.2 um2 (core)
+     - 14,400.8 um2
+   * - starting utilization
+     - 58.0%
+     - 52.2%
+   * - die
+     - 238.14 x 42.66 um
+     - 315.36 x 349.38 um
+   * - die area
+     - 10,159.0 um2
+     - 110,180.5 um2
+   * - aspect ratio
+     - 5.58 (a strip)
+     - 1.108
 
-The top's outline is set by the SRAMs' shapes and the strips' height, not by
-its cell area, so the top starts well below the 52% of the requirements
-statement (Floorplan). The first guess reached 52% only by counting 80 x 256 um
-(about 20,500 um2) as the top's area, which leaves out the 14 um of height in
-the channels between the strips and the width that the timestamp row needs. The top's standard cells are placed with a target density of 52%
-in the rows that they use.
+The top's die is thus 110,180.5 um2, inside the 116,000 um2 that the
+requirements' utilization, the partitions, the SRAMs with their halos and the
+rx column allow. An earlier floorplan put the correlation buffers in two
+columns of four with a collector channel between them, a 15 um gate column
+east of the strips and a 14 um east region, which left the top at 25.9% on a
+130,852.6 um2 die.
 
 Pins stand on the edges that Latten-TTE interface gives. ``clk_core``,
-``core_rst_n``, ``tod_*`` and ``corr_out_*`` are on the east edge, and each
-chain's rx pins on the west edge beside its strip. ``msg_*``, ``ring_*`` and
-the test ports are on the north edge, the message pins above the message
-channel.
+``core_rst_n``, ``tod_*`` and ``corr_out_*`` are on the east edge, each
+chain's rx pins on the west edge beside its strip's pins, the message pins on
+the north edge over the channel and the timestamp buffers, and the ring and
+test pins on the north edge over the correlation column. West and east pins
+are on M4 and north pins on M5.
 
 
 Power
@@ -922,16 +966,119 @@ Power
 
 The partitions route signals on M1 to M6 and keep their grid within M6: M1
 and M2 rails, M5 and M6 straps, with the supply pins on the M6 straps. The top
-routes signals on M1 to M7. Its M8 and M9 mesh carries power, with M7 straps
-down to the partitions' M6 pins and to the top's own cells. The SRAMs block
-M1 to M4 and take their supply from M4 pins under the M5 to M7 straps.
+routes signals on M1 to M7 and keeps M8 and M9 for power. Its grid has M1 and
+M2 rails and M5 and M6 straps under its own cells, as in the partition, M7
+straps of 0.544 um every 10.8 um for each rail across the whole die, and a
+mesh of 1.6 um straps every 10.8 um for each rail on M8 and on M9. The M7
+straps cross the partitions' M6 pins and join them with via arrays. The SRAMs
+block M1 to M4 and take their supply from M4 pins under the M5 straps.
 
 Static IR drop is shared between the levels, because a partition's drop adds
-to the top's. Each rail may drop 1.0% (6.3 mV at 0.63 V) inside a partition
-and 1.5% (9.45 mV) at the top, 2.5% together. Each SRAM is counted at 2 mW for
-IR analysis, an estimate on the abstract model. The top is fed from supply
-sources on the M9 straps on a 40 um grid, starting at (20, 20) um for VDD and
-offset by half a pitch in x for VSS, which stand in for the chip's bumps.
+to the top's. Each rail may drop 1.0% inside a partition and 1.5% at the top,
+2.5% together. Sign-off judges the drop at the typical corner, where 1.5% of
+0.7 V is 10.5 mV. Each SRAM is counted at 2 mW for IR analysis, an estimate on
+the abstract model.
+
+Feed model
+~~~~~~~~~~
+
+The chip is assembled flip-chip, and its core bump array is a full array of
+copper pillars on a 40 um pitch, the pitch of the package's fine-pitch pillar
+option. The array is aligned to the block, so bump (i, j) stands at
+x = 20 + 40 i um and y = 20 + 40 j um from the die's south-west corner. It is
+VDD where i + j is even and VSS where it is odd, a checkerboard in which each
+rail's nearest bumps lie 56.6 um apart. The 315.36 x 349.38 um die holds
+8 x 9 bumps, 36 on each rail. Each bump lands on a 16 um square pad, which
+joins every M9 strap of its own rail that passes under it. Sign-off's feed
+points are points on those straps inside each pad, 4 um apart along each
+strap, generated from the grid by ``scripts/bump_sources.py``.
+
+The pitch is set by the mesh. M9 is thin (0.401 ohm per square), so a feed
+point can deliver only a few milliamperes before the drop in the strap beside
+it uses up the top's share. At 40 um each bump carries about 5.6 mA on
+average, and no point of the die is more than 40 um from a bump of either
+rail.
+
+Budget
+~~~~~~
+
+.. list-table:: Current on each rail at the typical corner
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - load
+     - power
+     - current at 0.7 V
+   * - eight partitions, 13.1 mW each from the partition's own run
+     - 104.8 mW
+     - 149.7 mA
+   * - ten SRAMs, 2 mW each (estimate) on top of their Liberty power
+     - 27.4 mW
+     - 39.1 mA
+   * - the top's own cells
+     - 9.6 mW
+     - 13.7 mA
+   * - total
+     - 141.7 mW
+     - 202.4 mA
+
+Each bump serves about 3,060 um2 of the die. Over the partitions the load is
+1.84 uA/um2, so a bump above a partition carries about 5.9 mA. The drop
+allowed on each segment of the path from a bump to a partition's pin is:
+
+.. list-table:: Static drop budget at the top, each rail
+   :header-rows: 1
+   :widths: 50 26 24
+
+   * - segment
+     - estimate
+     - allowed
+   * - M9 under the pad, from the feed points to the M8 vias
+     - 1.4 mV
+     - 2.0 mV
+   * - M8 to M9 via arrays under the pad
+     - 0.2 mV
+     - 0.4 mV
+   * - M8 and M9 mesh, from the pad out to the bump's share of the die
+     - 3.8 mV
+     - 4.5 mV
+   * - M7 to M8 and M6 to M7 via arrays
+     - 0.1 mV
+     - 0.4 mV
+   * - M7 straps, from an M8 strap to a partition's M6 pin
+     - 0.8 mV
+     - 1.5 mV
+   * - margin
+     -
+     - 1.7 mV
+   * - total at the top (1.5% of 0.7 V)
+     - 6.3 mV
+     - 10.5 mV
+
+The mesh term treats M8 and M9 as one sheet of 0.401 x 10.8 / 1.6 =
+2.71 ohm per square for each rail, fed within 4 um of the pad's centre and
+drained evenly out to the 32 um radius of the bump's share,
+(I x 2.71 / 2 pi) x (ln(32 / 4) - 1/2) for I = 5.9 mA. At a 21.6 um strap pitch
+the same term is 7.6 mV and breaks its share, so M8 and M9 take 10.8 um, which
+is also the widest pitch that leaves a strap of each rail under every 16 um
+pad. A partition's 18.7 mA reaches it through 22 M7 straps of each rail and
+its eight M6 pins, so an M7 segment carries about 0.21 mA over at most 5.4 um
+(0.737 ohm/um). The top's own rails carry the top cells' 13.7 mA and are
+judged with them.
+
+Sign-off draws a hardened block's current at the middle of each of its supply
+pin shapes. The partition's abstract therefore gives each M6 supply strap as
+pieces about 2.7 um long (the same metal), so that the current is drawn along
+the strap where the top's vias feed it, as on the layout. Each piece is fed
+within 5.4 um of a V6 array.
+
+The first routed top, fed at nine points 129.6 um apart with M8 and M9 at a
+21.6 um pitch and each partition's supply pins as whole straps, dropped 11.2%
+(78.3 mV) on VDD. ``scripts/ir_split.py`` gives its split at ``u_peer_2``:
+34.1 mV in M8, 25.8 mV in M7, 5.2 mV in M9, 5.2 mV along the partition's
+pins, 3.4 mV in the vias and 4.5 mV that the model leaves unsplit. All of a
+partition's current was drawn at the middle of its pins, 54 um of M8 from the
+nearest feed point.
 
 
 Scan

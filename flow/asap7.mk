@@ -15,6 +15,8 @@ SLOW_LIBS_RVT := $(call lib_set,RVT,SS)
 SLOW_LIBS_LVT := $(call lib_set,LVT,SS)
 FAST_LIBS_RVT := $(call lib_set,RVT,FF)
 FAST_LIBS_LVT := $(call lib_set,LVT,FF)
+TYPICAL_LIBS_RVT := $(call lib_set,RVT,TT)
+TYPICAL_LIBS_LVT := $(call lib_set,LVT,TT)
 
 # Physical views
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

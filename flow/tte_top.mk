@@ -19,14 +19,11 @@ SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
 ABSTRACT := $(TOP)/abstract
 ABSTRACT_SOURCE ?= $(PEER)/6_final.odb
 ABSTRACT_SPEF := $(PEER)/6_final.spef
+ABSTRACT_RAW_LEF := $(ABSTRACT)/tte_peer_raw.lef
 ABSTRACT_LEF := $(ABSTRACT)/tte_peer.lef
 ABSTRACT_SLOW_LIB := $(ABSTRACT)/tte_peer_slow.lib
 ABSTRACT_TYPICAL_LIB := $(ABSTRACT)/tte_peer_typical.lib
 ABSTRACT_FAST_LIB := $(ABSTRACT)/tte_peer_fast.lib
-
-# Typical Liberty, for the partition's view at signoff's power corner
-TYPICAL_LIBS_RVT := $(call lib_set,RVT,TT)
-TYPICAL_LIBS_LVT := $(call lib_set,LVT,TT)
 
 # Synthesis, mapped as the partition is
 TOP_SYNTH_ENV := DESIGN=tte_top CLOCK_PERIOD_PS=941 FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
@@ -59,15 +56,20 @@ TOP_KIT_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SITE=$(SITE) TRACKS
 # The trunk takes BUFx16f and BUFx12f, which the tree builder does not use, since it skips a net that one of its own
 # buffers drives. Pads that set each branch's insertion are BUFx4.
 TOP_LIBS_SLOW := $(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_SLOW_LIB)
+TOP_LIBS_TYPICAL := $(TYPICAL_LIBS_RVT) $(TYPICAL_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_TYPICAL_LIB)
 TOP_LIBS_FAST := $(FAST_LIBS_RVT) $(FAST_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_FAST_LIB)
-TOP_CTS_ENV := SLOW_LIBS="$(TOP_LIBS_SLOW)" FAST_LIBS="$(TOP_LIBS_FAST)" \
+TOP_CTS_ENV := SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)" \
   ROOT_BUFFER=BUFx16f_ASAP7_75t_R TRUNK_BUFFER=BUFx12f_ASAP7_75t_R GATE_CELL=ICGx5_ASAP7_75t_R PAD_BUFFER=BUFx4_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
   CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 \
-  STRIP_HALO_UM=1.08 TARGET_INSERTION_PS=545 TARGET_WINDOW_PS=20 HOLD_MARGIN_PS=5 PEER_CLOCK_REPORT=$(PEER)/reports/6_final_clock.txt
-TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25" MAX_UTILIZATION=80
+  SRAM_HALO_UM=1.08 TARGET_INSERTION_PS=545 TARGET_WINDOW_PS=20 HOLD_MARGIN_PS=5 PEER_CLOCK_REPORT=$(PEER)/reports/6_final_clock.txt
+# Repair at global route covers the estimate's error against extraction: slew to a 25% margin, setup
+# to 5 ps and hold to 12 ps, since the first routed top lost up to 22 ps of hold and 34 pins of slew
+# from that estimate to sign-off
+TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25" MAX_UTILIZATION=80 \
+  SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
-  SLOW_LIBS="$(TOP_LIBS_SLOW)" FAST_LIBS="$(TOP_LIBS_FAST)"
+  SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"
 
-# Repair after routing: setup to a 5 ps margin, hold to 12 ps and slew to a 25% margin, since the first
-# routed top missed setup by 10 ps, hold by 15 ps and the slew limit on 34 pins at sign-off
-TOP_ECO_ENV := SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12 SLEW_MARGIN_PCT=25
+# ECO on the routed database: repair on extracted wires at every corner, with small margins for
+# the difference to sign-off's own extraction
+TOP_ECO_ENV := SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=4 SLEW_MARGIN_PCT=10

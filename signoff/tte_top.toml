@@ -164,13 +164,8 @@ scheme = "qualified"
 from = ["u_config.*"]
 reason = "shadow registers are copied into the core registers only after the request toggle has crossed"
 
-# Feed points of the grid
-# These stand in for the bump positions of the specification: three by three points on the M9 straps
-# of each rail, 129.6 um apart.
+# Feed points under the package's bumps, written by scripts/bump_sources.py from the grid
+# Bumps on a 40 um pitch, VDD and VSS in a checkerboard, 16 um pads
 [power]
-sources.VDD = [["M9", 53.96, 51.56], ["M9", 53.96, 181.16], ["M9", 53.96, 310.76],
-               ["M9", 183.56, 51.56], ["M9", 183.56, 181.16], ["M9", 183.56, 310.76],
-               ["M9", 313.16, 51.56], ["M9", 313.16, 181.16], ["M9", 313.16, 310.76]]
-sources.VSS = [["M9", 50.76, 51.56], ["M9", 50.76, 181.16], ["M9", 50.76, 310.76],
-               ["M9", 180.36, 51.56], ["M9", 180.36, 181.16], ["M9", 180.36, 310.76],
-               ["M9", 309.96, 51.56], ["M9", 309.96, 181.16], ["M9", 309.96, 310.76]]
+sources.VDD = [["M9", 18.860, 14.000], ["M9", 18.860, 18.000], ["M9", 18.860, 22.000], ["M9", 18.860, 26.000], ["M9", 18.860, 94.000], ["M9", 18.860, 98.000], ["M9", 18.860, 102.000], ["M9", 18.860, 106.000], ["M9", 18.860, 174.000], ["M9", 18.860, 178.000], ["M9", 18.860, 182.000], ["M9", 18.860, 186.000], ["M9", 18.860, 254.000], ["M9", 18.860, 258.000], ["M9", 18.860, 262.000], ["M9", 18.860, 266.000], ["M9", 18.860, 334.000], ["M9", 18.860, 338.000], ["M9", 18.860, 342.000], ["M9", 62.060, 54.000], ["M9", 62.060, 58.000], ["M9", 62.060, 62.000], ["M9", 62.060, 66.000], ["M9", 62.060, 134.000], ["M9", 62.060, 138.000], ["M9", 62.060, 142.000], ["M9", 62.060, 146.000], ["M9", 62.060, 214.000], ["M9", 62.060, 218.000], ["M9", 62.060, 222.000], ["M9", 62.060, 226.000], ["M9", 62.060, 294.000], ["M9", 62.060, 298.000], ["M9", 62.060, 302.000], ["M9", 62.060, 306.000], ["M9", 105.260, 14.000], ["M9", 105.260, 18.000], ["M9", 105.260, 22.000], ["M9", 105.260, 26.000], ["M9", 94.460, 14.000], ["M9", 94.460, 18.000], ["M9", 94.460, 22.000], ["M9", 94.460, 26.000], ["M9", 105.260, 94.000], ["M9", 105.260, 98.000], ["M9", 105.260, 102.000], ["M9", 105.260, 106.000], ["M9", 94.460, 94.000], ["M9", 94.460, 98.000], ["M9", 94.460, 102.000], ["M9", 94.460, 106.000], ["M9", 105.260, 174.000], ["M9", 105.260, 178.000], ["M9", 105.260, 182.000], ["M9", 105.260, 186.000], ["M9", 94.460, 174.000], ["M9", 94.460, 178.000], ["M9", 94.460, 182.000], ["M9", 94.460, 186.000], ["M9", 105.260, 254.000], ["M9", 105.260, 258.000], ["M9", 105.260, 262.000], ["M9", 105.260, 266.000], ["M9", 94.460, 254.000], ["M9", 94.460, 258.000], ["M9", 94.460, 262.000], ["M9", 94.460, 266.000], ["M9", 105.260, 334.000], ["M9", 105.260, 338.000], ["M9", 105.260, 342.000], ["M9", 94.460, 334.000], ["M9", 94.460, 338.000], ["M9", 94.460, 342.000], ["M9", 137.660, 54.000], ["M9", 137.660, 58.000], ["M9", 137.660, 62.000], ["M9", 137.660, 66.000], ["M9", 137.660, 134.000], ["M9", 137.660, 138.000], ["M9", 137.660, 142.000], ["M9", 137.660, 146.000], ["M9", 137.660, 214.000], ["M9", 137.660, 218.000], ["M9", 137.660, 222.000], ["M9", 137.660, 226.000], ["M9", 137.660, 294.000], ["M9", 137.660, 298.000], ["M9", 137.660, 302.000], ["M9", 137.660, 306.000], ["M9", 180.860, 14.000], ["M9", 180.860, 18.000], ["M9", 180.860, 22.000], ["M9", 180.860, 26.000], ["M9", 180.860, 94.000], ["M9", 180.860, 98.000], ["M9", 180.860, 102.000], ["M9", 180.860, 106.000], ["M9", 180.860, 174.000], ["M9", 180.860, 178.000], ["M9", 180.860, 182.000], ["M9", 180.860, 186.000], ["M9", 180.860, 254.000], ["M9", 180.860, 258.000], ["M9", 180.860, 262.000], ["M9", 180.860, 266.000], ["M9", 180.860, 334.000], ["M9", 180.860, 338.000], ["M9", 180.860, 342.000], ["M9", 224.060, 54.000], ["M9", 224.060, 58.000], ["M9", 224.060, 62.000], ["M9", 224.060, 66.000], ["M9", 213.260, 54.000], ["M9", 213.260, 58.000], ["M9", 213.260, 62.000], ["M9", 213.260, 66.000], ["M9", 224.060, 134.000], ["M9", 224.060, 138.000], ["M9", 224.060, 142.000], ["M9", 224.060, 146.000], ["M9", 213.260, 134.000], ["M9", 213.260, 138.000], ["M9", 213.260, 142.000], ["M9", 213.260, 146.000], ["M9", 224.060, 214.000], ["M9", 224.060, 218.000], ["M9", 224.060, 222.000], ["M9", 224.060, 226.000], ["M9", 213.260, 214.000], ["M9", 213.260, 218.000], ["M9", 213.260, 222.000], ["M9", 213.260, 226.000], ["M9", 224.060, 294.000], ["M9", 224.060, 298.000], ["M9", 224.060, 302.000], ["M9", 224.060, 306.000], ["M9", 213.260, 294.000], ["M9", 213.260, 298.000], ["M9", 213.260, 302.000], ["M9", 213.260, 306.000], ["M9", 267.260, 14.000], ["M9", 267.260, 18.000], ["M9", 267.260, 22.000], ["M9", 267.260, 26.000], ["M9", 256.460, 14.000], ["M9", 256.460, 18.000], ["M9", 256.460, 22.000], ["M9", 256.460, 26.000], ["M9", 267.260, 94.000], ["M9", 267.260, 98.000], ["M9", 267.260, 102.000], ["M9", 267.260, 106.000], ["M9", 256.460, 94.000], ["M9", 256.460, 98.000], ["M9", 256.460, 102.000], ["M9", 256.460, 106.000], ["M9", 267.260, 174.000], ["M9", 267.260, 178.000], ["M9", 267.260, 182.000], ["M9", 267.260, 186.000], ["M9", 256.460, 174.000], ["M9", 256.460, 178.000], ["M9", 256.460, 182.000], ["M9", 256.460, 186.000], ["M9", 267.260, 254.000], ["M9", 267.260, 258.000], ["M9", 267.260, 262.000], ["M9", 267.260, 266.000], ["M9", 256.460, 254.000], ["M9", 256.460, 258.000], ["M9", 256.460, 262.000], ["M9", 256.460, 266.000], ["M9", 267.260, 334.000], ["M9", 267.260, 338.000], ["M9", 267.260, 342.000], ["M9", 256.460, 334.000], ["M9", 256.460, 338.000], ["M9", 256.460, 342.000], ["M9", 299.660, 54.000], ["M9", 299.660, 58.000], ["M9", 299.660, 62.000], ["M9", 299.660, 66.000], ["M9", 299.660, 134.000], ["M9", 299.660, 138.000], ["M9", 299.660, 142.000], ["M9", 299.660, 146.000], ["M9", 299.660, 214.000], ["M9", 299.660, 218.000], ["M9", 299.660, 222.000], ["M9", 299.660, 226.000], ["M9", 299.660, 294.000], ["M9", 299.660, 298.000], ["M9", 299.660, 302.000], ["M9", 299.660, 306.000]]
+sources.VSS = [["M9", 26.460, 54.000], ["M9", 26.460, 58.000], ["M9", 26.460, 62.000], ["M9", 26.460, 66.000], ["M9", 15.660, 54.000], ["M9", 15.660, 58.000], ["M9", 15.660, 62.000], ["M9", 15.660, 66.000], ["M9", 26.460, 134.000], ["M9", 26.460, 138.000], ["M9", 26.460, 142.000], ["M9", 26.460, 146.000], ["M9", 15.660, 134.000], ["M9", 15.660, 138.000], ["M9", 15.660, 142.000], ["M9", 15.660, 146.000], ["M9", 26.460, 214.000], ["M9", 26.460, 218.000], ["M9", 26.460, 222.000], ["M9", 26.460, 226.000], ["M9", 15.660, 214.000], ["M9", 15.660, 218.000], ["M9", 15.660, 222.000], ["M9", 15.660, 226.000], ["M9", 26.460, 294.000], ["M9", 26.460, 298.000], ["M9", 26.460, 302.000], ["M9", 26.460, 306.000], ["M9", 15.660, 294.000], ["M9", 15.660, 298.000], ["M9", 15.660, 302.000], ["M9", 15.660, 306.000], ["M9", 58.860, 14.000], ["M9", 58.860, 18.000], ["M9", 58.860, 22.000], ["M9", 58.860, 26.000], ["M9", 58.860, 94.000], ["M9", 58.860, 98.000], ["M9", 58.860, 102.000], ["M9", 58.860, 106.000], ["M9", 58.860, 174.000], ["M9", 58.860, 178.000], ["M9", 58.860, 182.000], ["M9", 58.860, 186.000], ["M9", 58.860, 254.000], ["M9", 58.860, 258.000], ["M9", 58.860, 262.000], ["M9", 58.860, 266.000], ["M9", 58.860, 334.000], ["M9", 58.860, 338.000], ["M9", 102.060, 54.000], ["M9", 102.060, 58.000], ["M9", 102.060, 62.000], ["M9", 102.060, 66.000], ["M9", 102.060, 134.000], ["M9", 102.060, 138.000], ["M9", 102.060, 142.000], ["M9", 102.060, 146.000], ["M9", 102.060, 214.000], ["M9", 102.060, 218.000], ["M9", 102.060, 222.000], ["M9", 102.060, 226.000], ["M9", 102.060, 294.000], ["M9", 102.060, 298.000], ["M9", 102.060, 302.000], ["M9", 102.060, 306.000], ["M9", 145.260, 14.000], ["M9", 145.260, 18.000], ["M9", 145.260, 22.000], ["M9", 145.260, 26.000], ["M9", 134.460, 14.000], ["M9", 134.460, 18.000], ["M9", 134.460, 22.000], ["M9", 134.460, 26.000], ["M9", 145.260, 94.000], ["M9", 145.260, 98.000], ["M9", 145.260, 102.000], ["M9", 145.260, 106.000], ["M9", 134.460, 94.000], ["M9", 134.460, 98.000], ["M9", 134.460, 102.000], ["M9", 134.460, 106.000], ["M9", 145.260, 174.000], ["M9", 145.260, 178.000], ["M9", 145.260, 182.000], ["M9", 145.260, 186.000], ["M9", 134.460, 174.000], ["M9", 134.460, 178.000], ["M9", 134.460, 182.000], ["M9", 134.460, 186.000], ["M9", 145.260, 254.000], ["M9", 145.260, 258.000], ["M9", 145.260, 262.000], ["M9", 145.260, 266.000], ["M9", 134.460, 254.000], ["M9", 134.460, 258.000], ["M9", 134.460, 262.000], ["M9", 134.460, 266.000], ["M9", 145.260, 334.000], ["M9", 145.260, 338.000], ["M9", 134.460, 334.000], ["M9", 134.460, 338.000], ["M9", 177.660, 54.000], ["M9", 177.660, 58.000], ["M9", 177.660, 62.000], ["M9", 177.660, 66.000], ["M9", 177.660, 134.000], ["M9", 177.660, 138.000], ["M9", 177.660, 142.000], ["M9", 177.660, 146.000], ["M9", 177.660, 214.000], ["M9", 177.660, 218.000], ["M9", 177.660, 222.000], ["M9", 177.660, 226.000], ["M9", 177.660, 294.000], ["M9", 177.660, 298.000], ["M9", 177.660, 302.000], ["M9", 177.660, 306.000], ["M9", 220.860, 14.000], ["M9", 220.860, 18.000], ["M9", 220.860, 22.000], ["M9", 220.860, 26.000], ["M9", 220.860, 94.000], ["M9", 220.860, 98.000], ["M9", 220.860, 102.000], ["M9", 220.860, 106.000], ["M9", 220.860, 174.000], ["M9", 220.860, 178.000], ["M9", 220.860, 182.000], ["M9", 220.860, 186.000], ["M9", 220.860, 254.000], ["M9", 220.860, 258.000], ["M9", 220.860, 262.000], ["M9", 220.860, 266.000], ["M9", 220.860, 334.000], ["M9", 220.860, 338.000], ["M9", 264.060, 54.000], ["M9", 264.060, 58.000], ["M9", 264.060, 62.000], ["M9", 264.060, 66.000], ["M9", 253.260, 54.000], ["M9", 253.260, 58.000], ["M9", 253.260, 62.000], ["M9", 253.260, 66.000], ["M9", 264.060, 134.000], ["M9", 264.060, 138.000], ["M9", 264.060, 142.000], ["M9", 264.060, 146.000], ["M9", 253.260, 134.000], ["M9", 253.260, 138.000], ["M9", 253.260, 142.000], ["M9", 253.260, 146.000], ["M9", 264.060, 214.000], ["M9", 264.060, 218.000], ["M9", 264.060, 222.000], ["M9", 264.060, 226.000], ["M9", 253.260, 214.000], ["M9", 253.260, 218.000], ["M9", 253.260, 222.000], ["M9", 253.260, 226.000], ["M9", 264.060, 294.000], ["M9", 264.060, 298.000], ["M9", 264.060, 302.000], ["M9", 264.060, 306.000], ["M9", 253.260, 294.000], ["M9", 253.260, 298.000], ["M9", 253.260, 302.000], ["M9", 253.260, 306.000], ["M9", 307.260, 14.000], ["M9", 307.260, 18.000], ["M9", 307.260, 22.000], ["M9", 307.260, 26.000], ["M9", 296.460, 14.000], ["M9", 296.460, 18.000], ["M9", 296.460, 22.000], ["M9", 296.460, 26.000], ["M9", 307.260, 94.000], ["M9", 307.260, 98.000], ["M9", 307.260, 102.000], ["M9", 307.260, 106.000], ["M9", 296.460, 94.000], ["M9", 296.460, 98.000], ["M9", 296.460, 102.000], ["M9", 296.460, 106.000], ["M9", 307.260, 174.000], ["M9", 307.260, 178.000], ["M9", 307.260, 182.000], ["M9", 307.260, 186.000], ["M9", 296.460, 174.000], ["M9", 296.460, 178.000], ["M9", 296.460, 182.000], ["M9", 296.460, 186.000], ["M9", 307.260, 254.000], ["M9", 307.260, 258.000], ["M9", 307.260, 262.000], ["M9", 307.260, 266.000], ["M9", 296.460, 254.000], ["M9", 296.460, 258.000], ["M9", 296.460, 262.000], ["M9", 296.460, 266.000], ["M9", 307.260, 334.000], ["M9", 307.260, 338.000], ["M9", 296.460, 334.000], ["M9", 296.460, 338.000]]

@@ -3,10 +3,13 @@
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
-# Read both corners, so that setup is repaired at the slow one and hold at both
-define_corners slow fast
+# Read the three corners, so that setup is repaired at the slow one, and hold and slew at every one
+define_corners slow typical fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
+}
+foreach lib $::env(TYPICAL_LIBS) {
+  read_liberty -corner typical $lib
 }
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
@@ -34,8 +37,8 @@ estimate_parasitics -global_routing
 set routed_wns [sta::worst_slack_cmd max]
 set routed_hold [sta::worst_slack_cmd min]
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
@@ -46,10 +49,10 @@ repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $::env(REPORT_DIR)/5_1_antennas.txt
 
-# Report setup at the slow corner and hold at both
+# Report setup at the slow corner and hold at every corner
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/5_1_grt_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/5_1_grt_hold.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $::env(REPORT_DIR)/5_1_grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/5_1_grt_electrical.txt
 
 set block [ord::get_db_block]
@@ -64,6 +67,11 @@ set summary [open $report w]
 puts $summary [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach corner {slow typical fast} {
+  puts $summary [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
+puts $summary [format "slew_violations %d" [sta::max_slew_violation_count]]
+puts $summary [format "capacitance_violations %d" [sta::max_capacitance_violation_count]]
 puts $summary [format "wns_before_repair_ps %.1f" [sta::time_sta_ui $routed_wns]]
 puts $summary [format "hold_wns_before_repair_ps %.1f" [sta::time_sta_ui $routed_hold]]
 puts $summary [format "cells %d" $cell_count]

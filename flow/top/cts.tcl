@@ -3,10 +3,13 @@
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
-# Read both corners, so that setup is repaired at the slow one and hold at both
-define_corners slow fast
+# Read the three corners, so that setup is repaired at the slow one, hold at every one and slew at every one
+define_corners slow typical fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
+}
+foreach lib $::env(TYPICAL_LIBS) {
+  read_liberty -corner typical $lib
 }
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
@@ -55,6 +58,19 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Clock pins of each group of sinks
+proc clock_pins {instances} {
+  set pins {}
+  foreach name $instances {
+    foreach iterm [[$::block findInst $name] getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend pins [pin_name $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
 # Find the regional gates, their enable registers and their regions' sinks
 # Each gate's ENA is driven straight from its enable register's QN.
 set gates {}
@@ -87,15 +103,15 @@ set always_on [lmap iterm [loads_of $core_net] {
 }]
 puts "cts: 11 regional gates, [llength $always_on] always-on sinks"
 
-# Place each partition's gate beside the partition's clk_core pin, its enable register beside the gate
-# The gap east of the strips holds them. Its rows begin at the strips' halo.
-set strip_east 0
+# Place each partition's gate at the height of the partition's clk_core pin, its enable register beside it
+# The collector channel east of the correlation buffers holds them. Its rows begin at the buffers' halo.
+set column_east 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tte_peer"} {
-    set strip_east [expr {max($strip_east, [microns [[$inst getBBox] xMax]])}]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set column_east [expr {max($column_east, [microns [[$inst getBBox] xMax]])}]
   }
 }
-set gap_x [expr {$strip_east + $::env(STRIP_HALO_UM) + 0.5}]
+set gap_x [expr {$column_east + $::env(SRAM_HALO_UM) + 0.5}]
 set spine_x [expr {$gap_x + 6.0}]
 set partition_pins {}
 for {set peer 0} {$peer < 8} {incr peer} {
@@ -182,11 +198,62 @@ set south_y [expr {([lindex $partition_pins 4] + [lindex $partition_pins 7]) / 2
 add_buffer $trunk_buffer u_clk_spine_north $spine_net [list $spine_x $north_y] [lrange $partition_gate_pins 0 3]
 add_buffer $trunk_buffer u_clk_spine_south $spine_net [list $spine_x $south_y] [lrange $partition_gate_pins 4 7]
 
-# Give the top regions' gates and the always-on registers roots of their own at the port
+# Find the always-on registers on port paths, through the port buffers
+# A port register captures an input port or launches an output port, with at most buffers and
+# inverters between, so that the port's budget counts from its clock.
+proc through_buffers {net direction} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {($direction eq "in") != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend found [$inst getName]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}
+              && (($direction eq "in") ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach port [$block getBTerms] {
+  if {![regexp {^(tod_|corr_out_|msg_)} [$port getName]] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set direction [expr {[$port getIoType] eq "INPUT" ? "in" : "out"}]
+  foreach name [through_buffers [$port getNet] $direction] {
+    if {$name in $always_on} {
+      lappend port_registers $name
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+puts "cts: [llength $port_registers] always-on port registers"
+
+# Give the top regions' gates, the port registers and the other always-on registers roots of their own at the port
 set region_gate_pins [lmap region {corr servo msg} {string cat [[dict get $regions $region gate] getName] /CLK}]
 add_buffer $trunk_buffer u_clk_regions $root_net [list [expr {$port_x - 8.0}] $port_y] $region_gate_pins
+set port_register_pins [clock_pins $port_registers]
+set ports_net [add_buffer $trunk_buffer u_clk_ports $root_net [list [expr {$port_x - 6.0}] $port_y] $port_register_pins]
 set always_on_pins [lmap iterm [loads_of [$block findNet $root_net]] {
-  if {[string match u_clk_spine* [[$iterm getInst] getName]] || [string match u_clk_regions* [[$iterm getInst] getName]]} {
+  if {[regexp {^u_clk_(spine|regions|ports)} [[$iterm getInst] getName]]} {
     continue
   }
   pin_name $iterm
@@ -195,7 +262,7 @@ set always_on_net [add_buffer $trunk_buffer u_clk_always_on $root_net [list [exp
 
 # Build a tree under the always-on root, under each top region's gate and on the ring clock
 # The partitions' gated nets hold only the partition's pin beside its gate and need no tree.
-set tree_nets [list $always_on_net ring_clk]
+set tree_nets [list $always_on_net $ports_net ring_clk]
 foreach region {corr servo msg} {
   lappend tree_nets [[[[dict get $regions $region gate] findITerm GCLK] getNet] getName]
 }
@@ -240,13 +307,29 @@ foreach entry $sram_pins {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s on %s, %.1f um from its driver" [pin_name $iterm] [$best getName] [microns $best_distance]]
+
+  # Copy the leaf buffer onto its own input net, beside the SRAM's pin
+  # The copy sees the same arrival at its input as the leaf, and drives one short wire in place of a
+  # cluster, so the SRAM is clocked with its region's registers.
+  set name [string map {. _ / _} [[$iterm getInst] getName]]_clock
+  set copy [odb::dbInst_create $block [$best getMaster] $name]
+  foreach pin [$best getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+    }
+  }
+  set clock_net [odb::dbNet_create $block ${name}_net]
+  $clock_net setSigType CLOCK
+  [$copy findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  place_beside $copy [microns [$box xCenter]] [expr {$row_height * floor([microns [$box yCenter]] / $row_height)}]
+  puts [format "cts: %s on a copy of %s, which stood %.1f um away" [pin_name $iterm] [$best getName] [microns $best_distance]]
 }
+global_connect
 detailed_placement
 
 # Time the trees as built
@@ -292,19 +375,13 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Clock pins of each group of sinks
-proc clock_pins {instances} {
-  set pins {}
-  foreach name $instances {
-    foreach iterm [[$::block findInst $name] getITerms] {
-      if {[[$iterm getMTerm] getName] in {CLK clk}} {
-        lappend pins [pin_name $iterm]
-      }
-    }
+set plain_always_on {}
+foreach name $always_on {
+  if {$name ni $port_registers} {
+    lappend plain_always_on $name
   }
-  return $pins
 }
-set groups [dict create always_on [clock_pins $always_on]]
+set groups [dict create always_on [clock_pins $plain_always_on] ports $port_register_pins]
 foreach region {corr servo msg} {
   dict set groups $region [clock_pins [dict get $regions $region sinks]]
 }
@@ -320,13 +397,16 @@ set target $::env(TARGET_INSERTION_PS)
 foreach gate $gates {
   puts [format "cts: %s clock at %.1f ps" [$gate getName] [lindex [arrivals [list [$gate getName]/CLK]] 0]]
 }
-set branch_nets [dict create partitions $spine_net always_on $always_on_net]
+set branch_nets [dict create partitions $spine_net always_on $always_on_net ports $ports_net]
 foreach region {corr servo msg} {
   dict set branch_nets $region [get_full_name [get_nets -of_objects [get_pins [[dict get $regions $region gate] getName]/GCLK]]]
 }
 set pad_count 0
-foreach group {partitions corr servo msg always_on} {
+foreach group {partitions corr servo msg always_on ports} {
   set aim [expr {$group eq "partitions" ? $target - [lindex $partition_insertion 1] : $target}]
+  if {$group eq "ports"} {
+    set aim $::env(TARGET_INSERTION_PS)
+  }
   if {$group eq "corr"} {
     set partition_sinks [expr {[mean [arrivals [dict get $groups partitions]]] + [lindex $partition_insertion 1]}]
     set target [expr {min(max($partition_sinks, $target - $::env(TARGET_WINDOW_PS)), $target + $::env(TARGET_WINDOW_PS))}]
@@ -383,6 +463,10 @@ close $latency
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/4_cts_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/4_cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/4_cts_electrical.txt
+
+# List the clock pins whose slew at the typical corner is over sign-off's 60 ps
+set_max_transition -clock_path 60 [all_clocks]
+report_check_types -max_slew -violators -corner typical > $::env(REPORT_DIR)/4_cts_clock_slew.txt
 
 set cell_count 0
 foreach inst [$block getInsts] {

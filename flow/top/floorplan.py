@@ -56,12 +56,13 @@ max_aspect = 1.3
 x_step = um(0.432)
 y_step = um(2.16)
 margin = um(2.16)
-strip_spacing = um(2.0)
+strip_spacing = um(0.54)
 strip_halo = um(1.08)
 sram_halo = um(1.08)
-min_region = um(14.0)
-gap_region = um(15.12)
-channel_region = um(15.12)
+buffer_column = um(2.16)
+min_region = um(2.0)
+min_channel = um(10.8)
+north_band = um(2.7)
 
 # Find the partitions and SRAMs by their masters
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -94,65 +95,57 @@ for inst in block.getInsts():
     cell_count += 1
 print(f"floorplan: {cell_count} top cells, {cell_area / dbu / dbu:.1f} um2 with scan flops")
 
-# Stack the strips against the west edge, u_peer_0 at the north beside the ring ports
+# Stack the strips east of the rx buffer column, u_peer_0 at the north beside the ring ports
 # The ring enters at the north, passes u_peer_0 first and leaves from u_peer_7 at the south. The pitch is a
 # multiple of 2.16 um, so that every strip's pins land on the top's M4 tracks.
 strip_pitch = snap_up(strip_height + strip_spacing, y_step)
 core_x0 = margin
 core_y0 = margin
+strip_x = snap_up(core_x0 + buffer_column + strip_halo, x_step)
 stack_height = 7 * strip_pitch + strip_height
 core_height = snap_up(stack_height, row_height)
 strip_place = {}
 for index, inst in enumerate(strips):
-    strip_place[inst.getName()] = (core_x0, core_y0 + (7 - index) * strip_pitch, "R0")
-strip_east = core_x0 + strip_width
+    strip_place[inst.getName()] = (strip_x, core_y0 + (7 - index) * strip_pitch, "R0")
+strip_east = strip_x + strip_width
 
-# Leave the gap for the regional gates, then the two buffer columns around the collector channel
-# The west column is mirrored so that both columns' pins face the channel.
-west_column_x = snap_up(strip_east + strip_halo + gap_region + sram_halo, x_step)
-channel_x0 = west_column_x + corr_width + sram_halo
-east_column_x = snap_up(channel_x0 + channel_region + sram_halo, x_step)
-columns_east = east_column_x + corr_width
-
-# Place the timestamp buffers at the north, facing each other across the message port logic
-ts_y = snap_down(core_y0 + core_height - ts_height, row_height)
-west_ts_x = west_column_x
-east_ts_x = snap_up(west_ts_x + ts_width + sram_halo + channel_region + sram_halo, x_step)
-ts_east = east_ts_x + ts_width
-
-# Align each pair of buffers with its pair of strips, pushed below the timestamp buffers
-# Buffer rows are numbered from the north: row r holds peers 2r (west) and 2r+1 (east).
-row_place = []
-ceiling = ts_y - sram_halo - sram_halo
-for row in range(4):
-    upper = strip_place[strips[2 * row].getName()][1] + strip_height
-    lower = strip_place[strips[2 * row + 1].getName()][1]
-    centre = (upper + lower) // 2
-    y = snap_down(min(centre - corr_height // 2, ceiling - corr_height), y_step)
-    row_place.append(y)
-    ceiling = y - sram_halo - min_region - sram_halo
+# Put each correlation buffer beside its own strip's report pins, mirrored so that its pins face east
+corr_x = snap_up(strip_east + strip_halo + sram_halo, x_step)
+corr_east = corr_x + corr_width
 sram_place = {}
-for row, y in enumerate(row_place):
-    sram_place[corr_buffers[2 * row].getName()] = (west_column_x, y, "MY")
-    sram_place[corr_buffers[2 * row + 1].getName()] = (east_column_x, y, "R0")
-sram_place[ts_buffers[0].getName()] = (west_ts_x, ts_y, "MY")
-sram_place[ts_buffers[1].getName()] = (east_ts_x, ts_y, "R0")
-if row_place[-1] < core_y0:
-    raise SystemExit("floorplan: the buffer columns do not fit under the timestamp buffers")
+for index, inst in enumerate(corr_buffers):
+    sram_place[inst.getName()] = (corr_x, strip_place[strips[index].getName()][1], "MY")
 
-# Keep-outs: the strip stack with its channels, and every SRAM with its halo
-keepouts = [(core_x0, core_y0, strip_east + strip_halo, core_y0 + core_height)]
-for name, (x, y, orient) in sram_place.items():
-    master = block.findInst(name).getMaster()
-    keepouts.append((x - sram_halo, y - sram_halo, x + master.getWidth() + sram_halo, y + master.getHeight() + sram_halo))
+# Stack the timestamp buffers at the north-east corner under the message port, pins facing the channel
+# A band of rows above them holds the message port's buffers.
+channel_x0 = corr_east + sram_halo
+ts_north = snap_down(core_y0 + core_height - north_band - ts_height, y_step)
+ts_south = snap_down(ts_north - sram_halo - sram_halo - ts_height, y_step)
+
+
+def place_ts(channel):
+    x = snap_up(channel_x0 + channel + sram_halo, x_step)
+    sram_place[ts_buffers[0].getName()] = (x, ts_north, "R0")
+    sram_place[ts_buffers[1].getName()] = (x, ts_south, "R0")
+    return core_x0 + snap_up(x + ts_width - core_x0, x_step)
+
+
+def keepouts():
+    """The strip stack with its halo, and every SRAM with its own."""
+    boxes = [(strip_x - strip_halo, core_y0, strip_east + strip_halo, core_y0 + core_height)]
+    for name, (x, y, orient) in sram_place.items():
+        master = block.findInst(name).getMaster()
+        boxes.append((x - sram_halo, y - sram_halo, x + master.getWidth() + sram_halo, y + master.getHeight() + sram_halo))
+    return boxes
 
 
 def row_segments(core_x1):
     """Free stretches of each row, those under the minimum width dropped."""
     segments = []
     dropped = []
+    cuts_all = keepouts()
     for y in range(core_y0, core_y0 + core_height, row_height):
-        cuts = sorted((x0, x1) for x0, y0, x1, y1 in keepouts if y0 < y + row_height and y1 > y)
+        cuts = sorted((x0, x1) for x0, y0, x1, y1 in cuts_all if y0 < y + row_height and y1 > y)
         start = core_x0
         for x0, x1 in cuts + [(core_x1, core_x1)]:
             x0 = core_x0 + snap_down(x0 - core_x0, site_width)
@@ -162,16 +155,22 @@ def row_segments(core_x1):
     return segments, dropped
 
 
-# Widen the east region until the top's cells fill its rows at the planned utilization
-# It is at least the minimum width east of the columns and of the timestamp buffers.
-east_x0 = max(columns_east, ts_east) + sram_halo
-core_x1 = snap_up(east_x0 + min_region, x_step)
+# Widen the channel between the correlation buffers and the timestamp buffers until the top's cells
+# fill the rows at the planned utilization, and keep the width that comes nearest to it
+channel = min_channel
+trials = []
 while True:
+    core_x1 = place_ts(channel)
     segments, dropped = row_segments(core_x1)
     row_area = sum(x1 - x0 for x0, y, x1 in segments) * row_height
+    trials.append((abs(cell_area / row_area - utilization), channel))
     if cell_area <= utilization * row_area:
         break
-    core_x1 += x_step
+    channel += x_step
+channel = min(trials)[1]
+core_x1 = place_ts(channel)
+segments, dropped = row_segments(core_x1)
+row_area = sum(x1 - x0 for x0, y, x1 in segments) * row_height
 die_width = core_x1 + margin
 die_height = core_y0 + core_height + margin
 aspect = max(die_width, die_height) / min(die_width, die_height)
@@ -203,7 +202,7 @@ for name, (x, y, orient) in {**strip_place, **sram_place}.items():
         raise SystemExit(f"floorplan: {name} landed at {box.xMin()} {box.yMin()}, not {x} {y}")
 
 # Block standard cells from the keep-outs and the stretches too short for taps
-for x0, y0, x1, y1 in keepouts:
+for x0, y0, x1, y1 in keepouts():
     odb.dbBlockage.create(block, x0, y0, x1, y1)
 for x0, y, x1 in dropped:
     odb.dbBlockage.create(block, x0, y, x1, y + row_height)
@@ -291,13 +290,14 @@ place_pin(ports("clk_core")[0], "east", east_centre)
 spread(ports(r"core_rst_n|tod_in_strobe|tod_in_time\[\d+\]"), "east", east_centre + um(22), 0.576)
 spread(ports(r"corr_out_(valid|peer\[\d\]|word\[\d+\])"), "east", east_centre - um(18), 0.576)
 
-# North edge: the message port over its logic between the timestamp buffers, the ring and test ports over the gap
-message_centre = (west_ts_x + ts_width + east_ts_x) // 2
-spread(ports(r"msg_in_(valid|ready|data\[\d+\])"), "north", message_centre - um(25), 0.192)
-spread(ports(r"msg_out_(valid|ready|data\[\d+\])"), "north", message_centre + um(25), 0.192)
-gap_centre = (strip_east + west_column_x) // 2
-spread(ports(r"ring_(clk|rst_n|in_valid|in_data\[\d\]|out_valid|out_data\[\d\])"), "north", gap_centre - um(4), 0.192)
-spread(ports(r"scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]"), "north", gap_centre + um(5), 0.192)
+# North edge: the message port over the channel and the timestamp buffers, the ring and test ports over
+# the correlation column
+message_centre = (channel_x0 + core_x1) // 2
+spread(ports(r"msg_in_(valid|ready|data\[\d+\])"), "north", message_centre - um(13), 0.192)
+spread(ports(r"msg_out_(valid|ready|data\[\d+\])"), "north", message_centre + um(13), 0.192)
+column_centre = (corr_x + corr_east) // 2
+spread(ports(r"ring_(clk|rst_n|in_valid|in_data\[\d\]|out_valid|out_data\[\d\])"), "north", column_centre - um(4), 0.192)
+spread(ports(r"scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]"), "north", column_centre + um(4), 0.192)
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
 if unplaced:
     raise SystemExit(f"floorplan: no edge for {', '.join(unplaced)}")
@@ -305,6 +305,70 @@ if unplaced:
 # Insert taps and end caps on the remaining rows
 tcl(f"tapcell -distance {os.environ['TAP_DISTANCE']} -tapcell_master {os.environ['TAP_CELL']} "
     f"-endcap_master {os.environ['TAP_CELL']}")
+
+# Buffer every sample port in the west column, on the row of its pin
+# The buffer drives every load of the port, the partition's pin and any top synchronizer, and is fixed,
+# so the column holds nothing else.
+column_x1 = strip_x - strip_halo
+buffer_master = database.findMaster(os.environ["PORT_BUFFER"])
+taken_sites = []
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if inst.isFixed() and not inst.getMaster().isBlock() and box.xMin() < column_x1:
+        taken_sites.append((box.xMin(), box.yMin(), box.xMax()))
+
+
+def free_spot(y):
+    """The first site east of the taps in a row of the column that fits a buffer."""
+    width = buffer_master.getWidth()
+    x = core_x0
+    for x0, y0, x1 in sorted(taken_sites):
+        if y0 == y and x0 < x + width and x1 > x:
+            x = core_x0 + snap_up(x1 - core_x0, site_width)
+    if x + width > column_x1:
+        return None
+    return x
+
+
+buffer_count = 0
+for bterm in rx_ports:
+    net = bterm.getNet()
+    stem = re.sub(r"\W+", "_", bterm.getName()).strip("_")
+    buffer = odb.dbInst.create(block, buffer_master, f"{stem}_buffer")
+    buffered = odb.dbNet.create(block, f"{stem}_buffered")
+    for iterm in list(net.getITerms()):
+        iterm.disconnect()
+        iterm.connect(buffered)
+    for iterm in buffer.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        iterm.connect(net if iterm.isInputSignal() else buffered)
+    pin_y = bterm.getBPins()[0].getBBox().yCenter()
+    row_y = core_y0 + snap_down(pin_y - core_y0, row_height)
+    for offset in sorted(range(-8, 9), key=abs):
+        y = row_y + offset * row_height
+        x = free_spot(y) if core_y0 <= y < core_y0 + core_height else None
+        if x is not None:
+            break
+    else:
+        raise SystemExit(f"floorplan: no room in the west column for {bterm.getName()}'s buffer")
+    buffer.setOrient(row_orient[y])
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("FIRM")
+    taken_sites.append((x, y, x + buffer_master.getWidth()))
+    buffer_count += 1
+
+# Fence the column with its buffers and taps, so that the placers put nothing else there
+column = odb.dbRegion.create(block, "rx_buffer_column")
+column.setRegionType("EXCLUSIVE")
+odb.dbBox.create(column, core_x0, core_y0, column_x1, core_y0 + core_height)
+fenced = 0
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if inst.isFixed() and not inst.getMaster().isBlock() and box.xMax() <= column_x1:
+        column.addInst(inst)
+        fenced += 1
+print(f"floorplan: {buffer_count} rx port buffers in the west column, {fenced} cells fenced there")
 
 # Report the die, the core and each macro's place
 lines = [
@@ -315,9 +379,11 @@ lines = [
     f"top_cell_area_um2 {cell_area / dbu / dbu:.1f}",
     f"top_row_area_um2 {row_area / dbu / dbu:.1f}",
     f"top_utilization_pct {100 * cell_area / row_area:.1f}",
-    f"gap_um {microns(west_column_x - sram_halo - strip_east - strip_halo):.3f}",
-    f"channel_um {microns(east_column_x - sram_halo - channel_x0):.3f}",
-    f"east_region_um {microns(core_x1 - east_x0):.3f}",
+    f"rx_buffers {buffer_count}",
+    f"buffer_column_um {microns(core_x0):.3f} {microns(column_x1):.3f}",
+    f"strip_channel_um {microns(strip_pitch - strip_height):.3f}",
+    f"corr_column_um {microns(corr_x):.3f} {microns(corr_east):.3f}",
+    f"channel_um {microns(channel):.3f}",
 ]
 for name, (x, y, orient) in {**strip_place, **sram_place}.items():
     inst = block.findInst(name)

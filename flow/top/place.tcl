@@ -13,8 +13,7 @@ foreach tie [list $::env(TIE_HIGH) $::env(TIE_LOW)] {
 }
 
 # Buffer every data port, and by hand those that case analysis holds, which buffer_ports skips
-# A port on the west edge goes straight into its partition's rx pin, 2 um away, where no row can
-# hold a buffer, so those ports are kept as they are.
+# The floorplan has already buffered the west ports in their column, so they are left out here.
 set die [[ord::get_db_block] getDieArea]
 set west_nets {}
 foreach port [[ord::get_db_block] getBTerms] {
@@ -24,9 +23,14 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 set_dont_touch $west_nets
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match rx_*_buffer [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 unset_dont_touch $west_nets
-puts "place: [llength $west_nets] west ports left unbuffered"
+puts "place: [llength $west_nets] west ports buffered in the floorplan"
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach name $::env(HELD_PORTS) {
   set port [[ord::get_db_block] findBTerm $name]

@@ -44,7 +44,7 @@ ABSTRACT_ENV := DESIGN=tte_peer ABSTRACT_DB=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(A
 
 $(ABSTRACT_SLOW_LIB): $(ABSTRACT)/abstract.hash
 	$(call openroad_stage,abstract.tcl,abstract_slow,$(ABSTRACT_ENV) CORNER=slow \
-	  CORNER_LIBS="$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT)" ABSTRACT_LIB=$@ ABSTRACT_LEF=$(ABSTRACT_LEF))
+	  CORNER_LIBS="$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT)" ABSTRACT_LIB=$@ ABSTRACT_LEF=$(ABSTRACT_RAW_LEF))
 
 $(ABSTRACT_TYPICAL_LIB): $(ABSTRACT)/abstract.hash
 	$(call openroad_stage,abstract.tcl,abstract_typical,$(ABSTRACT_ENV) CORNER=typical \
@@ -54,7 +54,12 @@ $(ABSTRACT_FAST_LIB): $(ABSTRACT)/abstract.hash
 	$(call openroad_stage,abstract.tcl,abstract_fast,$(ABSTRACT_ENV) CORNER=fast \
 	  CORNER_LIBS="$(FAST_LIBS_RVT) $(FAST_LIBS_LVT)" ABSTRACT_LIB=$@ ABSTRACT_LEF=)
 
-$(ABSTRACT_LEF): $(ABSTRACT_SLOW_LIB)
+$(ABSTRACT_RAW_LEF): $(ABSTRACT_SLOW_LIB)
+
+# Supply pins in pieces along the straps, so that sign-off's IR analysis draws the partition's
+# current where the top's vias meet them
+$(ABSTRACT_LEF): $(ABSTRACT_RAW_LEF) flow/scripts/split_supply_pins.py
+	$(PYTHON) flow/scripts/split_supply_pins.py $< $@ 2.7
 
 # 2.1 floorplan: die, strips, SRAMs, pins, rows and taps
 $(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.v $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(TOP_SDC_FILES) flow/top/floorplan.py \
@@ -115,7 +120,7 @@ top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.gds
 
 # 4 trunk, trees and repair
-$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(TOP_SDC_FILES) $(ABSTRACT_FAST_LIB) $(PEER)/6_final.odb flow/top/cts.tcl \
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(TOP_SDC_FILES) $(ABSTRACT_TYPICAL_LIB) $(ABSTRACT_FAST_LIB) $(PEER)/6_final.odb flow/top/cts.tcl \
     flow/scripts/constraints.tcl FORCE
 	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_CTS_ENV))
 
@@ -138,7 +143,7 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl FORCE
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call openroad_stage,detail_route.tcl,5_2_route,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) INPUT_DB=$(TOP)/5_1_grt.odb)
 
-# 5.3 setup and hold repair on the extracted wires, and the touched nets routed again
+# 5.3 ECO: slew, setup and hold repair on the extracted wires, and only the touched nets routed again
 $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(TOP_SDC_FILES) flow/scripts/eco.tcl FORCE
 	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
 
