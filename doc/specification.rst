@@ -443,7 +443,8 @@ the partition's ``clk_core`` pin) and one each for the ``corr``, ``servo`` and
 time of day, the timing interface port registers, the top configuration's
 core side, the ``srv_mu`` and window command registers and the gate enable
 registers are always on. Each gate is an ``ICGx1_ASAP7_75t_R`` behind
-``tte_clock_gate``, with SE driven by ``test_mode``. Each gate has one enable
+``tte_clock_gate``, sized to ``ICGx5_ASAP7_75t_R`` by the tree stage, with SE
+driven by ``test_mode``. Each gate has one enable
 register, placed beside it, driving its enable with no logic between. The
 enable register written at one edge decides the clock pulse of the next edge.
 
@@ -464,9 +465,13 @@ apply crossings sit).
    * - ``corr``
      - any ``win_busy_k`` (a report can arrive), a correlation read-out waiting or running, or a beat in a collector's pipeline
    * - ``servo``
-     - the ``corr`` or ``msg`` enable, a summary or message in the differencing unit's pipeline, or a peer update waiting or running
+     - the ``corr`` enable, an exchange waiting in the differencing unit, a peer update waiting or not yet taken, a measurement, a timestamp buffer write, ``corr_out_valid`` or a new ``srv_mu`` waiting, and for 15 cycles after the last of these, which covers the differencing unit's pipeline
    * - ``msg``
-     - ``msg_in_valid`` as registered by the always-on input flop, a beat in the parser, a measurement or read-out waiting or being sent, ``msg_out_valid``, or a timestamp buffer write waiting
+     - the ``servo`` enable, ``msg_in_valid`` as registered by the always-on input flop, or the message port busy (a beat in the parser, a read-out waiting or being sent, ``msg_out_valid``)
+
+The timestamp buffers are clocked by the ``msg`` gate. The differencing unit
+reads them while its exchange waits, which holds the ``servo`` enable and so
+the ``msg`` enable too.
 
 The 32-cycle lead lets the FIFO drain the entries that collected while the
 gate was closed before the command is sent. Eight stale entries drain at a
@@ -476,8 +481,8 @@ synchronizers and two for the enable register and gate. A stale entry left at
 the command would delay the first tagged read and bias the count.
 
 Every valid and ready that crosses from an always-on region into a gated
-region (``win_valid_k``, ``rpt_ready_k``, ``msg_in_ready``, ``msg_out_valid``)
-is driven from an always-on register and is forced inactive while the
+region (``win_valid_k``, ``rpt_ready_k``), and the message port's
+``msg_in_ready`` and ``msg_out_valid``, is driven from an always-on register and is forced inactive while the
 receiving gate is closed or closes in the next cycle. A valid from one gated
 region into another needs no forcing, because the receiving region's enable
 includes every request that the sender can make. The ``peer_k`` gate closes
@@ -613,8 +618,9 @@ register between 530 and 560 ps, which leaves 15 ps to the insertion limit,
 30 ps to the skew limit and 10 ps to each end of the port window.
 
 ``clk_core`` enters at the middle of the east edge. A root buffer beside the
-port drives five branches, each of which is padded at its start until its
-sinks' mean arrival reaches 545 ps:
+port drives four branches, each of which is padded at its start until its
+sinks' mean arrival reaches 545 ps. ``ring_clk`` is a clock of its own, listed
+here because its tree is built in the same stage:
 
 .. list-table:: Trunk branches at SS with 5% OCV
    :header-rows: 1
@@ -674,12 +680,15 @@ eight partition pins.
 Gate enable
 ~~~~~~~~~~~
 
-Each enable is launched by an always-on register at full latency (545 ps) and
-captured by a gate early in the tree (270 ps). The common clock path ends at
-the spine tap, so OCV applies to the 275 ps of the register's branch after it
-and to the data path.
+Each enable is launched by its enable register, an always-on register beside
+the gate on the always-on root, at full latency (545 ps), and captured by the
+gate early in the tree. The partition gates' clock arrives at about 200 ps and
+the ``corr``, ``servo`` and ``msg`` gates' at about 100 ps (run t07, tree
+stage). The always-on root and the gates' branches part at the root buffer
+beside the port (7 ps), so OCV applies to almost the whole of both clock
+paths and to the data path. The top regions' gates bind:
 
-.. list-table:: Enable path at SS
+.. list-table:: Enable path of a top region's gate at SS
    :header-rows: 1
    :widths: 70 30
 
@@ -688,11 +697,11 @@ and to the data path.
    * - period
      - 941
    * - gate clock arrival
-     - + 270
+     - + 96
    * - enable register clock arrival
      - - 545
-   * - OCV on the register's branch after the tap (5% of 275)
-     - - 14
+   * - OCV on both clock paths after the root buffer (5% of 538 and of 89)
+     - - 32
    * - clock to Q with OCV (75 x 1.05)
      - - 79
    * - gate enable setup
@@ -700,19 +709,18 @@ and to the data path.
    * - setup uncertainty (3% of 941)
      - - 28
    * - left for the data path with OCV
-     - 487
-   * - wire and buffer delay, 487 / 1.05
-     - 464
+     - 295
+   * - wire and buffer delay, 295 / 1.05
+     - 281
 
+A partition gate, whose clock arrives about 100 ps later, leaves about 370 ps.
 The cell figures are those of the kit's SS Liberty for RVT cells at small load
-and slew: about 75 ps of clock to Q for ``DFFHQNx1_ASAP7_75t_R``, about 20 ps
-of setup for it, and about 58 ps of enable setup for ``ICGx1_ASAP7_75t_R``.
-The first estimate assumed 50 ps and 30 ps and a lump of 40 ps for OCV, and found about
-520 ps. The budget holds while the enable register sits beside its gate with
-no logic between. At FF
-every delay shrinks while the period does not, so the margin grows. Hold is met
-by more than 275 ps at SS, because the register's clock arrives that much
-later than the gate's.
+and slew: about 75 ps of clock to Q for ``DFFHQNx1_ASAP7_75t_R`` and about
+58 ps of enable setup for ``ICGx5_ASAP7_75t_R``. The budget holds while the
+enable register sits beside its gate with no logic between. At FF every delay
+shrinks while the period does not, so the margin grows. Hold is met by more
+than 350 ps at SS, because the register's clock arrives that much later than
+the gate's.
 
 Ports
 ~~~~~
@@ -844,8 +852,9 @@ Each partition must touch the west edge, where its samples arrive, so the
 eight partitions are strips stacked in one column, with ``u_peer_0`` at the
 north and ``u_peer_7`` at the south, in ring order. Each strip has its rx
 pins on its west edge and every other pin on its east edge. The strips stand
-on a 43.2 um pitch, a multiple of the 2.16 um row and M4 track step, so the
-plain channels between them are 0.54 um wide and hold no cells.
+on a 43.2 um pitch, a multiple of 2.16 um (eight rows, and a whole number of
+M4 tracks), so the plain channels between them are 0.54 um wide and hold no
+cells.
 
 .. list-table:: Top floorplan, um from the south-west corner of the die
    :header-rows: 1
@@ -894,10 +903,13 @@ channel. A band of rows above the timestamp buffers holds the buffers of the
 message ports. The collectors, the regional gates with their enable registers, the
 correlation read-out and the message port logic are placed in the channel.
 The partitions' report and clock pins reach it over the correlation buffers
-on M5 to M7, which the SRAMs leave free. The servo, the differencing unit,
+on M6, the one horizontal layer above the SRAMs' M1 to M4, with M5 and M7 for
+the turns. The servo, the differencing unit,
 the scheduler and the time of day lie in the rows under the timestamp
 buffers, with the timing interface port registers against the east edge.
-Every macro keeps a 1.08 um halo on each side.
+Every macro keeps a 1.08 um halo on each side where cells stand. The
+correlation buffers stand 1.2 um apart and the strips 0.54 um apart, with no
+rows between them.
 
 The rx buffer column holds one ``BUFx4_ASAP7_75t_R`` for each sample port
 (``rx_data_k``, ``rx_valid_k``, ``rx_rst_n_k``) and one for each forwarded
@@ -967,11 +979,16 @@ Power
 The partitions route signals on M1 to M6 and keep their grid within M6: M1
 and M2 rails, M5 and M6 straps, with the supply pins on the M6 straps. The top
 routes signals on M1 to M7 and keeps M8 and M9 for power. Its grid has M1 and
-M2 rails and M5 and M6 straps under its own cells, as in the partition, M7
-straps of 0.544 um every 10.8 um for each rail across the whole die, and a
-mesh of 1.6 um straps every 10.8 um for each rail on M8 and on M9. The M7
-straps cross the partitions' M6 pins and join them with via arrays. The SRAMs
-block M1 to M4 and take their supply from M4 pins under the M5 straps.
+M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um for each rail
+over the whole core except the partitions, whose abstract blocks those
+layers, M7 straps of 0.544 um every 10.8 um for each rail across the whole
+die, and a mesh of 1.6 um straps every 10.8 um for each rail on M8 and on M9.
+The M7 straps cross the partitions' M6 pins and join them with via arrays.
+The SRAMs block M1 to M4 and take their supply from their M4 pins through the
+M5 straps that cross them, and on through the M6 and M7 straps over them. The
+rx buffer column holds one M5 pair (x 2.46 to 2.77 um), the M6 straps cross
+it and the halo beside it, and the first M7 strap stands at x 4.86 um, so its
+rails reach the grid without leaving the column.
 
 Static IR drop is shared between the levels, because a partition's drop adds
 to the top's. Each rail may drop 1.0% inside a partition and 1.5% at the top,
@@ -1039,31 +1056,39 @@ allowed on each segment of the path from a bump to a partition's pin is:
    * - M8 to M9 via arrays under the pad
      - 0.2 mV
      - 0.4 mV
-   * - M8 and M9 mesh, from the pad out to the bump's share of the die
-     - 3.8 mV
-     - 4.5 mV
+   * - M8 and M9 mesh, from the pad out to the farthest point of the bump's share
+     - 3.8 to 6.4 mV
+     - 6.5 mV
    * - M7 to M8 and M6 to M7 via arrays
      - 0.1 mV
      - 0.4 mV
+   * - an SRAM's M4 pins through M5 and M6 to the M7 straps
+     - 1.7 mV
+     - 2.0 mV
    * - M7 straps, from an M8 strap to a partition's M6 pin
      - 0.8 mV
      - 1.5 mV
    * - margin
      -
-     - 1.7 mV
-   * - total at the top (1.5% of 0.7 V)
-     - 6.3 mV
+     - 0.1 mV
+   * - total at the top (1.5% of 0.7 V), worst of the partition and SRAM paths
+     - 6.3 to 8.9 mV
      - 10.5 mV
 
 The mesh term treats M8 and M9 as one sheet of 0.401 x 10.8 / 1.6 =
 2.71 ohm per square for each rail, fed within 4 um of the pad's centre and
 drained evenly out to the 32 um radius of the bump's share,
-(I x 2.71 / 2 pi) x (ln(32 / 4) - 1/2) for I = 5.9 mA. At a 21.6 um strap pitch
+(I x 2.71 / 2 pi) x (ln(32 / 4) - 1/2) for I = 5.9 mA. That is the mean of a
+bump's share. The die's corners that hold no bump of a rail lie up to 58.9 um
+from the nearest one, and a resistor model of the straps gives 3.8 to 4.8 mV
+there as the array is aligned, and 6.4 mV with the array shifted by half a
+pitch, which the allowance covers. An SRAM draws up to 4.5 mA, 0.36 mA on
+each M6 strap over it, at most 10.8 um from an M7 strap (1.65 mV). At a 21.6 um strap pitch
 the same term is 7.6 mV and breaks its share, so M8 and M9 take 10.8 um, which
 is also the widest pitch that leaves a strap of each rail under every 16 um
 pad. A partition's 18.7 mA reaches it through 22 M7 straps of each rail and
-its eight M6 pins, so an M7 segment carries about 0.21 mA over at most 5.4 um
-(0.737 ohm/um). The top's own rails carry the top cells' 13.7 mA and are
+its eight M6 pins, so an M7 segment carries at most about 0.21 mA, two
+crossings' worth, over at most 5.4 um (0.737 ohm/um). The top's own rails carry the top cells' 13.7 mA and are
 judged with them.
 
 Sign-off draws a hardened block's current at the middle of each of its supply

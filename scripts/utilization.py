@@ -55,7 +55,8 @@ def measure(path):
 
     A partition's cells are counted over its core, the top's own cells over its rows, which lie only
     where cells can stand. Taps and ties count, fill and decap do not. A plain flop counts at the size
-    of the scan flop that replaces it, as the floorplan sizes the core before the swap.
+    of the scan flop that replaces it, as the floorplan sizes the core before the swap. A fenced
+    region (the top's rx buffer column) holds only its own cells, so its rows and cells are left out.
     """
     database, block = read_block(path)
     name = block.getName()
@@ -75,10 +76,16 @@ def measure(path):
     plain_flops = 0
     partitions = 0
     placed = 0
+    fences = [box for region in block.getRegions() if region.getRegionType() == "EXCLUSIVE"
+              for box in region.getBoundaries()]
+    fenced = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             partitions += master.getName() == PARTITION_MASTER
+            continue
+        if inst.getRegion() is not None and inst.getRegion().getRegionType() == "EXCLUSIVE":
+            fenced += 1
             continue
         if master.isFiller() or master.getType() == "CORE_SPACER" or EXCLUDED.match(master.getName()):
             continue
@@ -100,9 +107,13 @@ def measure(path):
         area = core.dx() * core.dy()
         where = f"core {core.dx() / unit:.2f} x {core.dy() / unit:.2f} um"
     else:
-        rows = list(block.getRows())
+        rows = [row for row in block.getRows()
+                if not any(box.xMin() <= row.getBBox().xMin() and row.getBBox().xMax() <= box.xMax()
+                           and box.yMin() <= row.getBBox().yMin() and row.getBBox().yMax() <= box.yMax()
+                           for box in fences)]
         area = sum(row.getBBox().dx() * row.getBBox().dy() for row in rows)
-        where = f"{len(rows)} rows of {area / unit / unit:.1f} um2 beside {partitions} partitions"
+        where = (f"{len(rows)} rows of {area / unit / unit:.1f} um2 beside {partitions} partitions, "
+                 f"{fenced} fenced cells and their rows left out")
     if area == 0:
         print(f"utilization: {name}: no core or rows in {path}")
         sys.exit(2)

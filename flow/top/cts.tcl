@@ -233,6 +233,7 @@ proc through_buffers {net direction} {
   return $found
 }
 set port_registers {}
+set gated_ports [dict create]
 foreach port [$block getBTerms] {
   if {![regexp {^(tod_|corr_out_|msg_)} [$port getName]] || [$port getNet] eq "NULL"} {
     continue
@@ -241,11 +242,21 @@ foreach port [$block getBTerms] {
   foreach name [through_buffers [$port getNet] $direction] {
     if {$name in $always_on} {
       lappend port_registers $name
+      continue
+    }
+    foreach region {corr servo msg} {
+      if {$name in [dict get $regions $region sinks]} {
+        dict lappend gated_ports $region $name
+      }
     }
   }
 }
 set port_registers [lsort -unique $port_registers]
 puts "cts: [llength $port_registers] always-on port registers"
+dict for {region names} $gated_ports {
+  dict set gated_ports $region [lsort -unique $names]
+  puts "cts: [llength [dict get $gated_ports $region]] port registers behind the $region gate"
+}
 
 # Give the top regions' gates, the port registers and the other always-on registers roots of their own at the port
 set region_gate_pins [lmap region {corr servo msg} {string cat [[dict get $regions $region gate] getName] /CLK}]
@@ -260,9 +271,20 @@ set always_on_pins [lmap iterm [loads_of [$block findNet $root_net]] {
 }]
 set always_on_net [add_buffer $trunk_buffer u_clk_always_on $root_net [list [expr {$port_x - 8.0}] $port_y] $always_on_pins]
 
-# Build a tree under the always-on root, under each top region's gate and on the ring clock
-# The partitions' gated nets hold only the partition's pin beside its gate and need no tree.
+# Give the port registers behind a region's gate a root of their own after the gate
+# All port registers are then on balanced trees of their own, padded to the same target.
 set tree_nets [list $always_on_net $ports_net ring_clk]
+set gated_port_nets [dict create]
+dict for {region names} $gated_ports {
+  set gate [dict get $regions $region gate]
+  lassign [$gate getLocation] x y
+  dict set gated_port_nets $region [add_buffer $trunk_buffer u_clk_${region}_ports [[$gate findITerm GCLK] getNet] \
+    [list [microns $x] [microns $y]] [clock_pins $names]]
+  lappend tree_nets [dict get $gated_port_nets $region]
+}
+
+# Build a tree under the always-on and port roots, under each top region's gate and on the ring clock
+# The partitions' gated nets hold only the partition's pin beside its gate and need no tree.
 foreach region {corr servo msg} {
   lappend tree_nets [[[[dict get $regions $region gate] findITerm GCLK] getNet] getName]
 }
@@ -312,22 +334,22 @@ foreach entry $sram_pins {
     }
   }
 
-  # Copy the leaf buffer onto its own input net, beside the SRAM's pin
-  # The copy sees the same arrival at its input as the leaf, and drives one short wire in place of a
-  # cluster, so the SRAM is clocked with its region's registers.
+  # Drive the SRAM's pin from a buffer of its own on the leaf's input net, beside the pin
+  # The buffer sees the same arrival at its input as the leaf. It is sized for the SRAM's 25 fF clock
+  # pin, which a copy of a small leaf would drive over the 60 ps clock slew limit and late.
   set name [string map {. _ / _} [[$iterm getInst] getName]]_clock
-  set copy [odb::dbInst_create $block [$best getMaster] $name]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $name]
   foreach pin [$best getITerms] {
     if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      [$driver findITerm A] connect [$pin getNet]
     }
   }
   set clock_net [odb::dbNet_create $block ${name}_net]
   $clock_net setSigType CLOCK
-  [$copy findITerm Y] connect $clock_net
+  [$driver findITerm Y] connect $clock_net
   $iterm connect $clock_net
-  place_beside $copy [microns [$box xCenter]] [expr {$row_height * floor([microns [$box yCenter]] / $row_height)}]
-  puts [format "cts: %s on a copy of %s, which stood %.1f um away" [pin_name $iterm] [$best getName] [microns $best_distance]]
+  place_beside $driver [microns [$box xCenter]] [expr {$row_height * floor([microns [$box yCenter]] / $row_height)}]
+  puts [format "cts: %s on a buffer beside it, fed from the input of %s, which stood %.1f um away" [pin_name $iterm] [$best getName] [microns $best_distance]]
 }
 global_connect
 detailed_placement
@@ -383,7 +405,17 @@ foreach name $always_on {
 }
 set groups [dict create always_on [clock_pins $plain_always_on] ports $port_register_pins]
 foreach region {corr servo msg} {
-  dict set groups $region [clock_pins [dict get $regions $region sinks]]
+  set plain {}
+  set ported [expr {[dict exists $gated_ports $region] ? [dict get $gated_ports $region] : {}}]
+  foreach name [dict get $regions $region sinks] {
+    if {$name ni $ported} {
+      lappend plain $name
+    }
+  }
+  dict set groups $region [clock_pins $plain]
+  if {[llength $ported]} {
+    dict set groups ${region}_ports [clock_pins $ported]
+  }
 }
 dict set groups partitions [lmap peer {0 1 2 3 4 5 6 7} {string cat u_peer_$peer /clk_core}]
 
@@ -401,10 +433,13 @@ set branch_nets [dict create partitions $spine_net always_on $always_on_net port
 foreach region {corr servo msg} {
   dict set branch_nets $region [get_full_name [get_nets -of_objects [get_pins [[dict get $regions $region gate] getName]/GCLK]]]
 }
+dict for {region net} $gated_port_nets {
+  dict set branch_nets ${region}_ports $net
+}
 set pad_count 0
-foreach group {partitions corr servo msg always_on ports} {
+foreach group [list partitions corr servo msg always_on ports {*}[lmap region [dict keys $gated_port_nets] {string cat $region _ports}]] {
   set aim [expr {$group eq "partitions" ? $target - [lindex $partition_insertion 1] : $target}]
-  if {$group eq "ports"} {
+  if {[string match *ports $group]} {
     set aim $::env(TARGET_INSERTION_PS)
   }
   if {$group eq "corr"} {

@@ -155,6 +155,23 @@ def row_segments(core_x1):
     return segments, dropped
 
 
+# Count the taps that the floorplan adds to the rows of the top's cells
+# The rx buffer column holds only its buffers and taps, so its rows are left out of the utilization.
+# Each row stretch gets an end cap at both ends, and the taps stand a distance apart on every other
+# row, staggered, which comes to about one tap for each four distances of row.
+column_x1 = strip_x - strip_halo
+tap_master = database.findMaster(os.environ["TAP_CELL"])
+tap_distance = um(float(os.environ["TAP_DISTANCE"]))
+
+
+def plan(segments):
+    """The planned cell area and row area outside the rx buffer column."""
+    outside = [(x0, y, x1) for x0, y, x1 in segments if x0 >= column_x1]
+    length = sum(x1 - x0 for x0, y, x1 in outside)
+    taps = 2 * len(outside) + length / (4 * tap_distance)
+    return cell_area + taps * tap_master.getWidth() * tap_master.getHeight(), length * row_height
+
+
 # Widen the channel between the correlation buffers and the timestamp buffers until the top's cells
 # fill the rows at the planned utilization, and keep the width that comes nearest to it
 channel = min_channel
@@ -162,20 +179,20 @@ trials = []
 while True:
     core_x1 = place_ts(channel)
     segments, dropped = row_segments(core_x1)
-    row_area = sum(x1 - x0 for x0, y, x1 in segments) * row_height
-    trials.append((abs(cell_area / row_area - utilization), channel))
-    if cell_area <= utilization * row_area:
+    planned, row_area = plan(segments)
+    trials.append((abs(planned / row_area - utilization), channel))
+    if planned <= utilization * row_area:
         break
     channel += x_step
 channel = min(trials)[1]
 core_x1 = place_ts(channel)
 segments, dropped = row_segments(core_x1)
-row_area = sum(x1 - x0 for x0, y, x1 in segments) * row_height
+planned, row_area = plan(segments)
 die_width = core_x1 + margin
 die_height = core_y0 + core_height + margin
 aspect = max(die_width, die_height) / min(die_width, die_height)
 print(f"floorplan: die {microns(die_width):.3f} x {microns(die_height):.3f} um, aspect {aspect:.3f}, "
-      f"top rows {row_area / dbu / dbu:.1f} um2 at {100 * cell_area / row_area:.1f}%")
+      f"top rows {row_area / dbu / dbu:.1f} um2 at {100 * planned / row_area:.1f}% with taps, outside the rx column")
 if aspect > max_aspect:
     raise SystemExit(f"floorplan: aspect ratio {aspect:.3f} is over {max_aspect}")
 
@@ -304,7 +321,7 @@ if unplaced:
 
 # Insert taps and end caps on the remaining rows
 tcl(f"tapcell -distance {os.environ['TAP_DISTANCE']} -tapcell_master {os.environ['TAP_CELL']} "
-    f"-endcap_master {os.environ['TAP_CELL']}")
+    f"-endcap_master {os.environ['TAP_CELL']} -halo_width_x {microns(sram_halo)} -halo_width_y {microns(sram_halo)}")
 
 # Buffer every sample port in the west column, on the row of its pin
 # The buffer drives every load of the port, the partition's pin and any top synchronizer, and is fixed,
@@ -370,6 +387,17 @@ for inst in block.getInsts():
         fenced += 1
 print(f"floorplan: {buffer_count} rx port buffers in the west column, {fenced} cells fenced there")
 
+# Measure the rows and cells as built outside the rx column, taps included
+built_cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not master.isBlock() and inst.getRegion() is None:
+        master = scan_master if master.getName() == os.environ["FLOP_CELL"] else master
+        built_cells += master.getWidth() * master.getHeight()
+built_rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows() if row.getBBox().xMin() >= column_x1)
+print(f"floorplan: built {built_cells / dbu / dbu:.1f} um2 of cells over {built_rows / dbu / dbu:.1f} um2 of rows "
+      f"outside the rx column, {100 * built_cells / built_rows:.1f}%")
+
 # Report the die, the core and each macro's place
 lines = [
     f"die_um {microns(die_width):.3f} {microns(die_height):.3f}",
@@ -378,7 +406,11 @@ lines = [
     f"top_cells {cell_count}",
     f"top_cell_area_um2 {cell_area / dbu / dbu:.1f}",
     f"top_row_area_um2 {row_area / dbu / dbu:.1f}",
-    f"top_utilization_pct {100 * cell_area / row_area:.1f}",
+    f"top_planned_area_um2 {planned / dbu / dbu:.1f}",
+    f"top_planned_utilization_pct {100 * planned / row_area:.1f}",
+    f"top_built_area_um2 {built_cells / dbu / dbu:.1f}",
+    f"top_built_row_area_um2 {built_rows / dbu / dbu:.1f}",
+    f"top_utilization_pct {100 * built_cells / built_rows:.1f}",
     f"rx_buffers {buffer_count}",
     f"buffer_column_um {microns(core_x0):.3f} {microns(column_x1):.3f}",
     f"strip_channel_um {microns(strip_pitch - strip_height):.3f}",
