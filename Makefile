@@ -74,9 +74,27 @@ ci-function-top:
 ci-flow: $(PEER)/3_2_scan_stitch.odb
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py tte_peer $<
 	$(OPENROAD) -python -no_splash -exit tests/cases/floorplan/move_rx_pin.py $< $(PEER)/fault_rx_pin.odb
-	@if $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py tte_peer $(PEER)/fault_rx_pin.odb; then \
+	@if $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py tte_peer $(PEER)/fault_rx_pin.odb \
+	    > $(PEER)/fault_rx_pin.log 2>&1; then \
 	  echo "ci: the floorplan check passed a design with rx_valid on the east edge"; exit 1; \
+	elif ! grep -q '^check_floorplan: pin sides: MISS' $(PEER)/fault_rx_pin.log; then \
+	  echo "ci: the floorplan check failed on the moved rx pin, but not on the pin sides"; exit 1; \
 	else echo "ci: the floorplan check failed on the moved rx pin, as it must"; fi
+
+# Floorplan check of the placed top, and a copy with rx_valid_0 wired past its buffer that it must fail
+.PHONY: ci-top-floorplan
+TOP_FLOORPLAN_FAULT := $(CI_OUT)/floorplan/fault_rx_buffer
+
+ci-top-floorplan: $(TOP)/3_place.odb
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py tte_top $<
+	@mkdir -p $(dir $(TOP_FLOORPLAN_FAULT))
+	$(OPENROAD) -python -no_splash -exit tests/cases/floorplan/bypass_rx_buffer.py $< $(TOP_FLOORPLAN_FAULT).odb
+	@if $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py tte_top $(TOP_FLOORPLAN_FAULT).odb \
+	    > $(TOP_FLOORPLAN_FAULT).log 2>&1; then \
+	  echo "ci: the floorplan check passed a top with rx_valid_0 past its buffer"; exit 1; \
+	elif ! grep -q '^check_floorplan: west buffer column: MISS' $(TOP_FLOORPLAN_FAULT).log; then \
+	  echo "ci: the floorplan check failed on the bypassed rx buffer, but not on the buffer column"; exit 1; \
+	else echo "ci: the floorplan check failed on the bypassed rx buffer, as it must"; fi
 
 ci-early-peer: $(PEER)/3_2_scan_stitch.odb
 	$(SIGNOFF) run signoff/tte_peer.toml --early $< --out $(CI_OUT)/ci.tte_peer.early
@@ -131,28 +149,50 @@ UTILIZATION := $(OPENROAD) -python -no_splash -exit scripts/utilization.py
 
 .PHONY: check-clock check-flat check-utilization check-clock-cts
 
+# The fault cases run first, so that they are judged while the design itself still misses.
 check-clock: $(TOP)/6_final.odb $(PEER)/6_final.odb
 	@mkdir -p $(CLOCK_CHECK)
-	env $(LEVEL_VIEWS) LIBS="$(CHECK_SLOW_LIBS)" SDC=$(TOP_SDC) REPORT=$(CLOCK_CHECK)/clock_report.txt $(CLOCK_REPORT)
 	@if env $(LEVEL_VIEWS) LIBS="$(CHECK_SLOW_LIBS)" SDC=$(TOP_SDC) MAX_SKEW_PS=0 REPORT=$(CLOCK_CHECK)/clock_fault.txt \
 	    $(CLOCK_REPORT) > $(CLOCK_CHECK)/clock_fault.log 2>&1; then \
 	  echo "checks: the clock report passed with no skew allowed"; exit 1; \
+	elif ! grep -q '^skew across all sinks .* MISS$$' $(CLOCK_CHECK)/clock_fault.txt; then \
+	  echo "checks: the clock report failed with no skew allowed, but not on skew"; exit 1; \
 	else echo "checks: the clock report failed with no skew allowed, as it must"; fi
+	@if env $(LEVEL_VIEWS) LIBS="$(CHECK_SLOW_LIBS)" SDC="$(TOP_SDC) tests/cases/clock/late_port_register.tcl" \
+	    REPORT=$(CLOCK_CHECK)/clock_port_fault.txt $(CLOCK_REPORT) > $(CLOCK_CHECK)/clock_port_fault.log 2>&1; then \
+	  echo "checks: the clock report passed with a port register 60 ps late"; exit 1; \
+	elif ! grep -q '^latest port register .* MISS$$' $(CLOCK_CHECK)/clock_port_fault.txt; then \
+	  echo "checks: the clock report failed with a port register 60 ps late, but not on the port registers"; exit 1; \
+	else echo "checks: the clock report failed with a port register 60 ps late, as it must"; fi
+	env $(LEVEL_VIEWS) LIBS="$(CHECK_SLOW_LIBS)" SDC=$(TOP_SDC) REPORT=$(CLOCK_CHECK)/clock_report.txt $(CLOCK_REPORT)
 
+# The fault cases run first, so that they are judged while the design itself still misses.
 check-flat: $(TOP)/6_final.odb $(PEER)/6_final.odb
-	env $(LEVEL_VIEWS) SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" FUNC_SDC=$(TOP_SDC) \
-	  SHIFT_SDC=flow/sdc/tte_top.shift.sdc OUTPUT_DIR=$(CLOCK_CHECK)/flat $(FLAT_TIMING)
+	@mkdir -p $(CLOCK_CHECK)
 	@if env $(LEVEL_VIEWS) PEER_SPEF=$(CLOCK_CHECK)/no_such.spef SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" \
 	    OUTPUT_DIR=$(CLOCK_CHECK)/flat_fault $(FLAT_TIMING) > $(CLOCK_CHECK)/flat_fault.log 2>&1; then \
 	  echo "checks: flat timing passed without the partition's parasitics"; exit 1; \
 	else echo "checks: flat timing failed without the partition's parasitics, as it must"; fi
+	@for fault in drop node; do \
+	  $(PYTHON) tests/cases/flat/break_spef.py $$fault $(PEER)/6_final.spef $(CLOCK_CHECK)/flat_fault_$$fault.spef || exit 1; \
+	  if env $(LEVEL_VIEWS) PEER_SPEF=$(CLOCK_CHECK)/flat_fault_$$fault.spef SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" \
+	      MODES=func CORNERS=slow OUTPUT_DIR=$(CLOCK_CHECK)/flat_fault_$$fault $(FLAT_TIMING) > $(CLOCK_CHECK)/flat_fault_$$fault.log 2>&1; then \
+	    echo "checks: flat timing passed with the $$fault fault in the partition's SPEF"; exit 1; \
+	  elif ! grep -q 'parasitics' $(CLOCK_CHECK)/flat_fault_$$fault.log; then \
+	    echo "checks: flat timing failed on the $$fault fault for another reason"; exit 1; fi; \
+	  echo "checks: flat timing failed on the $$fault fault in the partition's SPEF, as it must"; \
+	done
+	env $(LEVEL_VIEWS) SLOW_LIBS="$(CHECK_SLOW_LIBS)" FAST_LIBS="$(CHECK_FAST_LIBS)" FUNC_SDC=$(TOP_SDC) \
+	  SHIFT_SDC=flow/sdc/tte_top.shift.sdc OUTPUT_DIR=$(CLOCK_CHECK)/flat $(FLAT_TIMING)
 
 check-utilization: $(TOP)/2_3_pdn.odb $(PEER)/2_4_pdn.odb $(TOP)/6_final.odb $(PEER)/6_final.odb
 	@mkdir -p $(CLOCK_CHECK)
-	$(UTILIZATION) $^
 	@if $(UTILIZATION) --tolerance 0 $(wordlist 1,2,$^) > $(CLOCK_CHECK)/utilization_fault.log 2>&1; then \
 	  echo "checks: the utilization check passed with no tolerance"; exit 1; \
+	elif ! grep -q '^utilization: .* starts at .*: MISS$$' $(CLOCK_CHECK)/utilization_fault.log; then \
+	  echo "checks: the utilization check failed with no tolerance, but not on a level's figure"; exit 1; \
 	else echo "checks: the utilization check failed with no tolerance, as it must"; fi
+	$(UTILIZATION) $^
 
 # Clock report on the top's tree before routing, with wires estimated from placement
 $(CLOCK_CHECK)/tte_top_cts.v: $(TOP)/4_cts.odb tests/cases/clock/placed_views.tcl

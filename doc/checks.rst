@@ -267,64 +267,127 @@ Clock insertion and skew
 ``scripts/clock_report.tcl`` runs in ``sta`` with the slow Liberty only. It
 links the top's and the partition's final netlists, reads both SPEF files
 (the partition's under ``-path`` for each copy) and the functional SDC, and
-propagates the clocks. For every ``clk_core`` sink it takes the late arrival
-of the rising edge and finds the regional gate on its clock path. It reports
-each partition, the corr, servo and msg regions, the always-on registers, the
-SRAM clock pins and the timing interface's port registers, and checks the
-specification's targets: every sink at most 595 ps, skew across all sinks at
-most 100 ps, and the port registers' mean at 545 ps plus or minus 25 ps. The
-report is a hand-off view. A limit can be tightened by a setting, never
-loosened.
+propagates the clocks. For every ``clk_core`` sink, which is every register
+clock pin and every SRAM clock pin, it takes the late arrival of the rising
+edge and finds the regional gate on its clock path. The report gives the
+earliest, mean and latest arrival and the spread of each region: each
+partition, the corr, servo and msg regions, the always-on registers, the SRAM
+clock pins and the timing interface's port registers. The port registers are
+those that launch the paths to ``corr_out_*`` and end the paths from
+``tod_in_*``, at least 52 and 65 of them. The report is a hand-off view.
 
-.. list-table:: Result on the routed top of run t05
+.. list-table:: Targets of the clock report
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - target
+     - limit
+     - judged on
+   * - insertion delay
+     - at most 595 ps
+     - the latest sink of both levels, with every sink over the limit named
+   * - skew
+     - at most 100 ps
+     - the spread from the earliest to the latest sink of both levels
+   * - earliest port register
+     - at least 520 ps
+     - the earliest port register, named
+   * - latest port register
+     - at most 570 ps
+     - the latest port register, named
+
+The port registers are judged by their earliest and latest arrival, because a
+mean inside 545 +/- 25 ps can hide a register outside it. The report still
+prints their mean, which is the reference that the port budgets count from,
+without judging it. A setting can tighten a limit (``MAX_LATENCY_PS``,
+``MAX_SKEW_PS`` and ``PORT_WINDOW_PS``, the half width of the port register
+window), never loosen it. ``SDC`` takes a list of files, which are read in
+order. With ``CLOCKS=ideal`` the report is written but not judged, and the
+script exits with status 2. Run the check on the final databases with::
+
+   make check-clock
+
+The report is written to ``build/clockcheck/clock_report.txt``. Each run takes
+about 3.5 minutes with two threads.
+
+.. list-table:: Result on the routed top of run t06, in ps
    :header-rows: 1
 
    * - region
      - sinks
-     - min (ps)
-     - mean (ps)
-     - max (ps)
+     - earliest
+     - mean
+     - latest
+     - spread
    * - each partition
      - 4,343
-     - 495.1 to 510.8
-     - 509.7 to 525.4
-     - 531.9 to 547.6
+     - 495.8 to 511.6
+     - 510.4 to 526.2
+     - 532.6 to 548.4
+     - 36.8
    * - corr
      - 688
-     - 457.2
-     - 499.1
-     - 587.3
+     - 453.9
+     - 494.5
+     - 581.2
+     - 127.3
    * - msg
      - 1,584
-     - 481.0
-     - 495.9
-     - 523.6
+     - 464.5
+     - 483.1
+     - 516.8
+     - 52.3
    * - servo
      - 6,387
-     - 492.8
-     - 511.3
-     - 566.0
+     - 487.7
+     - 505.2
+     - 540.1
+     - 52.4
    * - always on
      - 1,645
-     - 520.8
-     - 541.5
-     - 575.7
+     - 523.2
+     - 541.8
+     - 577.7
+     - 54.6
    * - SRAM clock pins
      - 10
-     - 515.1
-     - 544.2
-     - 612.3
+     - 507.3
+     - 541.0
+     - 606.3
+     - 99.0
    * - port registers
      - 117
-     - 529.7
-     - 542.3
-     - 566.2
+     - 529.2
+     - 541.2
+     - 558.6
+     - 29.4
+   * - all sinks
+     - 45,058
+     - 453.9
+     - 515.3
+     - 606.3
+     - 152.4
 
-The port registers pass at 542.3 ps. The check fails on two targets: the clock
-pins of ``u_corr_buffer_0`` and ``u_corr_buffer_1`` arrive at 604.8 and
-612.3 ps, above 595 ps, and the skew across all sinks is 155.1 ps, from the
-corr region's earliest register at 457.2 ps to those SRAM pins. With
-``MAX_SKEW_PS=0`` it fails as it must.
+The port registers pass, from ``u_tod.load_time[51]`` at 529.2 ps to
+``corr_out_peer_reg[2]`` at 558.6 ps. The check fails on two targets and
+ends with ``Verdict: FAIL, 2 misses``. The clock pins of ``u_corr_buffer_1``
+and ``u_corr_buffer_0`` arrive at 606.3 and 598.9 ps, above 595 ps, and the
+skew across all sinks is 152.4 ps, from the corr region's earliest register,
+``u_collector_4.beat[13]``, to the first of those SRAM pins.
+
+Before the check itself, ``make check-clock`` runs two inputs that the check
+must fail, so that they are judged while the design still misses. Each must
+fail on its own line of the report, not only by its exit status. With
+``MAX_SKEW_PS=0`` the skew line must miss. The second input,
+``tests/cases/clock/late_port_register.tcl``, is read after the functional
+SDC. It finds the register behind ``corr_out_valid`` and annotates a 60 ps
+wire from its clock buffer to its clock pin, which is more than the window is
+wide, so the register leaves the window wherever it stood. On run t06 it moved
+``corr_port_valid`` from 539.4 to 600.8 ps, while the mean of the port
+registers moved from 541.2 to 541.7 ps, and the report printed
+``latest port register at most 570 ps  600.8 ps, corr_port_valid/CLK  MISS``.
+Note that t06 already misses the skew limit, so there the first input shows
+only that the skew line is judged.
 
 
 Flat timing
@@ -336,19 +399,156 @@ at the slow and the fast corner, each in a session of its own with one
 corner's Liberty loaded. The top's SDC cannot bound the crossing from each
 partition's ``clk_core`` into its rx reset synchronizer, which it sees only
 through the abstract, so the script adds the partition's own one-period bound
-for each copy. Without a partition's SPEF it fails without a result. The
-table of the last run is in ``build/clockcheck/flat/flat_timing.txt``.
+for each copy.
+
+The top's SPEF is read first and each copy's SPEF after it with ``-path``, so
+that every boundary net gets the wires of both levels. The script reads them
+all again in the same order after the SDC, which sets the port loads. Port
+budgets count from the mean clock arrival at the top's own registers, as in
+the top's sign-off, so the registers inside the partitions and the SRAM clock
+pins are left out of the mean. Each session names the register that it counts
+from.
+
+A session fails without a result when a file is missing, when the reader
+gives any warning on a SPEF file, or when ``report_parasitic_annotation``
+finds a driven net without parasitics, wholly or in part. Drivers with no load
+(the clock tree's dummy loads) are not counted. Set ``THREADS`` and
+``SESSIONS_AT_ONCE`` to share the machine, and ``MODES`` and ``CORNERS`` to
+run some of the four sessions. The table of the last run is in
+``build/clockcheck/flat/flat_timing.txt``.
+
+.. list-table:: Fault cases of flat timing
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - expected result
+   * - no partition SPEF
+     - fails without a result
+   * - ``tests/cases/flat/break_spef.py drop``, the partition SPEF without the
+       net ``rpt_data[63]``
+     - fails, the net's driver in each of the eight copies with part of its
+       net
+   * - ``tests/cases/flat/break_spef.py node``, three wire nodes of
+       ``rpt_data[63]`` named after a pin of its driver
+     - fails on warning 1652 (three for each copy) and the net's driver in
+       each copy with part of its net
 
 
 Utilization
 -----------
 
-``scripts/utilization.py`` measures each level as the plan defines it, on
-the databases of the floorplan: the partition's cells over its core, and the
-top's own cells over the area of its rows beside the partitions and SRAMs.
-Taps and ties count, fill and decap do not. The partition starts at 58.3%
-against 58% and passes. The top starts at 25.9% against 52% and misses: the
-strips set the die's height and the SRAM columns and channels its width, so
-the rows that remain hold twice the area that the top's cells need. The final
-databases read 61.5% and 28.1%. With no tolerance the check fails on the
-partition as well.
+``scripts/utilization.py`` measures each level's starting utilization on the
+databases of the floorplan, before placement: the partition's cells over its
+core, and the top's own cells over the area of its rows. The top's rows stand
+only where its cells can go, beside the partitions and SRAMs, and none of them
+overlaps a macro. Taps and ties count, fill and decap do not, and a plain flop
+counts at the size of the scan flop that replaces it. A database that is
+already placed is refused, because its figure is not the starting one. Two
+later databases can be given as well, and their figures are printed for
+comparison only.
+
+.. list-table:: Targets of the utilization check
+   :header-rows: 1
+
+   * - level
+     - target
+     - tolerance
+   * - ``tte_top``
+     - 52%
+     - +/- 1 point
+   * - ``tte_peer``
+     - 58%
+     - +/- 1 point
+
+The tolerance allows for rounding the core to whole rows and sites and for
+the taps that are placed after the core is sized. ``--tolerance`` can narrow
+it, never widen it. Run the check with::
+
+   make check-utilization
+
+On the floorplans of runs p07 and t06 the partition started at 58.3% and
+passed, and the top started at 25.9% and missed, because the strips set the die's height
+and the SRAM columns and channels its width. The final databases of runs p07
+and t06 read 61.5% and 28.3%.
+
+The top floorplan of 315.36 x 349.38 um reads 56.8% (7,710.7 um2 of cells
+over 2,556 rows of 13,567.3 um2) and misses on the high side. The
+specification's figure of 52.1% counts neither the 162.3 um2 of taps nor the
+rx buffers, and 870 um2 more of rows.
+
+Before the check itself, ``make check-utilization`` runs it with
+``--tolerance 0``, which must fail on a level's line. It printed ``tte_peer starts at 58.3%, target
+58% +/- 0: MISS``. The case shows the judgement only while a level's figure
+is not exactly on its target.
+
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads a placed database with OpenROAD and
+holds it to the floorplan and scan targets of its level. It finds every
+object by query: the partitions by their master ``tte_peer``, the correlation
+buffers by theirs, the rx ports by name, and the rx buffer column as the top
+rows that end west of the strips. It prints one line for each item and ends
+with the count of items passed and failed. It exits with status 1 on a miss
+and 2 when it cannot read its database or settings. Run it with::
+
+   openroad -python -exit scripts/check_floorplan.py tte_peer build/tte_peer/3_2_scan_stitch.odb
+   openroad -python -exit scripts/check_floorplan.py tte_top build/tte_top/3_place.odb
+
+At both levels it checks that the flow's utilization and routing layer
+settings match the targets (58% and M6 for the partition, 52% and M7 for the
+top), that every instance is placed and taps are present, that every signal
+pin is on its edge and at or below the top routing layer, and that every flop
+outside the synchronizers is a scan flop on exactly one chain from
+``scan_in`` to ``scan_out`` with its scan enable connected. The top adds the
+items below.
+
+.. list-table:: Floorplan items of the top
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - passes when
+   * - aspect ratio
+     - the die is at most 1.3:1
+   * - macro count
+     - eight correlation buffers and eight partitions
+   * - correlation buffer orientation
+     - a single column is MY, or of two columns the west one is MY and the east one R0, so that the pin edges face the collector channel
+   * - partitions on the west edge
+     - every strip starts at one x, at the core's west edge or at most 2.16 um east of the rx buffer column
+   * - channel widths
+     - each of the seven channels between vertically adjacent strips is more than 0 and at most 12 um wide
+   * - channels between strips
+     - no row and no standard cell overlaps a channel
+   * - rx ports
+     - each partition has 35 rx ports (``rx_data_k[31:0]``, ``rx_valid_k``, ``rx_rst_n_k``, ``rx_clk_k``)
+   * - rx ports beside their strips
+     - every rx port is on the west edge within the height of its partition
+   * - west buffer column
+     - top rows stand west of the strips, each rx port's net drives exactly one top cell, a buffer placed in the column, whose output drives the partition pin of the same name and no other partition pin, and the column holds no other cell but taps
+
+On the placed top of run t06 the check printed ``19 passed, 1 failed``. The
+seven channels are 2.7 um wide, and every rx port stands beside its strip.
+The top has no rows west of the strips, so it missed the buffer column, with
+``west buffer column: MISS: no top rows west of the strips; rx_clk_0 drives
+u_peer_0/rx_clk`` and 280 misses in all. On the placed top of the
+315.36 x 349.38 um floorplan the check printed ``20 passed, 0 failed``. Its
+280 rx buffers stand in 1,278 rows 1.404 um wide west of the strips, and the
+seven channels are 0.54 um wide.
+
+CI runs the check on the partition in ``make ci-flow``, together with a copy
+made by ``tests/cases/floorplan/move_rx_pin.py``, which moves ``rx_valid`` to
+the east edge. The copy must fail on the pin sides. ``make ci-top-floorplan``
+runs the check on the placed top, together with a copy made by
+``tests/cases/floorplan/bypass_rx_buffer.py``, which connects the partition
+pin of ``rx_valid_0`` straight to the port's net. The copy must fail on the
+buffer column. On that placed top it failed with ``west buffer column:
+MISS: rx_valid_0 drives u_peer_0/rx_valid, rx_valid_0_buffer/A``. ``make ci``
+does not include ``ci-top-floorplan``, because CI builds the top only through
+synthesis.
+
+The check does not measure the width of the top's cell areas, and it does
+not check where the timestamp buffers sit.

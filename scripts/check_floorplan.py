@@ -77,6 +77,7 @@ check("routing layers setting", signal_layers.split("-")[-1] == targets["top_lay
 standard_area = 0
 macro_area = 0
 tap_count = 0
+unplaced = []
 for inst in block.getInsts():
     master = inst.getMaster()
     area = master.getWidth() * master.getHeight()
@@ -88,7 +89,9 @@ for inst in block.getInsts():
     elif not master.isFiller():
         standard_area += area
     if not inst.isPlaced():
-        check("placed", False, f"{inst.getName()} is not placed")
+        unplaced.append(inst.getName())
+check("placed", not unplaced, f"{len(unplaced)} instances not placed, first {', '.join(unplaced[:3])}" if unplaced
+      else "every instance placed")
 core_area = core.dx() * core.dy()
 utilization = 100.0 * standard_area / max(core_area - macro_area, 1)
 print(f"check_floorplan: core {core.dx() / unit:.2f} x {core.dy() / unit:.2f} um, "
@@ -146,32 +149,192 @@ for bterm in block.getBTerms():
 check("pin sides", not wrong_edge, "; ".join(wrong_edge[:5]) or "every signal pin on its edge")
 check("pin layers", not wrong_layer, "; ".join(wrong_layer[:5]) or f"every signal pin at or below {targets['top_layer']}")
 
+
+# Measure rows from their origins
+# Every odb.Rect that dbRow.getBBox returns prints a memory leak warning when it is freed, thousands
+# of lines at the top, so a row's extent is computed and held in a Span instead.
+class Span:
+    """A rectangle in database units, read as a dbBox is."""
+
+    def __init__(self, x_low, y_low, x_high, y_high):
+        self.box = (x_low, y_low, x_high, y_high)
+
+    def xMin(self):
+        return self.box[0]
+
+    def yMin(self):
+        return self.box[1]
+
+    def xMax(self):
+        return self.box[2]
+
+    def yMax(self):
+        return self.box[3]
+
+
+def row_span(row):
+    x, y = row.getOrigin()
+    site = row.getSite()
+    length = row.getSiteCount() * row.getSpacing()
+    if row.getDirection() == "HORIZONTAL":
+        return x, y, x + length, y + site.getHeight()
+    return x, y, x + site.getWidth(), y + length
+
+
 # Check macro orientation and keep-outs at the top
 if level == "tte_top":
     corr_buffers = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"]
     partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() == "tte_peer"]
     check("macro count", len(corr_buffers) == 8 and len(partitions) == 8,
           f"{len(corr_buffers)} correlation buffers and {len(partitions)} partitions")
-    if corr_buffers:
-        middle = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in corr_buffers) / len(corr_buffers)
-        wrong = [inst.getName() for inst in corr_buffers
-                 if ((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 < middle) != (inst.getOrient() == "MY")]
-        check("correlation buffer orientation", not wrong,
-              ", ".join(wrong) or "west column MY, east column R0, pin edges facing the channel")
+
+    # Face every correlation buffer's pin edge toward the collector channel
+    # The pins sit on the west edge at R0, so a single column is mirrored to face east, and of two
+    # columns on either side of the channel the west one is mirrored.
+    columns = sorted({inst.getBBox().xMin() for inst in corr_buffers})
+    wanted_orient = {x: "MY" if x == columns[0] else "R0" for x in columns}
+    wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in corr_buffers
+             if wanted_orient.get(inst.getBBox().xMin()) != inst.getOrient()]
+    check("correlation buffer orientation", corr_buffers and len(columns) <= 2 and not wrong,
+          ", ".join(wrong[:4]) or f"columns at x {', '.join(f'{x / unit:.3f}' for x in columns)} um, "
+          f"{' and '.join(wanted_orient.values())}, pin edges facing the channel")
+
+    # Find the strips and the column of top rows west of them
+    strips = sorted(partitions, key=lambda inst: inst.getBBox().yMin())
     strip_west = {inst.getBBox().xMin() for inst in partitions}
-    check("partitions on the west edge", partitions and max(strip_west) - die.xMin() <= core.xMin() - die.xMin() + unit,
-          f"strips start at {sorted(x / unit for x in strip_west)} um")
-    placed_in_channels = []
-    strips = sorted((inst.getBBox() for inst in partitions), key=lambda box: box.yMin())
+    strips_west = min(strip_west, default=core.xMax())
+    row_boxes = [(row.getName(), Span(*row_span(row))) for row in block.getRows()]
+    column_rows = [box for _, box in row_boxes if box.xMax() <= strips_west]
+    column = None
+    column_detail = "no top rows west of the strips"
+    if column_rows:
+        column = Span(min(box.xMin() for box in column_rows), min(box.yMin() for box in column_rows),
+                      max(box.xMax() for box in column_rows), max(box.yMax() for box in column_rows))
+        column_detail = (f"{len(column_rows)} top rows west of the strips, x {column.xMin() / unit:.3f} to "
+                         f"{column.xMax() / unit:.3f} um ({(column.xMax() - column.xMin()) / unit:.3f} um wide)")
+    print(f"check_floorplan: west buffer column: {column_detail}")
+
+    # Hold the strips to one column at the core's west edge, or beside the buffer column
+    # A strip may stand up to one 2.16 um row step east of the column's rows, which holds its halo.
+    column_east = column.xMax() if column else core.xMin()
+    on_west_edge = len(strip_west) == 1 and column_east <= strips_west <= column_east + round(2.16 * unit)
+    check("partitions on the west edge", on_west_edge,
+          f"strips start at {', '.join(f'{x / unit:.3f}' for x in sorted(strip_west))} um, "
+          f"{'the column ends' if column else 'the core starts'} at {column_east / unit:.3f} um")
+
+    # Measure the channels between vertically adjacent strips
+    cell_boxes = [(inst.getName(), inst.getBBox()) for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    widths = []
+    wide = []
+    filled = []
     for lower, upper in zip(strips, strips[1:]):
+        low_box = lower.getBBox()
+        high_box = upper.getBBox()
+        width = high_box.yMin() - low_box.yMax()
+        widths.append(width)
+        if not 0 < width <= 12 * unit:
+            wide.append(f"{lower.getName()} to {upper.getName()} {width / unit:.3f} um")
+        x_low = max(low_box.xMin(), high_box.xMin())
+        x_high = min(low_box.xMax(), high_box.xMax())
+        inside = [name for name, box in cell_boxes + row_boxes
+                  if box.xMin() < x_high and box.xMax() > x_low
+                  and box.yMin() < high_box.yMin() and box.yMax() > low_box.yMax()]
+        if inside:
+            filled.append(f"{lower.getName()} to {upper.getName()} holds {len(inside)}, first {inside[0]}")
+    if len(strips) != 8:
+        wide.append(f"{len(strips)} strips, the plan has 8")
+    check("channel widths", not wide,
+          "; ".join(wide[:5]) or f"{len(widths)} channels, {min(widths) / unit:.3f} to {max(widths) / unit:.3f} um "
+          f"against at most 12 um")
+    check("channels between strips", not filled,
+          "; ".join(filled[:5]) or "no row and no standard cell between the strips")
+
+    # Find each partition's rx ports
+    strip_of = {}
+    for inst in partitions:
+        found = re.fullmatch(r"u_peer_(\d+)", inst.getName())
+        if found:
+            strip_of[int(found.group(1))] = inst
+    rx_ports = []
+    for bterm in block.getBTerms():
+        found = re.fullmatch(r"rx_(data|valid|rst_n|clk)_(\d+)(\[\d+\])?", bterm.getName())
+        if found:
+            rx_ports.append((bterm, int(found.group(2)), f"rx_{found.group(1)}{found.group(3) or ''}"))
+    counts = [sum(index == peer for _, index, _ in rx_ports) for peer in range(8)]
+    check("rx ports", counts == [35] * 8 and sorted(strip_of) == list(range(8)),
+          f"{len(rx_ports)} rx ports, {', '.join(str(count) for count in counts)} for u_peer_0 to u_peer_7, "
+          f"each needs 35")
+
+    # Hold every rx port to the west edge beside its strip
+    astray = []
+    for bterm, index, _ in rx_ports:
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        strip_box = strip_of[index].getBBox() if index in strip_of else None
+        if strip_box is None or not boxes:
+            astray.append(f"{bterm.getName()} has {'no pin' if strip_box else 'no partition'}")
+            continue
+        if not all(box.xMin() <= die.xMin() and strip_box.yMin() <= box.yMin() and box.yMax() <= strip_box.yMax()
+                   for box in boxes):
+            astray.append(f"{bterm.getName()} at ({boxes[0].xMin() / unit:.3f}, {boxes[0].yMin() / unit:.3f}) um, "
+                          f"u_peer_{index} from y {strip_box.yMin() / unit:.3f} to {strip_box.yMax() / unit:.3f} um")
+    check("rx ports beside their strips", not astray,
+          "; ".join(astray[:5]) or "every rx port on the west edge within its partition's height")
+
+
+    def pin_label(iterm):
+        return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+    def signal_terms(master, direction):
+        return [mterm for mterm in master.getMTerms() if mterm.getSigType() == "SIGNAL" and mterm.getIoType() == direction]
+
+
+    # Follow every rx port through one buffer in the column to its partition pin
+    unbuffered = []
+    rx_buffers = set()
+    for bterm, index, pin_name in rx_ports:
+        name = bterm.getName()
+        loads = list(bterm.getNet().getITerms()) if bterm.getNet() else []
+        if len(loads) != 1 or loads[0].getInst().getMaster().isBlock():
+            unbuffered.append(f"{name} drives {', '.join(pin_label(iterm) for iterm in loads[:3]) or 'nothing'}")
+            continue
+        buffer = loads[0].getInst()
+        master = buffer.getMaster()
+        outputs = signal_terms(master, "OUTPUT")
+        if not re.match(r"(BUF|HB)", master.getName()) or len(signal_terms(master, "INPUT")) != 1 or len(outputs) != 1:
+            unbuffered.append(f"{name} drives {buffer.getName()} ({master.getName()}), not a buffer")
+            continue
+        box = buffer.getBBox()
+        if column is None or not buffer.isPlaced() or not (column.xMin() <= box.xMin() and box.xMax() <= column.xMax()
+                                                           and column.yMin() <= box.yMin() and box.yMax() <= column.yMax()):
+            unbuffered.append(f"{name} drives {buffer.getName()} at ({box.xMin() / unit:.3f}, {box.yMin() / unit:.3f}) um, "
+                              "outside the column")
+            continue
+        output_net = buffer.findITerm(outputs[0].getName()).getNet()
+        partition_pins = [iterm for iterm in (output_net.getITerms() if output_net else [])
+                          if iterm.getInst().getMaster().isBlock()]
+        if [pin_label(iterm) for iterm in partition_pins] != [f"u_peer_{index}/{pin_name}"]:
+            unbuffered.append(f"{name} drives {buffer.getName()}, which drives "
+                              f"{', '.join(pin_label(iterm) for iterm in partition_pins) or 'no partition pin'}, "
+                              f"not u_peer_{index}/{pin_name} alone")
+            continue
+        rx_buffers.add(buffer.getName())
+
+    # Keep every other cell but the taps out of the column
+    if column is not None:
         for inst in block.getInsts():
-            if inst.getMaster().isBlock():
-                continue
             box = inst.getBBox()
-            if box.xMax() <= lower.xMax() and box.yMin() >= lower.yMax() and box.yMax() <= upper.yMin():
-                placed_in_channels.append(inst.getName())
-    check("channels between strips", not placed_in_channels,
-          ", ".join(placed_in_channels[:5]) or "no standard cell between the strips")
+            if (inst.isPlaced() and not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"
+                    and inst.getName() not in rx_buffers and box.xMin() < column.xMax() and box.xMax() > column.xMin()
+                    and box.yMin() < column.yMax() and box.yMax() > column.yMin()):
+                unbuffered.append(f"{inst.getName()} ({inst.getMaster().getName()}) stands in the column")
+    detail = [column_detail] if column is None else []
+    detail += unbuffered[:5]
+    if len(unbuffered) > 5:
+        detail.append(f"{len(unbuffered)} misses in all")
+    check("west buffer column", column is not None and rx_ports and not unbuffered,
+          "; ".join(detail) or f"each of {len(rx_ports)} rx ports drives one buffer in the column, "
+          "which drives its partition pin, and the column holds no other cell but taps")
 
 # Trace the scan chains
 scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]

@@ -37,17 +37,19 @@ set top_spef [setting TOP_SPEF]
 set peer_netlist [setting PEER_NETLIST]
 set peer_spef [setting PEER_SPEF]
 set libs [setting LIBS]
-set sdc [setting SDC flow/sdc/tte_top.func.sdc]
+set sdc_files [setting SDC flow/sdc/tte_top.func.sdc]
 set clocks [setting CLOCKS propagated]
 set report [setting REPORT]
 set max_latency [limit MAX_LATENCY_PS 595]
 set max_skew [limit MAX_SKEW_PS 100]
-set port_mean 545
+set port_center 545
 set port_window [limit PORT_WINDOW_PS 25]
+set port_earliest_limit [expr {$port_center - $port_window}]
+set port_latest_limit [expr {$port_center + $port_window}]
 if {$clocks ni {propagated ideal}} {
   cannot_judge "CLOCKS is $clocks, not propagated or ideal"
 }
-foreach file [concat $libs [list $top_netlist $top_spef $peer_netlist $peer_spef $sdc]] {
+foreach file [concat $libs [list $top_netlist $top_spef $peer_netlist $peer_spef] $sdc_files] {
   if {![file readable $file]} {
     cannot_judge "$file: no such file"
   }
@@ -117,13 +119,16 @@ puts "clock_report: read $top_spef, and $peer_spef for each partition"
 # Read the functional constraints
 # The port delays do not move a clock arrival, so they are read without the tree's reference pins,
 # which would time the flat design once for each port group.
-if {[catch {read_sdc $sdc} error]} {
-  cannot_judge "$sdc: $error"
+foreach sdc $sdc_files {
+  if {[catch {read_sdc $sdc} error]} {
+    cannot_judge "$sdc: $error"
+  }
+  puts "clock_report: read $sdc"
 }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-puts "clock_report: read $sdc, $clocks clocks"
+puts "clock_report: $clocks clocks"
 
 # Time the design
 sta::worst_slack_cmd max
@@ -264,11 +269,11 @@ lappend lines "rising edge at the slow corner (SS Liberty), with the SDC's 5% OC
 lappend lines ""
 lappend lines "Top: $top_netlist, $top_spef"
 lappend lines "Partition: $peer_netlist, $peer_spef"
-lappend lines "Constraints: $sdc"
+lappend lines "Constraints: [join $sdc_files {, }]"
 lappend lines ""
-set header "%-16s %-14s %7s %8s %8s %8s %8s"
-set row "%-16s %-14s %7d %8.1f %8.1f %8.1f %8.1f"
-lappend lines [format $header region "behind gate" sinks "min ps" "mean ps" "max ps" "skew ps"]
+set header "%-16s %-14s %7s %9s %8s %8s %8s"
+set row "%-16s %-14s %7d %9.1f %8.1f %8.1f %8.1f"
+lappend lines [format $header region "behind gate" sinks "earliest" mean latest spread]
 foreach region [dict keys $regions] {
   set names [dict get $regions $region]
   if {![llength $names]} {
@@ -282,7 +287,7 @@ set all [dict keys $latency]
 lassign [summary $all $latency] count low mean high skew
 lappend lines [format $row "all sinks" "" $count $low $mean $high $skew]
 lappend lines ""
-lappend lines "The port registers also count in their own region. The skew of a region is its spread of late arrivals."
+lappend lines "Figures are in ps. The port registers also count in their own region. A region's spread is its skew."
 lappend lines ""
 lappend lines [format "%-32s %-14s %8s" "SRAM clock pin" "behind gate" "ps"]
 foreach name [lsort [dict get $regions SRAM]] {
@@ -292,6 +297,31 @@ set ranked [lsort -real -stride 2 -index 1 $latency]
 lappend lines ""
 lappend lines [format "Earliest sink: %s at %.1f ps" [lindex $ranked 0] [lindex $ranked 1]]
 lappend lines [format "Latest sink: %s at %.1f ps" [lindex $ranked end-1] [lindex $ranked end]]
+
+# Name the sinks over the insertion limit, latest first
+set late_sinks {}
+foreach {name value} [lsort -real -decreasing -stride 2 -index 1 $latency] {
+  if {$value <= $max_latency} {
+    break
+  }
+  lappend late_sinks $name $value
+}
+foreach {name value} [lrange $late_sinks 0 39] {
+  lappend lines [format "Over %s ps: %s at %.1f ps" $max_latency $name $value]
+}
+if {[llength $late_sinks] > 40} {
+  lappend lines "Over $max_latency ps: [expr {[llength $late_sinks] / 2 - 20}] more sinks"
+}
+
+# Name the earliest and the latest port register
+set port_ranked [lsort -real -stride 2 -index 1 [concat {*}[lmap name $port_registers { list $name [dict get $latency $name] }]]]
+lassign [lrange $port_ranked 0 1] port_earliest port_low
+lassign [lrange $port_ranked end-1 end] port_latest port_high
+lassign [summary $port_registers $latency] port_count - port_average
+lappend lines ""
+lappend lines [format "Earliest port register: %s at %.1f ps" $port_earliest $port_low]
+lappend lines [format "Latest port register: %s at %.1f ps" $port_latest $port_high]
+lappend lines [format "Port register mean: %.1f ps over %d registers, the reference of the port budgets" $port_average $port_count]
 
 # Check the targets
 set misses {}
@@ -303,10 +333,10 @@ dict for {name value} $latency {
 lappend checks [list "every sink at most $max_latency ps" [format "latest %.1f ps, %d over" $high $late_count] \
   [expr {$high <= $max_latency}]]
 lappend checks [list "skew across all sinks at most $max_skew ps" [format "%.1f ps" $skew] [expr {$skew <= $max_skew}]]
-lassign [summary $port_registers $latency] port_count port_low port_average port_high
-lappend checks [list "port register mean $port_mean +/- $port_window ps" \
-  [format "%.1f ps over %d registers" $port_average $port_count] \
-  [expr {abs($port_average - $port_mean) <= $port_window}]]
+lappend checks [list "earliest port register at least $port_earliest_limit ps" \
+  [format "%.1f ps, %s" $port_low $port_earliest] [expr {$port_low >= $port_earliest_limit}]]
+lappend checks [list "latest port register at most $port_latest_limit ps" \
+  [format "%.1f ps, %s" $port_high $port_latest] [expr {$port_high <= $port_latest_limit}]]
 lappend lines ""
 foreach check $checks {
   lassign $check name figure passed

@@ -27,32 +27,47 @@ set peer_spef [setting PEER_SPEF]
 set clocks [setting CLOCKS propagated]
 set margin [setting SLACK_MARGIN_PS 0]
 set output_dir [setting OUTPUT_DIR]
+set threads [setting THREADS 1]
+set at_once [setting SESSIONS_AT_ONCE 2]
+set mode_names [setting MODES "func shift"]
+set corner_names [setting CORNERS "slow fast"]
 if {$clocks ni {propagated ideal}} {
   cannot_time "CLOCKS is $clocks, not propagated or ideal"
 }
 if {![string is double -strict $margin] || $margin < 0} {
   cannot_time "SLACK_MARGIN_PS is $margin, not a margin of 0 ps or more"
 }
+foreach {name value} [list THREADS $threads SESSIONS_AT_ONCE $at_once] {
+  if {![string is integer -strict $value] || $value < 1} {
+    cannot_time "$name is $value, not a count of 1 or more"
+  }
+}
 
-# Run every mode and corner, each in a session of its own, two at a time
+# Run every mode and corner, each in a session of its own, SESSIONS_AT_ONCE at a time
 # With several corners loaded in one session, views and generated clocks mix corners, so each
 # session reads one corner's Liberty alone.
 if {![info exists ::env(FLAT_MODE)]} {
-  set modes [list func [setting FUNC_SDC flow/sdc/tte_top.func.sdc] shift [setting SHIFT_SDC flow/sdc/tte_top.shift.sdc]]
-  set corners [list slow [setting SLOW_LIBS] fast [setting FAST_LIBS]]
+  set sdcs [dict create func [setting FUNC_SDC flow/sdc/tte_top.func.sdc] shift [setting SHIFT_SDC flow/sdc/tte_top.shift.sdc]]
+  set libraries [dict create slow [setting SLOW_LIBS] fast [setting FAST_LIBS]]
   file mkdir $output_dir
   set sessions {}
-  foreach {mode sdc} $modes {
-    foreach {corner libs} $corners {
-      lappend sessions [list $mode $corner $sdc $libs]
+  foreach mode $mode_names {
+    if {![dict exists $sdcs $mode]} {
+      cannot_time "MODES names $mode, not func or shift"
+    }
+    foreach corner $corner_names {
+      if {![dict exists $libraries $corner]} {
+        cannot_time "CORNERS names $corner, not slow or fast"
+      }
+      lappend sessions [list $mode $corner [dict get $sdcs $mode] [dict get $libraries $corner]]
     }
   }
 
   set results {}
   set failed {}
-  foreach {first second} $sessions {
+  for {set first 0} {$first < [llength $sessions]} {incr first $at_once} {
     set running {}
-    foreach session [list $first $second] {
+    foreach session [lrange $sessions $first [expr {$first + $at_once - 1}]] {
       lassign $session mode corner sdc libs
       set log [file join $output_dir flat_${mode}_$corner.log]
       set ::env(FLAT_MODE) $mode
@@ -60,14 +75,23 @@ if {![info exists ::env(FLAT_MODE)]} {
       set ::env(FLAT_SDC) $sdc
       set ::env(FLAT_LIBS) $libs
       puts "flat_timing: $mode at the $corner corner, log $log"
-      set channel [open "|[list [info nameofexecutable] -no_init -no_splash -threads 1 -exit [info script]] >& $log" w]
+      set channel [open "|[list [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script]] >& $log" w]
       lappend running $mode $corner $channel $log
     }
     foreach {mode corner channel log} $running {
       catch {close $channel}
-      set found [regexp -line {^flat_timing: result (\S+) (\S+) (\S+) (\S+) (\S+)$} [read [set file [open $log]]] \
-        -> setup_wns setup_tns hold_wns hold_tns violations]
+      set text [read [set file [open $log]]]
       close $file
+      set found [regexp -line {^flat_timing: result (\S+) (\S+) (\S+) (\S+) (\S+)$} $text \
+        -> setup_wns setup_tns hold_wns hold_tns violations]
+      set warnings 0
+      foreach spef [list $top_spef $peer_spef] {
+        incr warnings [llength [regexp -all -inline -line "^Warning \\d+: [string map {. \\.} $spef] line " $text]]
+      }
+      if {$warnings} {
+        puts "flat_timing: $mode at the $corner corner gave $warnings warnings on the parasitics, see $log"
+        set found 0
+      }
       if {!$found} {
         puts "flat_timing: $mode at the $corner corner gave no result, see $log"
         lappend failed "$mode $corner"
@@ -98,12 +122,12 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
   }
   lappend lines ""
-  lappend lines "Port budgets count from the mean clk_core arrival over every register of the flat design,\
-    partitions included, where the top's own sign-off counts the top's registers alone."
+  lappend lines "Port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off:\
+    the registers inside the partitions and the SRAM clock pins are left out of the mean."
   lappend lines "Each partition's bound on its clk_core to rx_clk crossings, one core period, is added to the top's\
     constraints, as the partition's own constraints set it."
-  lappend lines "OpenSTA drops the internal nodes of the partition's bused output nets (rpt_data, ring_out_data) under\
-    read_spef -path (warning 1652), so their wires inside each copy are timed incomplete."
+  lappend lines "Every driven net is annotated in full, from the top's SPEF and each copy's, and no SPEF line was\
+    left unread: the session stops otherwise."
   lappend lines "Violations are endpoints with setup or hold slack under $margin ps."
   if {[llength $failed]} {
     set verdict "FAIL, cannot time [join $failed {, }]"
@@ -172,35 +196,126 @@ if {[llength $missing]} {
   cannot_time "cells without Liberty: [join $missing {, }]"
 }
 
-# Read the parasitics of the top and of each partition copy
+# Read the parasitics of the top, then of each partition copy
+# A copy's SPEF adds its side of every boundary net to the network that the top's SPEF made for that
+# net, so the top's file is always read first. A node that the reader cannot place (warning 1652, for
+# example) leaves part of a net without its wires, so the calling session fails on any warning from it.
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == tte_peer" *] { get_full_name $cell }]]
 if {[llength $partitions] != 8} {
   cannot_time "[llength $partitions] instances of tte_peer, the plan has 8"
 }
-if {[catch {read_spef $top_spef} error] || !$error} {
-  cannot_time "$top_spef: $error"
-}
-foreach partition $partitions {
-  if {[catch {read_spef -path $partition $peer_spef} error] || !$error} {
-    cannot_time "$peer_spef for $partition: $error"
+proc read_parasitics {} {
+  global top_spef peer_spef partitions
+  if {[catch {read_spef $top_spef} error] || !$error} {
+    cannot_time "$top_spef: $error"
+  }
+  foreach partition $partitions {
+    if {[catch {read_spef -path $partition $peer_spef} error] || !$error} {
+      cannot_time "$peer_spef for $partition: $error"
+    }
   }
 }
+read_parasitics
 puts "flat_timing: read $top_spef, and $peer_spef for [llength $partitions] partitions"
 
+# Fail on a driven net without parasitics, wholly or in part
+# A driver with no load has no wire to extract (the tree's dummy loads, an unused test input), so
+# those are left out of the unannotated count.
+proc has_load {name} {
+  if {[catch {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set net NULL
+    } elseif {[$pin is_top_level_port]} {
+      set net [get_nets -quiet -of_objects [get_ports $name]]
+    } else {
+      set net [$pin net]
+    }
+  }] || $pin eq "NULL"} {
+    return 1
+  }
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs] > 0}]
+}
+proc check_annotation {step} {
+  global output_dir mode corner
+  set report [file join $output_dir flat_${mode}_${corner}_annotation.txt]
+  report_parasitic_annotation -report_unannotated > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $text \
+      -> listed names partial]} {
+    cannot_time "no driver count in $report"
+  }
+  set unannotated 0
+  set unloaded 0
+  foreach name [regexp -all -inline -line {^ \S+$} $names] {
+    if {[has_load [string trim $name]]} {
+      incr unannotated
+    } else {
+      incr unloaded
+    }
+  }
+  if {$unannotated + $unloaded != $listed} {
+    cannot_time "$listed unannotated drivers in $report, $unannotated and $unloaded read"
+  }
+  if {$unannotated || $partial} {
+    cannot_time "$step, $unannotated drivers without parasitics and $partial with part of their net, see $report"
+  }
+  puts "flat_timing: every driven net is annotated in full $step ($unloaded drivers without a load)"
+}
+check_annotation "after reading"
+
+# Count the top's own registers alone in the mean clock arrival, as the top's sign-off does
+# Sign-off reads each partition and SRAM as a macro, which the mean leaves out. In this session they
+# are cells and netlists, so the register list that the SDC's helper reads is narrowed while it is read.
+set memories {}
+foreach cell [get_lib_cells */*] {
+  if {[get_property $cell is_memory]} {
+    lappend memories [get_name $cell]
+  }
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set pins [::sta::all_registers_flat {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $pins
+  }
+  set top_pins {}
+  foreach pin $pins {
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    if {$owner ni $::partitions && [get_property [$pin instance] ref_name] ni $::memories} {
+      lappend top_pins $pin
+    }
+  }
+  return $top_pins
+}
+
 # Read the mode's constraints with the tree built, so that port budgets follow the mean arrival
-# The SDC's set_load comes after the parasitics, so the top's SPEF is read again to time the port nets with it.
+# The SDC's set_load comes after the parasitics, so every SPEF is read again in the same order to time
+# the port nets with it.
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-if {[catch {read_sdc $sdc} error]} {
+set failure [catch {read_sdc $sdc} error]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$failure} {
   cannot_time "$sdc: $error"
 }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-if {[catch {read_spef $top_spef} error] || !$error} {
-  cannot_time "$top_spef: $error"
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "flat_timing: [lindex [split $key ,] 0] budgets count from [get_full_name $pin], the register nearest the top's mean"
 }
+read_parasitics
+check_annotation "after the constraints"
 puts "flat_timing: read $sdc, $clocks clocks"
 
 # Add the partitions' bounds on their clk_core to rx_clk crossings, which the top's constraints leave out

@@ -17,6 +17,21 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Stop on an instance named like a port bit
+# The SPEF names a wire node NET:N, and a reader that finds an instance called NET takes the node for
+# one of its pins (OpenSTA warning 1652), so the level above would time that net without its wires.
+set clashes {}
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[[ord::get_db_block] findInst [$term getName]] ne "NULL"} {
+    lappend clashes [$term getName]
+  }
+}
+if {[llength $clashes]} {
+  puts "final: [llength $clashes] instances are named like ports, such as [lindex $clashes 0]"
+  exit 1
+}
+puts "final: no instance is named like a port"
+
 # Write the netlists, the DEF for streaming and the database
 # They are written ahead of extraction, which drops the router's patches.
 write_verilog $::env(RESULT_NETLIST)
