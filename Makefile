@@ -60,10 +60,15 @@ include flow/tte_peer.mk
 CI_OUT := build/signoff
 CI_CORES := 7
 
-.PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top
+.PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 
-ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top
+ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 	@echo "ci: every step passed"
+
+# The top placed against an early abstract of the placed partition, with its floorplan check
+# The top's stages run in a folder of their own, so that the routed top in build/tte_top stays as it is.
+ci-top-placed: $(PEER)/3_2_scan_stitch.odb
+	$(MAKE) TOP=build/ci_top ABSTRACT_SOURCE=$(PEER)/3_2_scan_stitch.odb ABSTRACT_SPEF= ci-top-floorplan
 
 ci-function-peer:
 	$(SIGNOFF) run signoff/tte_peer.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci.tte_peer

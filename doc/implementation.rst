@@ -74,57 +74,78 @@ Clock trunk
      - beside the ``clk_core`` port
    * - spine
      - BUFx16f
-     - in the gap east of the partitions, at the middle of the stack
+     - in the collector channel, at the middle of the stack
    * - halves
      - BUFx12f, one north and one south
-     - on the spine, each at the middle of its four partitions
+     - in the channel, each at the middle of its four partitions
    * - partition gates
      - ICGx5, with its enable register beside it
-     - beside each partition's ``clk_core`` pin
+     - in the channel at the height of each partition's ``clk_core`` pin
    * - corr, servo and msg gates
      - ICGx5, on a root of their own at the port
      - at the middle of the region's registers
+   * - port registers
+     - BUFx12f, a root of their own at the port, and one after the ``msg`` gate
+     - beside the port, and beside the gate
    * - always-on root
      - BUFx12f
      - beside the port
+   * - SRAM clock pins
+     - BUFx12, one for each SRAM
+     - beside the pin, fed from the input net of the nearest leaf of its region
 
-The tree builder then grows a tree under the always-on root, under each of the
-three top regions' gates and on ``ring_clk``. It never builds below a trunk
-buffer, since it skips a net that one of its own buffer types drives, so the
-trunk takes BUFx16f and BUFx12f, which its list leaves out. The SRAMs' clock
-pins are held off the trees while they are built and then joined to the
-nearest leaf of their region's tree, because the tree builder would give them
-a macro tree of their own clocked far from the registers.
+The tree builder then grows a tree under the always-on root, under each port
+register root, under each of the three top regions' gates and on ``ring_clk``.
+It never builds below a trunk buffer, since it skips a net that one of its own
+buffer types drives, so the trunk takes BUFx16f and BUFx12f, which its list
+leaves out. The SRAMs' clock pins are held off the trees while they are built,
+because the tree builder would give them a macro tree of their own clocked far
+from the registers.
 
-The corr, servo and msg gates do not hang on the spine as the plan draws it.
-Their registers lie east of the correlation columns, and from the spine they
-would need a long run back east. On their own root at the port they arrive
-early enough to be padded to the target.
+A port register captures a ``tod_*``, ``corr_out_*`` or ``msg_*`` port, or
+launches one, through at most buffers and inverters. Sign-off counts every
+port budget from the mean clock arrival at these registers and holds each of
+them within 47 ps of that mean, so they hang on trees of their own, the
+always-on ones on one root and those behind the ``msg`` gate on another.
+
+The corr, servo and msg gates do not hang on the spine as the plan first drew
+it. Their registers lie in the collector channel and under the timestamp
+buffers, close to the port, and from the spine, which must wait for the
+partitions' long runs, they would arrive too late to be padded back. On their
+own root at the port their gates' clocks arrive at about 100 ps (run t07, tree
+stage), and their trees and pads bring their sinks to the same mean as the
+partitions'.
 
 Each branch then gets pads, a chain of BUFx4 at its start, until its mean
 insertion at the slow corner reaches the target: the partitions' pins aim at
-545 ps less the partition's own insertion, and the top's regions aim at the
-partitions' sinks, within 20 ps of 545 ps, so that the port registers keep
-their window. The stage measures the insertion on estimated wires and reports
-each group in ``reports/4_cts_latency.txt``.
+545 ps less the partition's own insertion, the port registers at 545 ps, and
+the top's other regions at the partitions' sinks, within 20 ps of 545 ps. The
+stage measures the insertion on estimated wires and reports each group in
+``reports/4_cts_latency.txt``.
 
 Routing and hand-off
 --------------------
 
 The partition routes signals on M2 to M6 and the top on M2 to M7. Global
 routing keeps half of M2's tracks, a third of M3's and a quarter of the upper
-layers' for the detailed router, and repairs slew, setup and hold on the
-routed estimate at both corners. Diodes are added where a wire breaks the
+layers' for the detailed router, and repairs on the routed estimate at the
+three corners: slew at every one, setup at the slow one and hold at every one.
+At the top its margins cover the estimate's error against extraction (slew
+25%, setup 5 ps, hold 12 ps). Diodes are added where a wire breaks the
 antenna rule, and the detailed router runs again until no net is over it.
 After routing, the rows are filled with filler cells only, since decap cells
 added after routing can break spacing to the routed wires.
 
-At the top, the stage ``eco.tcl`` follows the detailed route. It takes every
-signal wire off, routes globally again, repairs slew with a 25% margin, setup
-with 5 ps and hold with 12 ps, puts each gate's enable back on its register's
-own net where slew repair had buffered it, and routes in detail. The
-incremental router could not place the thousands of nets that the repair
-touches among the old wires, so every signal is routed afresh.
+At the top, the stage ``eco.tcl`` follows the detailed route. It extracts the
+routed wires, reads them at each corner and writes, beside the global route's
+figures, the same figures on the extracted wires
+(``reports/5_3_estimate.txt``). It then repairs slew, setup and hold on the
+extracted wires with small margins (10%, 3 ps and 4 ps), puts each gate's
+enable back on its register's own net where slew repair had buffered it,
+legalizes only the new and resized cells, takes the wires off every net whose
+pins or cells changed, and routes those nets again, globally and in detail.
+``reports/5_3_eco.txt`` gives the figures before and after, the cells changed
+and the nets routed again.
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

@@ -54,18 +54,22 @@ TOP_KIT_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SITE=$(SITE) TRACKS
 
 # Clock trunk and trees
 # The trunk takes BUFx16f and BUFx12f, which the tree builder does not use, since it skips a net that one of its own
-# buffers drives. Pads that set each branch's insertion are BUFx4.
+# buffers drives. Pads that set each branch's insertion are BUFx4. The branches are balanced on an M7 estimate
+# of the clock wires, which read the extracted insertion 3 to 22 ps early on the first routed top, so each aims
+# 15 ps before the target.
 TOP_LIBS_SLOW := $(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_SLOW_LIB)
 TOP_LIBS_TYPICAL := $(TYPICAL_LIBS_RVT) $(TYPICAL_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_TYPICAL_LIB)
 TOP_LIBS_FAST := $(FAST_LIBS_RVT) $(FAST_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_FAST_LIB)
 TOP_CTS_ENV := SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)" \
   ROOT_BUFFER=BUFx16f_ASAP7_75t_R TRUNK_BUFFER=BUFx12f_ASAP7_75t_R GATE_CELL=ICGx5_ASAP7_75t_R PAD_BUFFER=BUFx4_ASAP7_75t_R SRAM_CLOCK_BUFFER=BUFx12_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
   CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 \
-  SRAM_HALO_UM=1.08 TARGET_INSERTION_PS=545 TARGET_WINDOW_PS=20 HOLD_MARGIN_PS=5 PEER_CLOCK_REPORT=$(PEER)/reports/6_final_clock.txt
+  SRAM_HALO_UM=1.08 TARGET_INSERTION_PS=545 TARGET_WINDOW_PS=20 HOLD_MARGIN_PS=5 PEER_CLOCK_REPORT=$(PEER)/reports/6_final_clock.txt \
+  CLOCK_ESTIMATE_LAYER=M7 ESTIMATE_OFFSET_PS=15
 # Repair at global route covers the estimate's error against extraction: slew to a 25% margin, setup
 # to 5 ps and hold to 12 ps, since the first routed top lost up to 22 ps of hold and 34 pins of slew
-# from that estimate to sign-off
-TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25" MAX_UTILIZATION=80 \
+# from that estimate to sign-off. The resizer counts the partitions and SRAMs, 83% of the core, into its
+# utilization, so its limit is lifted and the rows alone bound the cells.
+TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25" MAX_UTILIZATION=100 \
   SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

@@ -179,6 +179,26 @@ top figure is an estimate.
      - 0
      - 61,443
      - die 359.0 x 364.5 um, rows 28.3% used
+   * - t07
+     - tte_top, floorplan at the outline (channel 14.7 um)
+     - global route, stopped in hold repair (RSZ-0025)
+     - -63.2 (-110.0 before repair; -28.3 at the tree stage)
+     - -4,472
+     - +4.7 at the tree stage
+     - 0 (after 34 extra passes)
+     - not run
+     - 60,504
+     - die 315.4 x 349.4 um, rows 52.2% at the floorplan
+   * - t08
+     - tte_top, floorplan with the rx column left out (channel 17.7 um)
+     - clock tree
+     - +0.3 (-122.4 before repair)
+     - 0
+     - +4.8
+     - not run
+     - not run
+     - 59,154
+     - die 318.4 x 349.4 um, rows 52.1% at the floorplan
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -187,5 +207,6 @@ tree. In t03 the one failing endpoint is the functional-mode budget of
 The records of runs p01 (first placement of the partition), p04
 (delay-driven logic mapping), t01 (first placement of the top), p06 and p07
 (the partition's first routes and sign-off), t04 (the top's clock trunk) and
-t05 and t06 (the top's first route, the repair stage and sign-off) explain the runs that changed the
-design or the flow.
+t05 and t06 (the top's first route, the repair stage and sign-off) and t07 to
+t09 (the top at its outline) explain the runs that changed the design or the
+flow.

@@ -31,8 +31,14 @@ set input_transition [expr {[info exists ::env(INPUT_TRANSITION_PS)] ? $::env(IN
 set_input_transition $input_transition [all_inputs]
 puts "abstract: inputs switch in $input_transition ps"
 
-# Time the routed wires from their extraction
-read_spef $::env(ABSTRACT_SPEF)
+# Time the routed wires from their extraction, or a placed partition's wires from their estimate
+# The estimate serves only the early views that continuous integration places the top against.
+if {$::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+  puts "abstract: wires estimated from placement"
+}
 report_checks -path_delay max -format end -group_path_count 3
 
 # Write this corner's timing view

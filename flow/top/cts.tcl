@@ -20,6 +20,11 @@ source $::env(FLOW_DIR)/scripts/constraints.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Estimate clock wires as M7
+# On the first routed top, M7's figures read the extracted insertion 3 to 22 ps early at every kind of
+# sink, where M5's read 12 to 64 ps late and unevenly, so the trunk and the trees are balanced on M7.
+set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
@@ -93,6 +98,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $gates] != 11} {
   error "cts: found [llength $gates] regional gates, not 11"
+}
+foreach gate $gates {
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
 }
 set core_net [$block findNet clk_core]
 set always_on [lmap iterm [loads_of $core_net] {
@@ -175,7 +183,8 @@ set port_y [microns [$port_box yCenter]]
 set partition_gate_pins [lmap peer {0 1 2 3 4 5 6 7} {string cat [[dict get $regions peer_$peer gate] getName] /CLK}]
 
 # Insert a buffer on a net, in front of some of its loads or all, and return the net that it drives
-# insert_buffer appends a number to the names that it is given, so the net's name is read back.
+# insert_buffer appends a number to the names that it is given, so the net's name is read back. The new
+# net is marked as a clock net, or the wire estimate and the router would treat it as a signal.
 proc add_buffer {cell name net location {loads {}}} {
   if {[llength $loads]} {
     set made [insert_buffer -net $net -load_pins $loads -buffer_cell $cell -location $location \
@@ -188,6 +197,8 @@ proc add_buffer {cell name net location {loads {}}} {
     error "cts: insert_buffer made no $name on $net"
   }
   set output [[$inst findITerm Y] getNet]
+  $output setSigType CLOCK
+  [$::block findNet $net] setSigType CLOCK
   return [$output getName]
 }
 
@@ -278,7 +289,7 @@ set gated_port_nets [dict create]
 dict for {region names} $gated_ports {
   set gate [dict get $regions $region gate]
   lassign [$gate getLocation] x y
-  dict set gated_port_nets $region [add_buffer $trunk_buffer u_clk_${region}_ports [[$gate findITerm GCLK] getNet] \
+  dict set gated_port_nets $region [add_buffer $trunk_buffer u_clk_${region}_ports [[[$gate findITerm GCLK] getNet] getName] \
     [list [microns $x] [microns $y]] [clock_pins $names]]
   lappend tree_nets [dict get $gated_port_nets $region]
 }
@@ -424,8 +435,9 @@ dict set groups partitions [lmap peer {0 1 2 3 4 5 6 7} {string cat u_peer_$peer
 # still come later, the top's regions aim at the partitions' sinks, within 20 ps of the target, so that
 # skew stays low while the port registers keep their window.
 # Pads go where the branch begins: on the trunk for the partitions, after the gate for a top region,
-# and after the always-on root. Each round measures the delay that a pad gave and corrects the count.
-set target $::env(TARGET_INSERTION_PS)
+# and after the always-on and port roots. Each round measures the delay that a pad gave and corrects
+# the count, to the nearest whole pad.
+set target [expr {$::env(TARGET_INSERTION_PS) - $::env(ESTIMATE_OFFSET_PS)}]
 foreach gate $gates {
   puts [format "cts: %s clock at %.1f ps" [$gate getName] [lindex [arrivals [list [$gate getName]/CLK]] 0]]
 }
@@ -440,7 +452,7 @@ set pad_count 0
 foreach group [list partitions corr servo msg always_on ports {*}[lmap region [dict keys $gated_port_nets] {string cat $region _ports}]] {
   set aim [expr {$group eq "partitions" ? $target - [lindex $partition_insertion 1] : $target}]
   if {[string match *ports $group]} {
-    set aim $::env(TARGET_INSERTION_PS)
+    set aim [expr {$::env(TARGET_INSERTION_PS) - $::env(ESTIMATE_OFFSET_PS)}]
   }
   if {$group eq "corr"} {
     set partition_sinks [expr {[mean [arrivals [dict get $groups partitions]]] + [lindex $partition_insertion 1]}]
@@ -450,23 +462,31 @@ foreach group [list partitions corr servo msg always_on ports {*}[lmap region [d
   }
   set step 33.0
   set net [dict get $branch_nets $group]
-  for {set round 0} {$round < 4} {incr round} {
-    set before [mean [arrivals [dict get $groups $group]]]
-    set count [expr {int(floor(($aim - $before) / $step + 0.5))}]
-    if {$count <= 0} {
-      puts [format "cts: %s mean %.1f ps, aim %.1f, no pad" $group $before $aim]
-      break
-    }
+  set mean_now [mean [arrivals [dict get $groups $group]]]
+  set added 0
+  while {$aim - $mean_now > $step / 2.0} {
     lassign [[driver_of [$block findNet $net]] getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      incr pad_count
-      add_buffer $pad_buffer u_clk_pad_$pad_count $net [list [microns $x] [microns $y]]
-    }
+    incr pad_count
+    set pad_net [add_buffer $pad_buffer u_clk_pad_$pad_count $net [list [microns $x] [microns $y]]]
     estimate_parasitics -placement
     set after [mean [arrivals [dict get $groups $group]]]
-    set step [expr {max(5.0, ($after - $before) / $count)}]
-    puts [format "cts: %s pads +%d, mean %.1f -> %.1f ps, aim %.1f" $group $count $before $after $aim]
+
+    # Take the pad out again if it leaves the mean further from the aim than it was
+    if {abs($after - $aim) > abs($mean_now - $aim)} {
+      set pad [[driver_of [$block findNet $pad_net]] getName]
+      if {![string match u_clk_pad_* $pad]} {
+        error "cts: the pad on $net is $pad, not a pad"
+      }
+      remove_buffers [list $pad]
+      estimate_parasitics -placement
+      puts [format "cts: %s pad taken out again, it would have left the mean %.1f ps past the aim" $group [expr {$after - $aim}]]
+      break
+    }
+    set step [expr {max(5.0, $after - $mean_now)}]
+    set mean_now $after
+    incr added
   }
+  puts [format "cts: %s pads +%d, mean %.1f ps, aim %.1f" $group $added $mean_now $aim]
 }
 detailed_placement
 estimate_parasitics -placement
