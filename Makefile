@@ -67,8 +67,20 @@ ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-p
 
 # The top placed against an early abstract of the placed partition, with its floorplan check
 # The top's stages run in a folder of their own, so that the routed top in build/tte_top stays as it is.
+# Its placement is for wire length only, since timing needs the routed partition's views.
+CI_TOP := build/ci_top
+
 ci-top-placed: $(PEER)/3_2_scan_stitch.odb
-	$(MAKE) TOP=build/ci_top ABSTRACT_SOURCE=$(PEER)/3_2_scan_stitch.odb ABSTRACT_SPEF= ci-top-floorplan
+	$(MAKE) TOP=$(CI_TOP) ABSTRACT_SOURCE=$(PEER)/3_2_scan_stitch.odb ABSTRACT_SPEF= $(CI_TOP)/2_3_pdn.odb
+	env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) LIBS= PLACE_DENSITY=0.60 GLOBAL=1 INPUT_DB=$(CI_TOP)/2_3_pdn.odb \
+	  OUTPUT_DB=$(CI_TOP)/3_1_place_global.odb $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scripts/ci_place.tcl \
+	  > $(CI_TOP)/logs/3_1_place_ci.log 2>&1 || { tail -20 $(CI_TOP)/logs/3_1_place_ci.log; exit 1; }
+	$(MAKE) TOP=$(CI_TOP) ABSTRACT_SOURCE=$(PEER)/3_2_scan_stitch.odb ABSTRACT_SPEF= -o $(CI_TOP)/3_1_place_global.odb \
+	  $(CI_TOP)/3_2_scan_stitch.odb
+	env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) LIBS= GLOBAL=0 INPUT_DB=$(CI_TOP)/3_2_scan_stitch.odb \
+	  OUTPUT_DB=$(CI_TOP)/3_place.odb $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scripts/ci_place.tcl \
+	  > $(CI_TOP)/logs/3_place_ci.log 2>&1 || { tail -20 $(CI_TOP)/logs/3_place_ci.log; exit 1; }
+	$(MAKE) TOP=$(CI_TOP) ABSTRACT_SOURCE=$(PEER)/3_2_scan_stitch.odb ABSTRACT_SPEF= -o $(CI_TOP)/3_place.odb ci-top-floorplan
 
 ci-function-peer:
 	$(SIGNOFF) run signoff/tte_peer.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci.tte_peer
