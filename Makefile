@@ -120,8 +120,8 @@ ci-early-top: $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/tte_top.toml --early $< --out $(CI_OUT)/ci.tte_top.early
 
 # Own checks that the sign-off command does not make
-.PHONY: checks check-xcheck check-gates check-slvt check-scan
-checks: check-xcheck check-gates check-slvt check-scan check-clock check-flat check-utilization
+.PHONY: checks check-xcheck check-gates check-slvt check-scan check-bumps
+checks: check-xcheck check-gates check-slvt check-scan check-clock check-flat check-utilization check-bumps
 
 check-xcheck:
 	@mkdir -p build/checks
@@ -129,6 +129,16 @@ check-xcheck:
 	@if scripts/reset_xcheck.sh --never-reset core_rst_n tte_peer > build/checks/xcheck_fault.log 2>&1; then \
 	  echo "checks: the reset check passed with core_rst_n never asserted"; exit 1; \
 	else echo "checks: the reset check failed with core_rst_n never asserted, as it must"; fi
+
+# Sign-off's feed points against the package's bumps over the top's grid, and a moved point that must fail
+check-bumps: $(TOP)/2_3_pdn.odb
+	@mkdir -p build/checks
+	$(OPENROAD) -python -no_splash -exit scripts/bump_sources.py --check $< signoff/tte_top.toml
+	@sed '0,/sources.VDD = \[\["M9", \([0-9.]*\)/s//sources.VDD = [["M9", 1\1/' signoff/tte_top.toml > build/checks/moved_bump.toml
+	@if $(OPENROAD) -python -no_splash -exit scripts/bump_sources.py --check $< build/checks/moved_bump.toml \
+	    > build/checks/moved_bump.log 2>&1; then \
+	  echo "checks: the bump check passed a moved feed point"; exit 1; \
+	else echo "checks: the bump check failed on a moved feed point, as it must"; fi
 
 check-gates: $(TOP)/6_final.odb $(PEER)/6_final.odb
 	$(OPENROAD) -python -no_splash -exit scripts/gate_coverage.py $^
