@@ -62,7 +62,7 @@ CI_CORES := 7
 
 .PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 
-ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
+ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead
 	@echo "ci: every step passed"
 
 # The top placed against an early abstract of the placed partition, with its floorplan check
@@ -121,7 +121,8 @@ ci-early-top: $(TOP)/1_synth.v
 
 # Own checks that the sign-off command does not make
 .PHONY: checks check-xcheck check-gates check-slvt check-scan check-bumps
-checks: check-xcheck check-gates check-slvt check-scan check-clock check-flat check-utilization check-bumps
+checks: check-xcheck check-gates check-slvt check-scan check-clock check-flat check-utilization check-bumps \
+  check-mutant-proofs
 
 check-xcheck:
 	@mkdir -p build/checks
@@ -161,6 +162,40 @@ check-scan: $(PEER)/6_final.v $(TOP)/6_final.v
 	  fi; \
 	  echo "checks: the scan flush failed on the $$fault fault, as it must"; \
 	done
+
+# Formal proofs of the mutants that no bench can see, and bad mutations that each must refute
+MUTANT_PROOFS := formal/mutants/peak_issue_valid.toml formal/mutants/report_abort_bit41.toml \
+  tests/cases/peer/peak_element_start.toml tests/cases/top/report_abort_flag.toml \
+  tests/cases/top/diff_summary_always.toml
+
+.PHONY: check-mutant-proofs check-gate-lead
+check-mutant-proofs:
+	@for proof in $(MUTANT_PROOFS); do $(PYTHON) formal/prove_mutant.py $$proof --out build/formal || exit 1; done
+
+# Each partition's gate open at least 32 core cycles before its window command, seen at the partition's pins
+GATE_LEAD := build/gate_lead
+GATE_LEAD_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-MULTITOP -Wno-UNOPTFLAT -Wno-ZERODLY
+
+check-gate-lead:
+	@mkdir -p $(GATE_LEAD)
+	$(GATE_LEAD_VERILATOR) --top-module gate_lead_short_tb --Mdir $(GATE_LEAD)/short -o short \
+	  tests/cases/top/gate_lead_short_tb.sv tests/cases/top/tte_top_gate_lead_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	  > $(GATE_LEAD)/short_build.log 2>&1
+	$(GATE_LEAD)/short/short | tee $(GATE_LEAD)/short.log
+	@grep -q '^BENCH PASS' $(GATE_LEAD)/short.log || { echo "checks: the gate lead check missed a short lead"; exit 1; }
+	$(GATE_LEAD_VERILATOR) -j 4 --top-module tte_top_gate_lead_tb --Mdir $(GATE_LEAD)/top -o top \
+	  $$($(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+	  tests/cases/top/tte_top_gate_lead_tb.sv > $(GATE_LEAD)/top_build.log 2>&1
+	@for run in workload exchange phase tod gating resets readout; do \
+	  $(GATE_LEAD)/top/top +test=$$run +period_ns=0.941 > $(GATE_LEAD)/$$run.log 2>&1; \
+	  echo "checks: gate lead, test=$$run: $$(grep '^GATE LEAD \(PASS\|FAIL\)' $(GATE_LEAD)/$$run.log | tail -1)"; \
+	  grep -q '^BENCH PASS' $(GATE_LEAD)/$$run.log && grep -q '^GATE LEAD PASS' $(GATE_LEAD)/$$run.log || exit 1; \
+	done
+	@$(GATE_LEAD)/top/top +test=gating +period_ns=0.941 +gate_lead_cycles=41 > $(GATE_LEAD)/gating_41.log 2>&1; \
+	if grep -q '^GATE LEAD PASS' $(GATE_LEAD)/gating_41.log; then \
+	  echo "checks: the gate lead check passed a lead of 40 cycles against 41"; exit 1; \
+	else echo "checks: the gate lead check failed a lead of 40 cycles against 41, as it must"; fi
 
 # Clock latency and skew by region, flat timing and utilization across both levels
 STA ?= sta
