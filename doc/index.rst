@@ -12,5 +12,6 @@ radio unit's baseband SoC, built in ASAP7 at 1.0625 GHz.
    datapath
    top_datapath
    implementation
+   integration
    checks
    design_review
