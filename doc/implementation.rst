@@ -137,15 +137,16 @@ After routing, the rows are filled with filler cells only, since decap cells
 added after routing can break spacing to the routed wires.
 
 At the top, the stage ``eco.tcl`` follows the detailed route. It extracts the
-routed wires, reads them at each corner and writes, beside the global route's
-figures, the same figures on the extracted wires
-(``reports/5_3_estimate.txt``). It then repairs slew, setup and hold on the
-extracted wires with small margins (10%, 3 ps and 4 ps), puts each gate's
-enable back on its register's own net where slew repair had buffered it,
-legalizes only the new and resized cells, takes the wires off every net whose
-pins or cells changed, and routes those nets again, globally and in detail.
-``reports/5_3_eco.txt`` gives the figures before and after, the cells changed
-and the nets routed again.
+routed wires, reads them at each corner and writes the global route's figures
+beside the extracted ones in ``reports/5_3_estimate.txt``. On run t09 the
+estimate came within 8 ps of extraction at every corner (setup -63.8 against
+-69.5 ps, hold at FF -32.6 against -26.9 ps, 21 against 18 slew pins). The
+stage makes no repair. A repair on the extracted wires touched 287 nets with
+137 cells, and the incremental router then lost the pin access of nets that
+it had not touched (``pin not visited``) and stopped on its connectivity
+check; a repair by threshold swaps alone, which keeps every footprint,
+stopped the timer. Both are open, and the misses that they would have
+repaired are listed.
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

@@ -73,7 +73,3 @@ TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.2
   SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"
-
-# ECO on the routed database: repair on extracted wires at every corner, with small margins for
-# the difference to sign-off's own extraction
-TOP_ECO_ENV := SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=4 SLEW_MARGIN_PCT=10

@@ -199,6 +199,16 @@ top figure is an estimate.
      - not run
      - 59,154
      - die 318.4 x 349.4 um, rows 52.1% at the floorplan
+   * - t09
+     - tte_top, trunk nets as clock nets, M7 clock estimate, one pad at a time
+     - GDS, extracted timing (no repair after routing)
+     - -69.5 (-63.8 on the global route estimate)
+     - -299 (global route)
+     - -26.9 at FF, -11.5 at TT, +18.4 at SS
+     - 0 (after 12 extra passes)
+     - 0
+     - 62,919
+     - die 318.4 x 349.4 um, rows 52.1% at the floorplan
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of

@@ -143,12 +143,12 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl FORCE
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call openroad_stage,detail_route.tcl,5_2_route,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) INPUT_DB=$(TOP)/5_1_grt.odb)
 
-# 5.3 ECO: slew, setup and hold repair on the extracted wires, and only the touched nets routed again
+# 5.3 extracted timing of the routed top beside the global route's estimate
 $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(TOP_SDC_FILES) flow/scripts/eco.tcl FORCE
-	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
+	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
-	$(call openroad_stage,eco.tcl,5_3_eco,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) \
+	$(call openroad_stage,eco.tcl,5_3_eco,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) \
 	  INPUT_DB=$(TOP)/5_2_route.odb)
 
 # 6 fill, extraction, netlists and DEF
