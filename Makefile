@@ -62,7 +62,7 @@ CI_CORES := 7
 
 .PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 
-ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead
+ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead check-reset-gating
 	@echo "ci: every step passed"
 
 # The top placed against an early abstract of the placed partition, with its floorplan check
@@ -122,7 +122,7 @@ ci-early-top: $(TOP)/1_synth.v
 # Own checks that the sign-off command does not make
 .PHONY: checks check-xcheck check-gates check-slvt check-scan check-bumps
 checks: check-xcheck check-gates check-slvt check-scan check-clock check-flat check-utilization check-bumps \
-  check-mutant-proofs
+  check-mutant-proofs check-reset-gating
 
 check-xcheck:
 	@mkdir -p build/checks
@@ -196,6 +196,25 @@ check-gate-lead:
 	if grep -q '^GATE LEAD PASS' $(GATE_LEAD)/gating_41.log; then \
 	  echo "checks: the gate lead check passed a lead of 40 cycles against 41"; exit 1; \
 	else echo "checks: the gate lead check failed a lead of 40 cycles against 41, as it must"; fi
+
+# The partition's report and busy gating releases no edge with core_rst_n, which the top's SDC relies on
+# The partition bench checks it; a copy of the RTL whose rpt_valid pulses after the release must fail it.
+RESET_GATING := build/reset_gating
+PEER_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tte_peer.json"))["files"]))')
+
+.PHONY: check-reset-gating
+check-reset-gating:
+	@mkdir -p $(RESET_GATING)
+	$(PYTHON) tests/cases/peer/reset_release_pulse.py rtl/peer/tte_peer.sv $(RESET_GATING)/tte_peer.sv
+	$(GATE_LEAD_VERILATOR) -j 4 --top-module tte_peer_tb --Mdir $(RESET_GATING)/fault -o fault \
+	  $(filter-out rtl/peer/tte_peer.sv,$(PEER_RTL)) $(RESET_GATING)/tte_peer.sv \
+	  tb/models/ICGx1_ASAP7_75t_R.sv tb/tte_peer_tb.sv > $(RESET_GATING)/fault_build.log 2>&1
+	@$(RESET_GATING)/fault/fault +test=resets > $(RESET_GATING)/fault.log 2>&1; \
+	if grep -q '^BENCH PASS' $(RESET_GATING)/fault.log; then \
+	  echo "checks: the partition bench passed an rpt_valid pulse after the core reset's release"; exit 1; \
+	elif ! grep -q 'within two cycles after core_rst_n rose' $(RESET_GATING)/fault.log; then \
+	  echo "checks: the partition bench failed the release pulse, but not on the release check"; exit 1; \
+	else echo "checks: the partition bench failed an rpt_valid pulse after the core reset's release, as it must"; fi
 
 # Clock latency and skew by region, flat timing and utilization across both levels
 STA ?= sta

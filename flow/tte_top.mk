@@ -42,7 +42,7 @@ TOP_SCAN_ENV := FLOP_CELL=$(FLOP_CELL) SCAN_FLOP_CELL=$(SCAN_FLOP_CELL) \
 
 # Placement: the top routes signals up to M7
 TOP_CLOCK_LAYERS := M4-M7
-TOP_PLACE_ENV := PLACE_DENSITY=0.60 SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+TOP_PLACE_ENV := PLACE_DENSITY=0.60 SRAM_HALO_UM=1.08 SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   DONT_USE="$(DONT_USE)" SDC_FILES="$(TOP_SDC)" RC_TCL=$(RC_TCL) \
   TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" PORT_BUFFER=$(PORT_DRIVER) HELD_PORTS="test_mode scan_en"
 
@@ -61,15 +61,24 @@ TOP_LIBS_SLOW := $(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_SLOW_
 TOP_LIBS_TYPICAL := $(TYPICAL_LIBS_RVT) $(TYPICAL_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_TYPICAL_LIB)
 TOP_LIBS_FAST := $(FAST_LIBS_RVT) $(FAST_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_FAST_LIB)
 TOP_CTS_ENV := SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)" \
-  ROOT_BUFFER=BUFx16f_ASAP7_75t_R TRUNK_BUFFER=BUFx12f_ASAP7_75t_R GATE_CELL=ICGx5_ASAP7_75t_R PAD_BUFFER=BUFx4_ASAP7_75t_R SRAM_CLOCK_BUFFER=BUFx12_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R \
+  ROOT_BUFFER=BUFx16f_ASAP7_75t_R TRUNK_BUFFER=BUFx12f_ASAP7_75t_R GATE_CELL=ICGx5_ASAP7_75t_R PAD_BUFFER=BUFx4_ASAP7_75t_R SRAM_CLOCK_BUFFER=BUFx12_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R REPEATER_BUFFER=BUFx6f_ASAP7_75t_R \
   CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 \
   SRAM_HALO_UM=1.08 TARGET_INSERTION_PS=545 TARGET_WINDOW_PS=20 HOLD_MARGIN_PS=5 PEER_CLOCK_REPORT=$(PEER)/reports/6_final_clock.txt \
-  CLOCK_ESTIMATE_LAYER=M7 ESTIMATE_OFFSET_PS=15
+  CLOCK_ESTIMATE_LAYER=M7 ESTIMATE_OFFSET_PS=15 CLOCK_BRANCHES=$(TOP)/4_cts_branches.tcl
 # Repair at global route covers the estimate's error against extraction: slew to a 25% margin, setup
 # to 5 ps and hold to 12 ps, since the first routed top lost up to 22 ps of hold and 34 pins of slew
 # from that estimate to sign-off. The resizer counts the partitions and SRAMs, 83% of the core, into its
-# utilization, so its limit is lifted and the rows alone bound the cells.
+# utilization, so its limit is lifted and the rows alone bound the cells. Before that stage the clock
+# branches are balanced again on a global route (flow/top/balance.tcl), by how much later the global
+# route reads each branch than extraction did on run t09.
 TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25" MAX_UTILIZATION=100 \
-  SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12
+  SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12 \
+  BALANCE_BIAS_PS="partitions 0 corr 17 servo 33 msg 23 always_on 23 ports 12 msg_ports 21"
+# Repair after routing, on the extracted wires: the cells that it adds or resizes and the nets of their
+# neighbours within half a micron are routed again. It is off: on run t09 it added or changed 110 cells
+# and rerouted 2,383 nets, and the router stopped after 46 minutes on a pin of an untouched cell with no
+# access point (DRT-1231, u_diff.t4_sum[58]/D).
+TOP_ECO_ENV := ECO_REPAIR=0 OPENROAD_EXE=$(OPENROAD) ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=0 ECO_HOLD_MARGIN_PS=3 \
+  ECO_NEIGHBOUR_UM=0.5
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

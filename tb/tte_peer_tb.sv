@@ -579,6 +579,16 @@ module tte_peer_tb;
   bit          busy_tracking = 1'b0;
   longint      busy_start_cycle = 0;
 
+  // Count core cycles since core_rst_n was last seen low
+  int unsigned cycles_since_reset = 0;
+  always @(posedge clk_core) begin
+    if (core_rst_n !== 1'b1) begin
+      cycles_since_reset <= 0;
+    end else if (cycles_since_reset < 1000) begin
+      cycles_since_reset <= cycles_since_reset + 1;
+    end
+  end
+
   always @(posedge clk_core) begin
     if (report_checks_enabled) begin
       if (core_rst_n !== 1'b1 && rpt_valid !== 1'b0) begin
@@ -586,6 +596,10 @@ module tte_peer_tb;
       end
       if (core_rst_n !== 1'b1 && win_busy !== 1'b0) begin
         fail("win_busy high while core_rst_n is low");
+      end
+      // The top leaves the raw reset through this gating untimed, so no edge may follow its release
+      if (core_rst_n === 1'b1 && cycles_since_reset < 2 && (rpt_valid !== 1'b0 || win_busy !== 1'b0)) begin
+        fail("rpt_valid or win_busy high within two cycles after core_rst_n rose");
       end
       if (held_valid && core_rst_n) begin
         if (rpt_valid !== 1'b1) begin

@@ -23,10 +23,18 @@ foreach sdc $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires and read them at every corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed wires in a session of their own and read them at every corner
+# Extraction in this session would drop the router's patches from the database that it writes.
+proc extract {db spef} {
+  file delete -force $spef
+  exec env INPUT_DB=$db RESULT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(THREADS) \
+    -exit $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "eco: extraction wrote no $spef"
+  }
+}
 set spef $::env(REPORT_DIR)/../5_3_eco_input.spef
-write_spef $spef
+extract $::env(INPUT_DB) $spef
 foreach corner {slow typical fast} {
   read_spef -corner $corner $spef
 }
@@ -64,22 +72,186 @@ foreach {key name} {setup wns_ps hold_slow hold_wns_slow_ps hold_typical hold_wn
 close $compare
 puts "eco: [join [split [string trim [exec cat $::env(REPORT_DIR)/5_3_estimate.txt]] \n] {; }]"
 
-# Report the extracted figures; no repair is made on the routed database
-# Repair that adds or resizes cells needs the touched nets routed again, and on this database the router
-# then lost the pin access of nets that were not touched (287 nets touched by 137 cells, run t09). A
-# threshold-swap repair, which keeps every footprint, stopped the timer. Slew, setup and hold are left
-# to the stages before routing, and the misses that remain are listed.
+# Repair what extraction shows, on the routed database
+# Only the cells that the repair adds or resizes move, and only the nets that they touch, with the
+# nets of the cells that abut them, lose their wires: a new cell beside another takes part of that
+# cell's pin access, and on run t09, where the neighbours kept their wires, the router stopped on
+# their pins ("pin not visited") after a repair of 287 nets.
 set report $::env(REPORT_DIR)/5_3_eco.txt
+if {![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR)} {
+  write_db $::env(OUTPUT_DB)
+  set summary [open $report w]
+  foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
+    puts $summary [format "%s %.1f" $key [dict get $extracted $key]]
+  }
+  puts $summary "cells_changed 0"
+  puts $summary "nets_rerouted 0"
+  close $summary
+  foreach line [split [string trim [exec cat $report]] "\n"] {
+    puts "eco: $line"
+  }
+  file delete $spef
+  exit
+}
+
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Record every net's pins and every cell's master, place and orientation
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return [list $cells $nets]
+}
+lassign [snapshot $block] cells_before nets_before
+
+# Repair slew and hold at every corner and setup at the slow one, on the extracted wires
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+set repaired [figures]
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that were added, resized or moved, the nets that they touch and their neighbours' nets
+lassign [snapshot $block] cells_after nets_after
+set changed_cells {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+    lappend changed_cells $name
+  }
+}
+set touched [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set neighbours [dict create]
+foreach name $changed_cells {
+  set box [[$block findInst $name] getBBox]
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  dict set neighbours $name [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+
+# Index the cells by a 5 um grid, then take the nets of every cell that a changed cell's reach meets
+set cell_grid [dict create]
+set grid [expr {5 * $dbu}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend cell_grid "[expr {[$box xMin] / $grid}],[expr {[$box yMin] / $grid}]" $inst
+}
+set neighbour_cells 0
+dict for {name area} $neighbours {
+  lassign $area x0 y0 x1 y1
+  for {set gx [expr {$x0 / $grid - 1}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid - 1}]} {$gy <= $y1 / $grid} {incr gy} {
+      if {![dict exists $cell_grid "$gx,$gy"]} {
+        continue
+      }
+      foreach inst [dict get $cell_grid "$gx,$gy"] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        incr neighbour_cells
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched [[$iterm getNet] getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+
+# Take the wires off the touched nets and route them again
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: [llength $changed_cells] cells added or changed, $rerouted nets rerouted, $neighbour_cells cells in reach"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
+detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set markers 0
+set drc [open $::env(REPORT_DIR)/5_3_eco_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $drc
+if {$markers} {
+  puts "eco: $markers router violations left"
+  exit 1
+}
+
+# Write the repaired database, then read its extracted wires at every corner
+write_db $::env(OUTPUT_DB)
+extract $::env(OUTPUT_DB) $spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $spef
+}
+set final [figures]
 set summary [open $report w]
 foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
-  puts $summary [format "%s %.1f" $key [dict get $extracted $key]]
+  puts $summary [format "%s_before %.1f" $key [dict get $extracted $key]]
+  puts $summary [format "%s_repaired_estimate %.1f" $key [dict get $repaired $key]]
+  puts $summary [format "%s_after %.1f" $key [dict get $final $key]]
 }
-puts $summary "cells_changed 0"
-puts $summary "nets_rerouted 0"
+puts $summary "cells_changed [llength $changed_cells]"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "router_violations $markers"
 close $summary
 foreach line [split [string trim [exec cat $report]] "\n"] {
   puts "eco: $line"
 }
 file delete $spef
-
-write_db $::env(OUTPUT_DB)

@@ -93,13 +93,22 @@ set resets [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
-# Leave the raw ring reset through each partition's ring valid gating untimed
-# The gating only forces ring_out_valid low while ring_rst_n is low. As it asserts, the next node's
-# input register is held in reset by the same reset through its synchronizer, and as it is released
-# the gated register stays low for three more ring cycles, so no edge passes this way. The last
-# partition's gating drives the ring_out_valid port, which also cannot meet both the ring budget and
-# the one-period bound as a path from port to port.
-set_false_path -from [get_ports ring_rst_n] -through [get_pins u_peer_*/ring_out_valid]
+# Leave the raw ring reset through each node's ring valid gating untimed
+# The top's own node and each partition's node gate their outgoing valid with the raw ring reset, and
+# the top's node drives u_peer_0's ring_in_valid. The gating only forces the valid low while
+# ring_rst_n is low. As it asserts, the next node's input register is held in reset by the same reset
+# through its synchronizer, and as it is released the gated register stays low for three more ring
+# cycles, so no edge passes this way. The last partition's gating drives the ring_out_valid port,
+# which also cannot meet both the ring budget and the one-period bound as a path from port to port.
+set_false_path -from [get_ports ring_rst_n] -through [get_pins {u_peer_*/ring_out_valid u_peer_0/ring_in_valid}]
+
+# Leave the raw core reset through each partition's report and busy gating untimed
+# The gating only forces rpt_valid and win_busy low while core_rst_n is low. As it asserts, the top
+# is reset too, and what its registers capture meanwhile is overwritten before the reset ends, which
+# lasts at least four cycles of the slowest clock. As it is released, both stay low until the
+# partition's own synchronizer releases its registers, so no edge passes this way. The partition bench
+# checks both low while core_rst_n is low and in the two cycles after it rises.
+set_false_path -from [get_ports core_rst_n] -through [get_pins {u_peer_*/rpt_valid u_peer_*/win_busy}]
 
 # Bound the rx and core crossings by one core period
 # Each partition's heartbeat passes a synchronizer in the scheduler, so hold is not checked.

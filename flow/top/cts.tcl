@@ -30,24 +30,13 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set trunk_buffer $::env(TRUNK_BUFFER)
 set pad_buffer $::env(PAD_BUFFER)
-
-proc microns {value} {
-  return [expr {double($value) / $::dbu}]
-}
+source $::env(FLOW_DIR)/top/clock_procs.tcl
 
 proc place_beside {inst x y} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "cts: net [$net getName] has no driving cell"
-}
 
 proc loads_of {net} {
   set loads {}
@@ -155,6 +144,33 @@ foreach region {corr servo msg} {
   place_beside [dict get $regions $region enable] [expr {$sum_x / $count + 2.0}] $row_y
 }
 
+# Repeat each enable register's data input along the run from its logic
+# The enable registers stand beside their gates, far from the scheduler's logic that feeds them, and
+# on run t09 an AND3x1 drove such a register over 66 um with 300 ps of slew, which repair left alone
+# (corr_disable_register missed setup by 61 ps). A repeater every 40 um of the straight run is placed
+# here, ahead of repair.
+set repeat_count 0
+dict for {region info} $regions {
+  set register [dict get $info enable]
+  set data [$register findITerm D]
+  set net [$data getNet]
+  set source [driver_of $net]
+  lassign [$source getLocation] x0 y0
+  lassign [$register getLocation] x1 y1
+  set run [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set repeaters [expr {int(floor($run / 40.0))}]
+  set load [pin_name $data]
+  for {set step $repeaters} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    set made [insert_buffer -net [$net getName] -load_pins [list $load] -buffer_cell $::env(REPEATER_BUFFER) \
+      -location [list [microns [expr {$x0 + $share * ($x1 - $x0)}]] [microns [expr {$y0 + $share * ($y1 - $y0)}]]] \
+      -buffer_name u_enable_repeat_${region}_$step]
+    set load "[[sta::sta_to_db_inst $made] getName]/A"
+    incr repeat_count
+  }
+}
+puts "cts: $repeat_count repeaters on the enable registers' data inputs"
+
 # Size every gate to drive its pin or tree root
 set gate_master [[ord::get_db] findMaster $::env(GATE_CELL)]
 foreach gate $gates {
@@ -174,40 +190,23 @@ dict for {region info} $regions {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins held off the trees"
 
-# Build the trunk: a root buffer at the port, one run west to the spine, and two halves
-# The spine splits into north and south halves, each of which drives its four partitions' gates, so that
-# every partition gate sees the same buffers. A level of pair buffers would cost about 40 ps.
+# Build the trunk: a root buffer at the port, one run west to the spine, and four quarters
+# The spine splits into four quarter buffers, each beside the two partitions' gates that it drives, so
+# that every partition gate sees the same buffers. On run t09 two halves of four gates each reached
+# the gates' clock pins at up to 72 ps of slew at the typical corner, over sign-off's 60 ps.
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set port_x [microns [$port_box xMin]]
 set port_y [microns [$port_box yCenter]]
 set partition_gate_pins [lmap peer {0 1 2 3 4 5 6 7} {string cat [[dict get $regions peer_$peer gate] getName] /CLK}]
 
-# Insert a buffer on a net, in front of some of its loads or all, and return the net that it drives
-# insert_buffer appends a number to the names that it is given, so the net's name is read back. The new
-# net is marked as a clock net, or the wire estimate and the router would treat it as a signal.
-proc add_buffer {cell name net location {loads {}}} {
-  if {[llength $loads]} {
-    set made [insert_buffer -net $net -load_pins $loads -buffer_cell $cell -location $location \
-      -buffer_name $name -net_name ${name}_net]
-  } else {
-    set made [insert_buffer -net $net -buffer_cell $cell -location $location -buffer_name $name -net_name ${name}_net]
-  }
-  set inst [sta::sta_to_db_inst $made]
-  if {$inst eq "NULL" || $inst eq ""} {
-    error "cts: insert_buffer made no $name on $net"
-  }
-  set output [[$inst findITerm Y] getNet]
-  $output setSigType CLOCK
-  [$::block findNet $net] setSigType CLOCK
-  return [$output getName]
-}
-
 set root_net [add_buffer $::env(ROOT_BUFFER) u_clk_root clk_core [list [expr {$port_x - 4.0}] $port_y]]
 set spine_net [add_buffer $::env(ROOT_BUFFER) u_clk_spine $root_net [list $spine_x $spine_y] $partition_gate_pins]
-set north_y [expr {([lindex $partition_pins 0] + [lindex $partition_pins 3]) / 2.0}]
-set south_y [expr {([lindex $partition_pins 4] + [lindex $partition_pins 7]) / 2.0}]
-add_buffer $trunk_buffer u_clk_spine_north $spine_net [list $spine_x $north_y] [lrange $partition_gate_pins 0 3]
-add_buffer $trunk_buffer u_clk_spine_south $spine_net [list $spine_x $south_y] [lrange $partition_gate_pins 4 7]
+foreach quarter {0 1 2 3} {
+  set first [expr {2 * $quarter}]
+  set quarter_y [expr {([lindex $partition_pins $first] + [lindex $partition_pins [expr {$first + 1}]]) / 2.0}]
+  add_buffer $trunk_buffer u_clk_spine_$quarter $spine_net [list $spine_x $quarter_y] \
+    [lrange $partition_gate_pins $first [expr {$first + 1}]]
+}
 
 # Find the always-on registers on port paths, through the port buffers
 # A port register captures an input port or launches an output port, with at most buffers and
@@ -282,6 +281,16 @@ set always_on_pins [lmap iterm [loads_of [$block findNet $root_net]] {
 }]
 set always_on_net [add_buffer $trunk_buffer u_clk_always_on $root_net [list [expr {$port_x - 8.0}] $port_y] $always_on_pins]
 
+# Drive each top region's gate clock pin from a buffer beside it
+# The run from the port reached the corr and msg gates' clock pins at 136 ps of slew at the typical
+# corner on run t09, against sign-off's 60 ps at every register clock pin, which counts the gates'.
+foreach region {corr servo msg} {
+  set gate [dict get $regions $region gate]
+  lassign [$gate getLocation] x y
+  add_buffer $trunk_buffer u_clk_drive_$region [[[$gate findITerm CLK] getNet] getName] \
+    [list [microns $x] [microns $y]] [list [$gate getName]/CLK]
+}
+
 # Give the port registers behind a region's gate a root of their own after the gate
 # All port registers are then on balanced trees of their own, padded to the same target.
 set tree_nets [list $always_on_net $ports_net ring_clk]
@@ -304,7 +313,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# Hang each SRAM's clock pin on the nearest leaf buffer of its region's tree
+# Find the nets of a tree that drive registers or macros
 proc tree_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -330,6 +339,82 @@ proc tree_leaves {root} {
   }
   return $leaves
 }
+# Split each leaf whose registers spread further than a cluster may
+# The tree builder let some clusters along the collector channel and the east edge stretch up to
+# 142 um (run t09), whose leaves reached 105 ps of slew at the typical corner. The registers of such a
+# leaf are cut into runs along its longer side, and each run after the first gets a copy of the leaf
+# buffer, fed from the same input net, so that every run sees the same arrival at its buffer's input.
+set leaf_span $::env(CTS_CLUSTER_DIAMETER)
+set split_count 0
+foreach root $tree_nets {
+  foreach net [tree_leaves [$block findNet $root]] {
+    set sinks [loads_of $net]
+    set leaf [driver_of $net]
+    if {[llength $sinks] < 2 || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set registers_only 1
+    foreach iterm $sinks {
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set registers_only 0
+      }
+    }
+    if {!$registers_only} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      lappend xs [microns [$box xCenter]]
+      lappend ys [microns [$box yCenter]]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set runs [expr {int(ceil(($dx + $dy) / $leaf_span))}]
+    if {$runs < 2} {
+      continue
+    }
+    set axis [expr {$dy > $dx ? 1 : 0}]
+    set order [lsort -real -indices [expr {$axis ? $ys : $xs}]]
+    set per_run [expr {int(ceil(double([llength $sinks]) / $runs))}]
+    set input [[$leaf findITerm A] getNet]
+    for {set run 0} {$run < $runs} {incr run} {
+      set members [lrange $order [expr {$run * $per_run}] [expr {($run + 1) * $per_run - 1}]]
+      if {![llength $members]} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach index $members {
+        set sum_x [expr {$sum_x + [lindex $xs $index]}]
+        set sum_y [expr {$sum_y + [lindex $ys $index]}]
+      }
+      set centre_x [expr {$sum_x / [llength $members]}]
+      set centre_y [expr {$row_height * floor($sum_y / [llength $members] / $row_height)}]
+      if {$run == 0} {
+        place_beside $leaf $centre_x $centre_y
+        continue
+      }
+      incr split_count
+      set name [$leaf getName]_run$run
+      set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+      [$copy findITerm A] connect $input
+      set run_net [odb::dbNet_create $block ${name}_net]
+      $run_net setSigType CLOCK
+      [$copy findITerm Y] connect $run_net
+      foreach index $members {
+        set iterm [lindex $sinks $index]
+        $iterm disconnect
+        $iterm connect $run_net
+      }
+      place_beside $copy $centre_x $centre_y
+    }
+  }
+}
+puts "cts: $split_count leaf copies for registers spread over more than $leaf_span um"
+
+# Hang each SRAM's clock pin on the nearest leaf buffer of its region's tree
 foreach entry $sram_pins {
   lassign $entry region iterm
   set box [$iterm getBBox]
@@ -387,26 +472,7 @@ if {$partition_insertion eq ""} {
 }
 puts "cts: partition clk_core insertion [join $partition_insertion { / }] ps (min / mean / max)"
 
-# Late clk_core arrival of a set of clock pins at the slow corner, in ps
-# The clock's own paths are read at each pin, so that no data arrival or other clock counts.
-proc arrivals {pins} {
-  sta::worst_slack_cmd max
-  set values {}
-  foreach name $pins {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set found [::clock_arrival::edges $vertex rise max]
-    set key [list clk_core slow rise]
-    if {![dict exists $found $key]} {
-      error "cts: $name has no clk_core arrival, found: $found"
-    }
-    lappend values [sta::time_sta_ui [dict get $found $key]]
-  }
-  return $values
-}
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 set plain_always_on {}
 foreach name $always_on {
@@ -449,6 +515,7 @@ dict for {region net} $gated_port_nets {
   dict set branch_nets ${region}_ports $net
 }
 set pad_count 0
+set group_pads [dict create]
 foreach group [list partitions corr servo msg always_on ports {*}[lmap region [dict keys $gated_port_nets] {string cat $region _ports}]] {
   set aim [expr {$group eq "partitions" ? $target - [lindex $partition_insertion 1] : $target}]
   if {[string match *ports $group]} {
@@ -485,9 +552,26 @@ foreach group [list partitions corr servo msg always_on ports {*}[lmap region [d
     set step [expr {max(5.0, $after - $mean_now)}]
     set mean_now $after
     incr added
+    dict lappend group_pads $group [[driver_of [$block findNet $pad_net]] getName]
   }
   puts [format "cts: %s pads +%d, mean %.1f ps, aim %.1f" $group $added $mean_now $aim]
 }
+
+# Record each branch for the global route stage, which balances the branches again on routed wires
+# The tree stage estimates clock wires as M7, and on run t09 the routed msg and corr branches came
+# 88 and 53 ps later than this estimate, where their runs took lower layers and detours.
+set record [open $::env(CLOCK_BRANCHES) w]
+puts $record "# Clock branches of the top as the tree stage left them, written by flow/top/cts.tcl"
+puts $record [list set ::clock_branch_order [list partitions corr servo msg always_on ports \
+  {*}[lmap region [dict keys $gated_port_nets] {string cat $region _ports}]]]
+puts $record [list set ::clock_partition_insertion $partition_insertion]
+foreach group [dict keys $branch_nets] {
+  set pads [expr {[dict exists $group_pads $group] ? [dict get $group_pads $group] : {}}]
+  set driver [[driver_of [$block findNet [dict get $branch_nets $group]]] getName]
+  puts $record [list dict set ::clock_branches $group [dict create driver $driver \
+    pins [dict get $groups $group] pads $pads]]
+}
+close $record
 detailed_placement
 estimate_parasitics -placement
 set tree_wns [sta::worst_slack_cmd max]

@@ -39,6 +39,51 @@ foreach name $::env(HELD_PORTS) {
     -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 }
 
+# Drive every partition input on the east edge from a buffer of its own, across the buffer column
+# The partition's timing views take at most 60 ps of slew at its inputs. Its east pins face the
+# correlation buffers, so the nearest rows lie across that column, and repair_design left nets whose
+# loads were spread over up to 120 um driving such pins (180 ps at u_peer_6/core_rst_n on run t09).
+# A buffer at the first row east of the column, at the pin's height, drives only the pin, and its net
+# is kept from repair, which would otherwise take the buffer out for setup. Clock pins have their own
+# trees, and the rx pins on the west edge have the rx buffer column.
+set block [ord::get_db_block]
+set column_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set column_east [expr {max($column_east, double([[$inst getBBox] xMax]) / $dbu)}]
+  }
+}
+set pin_buffer_x [expr {$column_east + $::env(SRAM_HALO_UM) + 0.5}]
+set pin_buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tte_peer"} {
+    continue
+  }
+  set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [[$iterm getMTerm] getName] in {clk_core ring_clk} || [[$iterm getBBox] xMin] < $middle} {
+      continue
+    }
+    set name [string map {[ _ ] _ / _ . _} "[$inst getName]_[[$iterm getMTerm] getName]"]_pin_buffer
+    set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    set pin_y [expr {double([[$iterm getBBox] yCenter]) / $dbu}]
+    $buffer setLocation [expr {round($pin_buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend pin_buffers $name
+  }
+}
+global_connect
+set_dont_touch [get_nets [lmap name $pin_buffers {string cat $name _net}]]
+puts "place: [llength $pin_buffers] partition inputs driven by a buffer beside the pin"
+
 # Repair slew, capacitance and fanout, then legalize around the fixed macros
 # repair_design skips a net that case analysis holds, yet test_mode reaches every regional gate
 # and partition across the die, so the held ports are freed for the repair and the SDC read again.

@@ -121,20 +121,29 @@ top-final: $(TOP)/6_final.gds
 
 # 4 trunk, trees and repair
 $(TOP)/4_cts.hash: $(TOP)/3_place.odb $(TOP_SDC_FILES) $(ABSTRACT_TYPICAL_LIB) $(ABSTRACT_FAST_LIB) $(PEER)/6_final.odb flow/top/cts.tcl \
-    flow/scripts/constraints.tcl FORCE
+    flow/top/clock_procs.tcl flow/scripts/constraints.tcl FORCE
 	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_CTS_ENV))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(call openroad_stage,../top/cts.tcl,4_cts,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) \
 	  SDC_FILES="$(TOP_SDC_FILES)" INPUT_DB=$(TOP)/3_place.odb)
 
+# 5.0 clock branches balanced again on a global route
+$(TOP)/5_0_balance.hash: $(TOP)/4_cts.odb $(TOP_SDC_FILES) flow/top/balance.tcl flow/top/clock_procs.tcl \
+    flow/scripts/constraints.tcl FORCE
+	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
+
+$(TOP)/5_0_balance.odb: $(TOP)/5_0_balance.hash
+	$(call openroad_stage,../top/balance.tcl,5_0_balance,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) \
+	  SDC_FILES="$(TOP_SDC)" INPUT_DB=$(TOP)/4_cts.odb)
+
 # 5.1 global route
-$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb $(TOP_SDC_FILES) flow/scripts/global_route.tcl flow/scripts/constraints.tcl FORCE
+$(TOP)/5_1_grt.hash: $(TOP)/5_0_balance.odb $(TOP_SDC_FILES) flow/scripts/global_route.tcl flow/scripts/constraints.tcl FORCE
 	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV))
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(call openroad_stage,global_route.tcl,5_1_grt,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_CTS_ENV) $(TOP_ROUTE_ENV) \
-	  SDC_FILES="$(TOP_SDC_FILES)" INPUT_DB=$(TOP)/4_cts.odb)
+	  SDC_FILES="$(TOP_SDC_FILES)" INPUT_DB=$(TOP)/5_0_balance.odb)
 
 # 5.2 detailed route
 $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb flow/scripts/detail_route.tcl FORCE
@@ -144,11 +153,11 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call openroad_stage,detail_route.tcl,5_2_route,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) INPUT_DB=$(TOP)/5_1_grt.odb)
 
 # 5.3 extracted timing of the routed top beside the global route's estimate
-$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(TOP_SDC_FILES) flow/scripts/eco.tcl FORCE
-	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV))
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(TOP_SDC_FILES) flow/scripts/eco.tcl flow/scripts/extract.tcl FORCE
+	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
-	$(call openroad_stage,eco.tcl,5_3_eco,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) \
+	$(call openroad_stage,eco.tcl,5_3_eco,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV) \
 	  INPUT_DB=$(TOP)/5_2_route.odb)
 
 # 6 fill, extraction, netlists and DEF
