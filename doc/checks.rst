@@ -552,3 +552,19 @@ synthesis.
 
 The check does not measure the width of the top's cell areas, and it does
 not check where the timestamp buffers sit.
+
+Partition reset gating
+----------------------
+
+The top's constraints leave the raw ``core_rst_n`` through each partition's
+``rpt_valid`` and ``win_busy`` gating untimed, since the gating only forces
+both low while the reset is low and no edge follows its release. The
+partition bench checks both low while ``core_rst_n`` is low and in the two
+cycles after it rises. ``make check-reset-gating`` (in ``make ci`` and
+``make checks``) builds the partition bench in Verilator with a copy of
+``tte_peer.sv`` whose ``rpt_valid`` pulses in the first cycle after the
+release (``tests/cases/peer/reset_release_pulse.py``), runs ``+test=resets`` and
+passes only when the bench fails on that check. It printed ``the partition
+bench failed an rpt_valid pulse after the core reset's release, as it must``;
+the bench itself passes its 11 items with the check in (sign-off ``--only
+bench`` on the partition).

@@ -122,32 +122,32 @@ and check in full and says what each leaves out.
      - The plan gave the SRAMs no path from their M4 supply pins to M7: it put the M5 and M6 straps only under the top's cells, and M5 and M7 both run vertically.
      - high (documentation)
      - The grid already lays M5 and M6 straps over the whole core except the partitions, so they cross every SRAM and meet the M7 straps above it. The plan now says so and budgets the SRAM path at 1.7 mV.
-     - ``flow/top/pdn.tcl`` check_power_grid on both rails (passes, run t07); sign-off grid and ir (run t09)
+     - ``flow/top/pdn.tcl`` check_power_grid on both rails (passes, run t07); sign-off grid and ir (pass, runs t09b and t10)
    * - DR21
      - The skew budget ignores OCV: late launch at 580 ps against early capture at 510 ps gives 116 ps with 5% derates on the unshared 490 ps.
      - high
      - None to the plan: the requirements' skew target is the spread of insertion delays at SS, which the clock report measures on the late arrivals; OCV between a launch and a capture register is carried by the derated setup and hold checks of sign-off, not by the skew figure. The clock report states this.
-     - ``scripts/clock_report.tcl`` skew at most 100 ps (run t09); sign-off slack at SS, TT and FF (run t09)
+     - ``scripts/clock_report.tcl`` skew at most 100 ps (fails, run t10: 144.8 ps); sign-off slack at SS, TT and FF (fails, run t10: setup -28.1 ps, hold -5.1 ps at FF)
    * - DR22
      - Padding at the start of the partition branch moves all eight partitions together, and their taps differ by about 130 um, so the gates could arrive 80 to 100 ps apart.
      - medium
-     - None needed: each half of the spine stands at the middle of its four gates, and the gates' clocks arrived within 7.2 ps of each other (195.4 to 202.6 ps at SS) on the tree stage.
-     - tree stage report ``4_cts`` (run t07)
+     - None needed: each quarter buffer of the spine stands between its two gates, and the gates' clocks arrived within 11.3 ps of each other (159.9 to 171.2 ps at SS) on the tree stage.
+     - tree stage log ``4_cts`` (run t10)
    * - DR23
      - The gate enable budget used a gate arrival of 270 ps and a common point at the spine tap, where the enable registers hang on the always-on root.
      - medium (documentation)
      - The budget is recomputed with the measured gate arrivals and OCV on both clock paths after the root buffer: 281 ps left for the top regions' gates, 370 ps for the partitions'.
-     - sign-off slack, gating checks at SS and FF (run t09)
+     - sign-off slack, gating checks at SS and FF (no gating check fails, run t10; the slack check fails on other paths)
    * - DR24
      - A copy of a small leaf buffer driving an SRAM's 25 fF clock pin gives about 66 ps of slew at TT, over the 60 ps limit, and clocks the SRAM about 25 ps after its region.
      - medium
      - Each SRAM clock pin is driven by a BUFx12 of its own beside the pin, fed from the input net of the nearest leaf of its region.
-     - sign-off clocks slew at TT (run t09); clock report, SRAM pins (run t09)
+     - sign-off clocks slew at TT (no SRAM pin among the 6 over, run t10); clock report, SRAM pins 555.3 to 615.6 ps (two over 595 ps, run t10)
    * - DR25
      - The mesh spreading estimate is the mean of a bump's share. A resistor model gives 3.8 to 4.8 mV at the corners without a bump of their own rail, and 6.4 mV with the array shifted by half a pitch.
      - medium
      - The mesh allowance is raised to 6.5 mV from the margin, and the total stays within 10.5 mV.
-     - sign-off ir on both rails (run t09)
+     - sign-off ir on both rails (passes, runs t09b and t10)
    * - DR26
      - The rx buffer column, 2.376 um wide between the die edge and the partitions, has no planned supply path, and with one M7 strap of each rail every 10.8 um one rail could float.
      - medium (documentation)
@@ -157,7 +157,7 @@ and check in full and says what each leaves out.
      - The utilization counted the rx column's rows, which only the 280 buffers may use, so the other cells started at 55.0%.
      - medium
      - The column's rows and cells are left out of the utilization in the floorplan and in ``scripts/utilization.py``, and the collector channel widens to 17.712 um: the die is 318.384 x 349.38 um (111,237 um2).
-     - ``make check-utilization`` (run t09)
+     - ``make check-utilization`` (passes, run t10)
    * - DR28
      - The timestamp buffers' reads appear in no gate enable, so a read by the differencing unit while the ``msg`` gate is closed would return stale data.
      - medium (documentation)
@@ -166,23 +166,23 @@ and check in full and says what each leaves out.
    * - DR29
      - At FF the padded branches (mostly cells) shrink more than the partition branch (mostly wire), about 48 ps of skew, and the always-on registers feeding the partitions then need about 86 ps of minimum data delay.
      - medium
-     - Hold is repaired at all three corners on the routed estimate and again on the extracted wires by the ECO stage.
-     - sign-off hold at FF (run t09); clock report at FF in the hand-off views
+     - Hold is repaired at all three corners on the global route, after the branches are balanced again on it. The repair on extracted wires after routing is off (three attempts failed).
+     - sign-off hold at FF (fails, run t10: -5.1 ps on 3 endpoints); clock report at FF in the hand-off views (not built on t10)
    * - DR30
      - The collector channel has no routing budget for the timestamp buffers' 256-bit buses, which need 256 of its 308 M5 tracks beside the lower buffer.
      - medium
      - The channel widened to 17.712 um (DR27), and M5 and M7 over the timestamp buffers carry the buses south. Judged at global route.
-     - global route overflow and congestion map (runs t07, t09)
+     - global route overflow (none, runs t07, t09, t10)
    * - DR31
      - ``rx_rst_n_k`` reaches the top's synchronizer in the channel only through the 0.54 um gaps between strips, about 260 um with no row for a repeater.
      - medium
      - None to the plan: the RTL is frozen and the net is an asynchronous reset, bounded by one core period. Its slew is held to the limit by sign-off.
-     - sign-off electrical slew on the ``rx_rst_n_k`` nets (run t09)
+     - sign-off electrical slew on the ``rx_rst_n_k`` nets (the 24 pins over on run t10 include no synchronizer or partition pin of these nets; the row is not traced net by net)
    * - DR32
      - The strips' origins are 0.016 um off the top's M6 tracks.
      - low
      - None needed: the partition's signal pins are on M4, whose tracks the 2.16 um pitch keeps aligned, and its M6 pins are supply straps joined by via arrays.
-     - sign-off routing (run t09)
+     - sign-off routing (passes, runs t09b and t10)
    * - DR33
      - Row height, layer directions, the number of trunk branches, two widths, the halos between macros, the place of the top regions' gates, the M7 current and the gated handshakes were misstated.
      - low (documentation)

@@ -33,8 +33,8 @@ floorplan, power grid, placement and clock stages are in ``flow/top``.
      - ``top/cts.tcl``, with the planned trunk
    * - 5 global route, detailed route
      - ``global_route.tcl``, ``detail_route.tcl``
-     - the same scripts
-   * - 5.3 repair after routing
+     - the same scripts, with ``top/balance.tcl`` at global route
+   * - 5.3 extracted timing after routing
      - none
      - ``eco.tcl``
    * - 6 fill, extraction, netlists, GDS
@@ -57,6 +57,20 @@ an output bus is named ``NAME_reg[N]``: named like the port's bit, it made the
 port's node in an extracted SPEF ambiguous, and the reader then left the port's
 load without parasitics.
 
+Top placement
+-------------
+
+The floorplan buffers the 280 west ports in the rx buffer column. The placement
+stage buffers the other data ports at the port and then drives every
+partition input on the east edge, other than the clocks, from a BUFx4 of its
+own at the first row east of the correlation buffers, at the pin's height. The
+partition's timing views take at most 60 ps of slew at its inputs, and its east
+pins face the correlation buffer column, so the nearest rows lie across it. On
+run t09, repair left nets whose loads were spread over up to 120 um driving such
+pins, 180 ps at ``u_peer_6/core_rst_n``. The net from each of these 312
+buffers to its pin is kept from repair, which would otherwise take the buffer
+out for setup.
+
 Clock trunk
 -----------
 
@@ -75,15 +89,18 @@ Clock trunk
    * - spine
      - BUFx16f
      - in the collector channel, at the middle of the stack
-   * - halves
-     - BUFx12f, one north and one south
-     - in the channel, each at the middle of its four partitions
+   * - quarters
+     - BUFx12f, four
+     - in the channel, each between the two partitions' gates that it drives
    * - partition gates
      - ICGx5, with its enable register beside it
      - in the channel at the height of each partition's ``clk_core`` pin
    * - corr, servo and msg gates
-     - ICGx5, on a root of their own at the port
+     - ICGx5, on a root of their own at the port, each clock pin driven by a BUFx12f beside the gate
      - at the middle of the region's registers
+   * - enable registers' data inputs
+     - BUFx6f, one for every 40 um of the straight run from the scheduler's logic
+     - along that run
    * - port registers
      - BUFx12f, a root of their own at the port, and one after the ``msg`` gate
      - beside the port, and beside the gate
@@ -116,12 +133,72 @@ own root at the port their gates' clocks arrive at about 100 ps (run t07, tree
 stage), and their trees and pads bring their sinks to the same mean as the
 partitions'.
 
+On run t09 the trunk's long runs reached some gates' clock pins with more
+slew than sign-off's 60 ps at the typical corner: 136 ps at the corr and msg
+gates from the single root of the top regions, and up to 72 ps at five
+partition gates from two halves that drove four gates each. The top regions'
+gates therefore get a buffer beside their clock pin, and the spine drives four
+quarter buffers of two gates each. The tree builder also let some clusters
+along the collector channel and the east edge stretch up to 142 um, whose
+leaves reached 105 ps. After the trees are built, each leaf whose registers
+spread over more than the cluster diameter (40 um, half-perimeter) is cut into
+runs along its longer side, and each run after the first gets a copy of the
+leaf buffer fed from the same input net, so that every run sees the same
+arrival at its buffer's input.
+
+The enable registers stand beside their gates, far from the scheduler's logic
+that feeds them. On run t09 an AND3x1 drove ``corr_disable_register`` over
+66 um with 300 ps of slew, which repair left alone, and the register missed
+setup by 61 ps. The stage now places a repeater on each enable register's data
+input for every 40 um of the straight run, ahead of repair.
+
 Each branch then gets pads, a chain of BUFx4 at its start, until its mean
 insertion at the slow corner reaches the target: the partitions' pins aim at
 545 ps less the partition's own insertion, the port registers at 545 ps, and
 the top's other regions at the partitions' sinks, within 20 ps of 545 ps. The
 stage measures the insertion on estimated wires and reports each group in
-``reports/4_cts_latency.txt``.
+``reports/4_cts_latency.txt``, and records each branch's root, pads and sinks
+for the global route stage.
+
+The tree stage estimates clock wires as M7. On run t09 the routed msg and corr
+branches came 88 and 53 ps later than that estimate, where their runs took M4
+to M6 and detours around the timestamp buffers. The global route stage
+therefore balances the branches again (``flow/top/balance.tcl``): it reads each
+branch's mean insertion and each pad's delay on the routed wires, takes pads
+out or adds them toward the same aims, and routes the changed nets. The global
+route itself reads the tree builder's nets late, since they carry a
+non-default rule of double spacing that its estimate does not see. Run t09,
+routed again globally and compared with its extracted wires, gave how much
+later each branch reads, and the aims are moved by that much:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - global route later than extraction (ps, run t09)
+   * - partitions' pins
+     - 0
+   * - corr
+     - 17
+   * - servo
+     - 33
+   * - msg
+     - 23
+   * - always-on
+     - 23
+   * - port registers, always-on
+     - 12
+   * - port registers behind the msg gate
+     - 21
+
+The balance is a stage of its own (``5_0_balance``), since in the global route
+stage the resizer's buffer commands and the estimate after the edits failed on
+this database; it edits the pads in the database. Its report
+``reports/5_0_balance.txt`` gives each branch's pads, mean and aim. On run t10
+(``runs/t10_balance.txt``) it changed three pads, but the extracted branches
+still missed their aims by 20 to 60 ps, the partitions early and the top
+regions late: the error measured on t09 did not carry to t10's rebuilt trees
+(``runs/t10_clock_balance.rst``).
 
 Routing and hand-off
 --------------------
@@ -137,16 +214,38 @@ After routing, the rows are filled with filler cells only, since decap cells
 added after routing can break spacing to the routed wires.
 
 At the top, the stage ``eco.tcl`` follows the detailed route. It extracts the
-routed wires, reads them at each corner and writes the global route's figures
+routed wires in a session of its own (``extract.tcl``), since extraction drops
+the router's patches from the database in memory: on run t09 the stage wrote
+its database after extracting, and sign-off found 9,909 M2 minimum-area and
+about 5,200 spacing violations and 15 wires missing from the GDS, which the
+same layout written before extraction does not have (run t09b: routing, LVS
+and DRC pass). It reads the extracted wires at each corner and writes the global route's figures
 beside the extracted ones in ``reports/5_3_estimate.txt``. On run t09 the
 estimate came within 8 ps of extraction at every corner (setup -63.8 against
--69.5 ps, hold at FF -32.6 against -26.9 ps, 21 against 18 slew pins). The
-stage makes no repair. A repair on the extracted wires touched 287 nets with
-137 cells, and the incremental router then lost the pin access of nets that
-it had not touched (``pin not visited``) and stopped on its connectivity
-check; a repair by threshold swaps alone, which keeps every footprint,
-stopped the timer. Both are open, and the misses that they would have
-repaired are listed.
+-69.5 ps, hold at FF -32.6 against -26.9 ps, 21 against 18 slew pins).
+
+The stage can also repair on the extracted wires (``ECO_REPAIR=1``): slew and
+hold at every corner and setup at the slow one, with only the new and resized
+cells legalized, and the nets that they touch and the nets of every cell within
+0.5 um of them routed again. It is off. Three attempts on the routed top of run
+t09 failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - repair, reroute of the touched nets only
+     - 137 cells, 287 nets; the router lost the pin access of untouched nets
+       (``pin not visited``) and stopped on its connectivity check
+   * - threshold swaps only, which keep every footprint
+     - the timer stopped (signal 11)
+   * - repair, reroute of the touched nets and their neighbours' nets
+     - 110 cells, 2,383 nets; the router stopped after 46 minutes on a pin of an
+       untouched cell with no access point (DRT-1231, ``u_diff.t4_sum[58]/D``)
+
+The misses that such a repair would take are therefore taken before routing,
+and those that remain are listed.
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

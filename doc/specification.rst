@@ -630,7 +630,7 @@ here because its tree is built in the same stage:
      - path
      - sinks
    * - partitions
-     - spine buffer in the collector channel, north and south halves, the partition's gate at the height of its ``clk_core`` pin, then the partition's own tree
+     - spine buffer in the collector channel, four quarter buffers of two gates each, the partition's gate at the height of its ``clk_core`` pin, then the partition's own tree
      - every partition register
    * - top regions
      - a root of its own, then the ``corr``, ``servo`` and ``msg`` gates at the middle of their regions' registers and a tree under each
@@ -653,7 +653,7 @@ here because its tree is built in the same stage:
      - planned latency
    * - port and root buffer
      - 30 ps
-   * - partitions: spine, halves and wire to the gate
+   * - partitions: spine, quarters and wire to the gate
      - 120 ps
    * - partitions: regional gate and the wire over the correlation buffer to the pin
      - 50 ps

@@ -209,6 +209,26 @@ top figure is an estimate.
      - 0
      - 62,919
      - die 318.4 x 349.4 um, rows 52.1% at the floorplan
+   * - t09b
+     - tte_top, t09's route with the stage after routing writing before extraction; full sign-off
+     - sign-off FAIL, 25 checks pass (routing, LVS and DRC among them); fails slack, clocks, electrical, record and stale IR rows
+     - -61.2 (sign-off, with this commit's SDC)
+     - not recorded
+     - -26.9 at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 62,919
+     - as t09
+   * - t10
+     - tte_top, partition inputs buffered at their pins, quarters on the spine, split leaves, enable repeaters, branches balanced again on a global route
+     - GDS, sign-off without DRC, bench, coverage, mutants and gate simulation (18 checks pass)
+     - -28.1 (-33.8 on one output budget)
+     - -390.5 (45 endpoints)
+     - -5.1 at FF, 3 endpoints; +15.6 at SS, +8.7 at TT
+     - 0
+     - 0 (router)
+     - 62,461
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -217,6 +237,6 @@ tree. In t03 the one failing endpoint is the functional-mode budget of
 The records of runs p01 (first placement of the partition), p04
 (delay-driven logic mapping), t01 (first placement of the top), p06 and p07
 (the partition's first routes and sign-off), t04 (the top's clock trunk) and
-t05 and t06 (the top's first route, the repair stage and sign-off) and t07 to
-t09 (the top at its outline) explain the runs that changed the design or the
-flow.
+t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
+t09 (the top at its outline) and t09b and t10 (t09's sign-off misses at their
+causes) explain the runs that changed the design or the flow.

@@ -14,19 +14,22 @@ east edge. The design is built in ASAP7 for a core clock of 941 ps
 
 ![Routed top level](runs/tte_top_final.png)
 
-The picture is the routed top of run t06. Runs t07 to t09 rebuilt the top at
-its outline (`runs/t07_outline.rst`): an rx buffer column on the west edge,
-the eight strips on a 43.2 um pitch, one correlation buffer beside each strip
-facing a collector channel, and the timestamp buffers at the north-east
-corner. `runs/tte_peer_final.png` shows the routed partition.
+The picture is the routed top of run t10 at its outline (`runs/t07_outline.rst`,
+`runs/t10_clock_balance.rst`): an rx buffer column on the west edge, the eight
+strips on a 43.2 um pitch, one correlation buffer beside each strip facing a
+collector channel, and the timestamp buffers at the north-east corner.
+`runs/tte_peer_final.png` shows the routed partition.
 
 **The partition is signed off; the top is not.** `signoff run
 signoff/tte_peer.toml` gives SIGNOFF PASS with 28 checks on the routed
-partition (run p08). The top of run t09 is routed to GDS
-with no router violation, but misses setup by 69.5 ps on one reset bound and
-hold by 26.9 ps at FF on its extracted wires, so it is not signed off. Its
-sign-off run without DRC was started on the final layout and is not recorded
-here. Every known miss of the top is listed under Open items.
+partition (run p08). The top of run t10 is routed to GDS with no router
+violation. Its sign-off run without DRC, bench, coverage, mutants and gate
+simulation passes 18 checks, routing, LVS, IR and port-register skew among
+them, and fails slack (setup -28.1 ps, hold -5.1 ps at FF on 3 endpoints),
+clock-pin slew on 6 pins and slew on 24 pins. The full sign-off of run t09b,
+the same flow on the layout before t10's changes, passes DRC, routing and
+LVS. Every known miss is listed under Open items and in `tb/pending`.
+Figures below are from the commit that records run t10.
 
 ## Targets and results
 
@@ -36,22 +39,22 @@ estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -69.5 ps (`ring_rst_n` bound into `u_peer_0`) | p08 (sign-off); t09 (extracted, `reports/5_3_estimate.txt`) |
-| hold | >= 0 at every corner | partition +4.4 ps; top +18.4 ps at SS, -11.5 ps at TT, -26.9 ps at FF | p08 (sign-off); t09 (extracted) |
+| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -28.1 ps (45 message port paths), -33.8 ps on the functional budget of `scan_out[7]` | p08 (sign-off); t10 (sign-off, without DRC) |
+| hold | >= 0 at every corner | partition +4.4 ps; top +15.6 ps at SS, +8.7 ps at TT, -5.1 ps at FF (3 endpoints) | p08 (sign-off); t10 (extracted, `runs/t10_estimate.txt`; sign-off agrees at FF) |
 | die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.0 um2 (pass); top 318.384 x 349.38 um = 111,237 um2 | p08 (sign-off goals); t09 floorplan |
 | outline aspect ratio | <= 1.3:1 | top 1.097 | t09 |
-| starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `scripts/utilization.py` on p08 and t09 |
-| global route overflow | 0 | 0 (12 extra passes), 679,084 um of wire | t09 |
-| router violations | 0 | 0 | t09 detailed route |
-| slew | Liberty limits at every corner | top 18 pins over at the worst corner | t09 (extracted) |
-| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | tree stage estimate 502.7 to 569.7 ps, port registers 523.4 to 544.2 ps; routed figures not yet measured | t09 tree stage (`reports/4_cts_latency.txt`) |
+| starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p08 and t10 |
+| global route overflow | 0 | 0, 684,323 um of wire | t10 |
+| router violations | 0 | 0; sign-off DRC passes on t09b | t10 detailed route; t09b sign-off |
+| slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps against 320 ps; clock pins 6 over 60 ps at TT | t10 (sign-off) |
+| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | 487.1 to 631.8 ps (skew 144.8 ps, miss); port registers 534.5 to 557.7 ps (pass); sign-off port-register skew passes | t10 (`runs/t10_clock_report.txt`, sign-off clocks) |
 | regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `scripts/gate_coverage.py` on p07 and t06 |
 | report to correction | <= 20 core cycles | 17 | top bench, run test=workload |
 | peer update interval | <= 8 core cycles | 8 | top bench, run test=workload |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | partition and top benches, run test=workload |
 | gate lead before a window command | >= 32 core cycles | at least 40 over 902 commands | `make check-gate-lead` |
 | SLVT share | <= 28% of cells | 0% (SLVT is not used) | `scripts/slvt_share.py` on p07 and t06 |
-| static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.31%; top not yet measured on t09 (11.2% on t06 with nine feed points) | p08 sign-off ir; t06 |
+| static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.31%; top within 1.5% on both rails (sign-off ir passes) | p08; t09b and t10 sign-off ir |
 | coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 98.9% / 98.3% | `signoff run ... --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | partition 30 / 19 of 20; top 28 / 19 of 20; two survivors proved equivalent | sign-off mutants, `make check-mutant-proofs` |
 | scan shift | every chain flushes | 4 partition chains, 17 top chains, 0 misses | `scripts/scan_flush.py` on p07 and t06 |
@@ -81,20 +84,24 @@ utilization, derived in the specification (Floorplan), are:
 None of these is a fault of the `signoff` command, so no row of `tb/pending`
 starts with 'tool:'.
 
-- Top setup on run t09: -69.5 ps on the reset bound from `ring_rst_n` to
-  `u_peer_0/ring_in_valid`, which the partition's abstract reads with its
-  internal clock latency inside a bound that ignores clock latency, and up to
-  34 ps on enable paths from the collectors to the scheduler's gate registers
-  and on `msg_out_ready`.
-- Top hold on run t09: -11.5 ps at TT and -26.9 ps at FF. At FF the servo
-  branch, mostly pads, shrinks more than the msg branch, mostly wire (review
-  finding DR29).
-- No repair runs after routing: a repair that touched 287 nets lost the
-  router's pin access on untouched nets, and a threshold-swap repair stopped
-  the timer. The stage reports the extracted figures only.
-- Top slew: 18 pins over their limit on the extracted wires of run t09.
-- The top's IR drop, clock report, flat timing and full sign-off have not
-  been measured on run t09; the last measured figures are from run t06.
+- Top setup on run t10: -28.1 ps on 45 message port paths
+  (`u_msg_port.head_peer[1]` to `msg_out_data_reg[113]`), -33.8 ps on the
+  functional-mode budget of `scan_out[7]` from `u_peer_7`, and -8.9 ps in shift
+  mode on the reset bound to a ring register.
+- Top hold on run t10: -5.1 ps at FF on 3 endpoints.
+- Top slew on run t10: 24 pins at SS, worst 546.9 ps, after the global route
+  stage's hold repair; 6 register clock pins at TT up to 85.8 ps.
+- Clock insertion and skew (clock report): 487.1 to 631.8 ps on run t10. The
+  branches are balanced again on a global route, aimed by its error against
+  extraction on t09, and that error did not carry to t10's rebuilt trees
+  (`runs/t10_clock_balance.rst`).
+- No repair runs after routing: three attempts failed (doc/implementation.rst,
+  Routing and hand-off), the last after 46 minutes on a pin without an access
+  point. The stage reports the extracted figures only.
+- Not run on t10: sign-off DRC, bench, coverage, mutants and gate simulation
+  (the RTL is unchanged, and t09b passed them), flat timing, the scan flush,
+  gate coverage and SLVT share; the hand-off views are still built from t06
+  and p07.
 - The abstract's clock-to-output arcs read 8 to 9 ps late at SS, and its
   output hold is optimistic (one arc per output from the latest path).
 - Two top mutants (the rx reset synchronizer of `u_peer_6` and the core reset
@@ -111,11 +118,11 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, and the early constraint checks of both levels |
+| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead and the partition's reset gating |
 | `make peer-final` | the partition to GDS, in `build/tte_peer` |
 | `make top-final` | the top to GDS, in `build/tte_top`, after the partition and its abstract |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make checks` |
-| `make checks` | the project's own checks on the final databases: reset state, gate coverage, SLVT share, scan flush, clock report, flat timing, utilization, bump feed points, mutant proofs |
+| `make checks` | the project's own checks on the final databases: reset state, gate coverage, SLVT share, scan flush, clock report, flat timing, utilization, bump feed points, mutant proofs, the partition's reset gating |
 | `make views` | the hand-off views of both levels in `build/views`, each checked against the databases |
 | `python3 model/gen_peer_vectors.py` | writes the partition vectors in `tests/cases/peer` |
 | `python3 model/gen_top_vectors.py` | writes the top datapath vectors in `tests/cases/top` |
