@@ -152,6 +152,12 @@ that feeds them. On run t09 an AND3x1 drove ``corr_disable_register`` over
 setup by 61 ps. The stage now places a repeater on each enable register's data
 input for every 40 um of the straight run, ahead of repair.
 
+The spine's buffer stands at the middle of the strip stack, so the middle
+quarters' runs are the shorter: on run t10 the sinks of partitions 2 to 5 came
+25 to 39 ps before those of partitions 0, 1, 6 and 7. The stage first brings
+each quarter to the latest one with pads after its quarter buffer, in front of
+its two gates.
+
 Each branch then gets pads, a chain of BUFx4 at its start, until its mean
 insertion at the slow corner reaches the target: the partitions' pins aim at
 545 ps less the partition's own insertion, the port registers at 545 ps, and
@@ -159,6 +165,15 @@ the top's other regions at the partitions' sinks, within 20 ps of 545 ps. The
 stage measures the insertion on estimated wires and reports each group in
 ``reports/4_cts_latency.txt``, and records each branch's root, pads and sinks
 for the global route stage.
+
+The partition's own insertion is read from its timing view's session at the
+slow corner (``abstract/reports/abstract_clock_slow.txt``), where its clock
+pin switches in 60 ps with no driving cell, as the top drives it: 246.5 to
+283.3 ps, mean 261.1 ps, on the routed partition of this commit. Up to run
+t10 it was read from the partition's own routed report, whose SDC puts a
+BUFx4 in front of the clock port, and that counted 26 ps more (mean 287.2 ps).
+The top then took its partitions' sinks for 26 ps later than they came, which
+is most of why they came early on t10.
 
 The tree stage estimates clock wires as M7. On run t09 the routed msg and corr
 branches came 88 and 53 ps later than that estimate, where their runs took M4

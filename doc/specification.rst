@@ -1115,6 +1115,7 @@ clock domain and never end on a synchronizer's first stage. The crossing state
 and the synchronizers are not scanned. The partition has four chains: 0 and 1
 on ``clk_core``, 2 on ``rx_clk`` and 3 on ``ring_clk``. The top has 17: chains
 0 to 7 are the top's ``clk_core`` segment k followed by ``u_peer_k``'s chains
-0 and 1, chain 8 is the top's ``ring_clk`` flops followed by every partition's
+0 and 1 and then by the top flop nearest the chain's ``scan_out`` port, so
+that every core chain leaves the top from a register beside its port; chain 8 is the top's ``ring_clk`` flops followed by every partition's
 ring chain, and chains 9 to 16 are the rx chains of partitions 0 to 7. The
 scan ports stand in the RTL with outputs tied low and are listed as inserted.

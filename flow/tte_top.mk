@@ -63,17 +63,18 @@ TOP_LIBS_FAST := $(FAST_LIBS_RVT) $(FAST_LIBS_LVT) $(SRAM_LIBS) $(ABSTRACT_FAST_
 TOP_CTS_ENV := SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)" \
   ROOT_BUFFER=BUFx16f_ASAP7_75t_R TRUNK_BUFFER=BUFx12f_ASAP7_75t_R GATE_CELL=ICGx5_ASAP7_75t_R PAD_BUFFER=BUFx4_ASAP7_75t_R SRAM_CLOCK_BUFFER=BUFx12_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_R REPEATER_BUFFER=BUFx6f_ASAP7_75t_R \
   CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R" CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 \
-  SRAM_HALO_UM=1.08 TARGET_INSERTION_PS=545 TARGET_WINDOW_PS=20 HOLD_MARGIN_PS=5 PEER_CLOCK_REPORT=$(PEER)/reports/6_final_clock.txt \
+  SRAM_HALO_UM=1.08 TARGET_INSERTION_PS=545 TARGET_WINDOW_PS=20 HOLD_MARGIN_PS=5 PEER_CLOCK_REPORT=$(ABSTRACT)/reports/abstract_clock_slow.txt \
   CLOCK_ESTIMATE_LAYER=M7 ESTIMATE_OFFSET_PS=15 CLOCK_BRANCHES=$(TOP)/4_cts_branches.tcl
 # Repair at global route covers the estimate's error against extraction: slew to a 25% margin, setup
 # to 5 ps and hold to 12 ps, since the first routed top lost up to 22 ps of hold and 34 pins of slew
 # from that estimate to sign-off. The resizer counts the partitions and SRAMs, 83% of the core, into its
 # utilization, so its limit is lifted and the rows alone bound the cells. Before that stage the clock
 # branches are balanced again on a global route (flow/top/balance.tcl), by how much later the global
-# route reads each branch than extraction did on run t09.
+# route read each branch than extraction did on run t10, whose trunk this one keeps (the msg port
+# registers, which t10 did not read apart, as on run t09).
 TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25" MAX_UTILIZATION=100 \
-  SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12 \
-  BALANCE_BIAS_PS="partitions 0 corr 17 servo 33 msg 23 always_on 23 ports 12 msg_ports 21"
+  SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12 REPAIR_AFTER_HOLD=1 \
+  BALANCE_BIAS_PS="partitions 27 corr 0 servo 20 msg 23 always_on 17 ports 20 msg_ports 21"
 # Repair after routing, on the extracted wires: the cells that it adds or resizes and the nets of their
 # neighbours within half a micron are routed again. It is off: on run t09 it added or changed 110 cells
 # and rerouted 2,383 nets, and the router stopped after 46 minutes on a pin of an untouched cell with no

@@ -41,6 +41,30 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
 }
 report_checks -path_delay max -format end -group_path_count 3
 
+# Report clk_core's insertion from the partition's pin to its sinks, as the view is timed
+# The top adds this to its own arrival at the pin. The routed partition's report counts the SDC's
+# driving cell on the clock port too, about 29 ps more on the placed partition, which the top's own
+# net replaces.
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk_core] < 0} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "INF" && $arrival ne "-INF"} {
+    lappend arrivals $arrival
+  }
+}
+if {![llength $arrivals]} {
+  error "abstract: no clk_core sink has an arrival"
+}
+set sorted [lsort -real $arrivals]
+set clock_report [open $::env(REPORT_DIR)/abstract_clock_$::env(CORNER).txt w]
+puts $clock_report [format "clk_core sinks %d min_ps %.1f mean_ps %.1f max_ps %.1f" [llength $arrivals] \
+  [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $sorted end]]
+close $clock_report
+puts "abstract: clk_core insertion from the pin at $::env(CORNER): [exec cat $::env(REPORT_DIR)/abstract_clock_$::env(CORNER).txt]"
+
 # Write this corner's timing view
 # One corner is loaded in each session, or every view gets the slow corner's clock to output.
 set lib_file $::env(ABSTRACT_LIB)

@@ -40,6 +40,14 @@ set routed_hold [sta::worst_slack_cmd min]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+
+# Repair slew again where hold buffers loaded a net
+# At the top, hold repair left 28 pins over their slew limit on run t10 (up to 547 ps against 320 ps
+# at sign-off); a level's settings ask for this second pass with REPAIR_AFTER_HOLD.
+if {[info exists ::env(REPAIR_AFTER_HOLD)] && $::env(REPAIR_AFTER_HOLD)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt

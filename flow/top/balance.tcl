@@ -35,10 +35,10 @@ set target $::env(TARGET_INSERTION_PS)
 set window $::env(TARGET_WINDOW_PS)
 
 # How much later the global route reads each branch than extraction does
-# Measured on run t09, routed again globally and compared with its extracted wires: the tree
-# builder's nets carry a non-default rule of double spacing, which the global route's estimate does
-# not see, so the deeper a branch's tree, the later it reads. The trunk to the partitions has no such
-# rule and reads as extracted.
+# Measured on run t10, from this stage's report and the clock report on the extracted layout: the
+# tree builder's nets carry a non-default rule of double spacing, which the global route's estimate
+# does not see. The trunk to the partitions read 27 ps late there, once the partitions' own insertion
+# is counted from their pins without the SDC's driving cell. The trunk's quarters share one bias.
 set bias [dict create {*}$::env(BALANCE_BIAS_PS)]
 
 # Late clk_core arrival at one pin of the tree, in ps
@@ -87,19 +87,33 @@ puts [format "balance: a pad gives %.1f ps on average over %d pads" $typical_pad
 set report [open $::env(REPORT_DIR)/5_0_balance.txt w]
 puts $report [format "%-10s %6s %6s %9s %9s %9s" branch pads_0 pads mean_0_ps planned_ps aim_ps]
 set changes {}
+# The trunk's quarters aim at the latest of them, and the partitions' mean then moves with them
+set quarter_aim [tcl::mathfunc::max {*}[lmap group [dict keys $plan] {
+  expr {[string match quarter_* $group] ? [dict get $plan $group mean] : "-1e9"}
+}]]
+dict set bias quarter 0.0
 foreach group [dict keys $plan] {
   set mean_now [dict get $plan $group mean]
-  if {![dict exists $bias $group]} {
+  regsub {^quarter_\d$} $group quarter bias_group
+  if {![dict exists $bias $bias_group]} {
     error "balance: BALANCE_BIAS_PS has no $group"
   }
   if {$group eq "partitions"} {
+    set quarters [lsearch -all -inline [dict keys $plan] quarter_*]
+    if {[llength $quarters]} {
+      set mean_now [mean [lmap quarter $quarters {dict get $plan $quarter planned}]]
+    }
+  }
+  if {[string match quarter_* $group]} {
+    set aim $quarter_aim
+  } elseif {$group eq "partitions"} {
     set aim [expr {$target - [lindex $::clock_partition_insertion 1]}]
   } elseif {[string match *ports $group]} {
     set aim $target
   } else {
     set aim [expr {min(max($partition_sinks, $target - $window), $target + $window)}]
   }
-  set aim [expr {$aim + [dict get $bias $group]}]
+  set aim [expr {$aim + [dict get $bias $bias_group]}]
   set pads [dict get $::clock_branches $group pads]
   set delays [dict get $plan $group delays]
 
@@ -126,8 +140,10 @@ foreach group [dict keys $plan] {
     }
     set count [expr {-$removed}]
   } else {
-    while {abs($planned + $typical_pad - $aim) < abs($planned - $aim)} {
-      set planned [expr {$planned + $typical_pad}]
+    # A branch with pads of its own adds what they give, since a quarter's pads drive one buffer alone
+    set pad_step [expr {[llength $delays] ? [mean $delays] : $typical_pad}]
+    while {abs($planned + $pad_step - $aim) < abs($planned - $aim)} {
+      set planned [expr {$planned + $pad_step}]
       lappend changes [list add $group [dict get $::clock_branches $group driver]]
       incr count
     }
@@ -167,16 +183,22 @@ foreach change $changes {
   } else {
     # The pad is made in the database, since insert_buffer's legalizer stops on this database
     # (signal 8 in Opendp::pointOffMacro, run t10); it is legalized with the others below.
+    # A quarter's pads go in front of its buffer, where a pad drives that buffer alone
     set root [$block findInst $name]
-    set net [root_net $name]
+    set branch [dict get $::clock_branches $group]
+    if {[dict exists $branch front] && [dict get $branch front]} {
+      set net [[$root findITerm A] getNet]
+      set loads [list [$root findITerm A]]
+    } else {
+      set net [root_net $name]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PAD_BUFFER)] u_clk_pad_grt_$added]
     set pad_net [odb::dbNet_create $block u_clk_pad_grt_${added}_net]
     $pad_net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $pad_net
-      }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $pad_net
     }
     [$pad findITerm A] connect $net
     [$pad findITerm Y] connect $pad_net

@@ -201,11 +201,12 @@ set partition_gate_pins [lmap peer {0 1 2 3 4 5 6 7} {string cat [[dict get $reg
 
 set root_net [add_buffer $::env(ROOT_BUFFER) u_clk_root clk_core [list [expr {$port_x - 4.0}] $port_y]]
 set spine_net [add_buffer $::env(ROOT_BUFFER) u_clk_spine $root_net [list $spine_x $spine_y] $partition_gate_pins]
+set quarter_nets {}
 foreach quarter {0 1 2 3} {
   set first [expr {2 * $quarter}]
   set quarter_y [expr {([lindex $partition_pins $first] + [lindex $partition_pins [expr {$first + 1}]]) / 2.0}]
-  add_buffer $trunk_buffer u_clk_spine_$quarter $spine_net [list $spine_x $quarter_y] \
-    [lrange $partition_gate_pins $first [expr {$first + 1}]]
+  lappend quarter_nets [add_buffer $trunk_buffer u_clk_spine_$quarter $spine_net [list $spine_x $quarter_y] \
+    [lrange $partition_gate_pins $first [expr {$first + 1}]]]
 }
 
 # Find the always-on registers on port paths, through the port buffers
@@ -516,6 +517,52 @@ dict for {region net} $gated_port_nets {
 }
 set pad_count 0
 set group_pads [dict create]
+
+# Bring the trunk's four quarters to the latest of them
+# The spine's buffer stands at the middle of the strip stack, so the middle quarters' runs are the
+# shorter: on run t10 the sinks of partitions 2 to 5 came 25 to 39 ps before those of partitions 0, 1,
+# 6 and 7. Pads go in front of each early quarter's buffer, where a pad drives that buffer alone and
+# gives a small step, and the partitions' pads below then move all four together. A pad after the
+# quarter buffer, driving the runs to both gates, gave 43 ps.
+set quarter_means {}
+set quarter_buffers {}
+foreach quarter {0 1 2 3} {
+  set pins [lrange [dict get $groups partitions] [expr {2 * $quarter}] [expr {2 * $quarter + 1}]]
+  dict set groups quarter_$quarter $pins
+  dict set branch_nets quarter_$quarter [lindex $quarter_nets $quarter]
+  lappend quarter_buffers [driver_of [$block findNet [lindex $quarter_nets $quarter]]]
+  lappend quarter_means [mean [arrivals $pins]]
+}
+set latest_quarter [tcl::mathfunc::max {*}$quarter_means]
+foreach quarter {0 1 2 3} {
+  set pins [dict get $groups quarter_$quarter]
+  set buffer [lindex $quarter_buffers $quarter]
+  set mean_now [lindex $quarter_means $quarter]
+  lassign [$buffer getLocation] x y
+  set step 15.0
+  set added 0
+  while {$latest_quarter - $mean_now > $step / 2.0} {
+    incr pad_count
+    set input [[[$buffer findITerm A] getNet] getName]
+    set pad_net [add_buffer $pad_buffer u_clk_pad_$pad_count $input [list [microns $x] [microns $y]] [list [$buffer getName]/A]]
+    estimate_parasitics -placement
+    set after [mean [arrivals $pins]]
+
+    # Take the pad out again if it leaves the quarter further from the latest than it was
+    if {abs($latest_quarter - $after) > abs($latest_quarter - $mean_now)} {
+      remove_buffers [list [[driver_of [$block findNet $pad_net]] getName]]
+      estimate_parasitics -placement
+      puts [format "cts: quarter_%d pad taken out again, it would have left the quarter %.1f ps past the latest" \
+        $quarter [expr {$after - $latest_quarter}]]
+      break
+    }
+    set step [expr {max(5.0, $after - $mean_now)}]
+    set mean_now $after
+    incr added
+    dict lappend group_pads quarter_$quarter [[driver_of [$block findNet $pad_net]] getName]
+  }
+  puts [format "cts: quarter_%d pads +%d, mean %.1f ps, latest quarter %.1f" $quarter $added $mean_now $latest_quarter]
+}
 foreach group [list partitions corr servo msg always_on ports {*}[lmap region [dict keys $gated_port_nets] {string cat $region _ports}]] {
   set aim [expr {$group eq "partitions" ? $target - [lindex $partition_insertion 1] : $target}]
   if {[string match *ports $group]} {
@@ -532,9 +579,17 @@ foreach group [list partitions corr servo msg always_on ports {*}[lmap region [d
   set mean_now [mean [arrivals [dict get $groups $group]]]
   set added 0
   while {$aim - $mean_now > $step / 2.0} {
-    lassign [[driver_of [$block findNet $net]] getLocation] x y
+    set root [driver_of [$block findNet $net]]
+    lassign [$root getLocation] x y
     incr pad_count
-    set pad_net [add_buffer $pad_buffer u_clk_pad_$pad_count $net [list [microns $x] [microns $y]]]
+    if {$group eq "partitions"} {
+      # In front of the spine's buffer: a pad on the spine itself drove all four quarters' runs and
+      # gave 110 ps
+      set input [[[$root findITerm A] getNet] getName]
+      set pad_net [add_buffer $pad_buffer u_clk_pad_$pad_count $input [list [microns $x] [microns $y]] [list [$root getName]/A]]
+    } else {
+      set pad_net [add_buffer $pad_buffer u_clk_pad_$pad_count $net [list [microns $x] [microns $y]]]
+    }
     estimate_parasitics -placement
     set after [mean [arrivals [dict get $groups $group]]]
 
@@ -562,14 +617,17 @@ foreach group [list partitions corr servo msg always_on ports {*}[lmap region [d
 # 88 and 53 ps later than this estimate, where their runs took lower layers and detours.
 set record [open $::env(CLOCK_BRANCHES) w]
 puts $record "# Clock branches of the top as the tree stage left them, written by flow/top/cts.tcl"
-puts $record [list set ::clock_branch_order [list partitions corr servo msg always_on ports \
+puts $record [list set ::clock_branch_order [list quarter_0 quarter_1 quarter_2 quarter_3 partitions corr servo msg always_on ports \
   {*}[lmap region [dict keys $gated_port_nets] {string cat $region _ports}]]]
 puts $record [list set ::clock_partition_insertion $partition_insertion]
+# The pads of a quarter and of the partitions stand in front of its buffer, which the record names as
+# the place for more.
 foreach group [dict keys $branch_nets] {
   set pads [expr {[dict exists $group_pads $group] ? [dict get $group_pads $group] : {}}]
   set driver [[driver_of [$block findNet [dict get $branch_nets $group]]] getName]
+  set front [expr {[string match quarter_* $group] || $group eq "partitions"}]
   puts $record [list dict set ::clock_branches $group [dict create driver $driver \
-    pins [dict get $groups $group] pads $pads]]
+    pins [dict get $groups $group] pads $pads front $front]]
 }
 close $record
 detailed_placement
@@ -588,7 +646,7 @@ estimate_parasitics -placement
 set latency [open $::env(REPORT_DIR)/4_cts_latency.txt w]
 dict for {group pins} $groups {
   set values [lsort -real [arrivals $pins]]
-  if {$group eq "partitions"} {
+  if {$group eq "partitions" || [string match quarter_* $group]} {
     set values [lmap value $values {expr {$value + [lindex $partition_insertion 1]}}]
     set low [expr {[lindex $values 0] - [lindex $partition_insertion 1] + [lindex $partition_insertion 0]}]
     set high [expr {[lindex $values end] - [lindex $partition_insertion 1] + [lindex $partition_insertion 2]}]

@@ -128,7 +128,7 @@ class Chain:
         port.connect(self.source)
         if old is not None and old.getId() != self.source.getId():
             sweep(old)
-        print(f"scan_stitch: chain {self.number}, {self.flops} top flops, then {' '.join(self.pins) or 'no partition'}")
+        print(f"scan_stitch: chain {self.number}, {self.flops} top flops, partitions {' '.join(self.pins) or 'none'}")
 
 
 # Find the partitions, u_peer_0 at the north
@@ -147,15 +147,32 @@ for inst in block.getInsts():
         raise SystemExit(f"scan_stitch: {inst.getName()} is clocked by {clock}, which has no top chain")
     by_clock[clock].append(inst)
 
-# Split the core flops into bands from north to south, one for each partition
+# End each core chain on the top flop nearest its scan_out port
+# A chain that left the top from its partition's scan_out pin ran unregistered from the southern
+# partitions to the north edge, and missed the functional budget of scan_out[7] by 33.8 ps (run t10).
+# From the last flop beside the port, the partition's pin has a whole cycle to reach that flop.
+def port_centre(name):
+    box = block.findBTerm(name).getBPins()[0].getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+tails = {}
+for number in core_chains:
+    port_x, port_y = port_centre(f"scan_out[{number}]")
+    free = [inst for inst in by_clock["clk_core"] if inst not in tails.values()]
+    tails[number] = min(free, key=lambda inst: abs(inst.getLocation()[0] - port_x) + abs(inst.getLocation()[1] - port_y))
+
+# Split the other core flops into bands from north to south, one for each partition
 # Each chain then runs through its band from east to west and enters its partition on the east edge.
-core_flops = sorted(by_clock["clk_core"], key=lambda inst: -inst.getLocation()[1])
+core_flops = sorted([inst for inst in by_clock["clk_core"] if inst not in tails.values()],
+                    key=lambda inst: -inst.getLocation()[1])
 share = -(-len(core_flops) // len(core_chains))
 for number in core_chains:
     chain = Chain(number)
     chain.through_flops(serpentine(core_flops[number * share:(number + 1) * share]))
     for bit in peer_core_chains:
         chain.through_partition(partitions[number], bit)
+    chain.through_flops([tails[number]])
     chain.close()
 
 # Run the ring chain through the top's ring flops, then down the partitions in ring order

@@ -120,7 +120,7 @@ top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.gds
 
 # 4 trunk, trees and repair
-$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(TOP_SDC_FILES) $(ABSTRACT_TYPICAL_LIB) $(ABSTRACT_FAST_LIB) $(PEER)/6_final.odb flow/top/cts.tcl \
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(TOP_SDC_FILES) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_TYPICAL_LIB) $(ABSTRACT_FAST_LIB) $(PEER)/6_final.odb flow/top/cts.tcl \
     flow/top/clock_procs.tcl flow/scripts/constraints.tcl FORCE
 	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_CTS_ENV))
 
