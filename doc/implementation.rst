@@ -142,9 +142,16 @@ quarter buffers of two gates each. The tree builder also let some clusters
 along the collector channel and the east edge stretch up to 142 um, whose
 leaves reached 105 ps. After the trees are built, each leaf whose registers
 spread over more than the cluster diameter (40 um, half-perimeter) is cut into
-runs along its longer side, and each run after the first gets a copy of the
-leaf buffer fed from the same input net, so that every run sees the same
-arrival at its buffer's input.
+runs of equal count along its longer side, and each run after the first gets
+a copy of the leaf buffer fed from the same input net, so that every run sees
+the same arrival at its buffer's input. A leaf with one of the tree builder's
+dummy loads is left out, which on run t10 left one leaf of 104 um whose
+register 66 um away (``u_scheduler.peer_disable_register[0]``) had 86 ps of
+clock slew at the typical corner. Run t11 cut runs wherever one would span
+more than the diameter, dummy loads left on the leaf: the copies then stood up
+to 220 um from the driver of their input net, whose slew reached 409 ps, and
+the always-on region spread from 452.5 to 688.6 ps. That cut was taken back;
+such copies need a driver of their own near them.
 
 The enable registers stand beside their gates, far from the scheduler's logic
 that feeds them. On run t09 an AND3x1 drove ``corr_disable_register`` over
@@ -182,29 +189,53 @@ therefore balances the branches again (``flow/top/balance.tcl``): it reads each
 branch's mean insertion and each pad's delay on the routed wires, takes pads
 out or adds them toward the same aims, and routes the changed nets. The global
 route itself reads the tree builder's nets late, since they carry a
-non-default rule of double spacing that its estimate does not see. Run t09,
-routed again globally and compared with its extracted wires, gave how much
-later each branch reads, and the aims are moved by that much:
+non-default rule of double spacing that its estimate does not see. Runs t09
+and t10, each read on the global route and then on its extracted wires, gave
+how much later each branch reads. The aims are moved by t10's figures, since
+its trunk is the one that this flow keeps; t10 did not read the port registers
+behind the msg gate apart, so theirs is t09's. t10's figure for the
+partitions counts their own insertion from the pin (261.1 ps), as the views
+time it:
 
 .. list-table::
    :header-rows: 1
 
    * - branch
-     - global route later than extraction (ps, run t09)
+     - run t09 (ps)
+     - run t10 (ps), used
    * - partitions' pins
      - 0
+     - 27
    * - corr
      - 17
+     - 0
    * - servo
      - 33
+     - 20
    * - msg
+     - 23
      - 23
    * - always-on
      - 23
+     - 17
    * - port registers, always-on
      - 12
+     - 20
    * - port registers behind the msg gate
      - 21
+     - 21 (t09's)
+
+The trunk's quarters are read on the global route too and brought to the
+latest with pads in front of their buffers. Run t11 showed that none of these
+biases carries from one rebuilt tree to the next: against its own global
+route, extraction read the partitions' pins 17 ps later (where t10 read them
+27 ps earlier), corr 10 ps later, servo 12 ps, the always-on registers 24 ps
+and the port registers 21 ps earlier, and partitions 6 and 7 came 38 ps after
+partitions 0 and 1, which the global route had put 14 ps apart. t11 also rounded late
+branches down by up to a pad, which left the always-on registers early against
+the partitions; that rule was taken back. Balancing on a global route does not
+converge within the window, and the branches need their balance read on
+extracted wires.
 
 The balance is a stage of its own (``5_0_balance``), since in the global route
 stage the resizer's buffer commands and the estimate after the edits failed on

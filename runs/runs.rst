@@ -229,6 +229,26 @@ top figure is an estimate.
      - 0 (router)
      - 62,461
      - as t09
+   * - p09
+     - tte_peer, rebuilt from an empty build folder
+     - sign-off PASS, 28 checks, figures equal to the recorded run
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (sign-off DRC)
+     - 38,571 synthesized
+     - die 10,159 um2
+   * - t11
+     - tte_top, rebuilt from an empty build folder; partition insertion from its pin, trunk quarters balanced, leaves cut by span, late branches rounded down, scan chains ending beside their ports
+     - sign-off FAIL in full, 26 checks pass (DRC, LVS, routing, IR, gate simulation, bench, mutants among them); fails clocks (port-register skew), slack, electrical, record
+     - -50.0 (-22.0 on the global route estimate)
+     - -722.7 (48 endpoints)
+     - -19.1 at FF, 92 endpoints (sign-off); -24.7 extracted in the flow
+     - 0
+     - 0 (sign-off DRC)
+     - 62,539
+     - die 318.4 x 349.4 um (111,240 um2)
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -238,5 +258,5 @@ The records of runs p01 (first placement of the partition), p04
 (delay-driven logic mapping), t01 (first placement of the top), p06 and p07
 (the partition's first routes and sign-off), t04 (the top's clock trunk) and
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
-t09 (the top at its outline) and t09b and t10 (t09's sign-off misses at their
-causes) explain the runs that changed the design or the flow.
+t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
+causes) and t11 (the trunk's balance and the scan chain ends) explain the runs that changed the design or the flow.

@@ -125,15 +125,15 @@ foreach group [dict keys $plan] {
   set planned $mean_now
   set count 0
   if {$mean_now > $aim} {
-    # Take out pads while the mean stays more than a quarter pad past the aim
+    # Take out pads while each brings the mean nearer the aim
     # Taking out any pad of a chain leaves the others to drive the same loads, so each takes out the
     # delay of the chain's least loaded pad, not that of the pad which drives the tree (run t10: 60 ps).
-    # A branch left late by most of a pad would take the latest sinks past the 595 ps limit, where one
-    # left early only widens the skew that the window allows, so the mean may end up to a pad early.
+    # Rounding a late branch down instead, by up to a pad, left the always-on registers 24 ps early
+    # against the partitions on run t11, and the partitions' outputs missed setup into them by 50 ps.
     set removed 0
     set delay [expr {[llength $delays] ? [tcl::mathfunc::min {*}$delays] : 0.0}]
-    while {$removed < [llength $pads] && $delay > 0.0} {
-      if {$planned - $aim <= $delay / 4.0} {
+    while {$removed < [llength $pads]} {
+      if {abs($planned - $delay - $aim) >= abs($planned - $aim)} {
         break
       }
       set planned [expr {$planned - $delay}]

@@ -343,39 +343,28 @@ proc tree_leaves {root} {
 # Split each leaf whose registers spread further than a cluster may
 # The tree builder let some clusters along the collector channel and the east edge stretch up to
 # 142 um (run t09), whose leaves reached 105 ps of slew at the typical corner. The registers of such a
-# leaf are taken in order along its longer side and cut into runs wherever a run would span more than
-# the cluster diameter, and each run after the first gets a copy of the leaf buffer, fed from the same
-# input net, so that every run sees the same arrival at its buffer's input. The tree builder's dummy
-# loads (cells whose output drives nothing) stay on the leaf. Cutting into runs of equal count, and
-# leaving out every leaf with a dummy load, left a leaf of 104 um whose register 66 um away had
-# 86 ps of slew at the typical corner (run t10, u_scheduler.peer_disable_register[0]).
-proc dummy_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
+# leaf are cut into runs along its longer side, and each run after the first gets a copy of the leaf
+# buffer, fed from the same input net, so that every run sees the same arrival at its buffer's input.
+# Cutting at every span of the diameter, with the tree builder's dummy loads left on the leaf, put
+# copies up to 220 um from their input's driver on run t11, whose input nets reached 409 ps of slew
+# and took the always-on region's latest register to 688.6 ps; the cut by count stands until the
+# copies get a driver of their own.
 set leaf_span $::env(CTS_CLUSTER_DIAMETER)
 set split_count 0
 foreach root $tree_nets {
   foreach net [tree_leaves [$block findNet $root]] {
+    set sinks [loads_of $net]
     set leaf [driver_of $net]
-    if {![string match BUF* [[$leaf getMaster] getName]]} {
+    if {[llength $sinks] < 2 || ![string match BUF* [[$leaf getMaster] getName]]} {
       continue
     }
-    set sinks {}
     set registers_only 1
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
-        lappend sinks $iterm
-      } elseif {![dummy_load $inst]} {
+    foreach iterm $sinks {
+      if {![[[$iterm getInst] getMaster] isSequential]} {
         set registers_only 0
       }
     }
-    if {[llength $sinks] < 2 || !$registers_only} {
+    if {!$registers_only} {
       continue
     }
     set xs {}
@@ -387,35 +376,19 @@ foreach root $tree_nets {
     }
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$dx + $dy <= $leaf_span} {
+    set runs [expr {int(ceil(($dx + $dy) / $leaf_span))}]
+    if {$runs < 2} {
       continue
     }
     set axis [expr {$dy > $dx ? 1 : 0}]
     set order [lsort -real -indices [expr {$axis ? $ys : $xs}]]
-
-    # Cut the ordered registers into runs of at most the cluster diameter, half-perimeter
-    set runs {}
-    set members {}
-    foreach index $order {
-      set trial [concat $members $index]
-      set trial_xs [lmap member $trial {lindex $xs $member}]
-      set trial_ys [lmap member $trial {lindex $ys $member}]
-      set span [expr {[tcl::mathfunc::max {*}$trial_xs] - [tcl::mathfunc::min {*}$trial_xs]
-        + [tcl::mathfunc::max {*}$trial_ys] - [tcl::mathfunc::min {*}$trial_ys]}]
-      if {[llength $members] && $span > $leaf_span} {
-        lappend runs $members
-        set members [list $index]
-      } else {
-        set members $trial
-      }
-    }
-    lappend runs $members
-    if {[llength $runs] < 2} {
-      continue
-    }
+    set per_run [expr {int(ceil(double([llength $sinks]) / $runs))}]
     set input [[$leaf findITerm A] getNet]
-    set run 0
-    foreach members $runs {
+    for {set run 0} {$run < $runs} {incr run} {
+      set members [lrange $order [expr {$run * $per_run}] [expr {($run + 1) * $per_run - 1}]]
+      if {![llength $members]} {
+        continue
+      }
       set sum_x 0.0
       set sum_y 0.0
       foreach index $members {
@@ -426,7 +399,6 @@ foreach root $tree_nets {
       set centre_y [expr {$row_height * floor($sum_y / [llength $members] / $row_height)}]
       if {$run == 0} {
         place_beside $leaf $centre_x $centre_y
-        incr run
         continue
       }
       incr split_count
@@ -442,7 +414,6 @@ foreach root $tree_nets {
         $iterm connect $run_net
       }
       place_beside $copy $centre_x $centre_y
-      incr run
     }
   }
 }

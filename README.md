@@ -22,14 +22,17 @@ collector channel, and the timestamp buffers at the north-east corner.
 
 **The partition is signed off; the top is not.** `signoff run
 signoff/tte_peer.toml` gives SIGNOFF PASS with 28 checks on the routed
-partition (run p08). The top of run t10 is routed to GDS with no router
-violation. Its sign-off run without DRC, bench, coverage, mutants and gate
-simulation passes 18 checks, routing, LVS, IR and port-register skew among
-them, and fails slack (setup -28.1 ps, hold -5.1 ps at FF on 3 endpoints),
-clock-pin slew on 6 pins and slew on 24 pins. The full sign-off of run t09b,
-the same flow on the layout before t10's changes, passes DRC, routing and
-LVS. Every known miss is listed under Open items and in `tb/pending`.
-Figures below are from the commit that records run t10.
+partition (run p08, rebuilt from an empty build folder as run p09 with the
+same figures). The top was rebuilt from an empty build folder as run t11 and
+signed off in full: SIGNOFF FAIL, with 26 checks passing, DRC, LVS, routing,
+IR, bench, mutants and gate simulation among them, and clocks (port-register
+skew), slack (setup -50.0 ps, hold -19.1 ps at FF) and slew failing. t11 is
+worse than t10 on setup, hold and port-register skew: two of its five
+changes (leaves cut by span, late branches rounded down) were the cause and
+are taken back in this commit's flow, which has not been routed since
+(`runs/t11_trunk_balance.rst`). t10's figures below come from commit
+c05ec1c's flow, t11's from commit 0972d1f's. Every known miss is listed under
+Open items and in `tb/pending`.
 
 ## Targets and results
 
@@ -39,15 +42,15 @@ estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -28.1 ps (45 message port paths), -33.8 ps on the functional budget of `scan_out[7]` | p08 (sign-off); t10 (sign-off, without DRC) |
-| hold | >= 0 at every corner | partition +4.4 ps; top +15.6 ps at SS, +8.7 ps at TT, -5.1 ps at FF (3 endpoints) | p08 (sign-off); t10 (extracted, `runs/t10_estimate.txt`; sign-off agrees at FF) |
+| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -28.1 ps (45 message port paths) and -33.8 ps on the functional budget of `scan_out[7]` on t10; -50.0 ps (48 endpoints, partitions into the scheduler) on t11, where `scan_out[7]` passes | p08, p09 (sign-off); t10 (sign-off, without DRC); t11 (sign-off) |
+| hold | >= 0 at every corner | partition +4.4 ps; top -5.1 ps at FF on 3 endpoints (t10), -19.1 ps at FF on 92 endpoints (t11) | p08, p09 (sign-off); t10 and t11 (sign-off) |
 | die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.0 um2 (pass); top 318.384 x 349.38 um = 111,237 um2 | p08 (sign-off goals); t09 floorplan |
 | outline aspect ratio | <= 1.3:1 | top 1.097 | t09 |
 | starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p08 and t10 |
 | global route overflow | 0 | 0, 684,323 um of wire | t10 |
-| router violations | 0 | 0; sign-off DRC passes on t09b | t10 detailed route; t09b sign-off |
-| slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps against 320 ps; clock pins 6 over 60 ps at TT | t10 (sign-off) |
-| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | 487.1 to 631.8 ps (skew 144.8 ps, miss); port registers 534.5 to 557.7 ps (pass); sign-off port-register skew passes | t10 (`runs/t10_clock_report.txt`, sign-off clocks) |
+| router violations | 0 | 0; sign-off DRC passes | t10 and t11 detailed route; t09b and t11 sign-off |
+| slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps, and 6 clock pins over 60 ps at TT (t10); 35 pins over at SS, worst 782.5 ps, and no clock pin over (t11) | t10, t11 (sign-off) |
+| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | t10: 487.1 to 631.8 ps (skew 144.8 ps, miss), port registers 534.5 to 557.7 ps (pass), sign-off port-register skew passes; t11: 452.5 to 688.6 ps (skew 236.1 ps), port registers 460.9 to 597.8 ps, sign-off port-register skew fails | t10, t11 (`runs/t10_clock_report.txt`, `runs/t11_clock_report.txt`, sign-off clocks) |
 | regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `scripts/gate_coverage.py` on p07 and t06 |
 | report to correction | <= 20 core cycles | 17 | top bench, run test=workload |
 | peer update interval | <= 8 core cycles | 8 | top bench, run test=workload |
@@ -57,7 +60,7 @@ estimates.
 | static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.31%; top within 1.5% on both rails (sign-off ir passes) | p08; t09b and t10 sign-off ir |
 | coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 98.9% / 98.3% | `signoff run ... --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | partition 30 / 19 of 20; top 28 / 19 of 20; two survivors proved equivalent | sign-off mutants, `make check-mutant-proofs` |
-| scan shift | every chain flushes | 4 partition chains, 17 top chains, 0 misses | `scripts/scan_flush.py` on p07 and t06 |
+| scan shift | every chain flushes | 4 partition chains, 17 top chains, 52,018 bits at the top, 0 misses | `make check-scan` on p09 and t11 |
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` |
 
 The lag count is 8, the value in the accepted range of 8 to 24 that comes
@@ -84,24 +87,25 @@ utilization, derived in the specification (Floorplan), are:
 None of these is a fault of the `signoff` command, so no row of `tb/pending`
 starts with 'tool:'.
 
-- Top setup on run t10: -28.1 ps on 45 message port paths
-  (`u_msg_port.head_peer[1]` to `msg_out_data_reg[113]`), -33.8 ps on the
-  functional-mode budget of `scan_out[7]` from `u_peer_7`, and -8.9 ps in shift
-  mode on the reset bound to a ring register.
-- Top hold on run t10: -5.1 ps at FF on 3 endpoints.
-- Top slew on run t10: 24 pins at SS, worst 546.9 ps, after the global route
-  stage's hold repair; 6 register clock pins at TT up to 85.8 ps.
-- Clock insertion and skew (clock report): 487.1 to 631.8 ps on run t10. The
-  branches are balanced again on a global route, aimed by its error against
-  extraction on t09, and that error did not carry to t10's rebuilt trees
-  (`runs/t10_clock_balance.rst`).
+- Top setup: -28.1 ps on run t10 (message port paths), -50.0 ps on run t11
+  (the partitions' outputs into always-on registers that t11's balance left
+  early); -11.1 ps in shift mode on the reset bound to a ring register (t11).
+- Top hold at FF: -5.1 ps on 3 endpoints (t10), -19.1 ps on 92 (t11).
+- Top slew: 24 pins at SS on t10 and 35 on t11, worst 782.5 ps, on nets that
+  go over in the global route stage's incremental route after its repair; 6
+  register clock pins at TT up to 85.8 ps on t10.
+- Clock insertion and skew (clock report): 487.1 to 631.8 ps on t10 and
+  452.5 to 688.6 ps on t11. The branches are balanced again on a global route,
+  aimed by its error against extraction, and that error moved by 10 to 44 ps a
+  branch from t10 to t11: balancing on a global route does not converge
+  (`runs/t11_trunk_balance.rst`). The balance needs extracted wires, which
+  needs a working repair on the routed database.
 - No repair runs after routing: three attempts failed (doc/implementation.rst,
   Routing and hand-off), the last after 46 minutes on a pin without an access
   point. The stage reports the extracted figures only.
-- Not run on t10: sign-off DRC, bench, coverage, mutants and gate simulation
-  (the RTL is unchanged, and t09b passed them), flat timing, the scan flush,
-  gate coverage and SLVT share; the hand-off views are still built from t06
-  and p07.
+- This commit's flow (t11 with the leaf cut and the rounding taken back) has
+  not been routed. Not run on t11: flat timing, gate coverage, SLVT share and
+  utilization checks; the hand-off views are still built from t06 and p07.
 - The abstract's clock-to-output arcs read 8 to 9 ps late at SS, and its
   output hold is optimistic (one arc per output from the latest path).
 - Two top mutants (the rx reset synchronizer of `u_peer_6` and the core reset
