@@ -270,11 +270,8 @@ beside the extracted ones in ``reports/5_3_estimate.txt``. On run t09 the
 estimate came within 8 ps of extraction at every corner (setup -63.8 against
 -69.5 ps, hold at FF -32.6 against -26.9 ps, 21 against 18 slew pins).
 
-The stage can also repair on the extracted wires (``ECO_REPAIR=1``): slew and
-hold at every corner and setup at the slow one, with only the new and resized
-cells legalized, and the nets that they touch and the nets of every cell within
-0.5 um of them routed again. It is off. Three attempts on the routed top of run
-t09 failed:
+The stage then repairs on the extracted wires (``ECO_REPAIR=1``). Three
+attempts on the routed top of run t09 failed:
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +287,29 @@ t09 failed:
      - 110 cells, 2,383 nets; the router stopped after 46 minutes on a pin of an
        untouched cell with no access point (DRT-1231, ``u_diff.t4_sum[58]/D``)
 
-The misses that such a repair would take are therefore taken before routing,
-and those that remain are listed.
+The stage keeps the third way and adds what the third attempt lacked: where
+the router stops on a pin with no access point, that pin's net loses its
+wires too and the route runs again, up to three times, after which every
+signal wire is taken off and the design routes again on the kept guides. The
+router's log of each try is ``reports/5_3_eco_route.log``. In order, the stage:
+
+#. sizes the clock branches' pads toward their aims as extraction reads them
+   (``flow/top/eco_balance.tcl``). A size keeps the pad's nets and their
+   extracted wires, so every trial is timed on the routed parasitics; the
+   quarters' and the spine's own buffers are sized after their pads. The
+   aims are the tree stage's, with no bias: extraction is what sign-off
+   reads. Then each top region's leaf buffers whose registers arrive more
+   than 20 ps from the region's aim are sized toward it, as long as their
+   registers' clock slew at SS stays within 70 ps or what it was
+   (``reports/5_3_balance.txt``);
+#. repairs slew and capacitance with a 10% margin, setup at SS to 3 ps and
+   hold at every corner to 4 ps;
+#. legalizes only the added and resized cells, takes the wires off the nets
+   that they touch and off the nets of every cell within 0.5 um of them, and
+   routes those nets again;
+#. extracts the repaired layout and reports the figures before and after,
+   the cells changed, the pads sized, the nets rerouted and the router's
+   tries (``reports/5_3_eco.txt``).
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

@@ -75,11 +75,13 @@ TOP_CTS_ENV := SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" F
 TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25" MAX_UTILIZATION=100 \
   SLEW_MARGIN_PCT=25 SETUP_MARGIN_PS=5 HOLD_MARGIN_PS=12 REPAIR_AFTER_HOLD=1 \
   BALANCE_BIAS_PS="partitions 27 corr 0 servo 20 msg 23 always_on 17 ports 20 msg_ports 21"
-# Repair after routing, on the extracted wires: the cells that it adds or resizes and the nets of their
-# neighbours within half a micron are routed again. It is off: on run t09 it added or changed 110 cells
-# and rerouted 2,383 nets, and the router stopped after 46 minutes on a pin of an untouched cell with no
-# access point (DRT-1231, u_diff.t4_sum[58]/D).
-TOP_ECO_ENV := ECO_REPAIR=0 OPENROAD_EXE=$(OPENROAD) ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=0 ECO_HOLD_MARGIN_PS=3 \
-  ECO_NEIGHBOUR_UM=0.5
+# Repair after routing, on the extracted wires: the clock branches' pads are sized toward their aims
+# as extraction reads them (flow/top/eco_balance.tcl), then slew, setup and hold are repaired, and the
+# cells that this adds or changes and the nets of their neighbours within half a micron are routed
+# again. Where the router stops on a pin with no access point (DRT-1231, run t09 after 46 minutes),
+# that pin's net loses its wires too and the route runs again.
+TOP_ECO_ENV := ECO_REPAIR=1 ECO_BALANCE=1 OPENROAD_EXE=$(OPENROAD) ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=3 \
+  ECO_HOLD_MARGIN_PS=4 ECO_NEIGHBOUR_UM=0.5 CLOCK_BRANCHES=$(TOP)/4_cts_branches.tcl TARGET_INSERTION_PS=545 \
+  TARGET_WINDOW_PS=20 ECO_LEAF_WINDOW_PS=20 ECO_LEAF_SLEW_PS=70
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

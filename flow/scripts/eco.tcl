@@ -120,8 +120,16 @@ proc snapshot {block} {
 }
 lassign [snapshot $block] cells_before nets_before
 
-# Repair slew and hold at every corner and setup at the slow one, on the extracted wires
+# Balance the clock branches on the extracted wires, then repair slew and hold at every corner and
+# setup at the slow one
 global_route -start_incremental
+set sized_pads 0
+if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
+  set ::dbu [$block getDbUnitsPerMicron]
+  set ::block $block
+  source $::env(FLOW_DIR)/top/eco_balance.tcl
+  set sized_pads [llength $::eco_balance_sized]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
@@ -220,7 +228,45 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [llength $changed_cells] cells added or changed, $rerouted nets rerouted, $neighbour_cells cells in reach"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route the touched nets, and again wherever the router finds an untouched pin with no access point
+# On run t09 the router stopped on such a pin (DRT-1231) after a repair; the pin's net then loses its
+# wires too, as do the nets of the pins that it names on later tries. After three tries every signal
+# wire goes and the design routes again on the kept guides.
+set router_log $::env(REPORT_DIR)/5_3_eco_route.log
+set tries 0
+while {[catch {tee -file $router_log {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1}} message]} {
+  incr tries
+  if {$message ne "DRT-1231" || $tries > 3} {
+    error "eco: the detailed router stopped with $message after $tries tries"
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have} [exec cat $router_log]]
+  set named {}
+  foreach {line pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [lindex [split $pin /] end]]] eq "NULL"} {
+      error "eco: the router names $pin, which the database does not hold"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      lappend named [$iterm getNet]
+    }
+  }
+  if {$tries == 3} {
+    set named [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
+    puts "eco: the router stopped on a pin with no access point three times; every signal wire is routed again"
+  } elseif {![llength $named]} {
+    error "eco: the router stopped with DRT-1231 and named no pin in $router_log"
+  }
+  foreach net $named {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: try [expr {$tries + 1}] of the detailed route, [llength $named] more nets without wires"
+}
 set markers 0
 set drc [open $::env(REPORT_DIR)/5_3_eco_drc.rpt]
 foreach line [split [read $drc] "\n"] {
@@ -248,7 +294,9 @@ foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
   puts $summary [format "%s_after %.1f" $key [dict get $final $key]]
 }
 puts $summary "cells_changed [llength $changed_cells]"
+puts $summary "pads_sized $sized_pads"
 puts $summary "nets_rerouted $rerouted"
+puts $summary "router_tries [expr {$tries + 1}]"
 puts $summary "router_violations $markers"
 close $summary
 foreach line [split [string trim [exec cat $report]] "\n"] {

@@ -348,16 +348,26 @@ proc tree_leaves {root} {
 # Cutting at every span of the diameter, with the tree builder's dummy loads left on the leaf, put
 # copies up to 220 um from their input's driver on run t11, whose input nets reached 409 ps of slew
 # and took the always-on region's latest register to 688.6 ps; the cut by count stands until the
-# copies get a driver of their own.
+# copies get a driver of their own. The tree builder's dummy loads (clkload*) stay on the leaf and do
+# not count: a leaf that held one was left whole over 104 um on run t10, and its register 66 um away
+# had 86 ps of clock slew at the typical corner.
 set leaf_span $::env(CTS_CLUSTER_DIAMETER)
 set split_count 0
+set split_done [dict create]
 foreach root $tree_nets {
   foreach net [tree_leaves [$block findNet $root]] {
-    set sinks [loads_of $net]
+    set sinks [lmap iterm [loads_of $net] {
+      expr {[string match clkload* [[$iterm getInst] getName]] ? [continue] : $iterm}
+    }]
     set leaf [driver_of $net]
     if {[llength $sinks] < 2 || ![string match BUF* [[$leaf getMaster] getName]]} {
       continue
     }
+    # A tree below another's root lists its leaves twice: each leaf is cut once
+    if {[dict exists $split_done [$leaf getName]]} {
+      continue
+    }
+    dict set split_done [$leaf getName] 1
     set registers_only 1
     foreach iterm $sinks {
       if {![[[$iterm getInst] getMaster] isSequential]} {
@@ -404,6 +414,9 @@ foreach root $tree_nets {
       incr split_count
       set name [$leaf getName]_run$run
       set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+      if {$copy eq "NULL"} {
+        error "cts: could not make the leaf copy $name"
+      }
       [$copy findITerm A] connect $input
       set run_net [odb::dbNet_create $block ${name}_net]
       $run_net setSigType CLOCK
@@ -604,6 +617,21 @@ foreach group [list partitions corr servo msg always_on ports {*}[lmap region [d
         error "cts: the pad on $net is $pad, not a pad"
       }
       remove_buffers [list $pad]
+      # The resizer may keep the net in front of the pad in place of the branch's own, which the
+      # branch's root then drives (msg_ports, run t12)
+      if {[$block findNet $net] eq "NULL"} {
+        set kept ""
+        foreach iterm [$root getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set kept [[$iterm getNet] getName]
+          }
+        }
+        if {$kept eq ""} {
+          error "cts: [$root getName] drives no net after the $group pad was taken out"
+        }
+        dict set branch_nets $group $kept
+        set net $kept
+      }
       estimate_parasitics -placement
       puts [format "cts: %s pad taken out again, it would have left the mean %.1f ps past the aim" $group [expr {$after - $aim}]]
       break

@@ -153,7 +153,8 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call openroad_stage,detail_route.tcl,5_2_route,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) INPUT_DB=$(TOP)/5_1_grt.odb)
 
 # 5.3 extracted timing of the routed top beside the global route's estimate
-$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(TOP_SDC_FILES) flow/scripts/eco.tcl flow/scripts/extract.tcl FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb $(TOP_SDC_FILES) flow/scripts/eco.tcl flow/scripts/extract.tcl \
+    flow/top/eco_balance.tcl flow/top/clock_procs.tcl FORCE
 	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_ECO_ENV))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
