@@ -150,8 +150,14 @@ register 66 um away (``u_scheduler.peer_disable_register[0]``) had 86 ps of
 clock slew at the typical corner. Run t11 cut runs wherever one would span
 more than the diameter, dummy loads left on the leaf: the copies then stood up
 to 220 um from the driver of their input net, whose slew reached 409 ps, and
-the always-on region spread from 452.5 to 688.6 ps. That cut was taken back;
-such copies need a driver of their own near them.
+the always-on region spread from 452.5 to 688.6 ps. That cut was taken back.
+Run t12 cut the dummy-load leaves by count like the others: the 104 um leaf's
+third copy then stood at (268.4, 292.7) um, fed from a buffer at
+(264.2, 115.0) um, and ``u_scheduler.peer_disable_register[0]`` came at
+673.4 ps on the global route, 133.0 ps short of setup. That was taken back
+too: the tree builder hangs such a leaf from far away, and its copies need a
+driver of their own near them. Each leaf is cut once, since a tree below
+another's root lists its leaves twice.
 
 The enable registers stand beside their gates, far from the scheduler's logic
 that feeds them. On run t09 an AND3x1 drove ``corr_disable_register`` over
@@ -301,7 +307,14 @@ router's log of each try is ``reports/5_3_eco_route.log``. In order, the stage:
    reads. Then each top region's leaf buffers whose registers arrive more
    than 20 ps from the region's aim are sized toward it, as long as their
    registers' clock slew at SS stays within 70 ps or what it was
-   (``reports/5_3_balance.txt``);
+   (``reports/5_3_balance.txt``). Before any of this, one cell is sized and
+   sized back: if its branch then reads differently, a size change has lost
+   the wires' parasitics and no balance is made. In a scratch session on the
+   tree stage's database with placement-estimated wires, which drop a net's
+   parasitics on each change, the branch read 247.1 ps after the change and
+   back against 359.4 ps, and the balance stood down; with the extraction read,
+   a leaf of the routed partition sized to BUFx2 (336.5 ps) and back read
+   the arrival that it read before (289.9 ps);
 #. repairs slew and capacitance with a 10% margin, setup at SS to 3 ps and
    hold at every corner to 4 ps;
 #. legalizes only the added and resized cells, takes the wires off the nets
@@ -310,6 +323,12 @@ router's log of each try is ``reports/5_3_eco_route.log``. In order, the stage:
 #. extracts the repaired layout and reports the figures before and after,
    the cells changed, the pads sized, the nets rerouted and the router's
    tries (``reports/5_3_eco.txt``).
+
+On run t12 (``runs/t12_routed_eco.rst``) the stage balanced the trunk's
+quarters and spine on the extracted wires, then stopped at the corr branch:
+the tree stage's record names the pad nearest the tree as a region's driver,
+and the balance stage had taken that pad out. No repair ran. The branch must
+be found from its net or its sinks; this is open.
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

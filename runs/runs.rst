@@ -249,6 +249,26 @@ top figure is an estimate.
      - 0 (sign-off DRC)
      - 62,539
      - die 318.4 x 349.4 um (111,240 um2)
+   * - p10
+     - tte_peer, rebuilt from an empty build folder with commit b073e5b's flow
+     - sign-off PASS, 28 checks, figures equal to the recorded run
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (sign-off DRC)
+     - 38,571 synthesized
+     - die 10,159 um2
+   * - t12
+     - tte_top, rebuilt from an empty build folder with commit 08af304's flow: repair on the routed top's extraction, dummy-load leaves cut
+     - detailed route (0 violations); the repair stage stopped in its balance at the corr branch; not signed off
+     - -152.0 extracted (-133.0 on the global route estimate)
+     - -645.7 (global route)
+     - -54.6 at FF extracted (-65.4 on the global route estimate)
+     - 0
+     - 0 (router)
+     - 62,466
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -259,4 +279,5 @@ The records of runs p01 (first placement of the partition), p04
 (the partition's first routes and sign-off), t04 (the top's clock trunk) and
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
 t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
-causes) and t11 (the trunk's balance and the scan chain ends) explain the runs that changed the design or the flow.
+causes), t11 (the trunk's balance and the scan chain ends) and t12 (the repair on
+the routed top's extraction) explain the runs that changed the design or the flow.

@@ -348,17 +348,16 @@ proc tree_leaves {root} {
 # Cutting at every span of the diameter, with the tree builder's dummy loads left on the leaf, put
 # copies up to 220 um from their input's driver on run t11, whose input nets reached 409 ps of slew
 # and took the always-on region's latest register to 688.6 ps; the cut by count stands until the
-# copies get a driver of their own. The tree builder's dummy loads (clkload*) stay on the leaf and do
-# not count: a leaf that held one was left whole over 104 um on run t10, and its register 66 um away
-# had 86 ps of clock slew at the typical corner.
+# copies get a driver of their own. A leaf that holds one of the tree builder's dummy loads stays
+# whole: cut with its dummy loads left on it (run t12), the always-on leaf of 104 um put a copy
+# 178 um from its input's driver, and u_scheduler.peer_disable_register[0] came at 673 ps on the
+# global route, 133 ps short of setup from the partitions.
 set leaf_span $::env(CTS_CLUSTER_DIAMETER)
 set split_count 0
 set split_done [dict create]
 foreach root $tree_nets {
   foreach net [tree_leaves [$block findNet $root]] {
-    set sinks [lmap iterm [loads_of $net] {
-      expr {[string match clkload* [[$iterm getInst] getName]] ? [continue] : $iterm}
-    }]
+    set sinks [loads_of $net]
     set leaf [driver_of $net]
     if {[llength $sinks] < 2 || ![string match BUF* [[$leaf getMaster] getName]]} {
       continue

@@ -22,17 +22,19 @@ collector channel, and the timestamp buffers at the north-east corner.
 
 **The partition is signed off; the top is not.** `signoff run
 signoff/tte_peer.toml` gives SIGNOFF PASS with 28 checks on the routed
-partition (run p08, rebuilt from an empty build folder as run p09 with the
-same figures). The top was rebuilt from an empty build folder as run t11 and
-signed off in full: SIGNOFF FAIL, with 26 checks passing, DRC, LVS, routing,
-IR, bench, mutants and gate simulation among them, and clocks (port-register
-skew), slack (setup -50.0 ps, hold -19.1 ps at FF) and slew failing. t11 is
-worse than t10 on setup, hold and port-register skew: two of its five
-changes (leaves cut by span, late branches rounded down) were the cause and
-are taken back in this commit's flow, which has not been routed since
-(`runs/t11_trunk_balance.rst`). t10's figures below come from commit
-c05ec1c's flow, t11's from commit 0972d1f's. Every known miss is listed under
-Open items and in `tb/pending`.
+partition (run p08, rebuilt from an empty build folder as runs p09 and p10
+with the same figures). The top was last signed off in full as run t11:
+SIGNOFF FAIL, with 26 checks passing, DRC, LVS, routing, IR, bench, mutants
+and gate simulation among them, and clocks (port-register skew), slack (setup
+-50.0 ps, hold -19.1 ps at FF) and slew failing. Run t12 rebuilt the top with
+commit 08af304's flow, which repairs the routed top on its own extraction
+(`runs/t12_routed_eco.rst`); it was not signed off. Its tree stage cut a leaf
+that t10 had left whole and put a copy 178 um from its driver, so setup was
+-133.0 ps on its global route; that cut is taken back in this commit's flow,
+which has not been routed, and its repair stage stopped before repairing
+(see Open items). t10's figures below come from commit c05ec1c's
+flow, t11's from commit 0972d1f's, t12's from commit 08af304's. Every known
+miss is listed under Open items and in `tb/pending`.
 
 ## Targets and results
 
@@ -47,7 +49,7 @@ estimates.
 | die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.0 um2 (pass); top 318.384 x 349.38 um = 111,237 um2 | p08 (sign-off goals); t09 floorplan |
 | outline aspect ratio | <= 1.3:1 | top 1.097 | t09 |
 | starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p08 and t10 |
-| global route overflow | 0 | 0, 684,323 um of wire | t10 |
+| global route overflow | 0 | 0, 684,323 um of wire (t10); 0, 682,436 um (t12) | t10, t12 |
 | router violations | 0 | 0; sign-off DRC passes | t10 and t11 detailed route; t09b and t11 sign-off |
 | slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps, and 6 clock pins over 60 ps at TT (t10); 35 pins over at SS, worst 782.5 ps, and no clock pin over (t11) | t10, t11 (sign-off) |
 | clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | t10: 487.1 to 631.8 ps (skew 144.8 ps, miss), port registers 534.5 to 557.7 ps (pass), sign-off port-register skew passes; t11: 452.5 to 688.6 ps (skew 236.1 ps), port registers 460.9 to 597.8 ps, sign-off port-register skew fails | t10, t11 (`runs/t10_clock_report.txt`, `runs/t11_clock_report.txt`, sign-off clocks) |
@@ -100,11 +102,19 @@ starts with 'tool:'.
   branch from t10 to t11: balancing on a global route does not converge
   (`runs/t11_trunk_balance.rst`). The balance needs extracted wires, which
   needs a working repair on the routed database.
-- No repair runs after routing: three attempts failed (doc/implementation.rst,
-  Routing and hand-off), the last after 46 minutes on a pin without an access
-  point. The stage reports the extracted figures only.
-- This commit's flow (t11 with the leaf cut and the rounding taken back) has
-  not been routed. Not run on t11: flat timing, gate coverage, SLVT share and
+- Repair after routing: the routed top's stage now sizes the clock branches
+  and outlying leaves on its extraction and repairs slew, setup and hold,
+  routing the pins that the router finds without access again
+  (doc/implementation.rst, Routing and hand-off). On run t12 it balanced the
+  trunk's quarters and spine on the extracted wires, then stopped at the corr
+  branch, whose recorded driver pad the balance stage had taken out; no
+  repair ran. t12's extracted figures before it: setup -152.0 ps, hold
+  -54.6 ps at FF, 13 slew pins (`runs/t12_routed_eco.rst`).
+- The tree stage's leaves: a leaf that holds the tree builder's dummy loads is
+  left whole (6 clock pins at 85.8 ps at TT on t10); cutting it put a copy
+  178 um from its driver on t12. Its copies need a driver of their own.
+- This commit's flow (t12's with the dummy-load cut taken back) has not been
+  routed. Not run on t11 or t12: flat timing, gate coverage, SLVT share and
   utilization checks; the hand-off views are still built from t06 and p07.
 - The abstract's clock-to-output arcs read 8 to 9 ps late at SS, and its
   output hold is optimistic (one arc per output from the latest path).
