@@ -327,8 +327,26 @@ router's log of each try is ``reports/5_3_eco_route.log``. In order, the stage:
 On run t12 (``runs/t12_routed_eco.rst``) the stage balanced the trunk's
 quarters and spine on the extracted wires, then stopped at the corr branch:
 the tree stage's record names the pad nearest the tree as a region's driver,
-and the balance stage had taken that pad out. No repair ran. The branch must
-be found from its net or its sinks; this is open.
+and the balance stage takes a late region's pads out from that end. Where that
+pad is gone, the branch's pads are now the record's pads that the database
+still holds, in their order. Run t12b ran the stage alone with that lookup on
+t12's routed database (``runs/t12b_eco_balance.txt``): every branch was read
+and balanced, and 339 of 597 leaves were sized, which narrowed the servo
+region's spread from 111.5 to 57.1 ps and the msg region's from 142.8 to
+84.6 ps. A region's pads could not bring it later: corr stayed at 525.1 ps
+and servo at 526.1 ps against an aim of 549.4 ps, since a pad that drives one
+other pad is slowest at BUFx4 (in a scratch session on t12, the corr pad
+nearest the tree put the latest of 41 corr sinks 5 ps earlier at BUFx2
+and 10 ps earlier at BUFx3). With
+the repair, 703 cells changed and 12,559 nets lost their wires, far from the
+tens of nets that an ECO should touch; the router took 2 hours for two
+iterations, from 18,433 to 993 violations, and then stopped on a pin with no
+access point, ``u_diff.summary_held\[7\]\[40\]/SI``. The stage then failed
+to find that pin, because the router's log keeps the database's escapes and
+the stage removed them; it now looks the name up as written first. Open: the
+leaves' sizing moves too many cells for a repair after routing, a region that
+its pads cannot bring into the window needs a pad added or taken out, and
+the stage has not yet run to its end on a routed top.
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

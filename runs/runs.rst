@@ -269,6 +269,26 @@ top figure is an estimate.
      - 0 (router)
      - 62,466
      - as t09
+   * - t12b
+     - tte_top, the repair stage alone with this commit's branch lookup, on t12's routed database
+     - the balance ran through every branch (348 clock cells sized) and the repair changed 703 cells and took the wires off 12,559 nets; the router stopped in its third iteration on a pin with no access point (DRT-1231), after 2 hours, and the stage's lookup of that pin's name failed (fixed in this commit, not rerun)
+     - -152.0 extracted before repair
+     - n/a
+     - -54.6 at FF extracted before repair
+     - 0
+     - 993 router violations after the second iteration
+     - 62,466
+     - as t09
+   * - t13
+     - tte_top, from its tree stage with commit 2556de7's flow (dummy-load cut taken back), partition p10
+     - detailed route (0 violations, 78 min), extracted; the repair stage was started and not finished in the session; not signed off
+     - -46.1 extracted (-48.3 on the global route estimate; peer_gate_open[1] to u_peer_1)
+     - -94.4 (global route)
+     - -27.8 at FF extracted (-26.1 on the global route estimate)
+     - 0, 689,857 um
+     - 0 (router)
+     - 62,557
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -279,5 +299,5 @@ The records of runs p01 (first placement of the partition), p04
 (the partition's first routes and sign-off), t04 (the top's clock trunk) and
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
 t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
-causes), t11 (the trunk's balance and the scan chain ends) and t12 (the repair on
-the routed top's extraction) explain the runs that changed the design or the flow.
+causes), t11 (the trunk's balance and the scan chain ends), t12 and t12b (the repair on
+the routed top's extraction) and t13 (the current flow to detailed route) explain the runs that changed the design or the flow.

@@ -244,8 +244,13 @@ while {[catch {tee -file $router_log {detailed_route -output_drc $::env(REPORT_D
   set pins [regexp -all -inline {Pin (\S+) does not have} [exec cat $router_log]]
   set named {}
   foreach {line pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    # The router's log keeps the escapes of the database's names (run t12b named
+    # u_diff.summary_held\[7\]\[40\]/SI), so the name is looked up as written, then unescaped
+    set inst_name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL" || [set iterm [$inst findITerm [lindex [split $pin /] end]]] eq "NULL"} {
       error "eco: the router names $pin, which the database does not hold"
     }

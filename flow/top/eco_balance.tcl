@@ -43,11 +43,24 @@ foreach vt {R L} {
 # A branch's pads as the database holds them after the balance stage, nearest the root first
 # Pads of a quarter and of the partitions stand in front of the branch's buffer; those of a region
 # follow its root, each driving the next pad alone, and the balance stage adds its own after them.
+# A region's record names the pad nearest the tree as its driver, and the balance stage takes out a
+# late region's pads from that end (run t12 stopped here at the corr branch): the record's pads that
+# the database still holds are then the branch's pads, in their order.
 proc branch_pads {group} {
   set branch [dict get $::clock_branches $group]
   set driver [$::block findInst [dict get $branch driver]]
   if {$driver eq "NULL"} {
-    error "eco_balance: no driver [dict get $branch driver] for $group"
+    if {[dict get $branch front]} {
+      error "eco_balance: no driver [dict get $branch driver] for $group"
+    }
+    set pads {}
+    foreach name [dict get $branch pads] {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL"} {
+        lappend pads $inst
+      }
+    }
+    return $pads
   }
   set pads {}
   if {[dict get $branch front]} {

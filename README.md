@@ -31,9 +31,18 @@ commit 08af304's flow, which repairs the routed top on its own extraction
 (`runs/t12_routed_eco.rst`); it was not signed off. Its tree stage cut a leaf
 that t10 had left whole and put a copy 178 um from its driver, so setup was
 -133.0 ps on its global route; that cut is taken back in this commit's flow,
-which has not been routed, and its repair stage stopped before repairing
-(see Open items). t10's figures below come from commit c05ec1c's
-flow, t11's from commit 0972d1f's, t12's from commit 08af304's. Every known
+and its repair stage stopped before repairing (see Open items). Run t13
+rebuilt the top from its tree stage with commit 2556de7's flow, which takes
+that cut back: global route 0 overflow, 689,857 um, setup -48.3 ps and hold
+-26.1 ps at FF on the estimate, detailed route 0 violations; its repair stage
+did not finish in the session; its extraction before repair reads setup
+-46.1 ps, hold -27.8 ps at FF and 14 slew pins, and t13 is not signed off
+(`runs/t13_grt.txt`, `runs/t13_estimate.txt`). Run t12b ran the repair stage alone on t12's routed
+top with this commit's branch lookup: it balanced every branch, then changed
+703 cells and rerouted 12,559 nets, and the router stopped after two hours on
+a pin with no access point (`runs/t12b_eco_balance.txt`). t10's figures below
+come from commit c05ec1c's flow, t11's from commit 0972d1f's, t12's from
+commit 08af304's, t13's from commit 2556de7's. Every known
 miss is listed under Open items and in `tb/pending`.
 
 ## Targets and results
@@ -49,7 +58,7 @@ estimates.
 | die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.0 um2 (pass); top 318.384 x 349.38 um = 111,237 um2 | p08 (sign-off goals); t09 floorplan |
 | outline aspect ratio | <= 1.3:1 | top 1.097 | t09 |
 | starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p08 and t10 |
-| global route overflow | 0 | 0, 684,323 um of wire (t10); 0, 682,436 um (t12) | t10, t12 |
+| global route overflow | 0 | 0, 684,323 um of wire (t10); 0, 682,436 um (t12); 0, 689,857 um (t13) | t10, t12, t13 |
 | router violations | 0 | 0; sign-off DRC passes | t10 and t11 detailed route; t09b and t11 sign-off |
 | slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps, and 6 clock pins over 60 ps at TT (t10); 35 pins over at SS, worst 782.5 ps, and no clock pin over (t11) | t10, t11 (sign-off) |
 | clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | t10: 487.1 to 631.8 ps (skew 144.8 ps, miss), port registers 534.5 to 557.7 ps (pass), sign-off port-register skew passes; t11: 452.5 to 688.6 ps (skew 236.1 ps), port registers 460.9 to 597.8 ps, sign-off port-register skew fails | t10, t11 (`runs/t10_clock_report.txt`, `runs/t11_clock_report.txt`, sign-off clocks) |
@@ -109,12 +118,19 @@ starts with 'tool:'.
   trunk's quarters and spine on the extracted wires, then stopped at the corr
   branch, whose recorded driver pad the balance stage had taken out; no
   repair ran. t12's extracted figures before it: setup -152.0 ps, hold
-  -54.6 ps at FF, 13 slew pins (`runs/t12_routed_eco.rst`).
+  -54.6 ps at FF, 13 slew pins (`runs/t12_routed_eco.rst`). The branch's pads
+  are now found from the record's pads that remain; with that, run t12b
+  balanced every branch, but corr and servo stayed 23 to 24 ps early (a
+  region needs a pad added, which sizing cannot give), the leaves' sizing and
+  the repair changed 703 cells and rerouted 12,559 nets instead of tens, and
+  the router stopped after two hours on a pin with no access point, whose
+  escaped name the stage then failed to look up (fixed, not rerun).
 - The tree stage's leaves: a leaf that holds the tree builder's dummy loads is
   left whole (6 clock pins at 85.8 ps at TT on t10); cutting it put a copy
   178 um from its driver on t12. Its copies need a driver of their own.
-- This commit's flow (t12's with the dummy-load cut taken back) has not been
-  routed. Not run on t11 or t12: flat timing, gate coverage, SLVT share and
+- Commit 2556de7's flow (t12's with the dummy-load cut taken back) was routed
+  as run t13 (0 violations; extracted setup -46.1 ps, hold -27.8 ps at FF,
+  14 slew pins) but its repair stage did not finish, so it has no sign-off. Not run on t11, t12 or t13: flat timing, gate coverage, SLVT share and
   utilization checks; the hand-off views are still built from t06 and p07.
 - The abstract's clock-to-output arcs read 8 to 9 ps late at SS, and its
   output hold is optimistic (one arc per output from the latest path).
