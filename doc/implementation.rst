@@ -315,11 +315,13 @@ router's log of each try is ``reports/5_3_eco_route.log``. In order, the stage:
    back against 359.4 ps, and the balance stood down; with the extraction read,
    a leaf of the routed partition sized to BUFx2 (336.5 ps) and back read
    the arrival that it read before (289.9 ps);
-#. repairs slew and capacitance with a 10% margin, setup at SS to 3 ps and
-   hold at every corner to 4 ps;
-#. legalizes only the added and resized cells, takes the wires off the nets
-   that they touch and off the nets of every cell within 0.5 um of them, and
-   routes those nets again;
+#. repairs slew and capacitance with a 10% margin, setup at SS to 8 ps and
+   hold at every corner to 8 ps, which leaves room for the few picoseconds
+   that a new route moves;
+#. legalizes only the added and resized cells, counts the nets that they
+   touch and the nets of every cell within 0.5 um of them, and takes the
+   wires off those nets; with ``ECO_REROUTE_ALL``, which the top sets, every
+   signal wire goes and the whole top routes again on the kept guides;
 #. extracts the repaired layout and reports the figures before and after,
    the cells changed, the pads sized, the nets rerouted and the router's
    tries (``reports/5_3_eco.txt``).

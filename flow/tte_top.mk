@@ -80,8 +80,12 @@ TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.2
 # cells that this adds or changes and the nets of their neighbours within half a micron are routed
 # again. Where the router stops on a pin with no access point (DRT-1231, run t09 after 46 minutes),
 # that pin's net loses its wires too and the route runs again.
-TOP_ECO_ENV := ECO_REPAIR=1 ECO_BALANCE=1 OPENROAD_EXE=$(OPENROAD) ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=3 \
-  ECO_HOLD_MARGIN_PS=4 ECO_NEIGHBOUR_UM=0.5 CLOCK_BRANCHES=$(TOP)/4_cts_branches.tcl TARGET_INSERTION_PS=545 \
+# The leaf sizing and repair touched 12,559 nets on run t12b, where the router did not finish on them in
+# two hours, so every signal net is routed again on the kept guides (ECO_REROUTE_ALL), as the whole top
+# routed clean in 78 minutes on run t13. A new route moves slack by a few picoseconds, so setup and hold
+# are repaired with 8 ps of margin.
+TOP_ECO_ENV := ECO_REPAIR=1 ECO_BALANCE=1 ECO_REROUTE_ALL=1 OPENROAD_EXE=$(OPENROAD) ECO_SLEW_MARGIN_PCT=10 \
+  ECO_SETUP_MARGIN_PS=8 ECO_HOLD_MARGIN_PS=8 ECO_NEIGHBOUR_UM=0.5 CLOCK_BRANCHES=$(TOP)/4_cts_branches.tcl TARGET_INSERTION_PS=545 \
   TARGET_WINDOW_PS=20 ECO_LEAF_WINDOW_PS=20 ECO_LEAF_SLEW_PS=70
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

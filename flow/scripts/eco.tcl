@@ -215,6 +215,10 @@ dict for {name area} $neighbours {
 }
 
 # Take the wires off the touched nets and route them again
+# With ECO_REROUTE_ALL, every signal wire goes and the router starts again on the kept guides. On run
+# t12b the leaf sizing and repair touched 12,559 nets, and the router on them alone went from 18,433
+# to 993 violations in two hours before it stopped, while the whole top routes on its guides with no
+# violation in 78 minutes (run t13). The touched nets are counted either way.
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -226,17 +230,34 @@ foreach name [dict keys $touched] {
   }
   incr rerouted
 }
-puts "eco: [llength $changed_cells] cells added or changed, $rerouted nets rerouted, $neighbour_cells cells in reach"
+set nets_touched $rerouted
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "eco: [llength $changed_cells] cells added or changed, $nets_touched nets touched, $rerouted nets rerouted, $neighbour_cells cells in reach"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
+
+# Keep the repaired and legalized design before the detailed route, which takes over an hour at the top,
+# so that a stop in the route does not lose the repair
+write_db $::env(REPORT_DIR)/../5_3_eco_repaired.odb
 
 # Route the touched nets, and again wherever the router finds an untouched pin with no access point
 # On run t09 the router stopped on such a pin (DRT-1231) after a repair; the pin's net then loses its
 # wires too, as do the nets of the pins that it names on later tries. After three tries every signal
 # wire goes and the design routes again on the kept guides.
+# tee hands its command on as written, without substitution (run t13b routed with no violation and then
+# stopped, since the router was given the report's path as the literal text \$::env(REPORT_DIR)/...), so
+# the command is built as a list.
 set router_log $::env(REPORT_DIR)/5_3_eco_route.log
+set router_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt
 set tries 0
-while {[catch {tee -file $router_log {detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1}} message]} {
+while {[catch {tee -file $router_log [list detailed_route -output_drc $router_drc -droute_end_iter 64 -verbose 1]} \
+    message]} {
   incr tries
   if {$message ne "DRT-1231" || $tries > 3} {
     error "eco: the detailed router stopped with $message after $tries tries"
@@ -273,7 +294,7 @@ while {[catch {tee -file $router_log {detailed_route -output_drc $::env(REPORT_D
   puts "eco: try [expr {$tries + 1}] of the detailed route, [llength $named] more nets without wires"
 }
 set markers 0
-set drc [open $::env(REPORT_DIR)/5_3_eco_drc.rpt]
+set drc [open $router_drc]
 foreach line [split [read $drc] "\n"] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
@@ -300,6 +321,7 @@ foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
 }
 puts $summary "cells_changed [llength $changed_cells]"
 puts $summary "pads_sized $sized_pads"
+puts $summary "nets_touched $nets_touched"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "router_tries [expr {$tries + 1}]"
 puts $summary "router_violations $markers"
