@@ -252,6 +252,30 @@ still missed their aims by 20 to 60 ps, the partitions early and the top
 regions late: the error measured on t09 did not carry to t10's rebuilt trees
 (``runs/t10_clock_balance.rst``).
 
+On run t13's routed top, read on its own extraction before any repair, the
+regions' leaves spread by 88.6 ps (servo) to 219.6 ps (always-on), and the
+spread comes from the tree builder's last level, not from the leaves. All
+eight of the always-on tree's last-level buffers stand within 32 x 45 um
+(264 to 296 um across, 94 to 139 um up), where most of its registers are,
+while its leaves reach from 47 to 269 um up: 17 of its 90 leaves hang 60 to
+159 um from their driver, and the farthest, ``clkbuf_leaf_25`` at (268.7,
+269.2) um, takes its input at 594.4 ps against 470 ps for the near ones, so
+its registers come at 731.7 to 749.5 ps. Its input net has 50 fF and, summed over its
+segments, 6.4 kOhm of extracted wire; the tree stage estimated 605.1 ps
+for the latest register (``runs/t13_cts_latency.txt``). The corr tree has 15
+of its 67 leaves and SRAM clock buffers over 60 um from their driver, up to
+99.7 um. Sizing a leaf cannot shorten its input wire. The tree builder stops
+a tree when fewer than 15 leaves fall on a branch, and places a branch at the
+centre of its sinks, so a few far clusters share a branch with the dense
+middle. A probe of the tree stage on t13's placement with the builder's
+branches placed by the region's geometry for three levels
+(``-num_static_layers 3``, a scratch copy of ``flow/top/cts.tcl``, not
+committed) narrowed the always-on region on the estimate from 507.9 to
+605.1 ps to 521.7 to 564.0 ps, but widened servo (510.7 to 574.4 ps against
+504.9 to 546.3 ps) and put 87 leaves over 60 um from their drivers, against
+34, with the farthest at 122.8 um. Neither tree keeps its last level near its
+leaves; a leaf far from its driver needs a driver of its own near it.
+
 Routing and hand-off
 --------------------
 
@@ -345,10 +369,23 @@ tens of nets that an ECO should touch; the router took 2 hours for two
 iterations, from 18,433 to 993 violations, and then stopped on a pin with no
 access point, ``u_diff.summary_held\[7\]\[40\]/SI``. The stage then failed
 to find that pin, because the router's log keeps the database's escapes and
-the stage removed them; it now looks the name up as written first. Open: the
-leaves' sizing moves too many cells for a repair after routing, a region that
-its pads cannot bring into the window needs a pad added or taken out, and
-the stage has not yet run to its end on a routed top.
+the stage removed them; it now looks the name up as written first.
+
+Since then the stage routes the whole top again after its repair. Run t13b
+routed t13's repaired top to 0 violations and then stopped: OpenROAD's
+``tee`` passes a braced command on unsubstituted, so the router was given
+its report's path as literal text. The command is now built as a list, and
+the repaired design is written before the route. Run t13c, the same stage
+again, ran to its end for the first time (``runs/t13c_routed_repair.rst``):
+892 cells changed, 263 clock cells sized, 15,221 nets touched, every net
+routed again with 0 violations in about 95 minutes. Its repair did not hold
+on the new route's extraction: setup went from -46.1 to -80.3 ps, where the
+repair's estimate read +3.3 ps, and hold at FF from -27.8 to -13.1 ps; eight
+of its 466 hold buffers sit on the worst setup path. The slew pins fell from
+14 to 3, and the output budgets and the shift-mode reset bound pass. Open: the
+repair is judged on an estimate that the new route does not keep, the leaves'
+sizing moves too many cells for a repair after routing, and the far leaves of
+the regional trees (Clock trunk) need drivers of their own.
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

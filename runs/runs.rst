@@ -289,6 +289,26 @@ top figure is an estimate.
      - 0 (router)
      - 62,557
      - as t09
+   * - t13b
+     - tte_top, repair stage of commit 060a9c3's flow on t13's routed database
+     - balance, repair and a whole new route (0 violations, 95 min); then stopped writing the router's report to an unsubstituted path, so no database was written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - as t09
+   * - t13c
+     - tte_top, t13b again with the report path fixed (commit 060a9c3)
+     - repair stage ended: 892 cells changed, 263 clock cells sized, 15,221 nets touched, every net routed again, 0 violations; final and GDS; sign-off timing groups only
+     - -80.3 extracted after repair (-46.1 before; +3.3 on the repair's estimate)
+     - -362.9 (sign-off, 19 endpoints)
+     - -13.1 at FF extracted after repair (-27.8 before)
+     - n/a (whole new route on the kept guides)
+     - 0 (router)
+     - 63,059 (t13's 62,557 and the 502 cells that the repair added)
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -300,4 +320,4 @@ The records of runs p01 (first placement of the partition), p04
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
 t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
 causes), t11 (the trunk's balance and the scan chain ends), t12 and t12b (the repair on
-the routed top's extraction) and t13 (the current flow to detailed route) explain the runs that changed the design or the flow.
+the routed top's extraction), t13 (the current flow to detailed route) and t13b and t13c (its repair and a whole new route) explain the runs that changed the design or the flow.

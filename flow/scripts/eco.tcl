@@ -77,17 +77,19 @@ puts "eco: [join [split [string trim [exec cat $::env(REPORT_DIR)/5_3_estimate.t
 # nets of the cells that abut them, lose their wires: a new cell beside another takes part of that
 # cell's pin access, and on run t09, where the neighbours kept their wires, the router stopped on
 # their pins ("pin not visited") after a repair of 287 nets.
-set report $::env(REPORT_DIR)/5_3_eco.txt
+# The balance script, sourced at this level, uses the name report for its own channel, which left run
+# t13c's summary in a file named after that channel in the working folder, so the path has its own name
+set eco_report $::env(REPORT_DIR)/5_3_eco.txt
 if {![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR)} {
   write_db $::env(OUTPUT_DB)
-  set summary [open $report w]
+  set summary [open $eco_report w]
   foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
     puts $summary [format "%s %.1f" $key [dict get $extracted $key]]
   }
   puts $summary "cells_changed 0"
   puts $summary "nets_rerouted 0"
   close $summary
-  foreach line [split [string trim [exec cat $report]] "\n"] {
+  foreach line [split [string trim [exec cat $eco_report]] "\n"] {
     puts "eco: $line"
   }
   file delete $spef
@@ -313,7 +315,7 @@ foreach corner {slow typical fast} {
   read_spef -corner $corner $spef
 }
 set final [figures]
-set summary [open $report w]
+set summary [open $eco_report w]
 foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
   puts $summary [format "%s_before %.1f" $key [dict get $extracted $key]]
   puts $summary [format "%s_repaired_estimate %.1f" $key [dict get $repaired $key]]
@@ -326,7 +328,7 @@ puts $summary "nets_rerouted $rerouted"
 puts $summary "router_tries [expr {$tries + 1}]"
 puts $summary "router_violations $markers"
 close $summary
-foreach line [split [string trim [exec cat $report]] "\n"] {
+foreach line [split [string trim [exec cat $eco_report]] "\n"] {
   puts "eco: $line"
 }
 file delete $spef

@@ -26,23 +26,26 @@ partition (run p08, rebuilt from an empty build folder as runs p09 and p10
 with the same figures). The top was last signed off in full as run t11:
 SIGNOFF FAIL, with 26 checks passing, DRC, LVS, routing, IR, bench, mutants
 and gate simulation among them, and clocks (port-register skew), slack (setup
--50.0 ps, hold -19.1 ps at FF) and slew failing. Run t12 rebuilt the top with
-commit 08af304's flow, which repairs the routed top on its own extraction
-(`runs/t12_routed_eco.rst`); it was not signed off. Its tree stage cut a leaf
-that t10 had left whole and put a copy 178 um from its driver, so setup was
--133.0 ps on its global route; that cut is taken back in this commit's flow,
-and its repair stage stopped before repairing (see Open items). Run t13
-rebuilt the top from its tree stage with commit 2556de7's flow, which takes
-that cut back: global route 0 overflow, 689,857 um, setup -48.3 ps and hold
--26.1 ps at FF on the estimate, detailed route 0 violations; its repair stage
-did not finish in the session; its extraction before repair reads setup
--46.1 ps, hold -27.8 ps at FF and 14 slew pins, and t13 is not signed off
-(`runs/t13_grt.txt`, `runs/t13_estimate.txt`). Run t12b ran the repair stage alone on t12's routed
-top with this commit's branch lookup: it balanced every branch, then changed
-703 cells and rerouted 12,559 nets, and the router stopped after two hours on
-a pin with no access point (`runs/t12b_eco_balance.txt`). t10's figures below
-come from commit c05ec1c's flow, t11's from commit 0972d1f's, t12's from
-commit 08af304's, t13's from commit 2556de7's. Every known
+-50.0 ps, hold -19.1 ps at FF) and slew failing. Run t13 rebuilt the top from
+its tree stage with commit 2556de7's flow and routed it with 0 violations
+(extracted setup -46.1 ps, hold -27.8 ps at FF, 14 slew pins;
+`runs/t13_grt.txt`, `runs/t13_estimate.txt`). Run t13c ran commit 060a9c3's
+repair stage on t13's routed top to its end for the first time: it balanced
+the clock branches and sized 254 of 592 leaves on the extraction, repaired
+slew, setup and hold (892 cells changed, 15,221 nets touched), and routed the
+whole top again on its guides with 0 violations
+(`runs/t13c_routed_repair.rst`). Sign-off's timing groups on t13c (`signoff
+run signoff/tte_top.toml --only corners,parasitics,slack,clocks,electrical,routing,goals`):
+corners, parasitics and routing pass, the output budgets and the shift-mode
+reset bound now pass, and setup is -80.3 ps (eight of the repair's hold
+buffers on the worst path), hold -13.1 ps at FF and 3 slew pins remain. The
+whole top sign-off was not run on t13c. `make check-clock` on t13c reads
+505.9 to 637.0 ps with 131.1 ps of skew, the least of any routed run, and
+fails on insertion, skew and the latest port register
+(`runs/t13c_clock_report.txt`): the regional trees' last level hangs some
+leaves up to 159 um from their driver (`runs/t13_tree_leaves.txt`). t10's
+figures below come from commit c05ec1c's flow, t11's from commit 0972d1f's,
+t13's from commit 2556de7's and t13c's repair from commit 060a9c3's. Every known
 miss is listed under Open items and in `tb/pending`.
 
 ## Targets and results
@@ -53,15 +56,15 @@ estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -28.1 ps (45 message port paths) and -33.8 ps on the functional budget of `scan_out[7]` on t10; -50.0 ps (48 endpoints, partitions into the scheduler) on t11, where `scan_out[7]` passes | p08, p09 (sign-off); t10 (sign-off, without DRC); t11 (sign-off) |
-| hold | >= 0 at every corner | partition +4.4 ps; top -5.1 ps at FF on 3 endpoints (t10), -19.1 ps at FF on 92 endpoints (t11) | p08, p09 (sign-off); t10 and t11 (sign-off) |
+| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -28.1 ps (45 message port paths) and -33.8 ps on the functional budget of `scan_out[7]` on t10; -50.0 ps (48 endpoints, partitions into the scheduler) on t11, where `scan_out[7]` passes; -80.3 ps (19 endpoints, through the repair's hold buffers) on t13c, where the output budgets and the shift-mode reset bound pass | p08, p09 (sign-off); t10 (sign-off, without DRC); t11 (sign-off); t13c (sign-off timing groups) |
+| hold | >= 0 at every corner | partition +4.4 ps; top -5.1 ps at FF on 3 endpoints (t10), -19.1 ps at FF on 92 endpoints (t11), -13.1 ps at FF on 23 endpoints and -1.5 ps at SS (t13c) | p08, p09 (sign-off); t10 and t11 (sign-off); t13c (sign-off timing groups) |
 | die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.0 um2 (pass); top 318.384 x 349.38 um = 111,237 um2 | p08 (sign-off goals); t09 floorplan |
 | outline aspect ratio | <= 1.3:1 | top 1.097 | t09 |
 | starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p08 and t10 |
 | global route overflow | 0 | 0, 684,323 um of wire (t10); 0, 682,436 um (t12); 0, 689,857 um (t13) | t10, t12, t13 |
-| router violations | 0 | 0; sign-off DRC passes | t10 and t11 detailed route; t09b and t11 sign-off |
-| slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps, and 6 clock pins over 60 ps at TT (t10); 35 pins over at SS, worst 782.5 ps, and no clock pin over (t11) | t10, t11 (sign-off) |
-| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | t10: 487.1 to 631.8 ps (skew 144.8 ps, miss), port registers 534.5 to 557.7 ps (pass), sign-off port-register skew passes; t11: 452.5 to 688.6 ps (skew 236.1 ps), port registers 460.9 to 597.8 ps, sign-off port-register skew fails | t10, t11 (`runs/t10_clock_report.txt`, `runs/t11_clock_report.txt`, sign-off clocks) |
+| router violations | 0 | 0; sign-off DRC passes (t11); sign-off routing passes (t13c) | t10, t11, t13 and t13c detailed route; t09b and t11 sign-off |
+| slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps, and 6 clock pins over 60 ps at TT (t10); 35 pins over at SS, worst 782.5 ps, and no clock pin over (t11); 3 pins over at SS, worst 376.4 ps against 320 ps (t13c) | t10, t11 (sign-off); t13c (sign-off timing groups) |
+| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | t10: 487.1 to 631.8 ps (skew 144.8 ps, miss), port registers 534.5 to 557.7 ps (pass), sign-off port-register skew passes; t11: 452.5 to 688.6 ps (skew 236.1 ps), port registers 460.9 to 597.8 ps, sign-off port-register skew fails; t13c: 505.9 to 637.0 ps (skew 131.1 ps), port registers 543.2 to 606.6 ps | t10, t11, t13c (`runs/t10_clock_report.txt`, `runs/t11_clock_report.txt`, `runs/t13c_clock_report.txt`, sign-off clocks) |
 | regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `scripts/gate_coverage.py` on p07 and t06 |
 | report to correction | <= 20 core cycles | 17 | top bench, run test=workload |
 | peer update interval | <= 8 core cycles | 8 | top bench, run test=workload |
@@ -98,40 +101,33 @@ utilization, derived in the specification (Floorplan), are:
 None of these is a fault of the `signoff` command, so no row of `tb/pending`
 starts with 'tool:'.
 
-- Top setup: -28.1 ps on run t10 (message port paths), -50.0 ps on run t11
-  (the partitions' outputs into always-on registers that t11's balance left
-  early); -11.1 ps in shift mode on the reset bound to a ring register (t11).
-- Top hold at FF: -5.1 ps on 3 endpoints (t10), -19.1 ps on 92 (t11).
-- Top slew: 24 pins at SS on t10 and 35 on t11, worst 782.5 ps, on nets that
-  go over in the global route stage's incremental route after its repair; 6
-  register clock pins at TT up to 85.8 ps on t10.
-- Clock insertion and skew (clock report): 487.1 to 631.8 ps on t10 and
-  452.5 to 688.6 ps on t11. The branches are balanced again on a global route,
-  aimed by its error against extraction, and that error moved by 10 to 44 ps a
-  branch from t10 to t11: balancing on a global route does not converge
-  (`runs/t11_trunk_balance.rst`). The balance needs extracted wires, which
-  needs a working repair on the routed database.
-- Repair after routing: the routed top's stage now sizes the clock branches
-  and outlying leaves on its extraction and repairs slew, setup and hold,
-  routing the pins that the router finds without access again
-  (doc/implementation.rst, Routing and hand-off). On run t12 it balanced the
-  trunk's quarters and spine on the extracted wires, then stopped at the corr
-  branch, whose recorded driver pad the balance stage had taken out; no
-  repair ran. t12's extracted figures before it: setup -152.0 ps, hold
-  -54.6 ps at FF, 13 slew pins (`runs/t12_routed_eco.rst`). The branch's pads
-  are now found from the record's pads that remain; with that, run t12b
-  balanced every branch, but corr and servo stayed 23 to 24 ps early (a
-  region needs a pad added, which sizing cannot give), the leaves' sizing and
-  the repair changed 703 cells and rerouted 12,559 nets instead of tens, and
-  the router stopped after two hours on a pin with no access point, whose
-  escaped name the stage then failed to look up (fixed, not rerun).
-- The tree stage's leaves: a leaf that holds the tree builder's dummy loads is
-  left whole (6 clock pins at 85.8 ps at TT on t10); cutting it put a copy
-  178 um from its driver on t12. Its copies need a driver of their own.
-- Commit 2556de7's flow (t12's with the dummy-load cut taken back) was routed
-  as run t13 (0 violations; extracted setup -46.1 ps, hold -27.8 ps at FF,
-  14 slew pins) but its repair stage did not finish, so it has no sign-off. Not run on t11, t12 or t13: flat timing, gate coverage, SLVT share and
-  utilization checks; the hand-off views are still built from t06 and p07.
+- Top setup: -80.3 ps on run t13c (19 endpoints), where the repair after
+  routing put eight hold buffers on the path from `u_peer_2/win_busy` to a
+  scheduler register on a far always-on leaf; -50.0 ps on t11 and -28.1 ps
+  on t10. The output budgets and the shift-mode reset bound pass on t13c.
+- Top hold: -13.1 ps at FF on 23 endpoints, -9.0 ps at TT and -1.5 ps at SS
+  on t13c; -19.1 ps at FF on t11.
+- Top slew: 3 pins at SS on t13c (`u_peer_1/win_event[2]` at 120.9 ps against
+  the partition pin's 60 ps); 35 on t11; 6 register clock pins at TT up to
+  85.8 ps on t10.
+- Clock insertion and skew (clock report): 505.9 to 637.0 ps, skew 131.1 ps,
+  latest port register 606.6 ps (`u_tod.load_strobe`) on t13c. The regional
+  trees' last level stands where most registers are and hangs far leaves
+  from it: 17 of the always-on tree's 90 leaves are 60 to 159 um from their
+  driver, and sizing a leaf cannot shorten that wire
+  (`runs/t13_tree_leaves.txt`, doc/implementation.rst, Clock trunk). The
+  tree stage counts as port registers only those behind buffers (243),
+  where sign-off counts every register on a port path (384 on t11); a probe
+  with the search through any logic found 379, but its port trees came
+  25 ps early and spread 90 ps, so it is not committed
+  (`runs/t13c_routed_repair.rst`).
+- Repair after routing: it now runs to its end (run t13c) and routes the whole
+  top again on its guides, but its repair is judged on an estimate that the
+  new route does not keep (setup +3.3 ps on the estimate, -80.3 ps after),
+  and it touches 15,221 nets, not tens.
+- Not run on t13c: the whole top sign-off (DRC, LVS, IR, bench and the rest),
+  flat timing, gate coverage, SLVT share and utilization checks; the hand-off
+  views are still built from t06 and p07.
 - The abstract's clock-to-output arcs read 8 to 9 ps late at SS, and its
   output hold is optimistic (one arc per output from the latest path).
 - Two top mutants (the rx reset synchronizer of `u_peer_6` and the core reset
