@@ -82,7 +82,18 @@ The whole top sign-off was not run on t13c.
      - 505.9 to 637.0 ps, skew 131.1 ps; port registers 543.2 to 606.6 ps
        (``u_tod.load_strobe``)
 
-Sign-off's corners, parasitics and routing pass. The output budgets and the
+   * - sign-off port-register skew, SS / TT / FF
+     - not run
+     - passes / 48.5 ps / 50.8 ps against 47.1 ps (``u_tod.load_strobe``)
+   * - register clock pins over 60 ps at TT
+     - not run
+     - 2, up to 127.4 ps (``msg_out_data_reg[122]/CLK``)
+   * - routed wire
+     - 689,857 um on the global route
+     - 576,695 um
+
+Sign-off's corners, parasitics and routing pass; its goals check errs in this
+partial run, since the figures that it judges come from checks left out. The output budgets and the
 shift-mode reset bound, which failed on t11, pass. Slack fails on setup and
 hold, electrical on the three slew pins. The stage's repair did not hold: the
 setup repair ended at +3.3 ps and the hold repair inserted 466 buffers on

@@ -37,8 +37,10 @@ whole top again on its guides with 0 violations
 (`runs/t13c_routed_repair.rst`). Sign-off's timing groups on t13c (`signoff
 run signoff/tte_top.toml --only corners,parasitics,slack,clocks,electrical,routing,goals`):
 corners, parasitics and routing pass, the output budgets and the shift-mode
-reset bound now pass, and setup is -80.3 ps (eight of the repair's hold
-buffers on the worst path), hold -13.1 ps at FF and 3 slew pins remain. The
+reset bound now pass, port-register skew passes at SS and misses by 1.4
+and 3.7 ps at TT and FF (`u_tod.load_strobe`), and setup is -80.3 ps (eight
+of the repair's hold buffers on the worst path), hold -13.1 ps at FF, 3 slew
+pins and 2 register clock pins at 127.4 ps at TT remain. The
 whole top sign-off was not run on t13c. `make check-clock` on t13c reads
 505.9 to 637.0 ps with 131.1 ps of skew, the least of any routed run, and
 fails on insertion, skew and the latest port register
@@ -111,7 +113,10 @@ starts with 'tool:'.
   the partition pin's 60 ps); 35 on t11; 6 register clock pins at TT up to
   85.8 ps on t10.
 - Clock insertion and skew (clock report): 505.9 to 637.0 ps, skew 131.1 ps,
-  latest port register 606.6 ps (`u_tod.load_strobe`) on t13c. The regional
+  latest port register 606.6 ps (`u_tod.load_strobe`) on t13c, where
+  sign-off's port-register skew passes at SS and reads 48.5 and 50.8 ps at
+  TT and FF against 47.1 ps, and 2 register clock pins reach 127.4 ps at TT
+  against 60 ps. The regional
   trees' last level stands where most registers are and hangs far leaves
   from it: 17 of the always-on tree's 90 leaves are 60 to 159 um from their
   driver, and sizing a leaf cannot shorten that wire
