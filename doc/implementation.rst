@@ -387,6 +387,44 @@ repair is judged on an estimate that the new route does not keep, the leaves'
 sizing moves too many cells for a repair after routing, and the far leaves of
 the regional trees (Clock trunk) need drivers of their own.
 
+A second stage, ``5_4_eco``, runs ``eco.tcl`` again on the repaired and routed
+top as a round of targeted repair (``ECO_TARGETS``), without the clock balance
+and without a whole new route: only the nets that it touches and the nets of
+cells within 0.5 um of its changes lose their wires. It reads the extracted
+wires over an estimate from placement, so that a net that the round changes is
+estimated from placement, not left with no wire at all, and a net whose pins
+change gets a new name so that the extracted wires read again afterwards do
+not fit it a parasitic network without its new pins. Before the resizer's own
+repair, ``flow/scripts/eco_targets.tcl``:
+
+#. takes out any buffer between a regional clock gate's enable and its
+   register and keeps the enable nets from the repairs, since the
+   specification wants each enable straight from its register (run t13c's
+   repair put ``load_slew13917`` on the msg gate's enable, and
+   ``make check-gates`` failed on it);
+#. moves a port register whose clock arrives more than 55 ps from the port
+   registers' mean at the typical corner, as this stage reads them, onto the
+   nearest leaf of the port tree of its region. Sign-off's limit is 47.1 ps
+   about its own mean; the stage reads the arrivals 22 to 29 ps later than
+   sign-off's typical corner and its 378 port registers' mean 13 ps later, so
+   on run t13c only ``u_tod.load_strobe`` (64 ps off) moves, and
+   ``msg_gate_open`` (49 ps off here, 35 ps in sign-off) stays;
+#. takes out the hold buffers on paths that miss setup, or meet it by less
+   than the margin, where every corner's hold slack through the buffer covers
+   its delay and the margin. The resizer's ``remove_buffers`` refused the hold
+   buffers on t13c's worst paths (RSZ-0097) with no constraint on them, so the
+   two nets are joined by the script;
+#. puts the clock sinks of a leaf that lie more than 60 um from its driver on
+   a BUFx4 of their own beside them, on the leaf's own net. A copy of the leaf
+   driver fed from its input net changed the input net of a whole region's
+   leaves, which the estimate then read 50 to 130 ps off;
+#. sizes up a partition pin buffer whose partition pin is over 54 ps of slew.
+
+The resizer then repairs slew, setup at SS with 4 ps of margin and without
+taking buffers out (joining two routed nets stopped the incremental global
+route with GRT-0703 in a scratch session), and hold at every corner with
+4 ps of margin.
+
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the
 SPEF. It reports each clock's insertion at its sinks, which the top reads for

@@ -87,5 +87,15 @@ TOP_ROUTE_ENV := LAYER_ADJUSTMENTS="M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.2
 TOP_ECO_ENV := ECO_REPAIR=1 ECO_BALANCE=1 ECO_REROUTE_ALL=1 OPENROAD_EXE=$(OPENROAD) ECO_SLEW_MARGIN_PCT=10 \
   ECO_SETUP_MARGIN_PS=8 ECO_HOLD_MARGIN_PS=8 ECO_NEIGHBOUR_UM=0.5 CLOCK_BRANCHES=$(TOP)/4_cts_branches.tcl TARGET_INSERTION_PS=545 \
   TARGET_WINDOW_PS=20 ECO_LEAF_WINDOW_PS=20 ECO_LEAF_SLEW_PS=70
+# A round of targeted repair on the repaired and routed top, on its own extraction (flow/scripts/eco_targets.tcl):
+# gate enables straight from their registers, port registers onto their port tree, hold buffers out of
+# paths that miss setup where hold allows, far clock sinks on a buffer of their own and partition pin
+# buffers sized up, then the resizer's repair with 4 ps of margin. Only the nets that this touches and their
+# neighbours' nets are routed again, as run t13c left 19 setup, 23 hold and 5 slew endpoints after the first
+# repair, on wires that a new route had moved.
+TOP_ECO_ROUND_ENV := ECO_STAGE=5_4 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=0 ECO_TARGETS=1 OPENROAD_EXE=$(OPENROAD) \
+  ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=4 ECO_HOLD_MARGIN_PS=4 ECO_NEIGHBOUR_UM=0.5 ECO_PORT_WINDOW_PS=55 \
+  ECO_FAR_SINK_UM=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 \
+  ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R"
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

@@ -93,6 +93,10 @@ if {![info exists ::env(FLAT_MODE)]} {
         set found 0
       }
       if {!$found} {
+        # The session's own reason goes to this log too, so that a fault case is judged on its cause
+        foreach line [regexp -all -inline -line {^flat_timing: (?:cannot time|FAIL).*$} $text] {
+          puts "flat_timing: $mode at the $corner corner: [string range $line 13 end]"
+        }
         puts "flat_timing: $mode at the $corner corner gave no result, see $log"
         lappend failed "$mode $corner"
         lappend results [list $mode $corner - - - - -]

@@ -1,4 +1,7 @@
-# Extracted timing of the routed top
+# Extracted timing of the routed top, and its repair
+# ECO_STAGE names the stage's reports (5_3 unless set). A later round on a repaired top sets
+# ECO_TARGETS, which adds the targeted repairs of flow/scripts/eco_targets.tcl and estimates from
+# placement only the nets that the round changes.
 
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
@@ -33,11 +36,24 @@ proc extract {db spef} {
     error "eco: extraction wrote no $spef"
   }
 }
-set spef $::env(REPORT_DIR)/../5_3_eco_input.spef
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3"}]
+set targeted [expr {[info exists ::env(ECO_TARGETS)] && $::env(ECO_TARGETS)}]
+set spef $::env(REPORT_DIR)/../${stage}_eco_input.spef
 extract $::env(INPUT_DB) $spef
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $spef
+
+# A targeted round estimates every net from placement first and then reads the extracted wires over
+# them, so that the resizer estimates only the nets that it changes afterwards; without an estimate it
+# gives a changed net no wire at all.
+proc read_extracted {spef} {
+  if {$::targeted} {
+    source $::env(RC_TCL)
+    estimate_parasitics -placement
+  }
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
 }
+read_extracted $spef
 
 # Slack and electrical figures of the current parasitics
 proc figures {} {
@@ -50,27 +66,29 @@ proc figures {} {
   return $values
 }
 
-# Compare the global route's estimate with the extraction
-set estimate [dict create]
-set report [open $::env(REPORT_DIR)/5_1_grt.txt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\S+) (\S+)$} $line -> key value]} {
-    dict set estimate $key $value
-  }
-}
-close $report
+# Compare the global route's estimate with the extraction, in the first repair after routing
 set extracted [figures]
-set compare [open $::env(REPORT_DIR)/5_3_estimate.txt w]
-puts $compare [format "%-14s %12s %12s" figure estimate extracted]
-foreach {key name} {setup wns_ps hold_slow hold_wns_slow_ps hold_typical hold_wns_typical_ps hold_fast hold_wns_fast_ps \
-    slew slew_violations capacitance capacitance_violations} {
-  if {![dict exists $estimate $name]} {
-    error "eco: 5_1_grt.txt has no $name"
+if {$stage eq "5_3"} {
+  set estimate [dict create]
+  set report [open $::env(REPORT_DIR)/5_1_grt.txt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+) (\S+)$} $line -> key value]} {
+      dict set estimate $key $value
+    }
   }
-  puts $compare [format "%-14s %12s %12s" $key [dict get $estimate $name] [format %.1f [dict get $extracted $key]]]
+  close $report
+  set compare [open $::env(REPORT_DIR)/5_3_estimate.txt w]
+  puts $compare [format "%-14s %12s %12s" figure estimate extracted]
+  foreach {key name} {setup wns_ps hold_slow hold_wns_slow_ps hold_typical hold_wns_typical_ps hold_fast hold_wns_fast_ps \
+      slew slew_violations capacitance capacitance_violations} {
+    if {![dict exists $estimate $name]} {
+      error "eco: 5_1_grt.txt has no $name"
+    }
+    puts $compare [format "%-14s %12s %12s" $key [dict get $estimate $name] [format %.1f [dict get $extracted $key]]]
+  }
+  close $compare
+  puts "eco: [join [split [string trim [exec cat $::env(REPORT_DIR)/5_3_estimate.txt]] \n] {; }]"
 }
-close $compare
-puts "eco: [join [split [string trim [exec cat $::env(REPORT_DIR)/5_3_estimate.txt]] \n] {; }]"
 
 # Repair what extraction shows, on the routed database
 # Only the cells that the repair adds or resizes move, and only the nets that they touch, with the
@@ -79,7 +97,7 @@ puts "eco: [join [split [string trim [exec cat $::env(REPORT_DIR)/5_3_estimate.t
 # their pins ("pin not visited") after a repair of 287 nets.
 # The balance script, sourced at this level, uses the name report for its own channel, which left run
 # t13c's summary in a file named after that channel in the working folder, so the path has its own name
-set eco_report $::env(REPORT_DIR)/5_3_eco.txt
+set eco_report $::env(REPORT_DIR)/${stage}_eco.txt
 if {![info exists ::env(ECO_REPAIR)] || !$::env(ECO_REPAIR)} {
   write_db $::env(OUTPUT_DB)
   set summary [open $eco_report w]
@@ -132,8 +150,28 @@ if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE)} {
   source $::env(FLOW_DIR)/top/eco_balance.tcl
   set sized_pads [llength $::eco_balance_sized]
 }
+set targets_changed 0
+if {$targeted} {
+  set ::dbu [$block getDbUnitsPerMicron]
+  set ::block $block
+  source $::env(FLOW_DIR)/scripts/eco_targets.tcl
+  set targets_changed [llength $::eco_targets_changed]
+  # The nets that the targeted repairs changed have new names, so reading the extracted wires again
+  # leaves them estimated from placement
+  read_extracted $spef
+  set targeted_figures [figures]
+  puts "eco: after the targeted repairs: [join [lmap {key value} $targeted_figures {format "%s %.1f" $key $value}] {, }]"
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+# In a targeted round the resizer may not take buffers out: joining two routed nets stops the incremental
+# global route (GRT-0703, in a scratch session on run t13c's database), and eco_targets.tcl has taken out
+# the hold buffers that it could
+set setup_options {}
+if {$targeted} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION) \
+  {*}$setup_options
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 set repaired [figures]
 
@@ -242,11 +280,11 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   }
 }
 puts "eco: [llength $changed_cells] cells added or changed, $nets_touched nets touched, $rerouted nets rerouted, $neighbour_cells cells in reach"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/${stage}_congestion.rpt
 
 # Keep the repaired and legalized design before the detailed route, which takes over an hour at the top,
 # so that a stop in the route does not lose the repair
-write_db $::env(REPORT_DIR)/../5_3_eco_repaired.odb
+write_db $::env(REPORT_DIR)/../${stage}_eco_repaired.odb
 
 # Route the touched nets, and again wherever the router finds an untouched pin with no access point
 # On run t09 the router stopped on such a pin (DRT-1231) after a repair; the pin's net then loses its
@@ -255,8 +293,8 @@ write_db $::env(REPORT_DIR)/../5_3_eco_repaired.odb
 # tee hands its command on as written, without substitution (run t13b routed with no violation and then
 # stopped, since the router was given the report's path as the literal text \$::env(REPORT_DIR)/...), so
 # the command is built as a list.
-set router_log $::env(REPORT_DIR)/5_3_eco_route.log
-set router_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt
+set router_log $::env(REPORT_DIR)/${stage}_eco_route.log
+set router_drc $::env(REPORT_DIR)/${stage}_eco_drc.rpt
 set tries 0
 while {[catch {tee -file $router_log [list detailed_route -output_drc $router_drc -droute_end_iter 64 -verbose 1]} \
     message]} {
@@ -311,9 +349,7 @@ if {$markers} {
 # Write the repaired database, then read its extracted wires at every corner
 write_db $::env(OUTPUT_DB)
 extract $::env(OUTPUT_DB) $spef
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $spef
-}
+read_extracted $spef
 set final [figures]
 set summary [open $eco_report w]
 foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
@@ -323,6 +359,7 @@ foreach key {setup hold_slow hold_typical hold_fast slew capacitance} {
 }
 puts $summary "cells_changed [llength $changed_cells]"
 puts $summary "pads_sized $sized_pads"
+puts $summary "targeted_changes $targets_changed"
 puts $summary "nets_touched $nets_touched"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "router_tries [expr {$tries + 1}]"
