@@ -425,6 +425,20 @@ taking buffers out (joining two routed nets stopped the incremental global
 route with GRT-0703 in a scratch session), and hold at every corner with
 4 ps of margin.
 
+On run t14 (``runs/t14_eco_round.rst``), the round on t13c's routed top took
+out one enable buffer and 38 hold buffers, moved ``u_tod.load_strobe`` onto
+the port tree, gave 3 far clock sinks a buffer each and sized one pin buffer;
+the resizer added 81 buffers (77 for hold), resized 9 cells and cloned one.
+94 cells changed and 2,308 nets were routed again by the incremental router,
+with 0 violations in 52 minutes. Extraction read setup -38.7 ps on one
+endpoint (from -80.3 ps; +5.3 ps on the round's estimate), hold +0.7, -1.5
+and -4.6 ps at SS, TT and FF on one endpoint (from -1.5, -9.0 and -13.1 ps)
+and 2 slew pins. Open: the estimate of the nets that a round changes is
+still optimistic on long nets, the two slew pins are long wires that the
+resizer's repair does not find, and the clock buffer of a far sink makes it
+later, which broke sign-off's port-register skew at SS on
+``msg_out_data_reg[122]``.
+
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the
 SPEF. It reports each clock's insertion at its sinks, which the top reads for

@@ -309,6 +309,16 @@ top figure is an estimate.
      - 0 (router)
      - 63,059 (t13's 62,557 and the 502 cells that the repair added)
      - as t09
+   * - t14
+     - tte_top, t13c's routed top with a round of targeted repair (stage 5_4_eco, commit 93257cf)
+     - 94 cells added or changed, 2,308 nets routed again by the incremental router, 0 violations (52 min); final, GDS, whole sign-off and the project's checks
+     - -38.7 extracted (-80.3 before; +5.3 on the round's estimate)
+     - -38.7 (sign-off, 1 endpoint)
+     - -4.6 at FF, -1.5 at TT, +0.7 at SS (1 endpoint)
+     - n/a (incremental route)
+     - 0 (router)
+     - 60,251 outside the rx column (60,205 on t13c)
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -320,4 +330,4 @@ The records of runs p01 (first placement of the partition), p04
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
 t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
 causes), t11 (the trunk's balance and the scan chain ends), t12 and t12b (the repair on
-the routed top's extraction), t13 (the current flow to detailed route) and t13b and t13c (its repair and a whole new route) explain the runs that changed the design or the flow.
+the routed top's extraction), t13 (the current flow to detailed route), t13b and t13c (its repair and a whole new route) and t14 (a round of targeted repair on the routed top) explain the runs that changed the design or the flow.

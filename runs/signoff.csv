@@ -17,16 +17,16 @@ tte_peer,wire_length_um,166515
 tte_top,bench_dropped_samples_top,0
 tte_top,bench_peer_update_cycles,8
 tte_top,bench_report_to_correction_cycles,17
-tte_top,cell_area_um2,8252.86
-tte_top,core_area_um2,127746
-tte_top,die_area_um2,130853
-tte_top,excepted_endpoints,5764
-tte_top,exceptions,24
-tte_top,hold_slack_ns,-0.010866
+tte_top,cell_area_um2,8603.38
+tte_top,core_area_um2,108371
+tte_top,die_area_um2,111237
+tte_top,excepted_endpoints,7594
+tte_top,exceptions,26
+tte_top,hold_slack_ns,-0.004553
 tte_top,max_delays_ns,0.941
 tte_top,period_ns,0.941
-tte_top,power_mw,141.716
-tte_top,setup_slack_ns,0.00431
+tte_top,power_mw,142.26
+tte_top,setup_slack_ns,-0.038665
 tte_top,synth_cells,46308
 tte_top,timed_endpoints,46242
-tte_top,wire_length_um,492228
+tte_top,wire_length_um,576478

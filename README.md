@@ -14,7 +14,7 @@ east edge. The design is built in ASAP7 for a core clock of 941 ps
 
 ![Routed top level](runs/tte_top_final.png)
 
-The picture is the routed top of run t10 at its outline (`runs/t07_outline.rst`,
+The picture is the routed top of run t14 at its outline (`runs/t07_outline.rst`,
 `runs/t10_clock_balance.rst`): an rx buffer column on the west edge, the eight
 strips on a 43.2 um pitch, one correlation buffer beside each strip facing a
 collector channel, and the timestamp buffers at the north-east corner.
@@ -58,22 +58,22 @@ estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -28.1 ps (45 message port paths) and -33.8 ps on the functional budget of `scan_out[7]` on t10; -50.0 ps (48 endpoints, partitions into the scheduler) on t11, where `scan_out[7]` passes; -80.3 ps (19 endpoints, through the repair's hold buffers) on t13c, where the output budgets and the shift-mode reset bound pass | p08, p09 (sign-off); t10 (sign-off, without DRC); t11 (sign-off); t13c (sign-off timing groups) |
-| hold | >= 0 at every corner | partition +4.4 ps; top -5.1 ps at FF on 3 endpoints (t10), -19.1 ps at FF on 92 endpoints (t11), -13.1 ps at FF on 23 endpoints and -1.5 ps at SS (t13c) | p08, p09 (sign-off); t10 and t11 (sign-off); t13c (sign-off timing groups) |
+| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top -28.1 ps (45 message port paths) and -33.8 ps on the functional budget of `scan_out[7]` on t10; -50.0 ps (48 endpoints, partitions into the scheduler) on t11, where `scan_out[7]` passes; -80.3 ps (19 endpoints, through the repair's hold buffers) on t13c, where the output budgets and the shift-mode reset bound pass; -38.7 ps on 1 endpoint (`u_peer_1/rpt_valid` to the msg gate's enable register) on t14 | p08, p09 (sign-off); t10 (sign-off, without DRC); t11 (sign-off); t13c (sign-off timing groups); t14 (sign-off) |
+| hold | >= 0 at every corner | partition +4.4 ps; top -5.1 ps at FF on 3 endpoints (t10), -19.1 ps at FF on 92 endpoints (t11), -13.1 ps at FF on 23 endpoints and -1.5 ps at SS (t13c), -4.6 ps at FF and -1.5 ps at TT on 1 scan-in endpoint with SS passing (t14) | p08, p09 (sign-off); t10 and t11 (sign-off); t13c (sign-off timing groups); t14 (sign-off) |
 | die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.0 um2 (pass); top 318.384 x 349.38 um = 111,237 um2 | p08 (sign-off goals); t09 floorplan |
 | outline aspect ratio | <= 1.3:1 | top 1.097 | t09 |
-| starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p08 and t10 |
+| starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p10 and t14 |
 | global route overflow | 0 | 0, 684,323 um of wire (t10); 0, 682,436 um (t12); 0, 689,857 um (t13) | t10, t12, t13 |
-| router violations | 0 | 0; sign-off DRC passes (t11); sign-off routing passes (t13c) | t10, t11, t13 and t13c detailed route; t09b and t11 sign-off |
-| slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps, and 6 clock pins over 60 ps at TT (t10); 35 pins over at SS, worst 782.5 ps, and no clock pin over (t11); 3 pins over at SS, worst 376.4 ps against 320 ps (t13c) | t10, t11 (sign-off); t13c (sign-off timing groups) |
-| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | t10: 487.1 to 631.8 ps (skew 144.8 ps, miss), port registers 534.5 to 557.7 ps (pass), sign-off port-register skew passes; t11: 452.5 to 688.6 ps (skew 236.1 ps), port registers 460.9 to 597.8 ps, sign-off port-register skew fails; t13c: 505.9 to 637.0 ps (skew 131.1 ps), port registers 543.2 to 606.6 ps | t10, t11, t13c (`runs/t10_clock_report.txt`, `runs/t11_clock_report.txt`, `runs/t13c_clock_report.txt`, sign-off clocks) |
-| regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `scripts/gate_coverage.py` on p07 and t06 |
+| router violations | 0 | 0; sign-off DRC passes (t11); sign-off routing passes (t13c, t14) | t10, t11, t13, t13c and t14 detailed route; t09b, t11 and t14 sign-off |
+| slew | Liberty limits at every corner | top 24 pins over at SS, worst 546.9 ps, and 6 clock pins over 60 ps at TT (t10); 35 pins over at SS, worst 782.5 ps, and no clock pin over (t11); 3 pins over at SS, worst 376.4 ps against 320 ps (t13c); 2 pins over at SS, the same 376.4 ps, and no clock pin over (t14) | t10, t11 (sign-off); t13c (sign-off timing groups); t14 (sign-off) |
+| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | t10: 487.1 to 631.8 ps (skew 144.8 ps, miss), port registers 534.5 to 557.7 ps (pass), sign-off port-register skew passes; t11: 452.5 to 688.6 ps (skew 236.1 ps), port registers 460.9 to 597.8 ps, sign-off port-register skew fails; t13c: 505.9 to 637.0 ps (skew 131.1 ps), port registers 543.2 to 606.6 ps; t14: 506.6 to 684.8 ps (skew 178.1 ps), port registers 543.9 to 551.3 ps (pass), sign-off port-register skew 51.9, 48.2 and 50.2 ps at SS, TT and FF against 47.1 ps | t10, t11, t13c, t14 (`runs/t10_clock_report.txt`, `runs/t11_clock_report.txt`, `runs/t13c_clock_report.txt`, `runs/t14_clock_report.txt`, sign-off clocks) |
+| regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register (t14; on t13c the msg gate's enable went through a slew buffer, FAIL) | `make check-gates` on p10 and t14 |
 | report to correction | <= 20 core cycles | 17 | top bench, run test=workload |
 | peer update interval | <= 8 core cycles | 8 | top bench, run test=workload |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | partition and top benches, run test=workload |
 | gate lead before a window command | >= 32 core cycles | at least 40 over 902 commands | `make check-gate-lead` |
-| SLVT share | <= 28% of cells | 0% (SLVT is not used) | `scripts/slvt_share.py` on p07 and t06 |
-| static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.31%; top within 1.5% on both rails (sign-off ir passes) | p08; t09b and t10 sign-off ir |
+| SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p10 and t14 |
+| static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.31%; top within 1.5% on both rails (sign-off ir passes) | p08; t09b, t10 and t14 sign-off ir |
 | coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 98.9% / 98.3% | `signoff run ... --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | partition 30 / 19 of 20; top 28 / 19 of 20; two survivors proved equivalent | sign-off mutants, `make check-mutant-proofs` |
 | scan shift | every chain flushes | 4 partition chains, 17 top chains, 52,018 bits at the top, 0 misses | `make check-scan` on p09 and t11 |
@@ -103,43 +103,56 @@ utilization, derived in the specification (Floorplan), are:
 None of these is a fault of the `signoff` command, so no row of `tb/pending`
 starts with 'tool:'.
 
-- Top setup: -80.3 ps on run t13c (19 endpoints), where the repair after
-  routing put eight hold buffers on the path from `u_peer_2/win_busy` to a
-  scheduler register on a far always-on leaf; -50.0 ps on t11 and -28.1 ps
-  on t10. The output budgets and the shift-mode reset bound pass on t13c.
-- Top hold: -13.1 ps at FF on 23 endpoints, -9.0 ps at TT and -1.5 ps at SS
-  on t13c; -19.1 ps at FF on t11.
-- Top slew: 3 pins at SS on t13c (`u_peer_1/win_event[2]` at 120.9 ps against
-  the partition pin's 60 ps); 35 on t11; 6 register clock pins at TT up to
-  85.8 ps on t10.
-- Clock insertion and skew (clock report): 505.9 to 637.0 ps, skew 131.1 ps,
-  latest port register 606.6 ps (`u_tod.load_strobe`) on t13c, where
-  sign-off's port-register skew passes at SS and reads 48.5 and 50.8 ps at
-  TT and FF against 47.1 ps, and 2 register clock pins reach 127.4 ps at TT
-  against 60 ps. The regional
-  trees' last level stands where most registers are and hangs far leaves
-  from it: 17 of the always-on tree's 90 leaves are 60 to 159 um from their
-  driver, and sizing a leaf cannot shorten that wire
-  (`runs/t13_tree_leaves.txt`, doc/implementation.rst, Clock trunk). The
-  tree stage counts as port registers only those behind buffers (243),
-  where sign-off counts every register on a port path (384 on t11); a probe
-  with the search through any logic found 379, but its port trees came
-  25 ps early and spread 90 ps, so it is not committed
-  (`runs/t13c_routed_repair.rst`).
-- Repair after routing: it now runs to its end (run t13c) and routes the whole
-  top again on its guides, but its repair is judged on an estimate that the
-  new route does not keep (setup +3.3 ps on the estimate, -80.3 ps after),
-  and it touches 15,221 nets, not tens.
-- Not run on t13c: the whole top sign-off (DRC, LVS, IR, bench and the rest),
-  flat timing, gate coverage, SLVT share and utilization checks; the hand-off
-  views are still built from t06 and p07.
+- Top sign-off on run t14 (the repair round of stage 5_4_eco on t13c's
+  routed top, `runs/t14_eco_round.rst`, `runs/t14_signoff.txt`): SIGNOFF
+  FAIL on the items below, each in `tb/pending` with its cause.
+- Top setup: -38.7 ps on 1 endpoint on t14, from `u_peer_1/rpt_valid` to the
+  msg gate's enable register; the round's estimate read +5.3 ps after sizing
+  and cloning on that path, whose long nets the new route made slower. On
+  t13c it was -80.3 ps on 19 endpoints, most through the first repair's hold
+  buffers, 38 of which the round took out.
+- Top hold: -4.6 ps at FF and -1.5 ps at TT on 1 scan-in hop on t14; SS
+  passes (t13c: -13.1 ps at FF on 23 endpoints).
+- Top slew: 2 pins at SS on t14, `place7311/A` (376.4 ps) and
+  `output9735/A` (348.5 ps) against 320 ps, both a driver with a long wire;
+  the resizer's repair_design, run again on t14 with sign-off's extracted
+  wires, does not find them. No register clock pin is over 60 ps on t14.
+- Port-register skew (sign-off): 51.9 ps at SS (`msg_out_data_reg[122]`,
+  which the round's clock buffer for its far clock pin made 29 ps later),
+  48.2 and 50.2 ps at TT and FF (`tod[17]`, a register that sign-off counts
+  as a port register and the round's own set does not) against 47.1 ps.
+- Clock insertion and skew (clock report, t14): 506.6 to 684.8 ps, skew
+  178.1 ps; the port registers pass at 543.9 to 551.3 ps. The latest sink,
+  `u_scheduler.peer_disable_register[0]` at 684.8 ps, is the always-on leaf
+  25's far register that the round put on a clock buffer of its own (637.0 ps
+  latest on t13c). The regional trees' last level stands where most
+  registers are and hangs far leaves from it: 17 of the always-on tree's 90
+  leaves are 60 to 159 um from their driver (`runs/t13_tree_leaves.txt`,
+  doc/implementation.rst, Clock trunk). The tree stage counts as port
+  registers only those behind buffers (243), where sign-off counts every
+  register on a port path (384); a probe with the search through any logic
+  found 379, but its port trees came 25 ps early and spread 90 ps, so it is
+  not committed (`runs/t13c_routed_repair.rst`).
+- Flat timing (t14, `runs/t14_flat_timing.txt`): setup -117.1 ps at SS in
+  both modes on 65 endpoints, from the raw `ring_rst_n` through the ring
+  node's gating in `u_peer_6` and `u_peer_7` into `held_byte`, which the
+  abstract reads at +21.4 ps at the partition pin; hold -4.6 ps at FF, the
+  same endpoint as in sign-off. The 138 ps between the two is of the order of
+  the partition's ring_clk insertion, which the reset bound's
+  `-ignore_clock_latency` leaves out of the flat path; this cause is
+  probable, not traced.
+- Repair after routing: the first stage (5_3_eco) still routes the whole top
+  again and touches 15,221 nets; the round (5_4_eco) touches 94 cells and,
+  with the nets of their neighbours, routes 2,308 nets again with the
+  incremental router, not tens.
 - The abstract's clock-to-output arcs read 8 to 9 ps late at SS, and its
   output hold is optimistic (one arc per output from the latest path).
 - Two top mutants (the rx reset synchronizer of `u_peer_6` and the core reset
   synchronizer of `u_peer_0`) survive, not settled.
 - The parabolic fraction on squared magnitudes carries a bias of up to about
   0.3 lag for a flat-spectrum reference. It comes from the specified method.
-- Release 1.0 is not declared: no clean-checkout `make signoff` has run.
+- Release 1.0 is not declared: no clean-checkout `make signoff` has run, and
+  the hand-off views are still built from t06 and p07.
 
 ## Using it
 
