@@ -162,7 +162,13 @@ Why the top does not sign off yet
   left).
 - The resizer's repair_design does not find the two slew pins: in a scratch
   session on t14's database with sign-off's extracted wires it found 3 slew
-  violations, none of them these two, and left both as they were.
+  violations, none of them these two, and left both as they were. In the
+  same session, sizing ``_44595_`` from INVx2 to INVx3 brought
+  ``place7311/A`` to 316.2 ps (INVx4: 294.1 ps), while ``output9735/A``
+  stayed at 344 to 354 ps with its driver at BUFx12f or BUFx24, whose own
+  output slew is 19.5 ps: that pin's slew is the wire's alone, so it needs a
+  repeater on the wire, not a larger driver. Neither change is in the flow
+  yet.
 - A far clock sink's own buffer clears its slew but makes it later: on
   ``msg_out_data_reg[122]`` about 29 ps, which breaks port-register skew at
   SS; on ``u_scheduler.peer_disable_register[0]`` the clock report's latest
