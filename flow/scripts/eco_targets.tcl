@@ -10,7 +10,12 @@
 #   4. the clock sinks of a leaf that lie far from its driver get a buffer beside them on the leaf's net,
 #      so that the long wire no longer reaches their clock pins at a slow slew;
 #   5. a partition pin buffer whose partition pin is over its slew limit is sized up, since the repairs
-#      leave the pin buffers' nets as they are.
+#      leave the pin buffers' nets as they are;
+#   6. with ECO_LOAD_SLEW_PCT, a pin over its slew limit gets a larger driver, or a repeater halfway
+#      along the wire where no size of the driver brings it under, since the resizer's repair_design left
+#      two such pins on run t14;
+#   7. with ECO_SKEW_BUFFER, a register that misses setup gets a buffer in front of its clock pin, where
+#      the hold slack into it and the setup slack out of it at every corner cover the buffer's delay.
 
 set ::eco_targets_changed {}
 set ::eco_net_count 0
@@ -146,100 +151,107 @@ foreach inst [$::block getInsts] {
 }
 eco_note "$gate_enables gate enables straight from their registers, kept from the repairs"
 
-# 2. Port registers onto their own region's port tree
+# 2. Port registers onto a leaf near the mean
 # The port registers end the paths from the timing interface's inputs and start those to its outputs.
-set port_window [expr {$::env(ECO_PORT_WINDOW_PS)}]
-set port_pins {}
-set skipped {clk_core ring_clk core_rst_n ring_rst_n scan_en test_mode rx_* scan_in* scan_out*}
-set inputs [lmap port [all_inputs] {
-  set name [get_full_name $port]
-  expr {[llength [lmap pattern $skipped {expr {[string match $pattern $name] ? 1 : [continue]}}]] ? [continue] : $port}
-}]
-set outputs [lmap port [all_outputs] {
-  set name [get_full_name $port]
-  expr {[llength [lmap pattern $skipped {expr {[string match $pattern $name] ? 1 : [continue]}}]] ? [continue] : $port}
-}]
-set ends {}
-foreach path [find_timing_paths -path_delay max -from $inputs -group_path_count 5000 -endpoint_path_count 1] {
-  lappend ends [get_property $path endpoint]
-}
-foreach path [find_timing_paths -path_delay max -to $outputs -group_path_count 5000 -endpoint_path_count 1] {
-  lappend ends [get_property $path startpoint]
-}
-foreach pin $ends {
-  # A port's own pin has the top as its cell, which has no database instance
-  set cell [get_cells -quiet -of_objects $pin]
-  if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {NULL ""}
-      || ![eco_is_register $inst]} {
-    continue
+# ECO_PORT_RULE=timing takes them as sign-off's clock check does (flow/scripts/eco_ports.tcl); without it,
+# as the first round did, from the interface's data ports against the port registers' own mean at the
+# typical corner, onto their own region's port tree.
+if {[info exists ::env(ECO_PORT_RULE)] && $::env(ECO_PORT_RULE) eq "timing"} {
+  source $::env(FLOW_DIR)/scripts/eco_ports.tcl
+} else {
+  set port_window [expr {$::env(ECO_PORT_WINDOW_PS)}]
+  set port_pins {}
+  set skipped {clk_core ring_clk core_rst_n ring_rst_n scan_en test_mode rx_* scan_in* scan_out*}
+  set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {[llength [lmap pattern $skipped {expr {[string match $pattern $name] ? 1 : [continue]}}]] ? [continue] : $port}
+  }]
+  set outputs [lmap port [all_outputs] {
+    set name [get_full_name $port]
+    expr {[llength [lmap pattern $skipped {expr {[string match $pattern $name] ? 1 : [continue]}}]] ? [continue] : $port}
+  }]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -from $inputs -group_path_count 5000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
   }
-  set clock [get_pins -quiet [get_full_name $cell]/CLK]
-  if {[llength $clock] && ![catch {eco_clock_arrival [get_full_name $clock] typical}]} {
-    lappend port_pins [get_full_name $clock]
+  foreach path [find_timing_paths -path_delay max -to $outputs -group_path_count 5000 -endpoint_path_count 1] {
+    lappend ends [get_property $path startpoint]
   }
-}
-set port_pins [lsort -unique $port_pins]
-set arrivals [dict create]
-foreach name $port_pins {
-  dict set arrivals $name [eco_clock_arrival $name typical]
-}
-set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
-eco_note "[llength $port_pins] port registers, mean clock arrival [format %.1f $port_mean] ps at the typical corner"
-set moved_registers 0
-dict for {name arrival} $arrivals {
-  if {abs($arrival - $port_mean) <= $port_window} {
-    continue
-  }
-  set pin [get_pins $name]
-  set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
-  set tree [expr {[string match *msg* [$net getName]] ? "u_clk_msg_ports" : "u_clk_ports"}]
-  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set here [eco_location $register]
-  # The nearest leaf of that tree, one that drives registers, whose own registers arrive inside the window
-  set best ""
-  set best_distance 1e9
-  foreach candidate [$::block getNets] {
-    if {[$candidate getSigType] ne "CLOCK" || ![string match *${tree}_net* [$candidate getName]]} {
+  foreach pin $ends {
+    # A port's own pin has the top as its cell, which has no database instance
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {NULL ""}
+        || ![eco_is_register $inst]} {
       continue
     }
-    set driver [eco_driver $candidate]
-    if {$driver eq "NULL"} {
+    set clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock] && ![catch {eco_clock_arrival [get_full_name $clock] typical}]} {
+      lappend port_pins [get_full_name $clock]
+    }
+  }
+  set port_pins [lsort -unique $port_pins]
+  set arrivals [dict create]
+  foreach name $port_pins {
+    dict set arrivals $name [eco_clock_arrival $name typical]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+  eco_note "[llength $port_pins] port registers, mean clock arrival [format %.1f $port_mean] ps at the typical corner"
+  set moved_registers 0
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $port_mean) <= $port_window} {
       continue
     }
-    set sink ""
-    foreach iterm [$candidate getITerms] {
-      if {[$iterm isInputSignal] && [eco_is_register [$iterm getInst]]} {
-        set sink [eco_pin_name $iterm]
-        break
+    set pin [get_pins $name]
+    set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set tree [expr {[string match *msg* [$net getName]] ? "u_clk_msg_ports" : "u_clk_ports"}]
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set here [eco_location $register]
+    # The nearest leaf of that tree, one that drives registers, whose own registers arrive inside the window
+    set best ""
+    set best_distance 1e9
+    foreach candidate [$::block getNets] {
+      if {[$candidate getSigType] ne "CLOCK" || ![string match *${tree}_net* [$candidate getName]]} {
+        continue
+      }
+      set driver [eco_driver $candidate]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set sink ""
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isInputSignal] && [eco_is_register [$iterm getInst]]} {
+          set sink [eco_pin_name $iterm]
+          break
+        }
+      }
+      if {$sink eq "" || abs([eco_clock_arrival $sink typical] - $port_mean) > $port_window / 2.0} {
+        continue
+      }
+      set distance [eco_distance_um $here [eco_location [$driver getInst]]]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
       }
     }
-    if {$sink eq "" || abs([eco_clock_arrival $sink typical] - $port_mean) > $port_window / 2.0} {
+    if {$best eq ""} {
+      eco_note "no leaf of $tree within the window for $name"
       continue
     }
-    set distance [eco_distance_um $here [eco_location [$driver getInst]]]
-    if {$distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
+    set pin_name [get_full_name $pin]
+    set old_name [$net getName]
+    set best_name [$best getName]
+    set rest [eco_renew [list $net] [list $pin_name]]
+    $rest setSigType CLOCK
+    set joined [eco_renew [list $best]]
+    $joined setSigType CLOCK
+    connect_pin [$joined getName] [get_pins $pin_name]
+    lappend ::eco_targets_changed [$register getName]
+    incr moved_registers
+    eco_note "moved $name from $old_name at [format %.1f $arrival] ps onto $best_name (now [$joined getName]),\
+      [format %.1f $best_distance] um away"
   }
-  if {$best eq ""} {
-    eco_note "no leaf of $tree within the window for $name"
-    continue
-  }
-  set pin_name [get_full_name $pin]
-  set old_name [$net getName]
-  set best_name [$best getName]
-  set rest [eco_renew [list $net] [list $pin_name]]
-  $rest setSigType CLOCK
-  set joined [eco_renew [list $best]]
-  $joined setSigType CLOCK
-  connect_pin [$joined getName] [get_pins $pin_name]
-  lappend ::eco_targets_changed [$register getName]
-  incr moved_registers
-  eco_note "moved $name from $old_name at [format %.1f $arrival] ps onto $best_name (now [$joined getName]),\
-    [format %.1f $best_distance] um away"
+  eco_note "$moved_registers port registers moved onto their port tree"
 }
-eco_note "$moved_registers port registers moved onto their port tree"
 
 # 3. Hold buffers on paths that miss setup
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS)}]
@@ -309,7 +321,13 @@ eco_note "$hold_buffers_removed hold buffers taken out of paths that miss setup 
 # The buffer is put in front of the far sinks on the leaf's own net, so that only that net changes: a copy
 # of the leaf driver fed from its input net changed the input net of a whole region's leaves, which the
 # estimate then read 50 to 130 ps off on run t13c's database.
+# With ECO_FAR_SKIP_PORTS, the port registers keep their leaf: the buffer made msg_out_data_reg[122] 29 ps
+# later on run t14 and put it outside the port registers' window.
 set far_um [expr {$::env(ECO_FAR_SINK_UM)}]
+set skip_ports [expr {[info exists ::env(ECO_FAR_SKIP_PORTS)] && $::env(ECO_FAR_SKIP_PORTS)}]
+if {$skip_ports && ![info exists ::eco_port_registers]} {
+  error "eco_targets: ECO_FAR_SKIP_PORTS needs the port registers of ECO_PORT_RULE=timing"
+}
 set splits 0
 set clock_nets [lmap net [$::block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
 foreach clock_net $clock_nets {
@@ -326,7 +344,8 @@ foreach clock_net $clock_nets {
   set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [eco_is_register [$iterm getInst]]
-        && [eco_distance_um $origin [eco_location [$iterm getInst]]] > $far_um} {
+        && [eco_distance_um $origin [eco_location [$iterm getInst]]] > $far_um
+        && !($skip_ports && [dict exists $::eco_port_registers [[$iterm getInst] getName]])} {
       lappend far $iterm
     }
   }
@@ -399,3 +418,196 @@ foreach inst [$::block getInsts] {
   }
 }
 eco_note "$pin_buffers_sized partition pin buffers sized up"
+
+# 6. Pins over their slew limit: a larger driver, else a repeater halfway along the wire
+# On run t14 place7311/A (an INVx2 driving 32.5 fF of wire) came to 376.4 ps and output9735/A (a BUFx16f
+# driving 120 um of wire) to 348.5 ps against 320 ps at the slow corner, and the resizer's repair_design,
+# run again on t14's extracted wires, did not list them. Each pin is brought under its limit less
+# ECO_LOAD_SLEW_PCT percent; the driver's sizes are the cells of its name with a larger drive.
+proc eco_violators {kind} {
+  set file $::env(REPORT_DIR)/eco_targets_$kind.rpt
+  report_check_types -$kind -violators -no_line_splits > $file
+  set found {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+      lappend found [list $pin $limit $value]
+    } elseif {[string match *VIOLATED* $line]} {
+      close $channel
+      error "eco_targets: unread line in $file: $line"
+    }
+  }
+  close $channel
+  return $found
+}
+
+proc eco_larger_sizes {master} {
+  if {![regexp {^(.*x)([0-9]+)(f?)_(ASAP7_75t_[RLS])$} $master -> base drive fast corner_vt]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}*_$corner_vt] {
+    set name [get_property $cell name]
+    if {[regexp "^[string map {. \\.} $base](\[0-9\]+)f?_$corner_vt\$" $name -> larger] && $larger > $drive
+        && ![get_property $cell dont_use]} {
+      dict set sizes $name $larger
+    }
+  }
+  return [lsort -stride 2 -index 1 -integer $sizes]
+}
+
+set repeaters 0
+set drivers_sized 0
+if {[info exists ::env(ECO_LOAD_SLEW_PCT)]} {
+  set slew_pct [expr {$::env(ECO_LOAD_SLEW_PCT)}]
+  foreach violator [eco_violators max_slew] {
+    lassign $violator pin_name limit value
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+      eco_note "$pin_name at $value ps is no cell's input pin and stays"
+      continue
+    }
+    set target [expr {$limit * (1.0 - $slew_pct / 100.0)}]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] || [[[$driver getInst] getMaster] isBlock]} {
+      eco_note "$pin_name at $value ps has no cell driving it alone and stays"
+      continue
+    }
+    set cell [get_cells [[$driver getInst] getName]]
+    set before [get_property [get_lib_cells -of_objects $cell] name]
+    set kept 0
+    foreach {size drive} [eco_larger_sizes $before] {
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      if {[get_property $pin slew_max] <= $target} {
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      lappend ::eco_targets_changed [get_full_name $cell]
+      incr drivers_sized
+      eco_note "sized [get_full_name $cell] from $before to [get_property [get_lib_cells -of_objects $cell] name]\
+        for $pin_name, now [format %.1f [get_property $pin slew_max]] ps"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$before] 0]
+    # A repeater halfway from the driver to the pin drives every load at least as far from the driver
+    set origin [eco_location [$driver getInst]]
+    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set reach [expr {[eco_distance_um $origin [eco_location $load]] / 2.0}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [eco_distance_um $origin [eco_location [$iterm getInst]]] >= $reach} {
+        lappend far [eco_pin_name $iterm]
+      }
+    }
+    set kind [$net getSigType]
+    set name "eco_repeater_$repeaters"
+    set near [eco_renew [list $net] $far]
+    $near setSigType $kind
+    make_instance $name [lindex [get_lib_cells $::env(ECO_REPEATER)] 0]
+    connect_pin [$near getName] [get_pins $name/A]
+    set far_net [eco_renew {}]
+    $far_net setSigType $kind
+    connect_pin [$far_net getName] [get_pins $name/Y]
+    foreach far_pin $far {
+      connect_pin [$far_net getName] [get_pins $far_pin]
+    }
+    lassign $origin x0 y0
+    lassign [eco_location $load] x1 y1
+    set inst [$::block findInst $name]
+    $inst setLocation [expr {($x0 + $x1) / 2 - [[$inst getMaster] getWidth] / 2}] \
+      [expr {($y0 + $y1) / 2 - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend ::eco_targets_changed $name
+    incr repeaters
+    eco_note "$pin_name at $value ps: no size of [get_full_name $cell] ($before) brings it under\
+      [format %.1f $target] ps, so $name drives [llength $far] loads from halfway, [format %.1f $reach] um out"
+  }
+}
+eco_note "$drivers_sized drivers sized up and $repeaters repeaters put in for pins over their slew limit"
+
+# 7. Useful skew at registers that miss setup
+# The path from u_peer_1/rpt_valid to u_scheduler.msg_disable_register missed setup by 38.7 ps on run t14,
+# after the first round's resizer read +5.3 ps on its estimate of the nets that it had changed, while
+# the register's hold slack was 47.7 ps and its own outputs' setup slack 179.3 ps. A buffer beside the
+# clock pin delays the capture with short new wires, which the estimate reads well. The figures are read
+# again from the extraction and the estimate after each buffer, and a buffer that leaves the hold slack
+# into the register or the setup slack out of it under its margin at any corner is taken out again.
+proc eco_register_slack {inst side direction} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || [$mterm getName] eq "CLK"
+        || [$mterm getIoType] ne $direction} {
+      continue
+    }
+    set slack [get_property [get_pins [eco_pin_name $iterm]] slack_$side]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set skew_buffers 0
+if {[info exists ::env(ECO_SKEW_BUFFER)]} {
+  set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS)}]
+  set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS)}]
+  read_extracted $::spef
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {NULL ""}
+        || ![eco_is_register $inst] || [$inst findITerm CLK] eq "NULL"
+        || ([info exists ::eco_port_registers] && [dict exists $::eco_port_registers [$inst getName]])} {
+      continue
+    }
+    lappend ends [$inst getName]
+  }
+  foreach name [lsort -unique $ends] {
+    for {set step 0} {$step < $::env(ECO_SKEW_MAX_BUFFERS)} {incr step} {
+      set inst [$::block findInst $name]
+      set before [list [eco_register_slack $inst max INPUT] [eco_register_slack $inst min INPUT] \
+        [eco_register_slack $inst max OUTPUT]]
+      if {[lindex $before 0] >= $setup_margin} {
+        break
+      }
+      set clock_pin "$name/CLK"
+      set net [[$inst findITerm CLK] getNet]
+      set buffer "eco_skew_$skew_buffers"
+      set near [eco_renew [list $net] [list $clock_pin]]
+      $near setSigType CLOCK
+      make_instance $buffer [lindex [get_lib_cells $::env(ECO_SKEW_BUFFER)] 0]
+      connect_pin [$near getName] [get_pins $buffer/A]
+      set far [eco_renew {}]
+      $far setSigType CLOCK
+      connect_pin [$far getName] [get_pins $buffer/Y]
+      connect_pin [$far getName] [get_pins $clock_pin]
+      set placed [$::block findInst $buffer]
+      lassign [eco_location $inst] x y
+      $placed setLocation [expr {$x - [[$placed getMaster] getWidth] / 2}] \
+        [expr {$y - [[$placed getMaster] getHeight] / 2}]
+      $placed setPlacementStatus PLACED
+      read_extracted $::spef
+      set after [list [eco_register_slack $inst max INPUT] [eco_register_slack $inst min INPUT] \
+        [eco_register_slack $inst max OUTPUT]]
+      set figures "setup in [format %.1f [lindex $before 0]] to [format %.1f [lindex $after 0]] ps,\
+        hold in [format %.1f [lindex $before 1]] to [format %.1f [lindex $after 1]] ps,\
+        setup out [format %.1f [lindex $before 2]] to [format %.1f [lindex $after 2]] ps"
+      if {[lindex $after 1] < $hold_margin || [lindex $after 2] < $setup_margin} {
+        eco_bypass_buffer $buffer
+        set ::eco_targets_changed [lsearch -all -inline -not -exact $::eco_targets_changed $buffer]
+        read_extracted $::spef
+        eco_note "took $buffer out again in front of $clock_pin: $figures"
+        break
+      }
+      lappend ::eco_targets_changed $buffer
+      incr skew_buffers
+      eco_note "$buffer ($::env(ECO_SKEW_BUFFER)) in front of $clock_pin: $figures"
+    }
+  }
+}
+eco_note "$skew_buffers clock buffers for useful skew"
