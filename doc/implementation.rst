@@ -439,6 +439,45 @@ resizer's repair does not find, and the clock buffer of a far sink makes it
 later, which broke sign-off's port-register skew at SS on
 ``msg_out_data_reg[122]``.
 
+A third stage, ``5_5_eco``, runs the round once more on the first round's
+routed top, with four changes behind settings of their own
+(``TOP_ECO_ROUND2_ENV``):
+
+#. the port registers are taken as sign-off's clock check takes them
+   (``ECO_PORT_RULE=timing``, ``flow/scripts/eco_ports.tcl``): every
+   register on a path from a data input or to an output, the scan ports
+   among them but not the resets, against the mean clock latency of all the
+   clock's registers at every corner, each latency midway between early and
+   late. The flow leaves ``scan_en`` free, where sign-off's functional mode
+   holds it, so ``scan_en`` and ``test_mode`` are left out by name; with
+   them, every scan register counted. A register more than 40 ps from the
+   mean at any corner moves onto the nearest leaf, within 60 um, whose
+   registers lie within 30 ps of the mean at every corner and which hangs
+   below the same clock gate, so that it is clocked on the same cycles; a
+   buffer of the first round that clocked it alone goes. More than 8 such
+   registers stop the stage;
+#. the far-sink step leaves the port registers on their leaf
+   (``ECO_FAR_SKIP_PORTS``);
+#. a pin over its slew limit, less 5%, gets a larger size of its driver, or,
+   where none brings it under, a BUFx6f halfway along the wire that drives
+   the loads at least as far out (``ECO_LOAD_SLEW_PCT``);
+#. a register that misses setup, or meets it by less than the margin, gets a
+   BUFx4 beside it in front of its clock pin, up to two, read again from the
+   extraction and the estimate after each; a buffer that leaves the hold
+   slack into the register or the setup slack out of it under its margin
+   goes again (``ECO_SKEW_BUFFER``).
+
+The margins are 6 ps. On run t15 (``runs/t15_eco_round.rst``) the stage
+moved ``msg_out_data_reg[122]`` and ``tod[17]`` onto leaves 3 and 7 um away,
+sized one inverter, put one repeater on the 120 um wire to ``output9735/A``
+and two clock buffers in front of ``u_scheduler.msg_disable_register``; the
+resizer added 46 buffers (45 for hold). 51 cells changed and 1,264 nets
+were routed again with 0 violations in 55 minutes. Extraction read setup
++6.3 ps, hold +9.2, +11.3 and +4.2 ps at SS, TT and FF and no slew pin, as
+the round's estimate had read within 2 ps. The two clock buffers make
+``u_scheduler.msg_disable_register`` the latest clk_core sink of the clock
+report.
+
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the
 SPEF. It reports each clock's insertion at its sinks, which the top reads for

@@ -319,6 +319,16 @@ top figure is an estimate.
      - 0 (router)
      - 60,251 outside the rx column (60,205 on t13c)
      - as t09
+   * - t15
+     - tte_top, t14's routed top with a second round of targeted repair (stage 5_5_eco, commit 856005d)
+     - 51 cells added or changed, 1,264 nets routed again by the incremental router, 0 violations (55 min); final, GDS, whole sign-off and the project's checks
+     - +6.3 extracted (-38.7 before; +6.3 on the round's estimate)
+     - 0 (sign-off; its WNS +9.7 on tod[59]/D)
+     - +4.2 at FF, +11.3 at TT, +9.2 at SS
+     - n/a (incremental route)
+     - 0 (router)
+     - 60,295 outside the rx column
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -330,4 +340,4 @@ The records of runs p01 (first placement of the partition), p04
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
 t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
 causes), t11 (the trunk's balance and the scan chain ends), t12 and t12b (the repair on
-the routed top's extraction), t13 (the current flow to detailed route), t13b and t13c (its repair and a whole new route) and t14 (a round of targeted repair on the routed top) explain the runs that changed the design or the flow.
+the routed top's extraction), t13 (the current flow to detailed route), t13b and t13c (its repair and a whole new route), t14 (a round of targeted repair on the routed top) and t15 (a second round) explain the runs that changed the design or the flow.
