@@ -136,7 +136,11 @@ starts with 'tool:'; `tb/pending` holds no row, since both levels sign off.
 - The parabolic fraction on squared magnitudes carries a bias of up to about
   0.3 lag for a flat-spectrum reference. It comes from the specified method.
 - Release 1.0 is not declared: no clean-checkout `make signoff` has run, and
-  no `signoff run --release` at either level.
+  the top's `signoff run --release` has not run. The partition's gives
+  SIGNOFF PASS with 28 checks on p10 at commit e482c86
+  (`runs/p10_release.txt`). `make views` now builds every view from t15's
+  top and p10's partition and checks them (`runs/t15_views.txt`), but
+  doc/integration.rst still gives the figures of t06 and p07.
 
 ## Using it
 
