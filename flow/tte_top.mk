@@ -111,5 +111,12 @@ TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=0
   ECO_FAR_SINK_UM=60 ECO_FAR_SKIP_PORTS=1 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 \
   ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R" \
   ECO_LOAD_SLEW_PCT=5 ECO_REPEATER=BUFx6f_ASAP7_75t_R ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=2
+# The ring reset's buffer tree rebuilt as a trunk on the routed top (flow/scripts/eco_reset.tcl). On run
+# t15 the tree reached u_peer_7's pin 603 ps after the port, and the partition's own path from its pin
+# takes up to 455 ps at the slow corner with setup, so flat timing missed the one-period bound of 941 ps.
+# The trunk must reach every partition pin by 400 ps, which leaves 86 ps for the route against the
+# estimate. BUFx12f over spans of 80 um is the repeater that the clock trunk uses over similar spans.
+TOP_RESET_ENV := OPENROAD_EXE=$(OPENROAD) ECO_RESET_PORT=ring_rst_n ECO_RESET_KEEP="*_pin_buffer" \
+  ECO_RESET_BUFFER=BUFx12f_ASAP7_75t_R ECO_RESET_SPAN_UM=80 ECO_RESET_PIN_PS=400 ECO_NEIGHBOUR_UM=0.5
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

@@ -179,12 +179,20 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.hash
 	$(call openroad_stage,eco.tcl,5_5_eco,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) \
 	  $(TOP_ECO_ROUND2_ENV) INPUT_DB=$(TOP)/5_4_eco.odb)
 
+# 5.6 the ring reset's trunk
+$(TOP)/5_6_reset.hash: $(TOP)/5_5_eco.odb $(TOP_SDC_FILES) flow/scripts/eco_reset.tcl flow/scripts/extract.tcl FORCE
+	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_RESET_ENV))
+
+$(TOP)/5_6_reset.odb: $(TOP)/5_6_reset.hash
+	$(call openroad_stage,eco_reset.tcl,5_6_reset,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) \
+	  $(TOP_RESET_ENV) INPUT_DB=$(TOP)/5_5_eco.odb)
+
 # 6 fill, extraction, netlists and DEF
-$(TOP)/6_final.hash: $(TOP)/5_5_eco.odb $(TOP_SDC_FILES) flow/scripts/final.tcl FORCE
+$(TOP)/6_final.hash: $(TOP)/5_6_reset.odb $(TOP_SDC_FILES) flow/scripts/final.tcl FORCE
 	$(call stamp,$(TOP_FINAL_ENV) $(TOP_COMMON_ENV))
 
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(call openroad_stage,final.tcl,6_final,$(TOP_COMMON_ENV) $(TOP_FINAL_ENV) INPUT_DB=$(TOP)/5_5_eco.odb \
+	$(call openroad_stage,final.tcl,6_final,$(TOP_COMMON_ENV) $(TOP_FINAL_ENV) INPUT_DB=$(TOP)/5_6_reset.odb \
 	  RESULT_SPEF=$(TOP)/6_final.spef RESULT_NETLIST=$(TOP)/6_final.v RESULT_POWER_NETLIST=$(TOP)/6_final_power.v \
 	  RESULT_DEF=$(TOP)/6_final.def)
 
