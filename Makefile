@@ -164,7 +164,8 @@ check-scan: $(PEER)/6_final.v $(TOP)/6_final.v
 	done
 
 # Formal proofs of the mutants that no bench can see, and bad mutations that each must refute
-MUTANT_PROOFS := formal/mutants/peak_issue_valid.toml formal/mutants/report_abort_bit41.toml \
+MUTANT_PROOFS := formal/mutants/peak_issue_valid.toml formal/mutants/peak_reduce_valid.toml \
+  formal/mutants/report_abort_bit41.toml \
   tests/cases/peer/peak_element_start.toml tests/cases/top/report_abort_flag.toml \
   tests/cases/top/diff_summary_always.toml
 

@@ -212,14 +212,19 @@ and no RTL changed.
 Mutant survivors
    ``signoff run signoff/tte_peer.toml --only mutants`` catches 30 of 30
    mutants and 19 of 20 control mutants, and ``signoff run signoff/tte_top.toml
-   --only mutants`` catches 28 of 30 and 19 of 20. Two of the four survivors
+   --only mutants`` catches 28 of 30 and 19 of 20. The partition's release
+   sign-off on run p10 drew another partition set, which catches 29 of 30:
+   ``u_peak.reduce_valid`` held at 1 survives. Three of the five survivors
    are proved equivalent by ``formal/prove_mutant.py``, which first searches
    for a difference with a trace and then proves that the mutated block's
    outputs equal the original's in every cycle. Each proof starts with every
    register at zero, holds the blocks that drive the mutated one, and takes
    every other input as free, with scan held off as at sign-off. They are the
    reset value of ``tte_peak``'s ``issue_valid`` in the partition
-   (``formal/mutants/peak_issue_valid.toml``) and bit 41 of partition 5's
+   (``formal/mutants/peak_issue_valid.toml``), ``reduce_valid`` held at 1 in
+   the same block (``formal/mutants/peak_reduce_valid.toml``, with the one
+   read of the register taken as 1, since it is assigned on two lines), and
+   bit 41 of partition 5's
    aborted report beat at the top (``formal/mutants/report_abort_bit41.toml``),
    which reaches only the collector's beat register and so neither the
    correlation buffer nor the differencing unit. The same script finds a trace
