@@ -478,6 +478,26 @@ the round's estimate had read within 2 ps. The two clock buffers make
 ``u_scheduler.msg_disable_register`` the latest clk_core sink of the clock
 report.
 
+The last stage before the final one, ``5_6_reset``
+(``flow/scripts/eco_reset.tcl``, ``TOP_RESET_ENV``), rebuilds the tree of
+``ring_rst_n`` as a trunk. Each reset is bounded by one core period from its
+pin to every register, clock latency ignored, and inside the partition the
+path from ``ring_rst_n`` through the ring node's gating to ``held_byte``
+takes 455 ps at SS with setup (run p10). The partition's abstract carries
+that path as a setup arc to ``ring_clk``, which subtracts the partition's
+own ``ring_clk`` insertion, so the top's sign-off reads it 139 ps early, and
+only flat timing sees the whole path. The top's share is therefore at most
+941 - 455 = 486 ps to every partition pin. The placement stage's slew repair
+had left a chain of ten small buffers down the pin column, 603 ps to
+``u_peer_7``. The stage keeps the port's buffer and the partitions' pin
+buffers, removes the rest, sizes the port buffer to BUFx12f and places a
+BUFx12f beside the first load past each 80 um span, each driving the loads
+up to the next. It stops before routing if the estimate reaches any partition
+pin after 400 ps, because the placement estimate read the trunk at about half
+its routed delay on run t16. There the routed trunk reached ``u_peer_7`` at
+339.5 ps, with 4 cells changed and 129 nets routed again
+(``runs/t16_reset_trunk.rst``).
+
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the
 SPEF. It reports each clock's insertion at its sinks, which the top reads for

@@ -4,11 +4,11 @@ Integration notes
 Latten-TTE reaches the chip as one hard block, ``tte_top``, built in ASAP7
 for a core clock of 941 ps. It holds eight copies of the partition
 ``tte_peer`` and ten SRAMs, and you place it, clock it and time it as one
-macro. This chapter gives what you need for that: the views, the outline and
-pins, the clocks, the budget at every port, the resets, power and scan. The
-ports and registers are specified in Latten-TTE interface, and the design in
-Latten-TTE specification. Figures come from the routed top of run t06 and the
-routed partition of run p07, and each names the command that made it.
+macro. The ports and registers are specified in Latten-TTE interface, and the
+design in Latten-TTE specification. Every figure here comes from the hand-off
+views that ``make views`` built on the routed top of run t15 and the routed
+partition of run p10, or from the sign-off and the project's checks of those
+two runs, and each table or sentence names its run.
 
 
 Views
@@ -18,7 +18,10 @@ Views
 folder for each level, from the final databases in ``build/tte_peer`` and
 ``build/tte_top``. It never builds a level: it fails if a final database is
 missing, and it runs again only where the content of a database has changed.
-It then checks every view and writes ``build/views/views_report.txt``.
+It then checks every view and writes ``build/views/views_report.txt``. On t15
+and p10 every view was written and the check passed, and its two fault cases
+(the partition's fast view given as its slow one, and one setup arc moved by
+5 ps) failed as they must.
 
 .. list-table:: Views of each level (LEVEL is ``tte_top`` or ``tte_peer``)
    :header-rows: 1
@@ -75,9 +78,10 @@ the registers.
 netlist with its extraction, and once on the Liberty view in a netlist of the
 same ports, both with the same stand-alone SDC and with the inputs driven as
 the view was written. Setup at every port and hold at every input, each edge
-on its own, must agree within 3 ps, or the command fails.
+on its own, must agree within 3 ps, or the command fails. Reset inputs are not
+compared.
 
-.. list-table:: Liberty view against the layout in func mode, view slack minus layout slack in ps (``make views`` on t06 and p07)
+.. list-table:: Liberty view against the layout in func mode, view slack minus layout slack in ps (``make views`` on t15 and p10)
    :header-rows: 1
    :widths: 14 12 18 18 18 20
 
@@ -90,21 +94,21 @@ on its own, must agree within 3 ps, or the command fails.
    * - ``tte_top`` (estimate)
      - slow
      - 0.0
-     - +0.2 to +1.8
+     - +0.2 to +1.4
      - 0.0
-     - +0.2 to +137.4
+     - 0.0 to +89.7
    * - ``tte_top`` (estimate)
      - typical
      - 0.0
-     - +0.2 to +1.7
+     - +0.2 to +1.4
      - 0.0
-     - 0.0 to +89.2
+     - -0.2 to +80.0
    * - ``tte_top`` (estimate)
      - fast
      - 0.0
-     - +0.2 to +1.5
+     - +0.2 to +1.3
      - 0.0
-     - 0.0 to +60.8
+     - -0.2 to +75.2
    * - ``tte_peer``
      - slow
      - 0.0
@@ -124,46 +128,60 @@ on its own, must agree within 3 ps, or the command fails.
      - 0.0
      - +7.1 to +16.8
 
-The largest hold difference at an output is 137.4 ps at SS, at
-``msg_in_ready``. At the partition's outputs it is 31.5 ps, at ``rpt_last``.
+The largest hold difference at an output is 89.7 ps
+at SS, at ``msg_out_valid``. At the partition's outputs it is 31.5 ps, at
+``rpt_last``.
+
+The top's views are written with the partition's Liberty views from the same
+command. The top's flow and its sign-off read the partition's abstract from
+the top's own build, and ``make views`` notes that the two differ at every
+corner. The abstract's delay arcs are about 8 to 9 ps later at SS, and its
+setup and hold values are the same.
 
 Constraints
 ~~~~~~~~~~~
 
 The SDC views are written from the final netlist after the flow's own
 constraints are read, with every name and variable expanded, so that none
-sources a file. The flow's constraints time each port from the register
-nearest the mean clock arrival at the port registers. In the views that
-reference is resolved to numbers: each port delay counts from the clock edge
-at the clock pin, with the reference register's arrival at that corner added
-for an input and subtracted for an output, so the numbers differ by corner.
-The resets' bound to an output ignores clock arrivals, so it is written again
-for each output that a reset reaches, less that output's reference arrival.
+sources a file. The flow's constraints time the ports of each clock from one
+reference register (see Port budgets). In the views that reference is
+resolved to numbers: each port delay counts from the clock edge at the clock
+pin, with the reference register's arrival at that corner added for an input
+and subtracted for an output, so the numbers differ by corner. The resets'
+bound to an output ignores clock arrivals, so it is written again for each
+output that a reset reaches, less that output's reference arrival. In the
+func view at SS that is 382.7 ps from every reset pin to ``corr_out_valid``,
+``msg_in_ready`` and ``msg_out_valid``.
+
 Every port's slack under the view, each edge on its own, is checked against
-its slack under the flow's constraints, within 0.1 ps. The reason for each exception is written beside
-it in the flow's constraints, ``flow/sdc/tte_top.func.sdc`` and
+its slack under the flow's constraints, within 0.1 ps. On t15 and p10 the
+largest difference was 0.01 ps, over 2,820 port checks at the top and 624 in
+the partition for each mode and corner. The reason for each exception is
+written beside it in the flow's constraints, ``flow/sdc/tte_top.func.sdc`` and
 ``flow/sdc/tte_top.shift.sdc``.
 
 
 Placing the block
 -----------------
 
-.. list-table:: Outline, run t06
+.. list-table:: Outline of ``tte_top`` (``make views`` on t15)
    :header-rows: 1
    :widths: 30 70
 
    * - item
      - value
    * - outline
-     - 358.992 x 364.500 um, origin at the south-west corner, orientation R0
+     - 318.384 x 349.380 um, origin at the south-west corner, orientation R0
    * - pins
-     - on the outline, 0.5 um deep and 0.024 um wide, on M4 on the east and west edges and on M5 on the north edge
+     - 715 signal pins on the outline, each 0.5 um deep and 0.024 um wide, on M4 on the east and west edges and on M5 on the north edge
    * - obstructions
-     - M1 to M9 over the outline from 2.137 um above the south edge. Treat the whole outline as blocked.
+     - M1 to M9 over the outline from 1.381 um above the south edge. Treat the whole outline as blocked.
+   * - keep-out
+     - none outside the outline. The block's own rows stand 2.16 um inside each edge.
    * - supply pins
-     - ``VDD`` and ``VSS`` on M9, 17 vertical straps each, 1.6 um wide every 21.6 um, each ``VSS`` strap 3.2 um west of a ``VDD`` strap
+     - ``VDD`` and ``VSS`` on M9, 29 vertical straps each, 1.6 um wide every 10.8 um, each ``VSS`` strap 3.2 um west of a ``VDD`` strap
 
-.. list-table:: Pins by edge, run t06
+.. list-table:: Pins by edge (``make views`` on t15)
    :header-rows: 1
    :widths: 12 10 50 28
 
@@ -173,18 +191,18 @@ Placing the block
      - span
    * - east
      - M4
-     - ``clk_core``, ``core_rst_n``, ``tod_in_time``, ``tod_in_strobe``, ``corr_out_word``, ``corr_out_peer``, ``corr_out_valid``
-     - y 149.6 to 223.0 um
+     - ``corr_out_peer``, ``corr_out_valid``, ``corr_out_word``, ``clk_core``, ``core_rst_n``, ``tod_in_strobe``, ``tod_in_time``, from south to north
+     - y 142.0 to 215.4 um
    * - west
      - M4
      - ``rx_clk_k``, ``rx_rst_n_k``, ``rx_data_k``, ``rx_valid_k``, chain 0 at the north
-     - one group of 35 pins beside each partition, from y 3.7 to 342.1 um
+     - one group of 35 pins beside each partition, from y 3.7 to 345.6 um
    * - north
      - M5
      - ``ring_*``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``, ``msg_in_*``, ``msg_out_*``, from west to east
-     - x 243.3 to 337.2 um
+     - x 248.8 to 315.5 um
 
-The block routes its signals on M1 to M7 and carries its power on M8 and M9,
+The block routes its signals on M2 to M7 and carries its power on M8 and M9,
 so it leaves no layer over its outline for your routing. Bring every signal to
 its pin from outside the outline on the pin's layer. Your bumps feed the M9
 straps directly (see Power).
@@ -193,23 +211,175 @@ straps directly (see Power).
 Clocks
 ------
 
-``clk_core`` enters at the middle of the east edge. The block's trunk starts at
-the pin, with no source latency counted, and the timing interface's port
-registers are clocked at a mean of 545 +/- 25 ps after the pin at SS with
-OCV. Inside, the trunk reaches the eight partitions and the top's regions
-through eleven regional gates, and every gate is open in shift mode. The
-specification's section Clocks, gates and trunk gives the plan.
+``clk_core`` enters on M4 at the middle of the east edge (y 174.7 um). The
+trunk was built for no source latency. Its pads bring the mean insertion at
+SS to about 545 ps counted from the pin, and no SDC view sets a source
+latency, so the delay of your tree up to the pin adds to every arrival below.
+Inside, the trunk reaches the eight partitions and the top's regions through
+eleven regional gates, and every gate is open in shift mode. Latten-TTE
+specification, sections Clock gating and Budgets, gives the clock structure.
+
+The PLL and the radio timing unit sit side by side across the die from the
+block, and the timing unit's registers talk to the block's port registers over
+an unregistered, repeated route. Clock the timing unit's registers at the same
+time as the block's timing interface registers, which is the pin's arrival
+plus their mean in the table of port registers below. The 612 ps of external
+delay each way then holds the timing unit's clock to output or setup, the
+route across the die, and any skew between the two clocks.
 
 For your clock tree, treat the ``clk_core`` pin as one sink with the block's
-insertion below it. The radio timing unit sits beside the PLL across the die,
-and its registers talk to the block's port registers over an unregistered,
-repeated route. Clock the timing unit's registers at the same time as the
-block's port registers, which is the pin's arrival plus the mean below. The
-612 ps of external delay each way then holds the timing unit's clock to
-output or setup, the route across the die, and any skew between the two
-clocks.
+insertion below it. The spread inside the block is timed inside it, and both
+levels pass sign-off with it, so your tree needs only the pin and the mean at
+the port registers. Use the late figures at SS for setup and the early
+figures at FF for hold where your registers meet the block's. The spread
+across all sinks misses the specification's targets for insertion and skew
+(see Not signed off).
 
-.. list-table:: Mean clock arrival at the port registers after the clock pin, ps, with OCV (``make views`` on t06)
+.. list-table:: ``clk_core`` arrival after the pin by region, late arrival in ps, with 5% OCV (``make views`` on t15 and p10)
+   :header-rows: 1
+   :widths: 22 9 15 9 9 15 9 9
+
+   * - region
+     - sinks
+     - SS, min to max
+     - SS mean
+     - SS skew
+     - FF, min to max
+     - FF mean
+     - FF skew
+   * - ``u_peer_0``
+     - 4,343
+     - 557.3 to 594.1
+     - 571.9
+     - 36.8
+     - 344.3 to 374.8
+     - 357.9
+     - 30.5
+   * - ``u_peer_1``
+     - 4,343
+     - 559.1 to 595.9
+     - 573.7
+     - 36.8
+     - 345.2 to 375.7
+     - 358.8
+     - 30.5
+   * - ``u_peer_2``
+     - 4,343
+     - 559.9 to 596.7
+     - 574.5
+     - 36.8
+     - 333.4 to 364.0
+     - 347.1
+     - 30.5
+   * - ``u_peer_3``
+     - 4,343
+     - 558.7 to 595.5
+     - 573.3
+     - 36.8
+     - 332.6 to 363.1
+     - 346.2
+     - 30.5
+   * - ``u_peer_4``
+     - 4,343
+     - 548.9 to 585.7
+     - 563.5
+     - 36.8
+     - 317.5 to 348.0
+     - 331.1
+     - 30.5
+   * - ``u_peer_5``
+     - 4,343
+     - 548.4 to 585.2
+     - 563.0
+     - 36.8
+     - 317.3 to 347.8
+     - 330.9
+     - 30.5
+   * - ``u_peer_6``
+     - 4,343
+     - 536.4 to 573.2
+     - 551.0
+     - 36.8
+     - 322.0 to 352.5
+     - 335.6
+     - 30.5
+   * - ``u_peer_7``
+     - 4,343
+     - 537.3 to 574.1
+     - 551.9
+     - 36.8
+     - 322.9 to 353.4
+     - 336.5
+     - 30.5
+   * - ``corr``
+     - 688
+     - 506.7 to 576.8
+     - 549.3
+     - 70.1
+     - 267.4 to 333.3
+     - 304.0
+     - 65.9
+   * - ``msg``
+     - 1,584
+     - 532.9 to 587.2
+     - 559.7
+     - 54.3
+     - 280.1 to 323.8
+     - 296.3
+     - 43.7
+   * - ``servo``
+     - 6,387
+     - 540.4 to 640.0
+     - 560.1
+     - 99.6
+     - 296.3 to 350.2
+     - 310.2
+     - 53.9
+   * - always on
+     - 1,645
+     - 533.8 to 696.2
+     - 559.0
+     - 162.3
+     - 283.9 to 411.2
+     - 304.9
+     - 127.3
+   * - SRAM clock pins (estimate)
+     - 10
+     - 531.6 to 576.1
+     - 555.8
+     - 44.4
+     - 282.5 to 335.7
+     - 305.5
+     - 53.3
+   * - timing interface registers
+     - 117
+     - 544.2 to 551.5
+     - 547.3
+     - 7.3
+     - 285.8 to 293.0
+     - 289.9
+     - 7.2
+   * - message port registers
+     - 262
+     - 532.9 to 591.9
+     - 551.7
+     - 59.0
+     - 280.1 to 345.4
+     - 292.7
+     - 65.3
+   * - all sinks
+     - 45,058
+     - 506.7 to 696.2
+     - 563.9
+     - 189.5
+     - 267.4 to 411.2
+     - 334.7
+     - 143.9
+
+The port registers also count in their own region (``msg`` or always on).
+The skew of a region is the spread of its late arrivals.
+
+.. list-table:: Mean clock arrival at the port registers after the clock pin, ps, with 5% OCV (``make views`` on t15 and p10)
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -221,57 +391,100 @@ clocks.
      - FF early
    * - timing interface (``tod_in_*``, ``corr_out_*``), 117 registers
      - ``clk_core``
-     - 541.2
-     - 472.6
-     - 296.8
-     - 260.2
+     - 547.3
+     - 480.7
+     - 289.9
+     - 255.3
    * - message port (``msg_*``), 262 registers
      - ``clk_core``
-     - 486.4
-     - 422.2
-     - 277.9
-     - 241.6
+     - 551.7
+     - 479.6
+     - 292.7
+     - 255.0
    * - ring (``ring_*``), 59 registers
      - ``ring_clk``
-     - 376.7
-     - 329.7
-     - 206.5
-     - 180.7
+     - 433.7
+     - 380.5
+     - 254.9
+     - 223.4
    * - sample capture of each chain, 33 registers
      - ``rx_clk_k``
-     - 118.3
-     - 98.0
-     - 65.5
-     - 54.7
+     - 152.9 to 153.1
+     - 128.9 to 129.0
+     - 83.6 to 83.7
+     - 70.8 to 70.9
 
 The figures count from the clock edge at the pin, with the SDC's driving cell
 (``BUFx4_ASAP7_75t_R``) on it, as every SDC view assumes. A stronger driver
-brings every arrival a little earlier.
+brings every arrival a little earlier. The clock reports among the views give
+the earliest, mean and latest arrival of every clock in each region, late and
+early.
 
 Each ``rx_clk_k`` is forwarded by the front end with its samples and enters
-on the west edge beside its partition. It reaches only that partition's
-capture registers and sample FIFO. Its 916 ps input delay counts from
-``rx_clk_k`` at the pin, not from a mean, so route the clock and its 33 data
-pins from the front end with equal delay. ``ring_clk`` enters on the north
-edge and threads the top and every partition, and its budgets count from the
-mean arrival at the ring's port registers.
-
-The clock reports give, for every clock at SS and FF, the earliest, mean and
-latest arrival in each region: each partition, the ``corr``, ``msg`` and
-``servo`` regions, the always-on registers, the SRAM clock pins and each
-group of port registers. Use the late figures at SS for setup and the early
-figures at FF for hold where your registers meet the block's. The spread
-inside the block is timed inside it, so your tree needs only the block's pin
-and the mean at its port registers. Across all ``clk_core`` sinks the spread
-is 152.4 ps at SS, against a target of 100 ps (see Not signed off).
+on M4 on the west edge beside its partition, among its chain's 35 pins. It
+reaches only that partition's capture registers and sample FIFO. Its 916 ps
+input delay counts from ``rx_clk_k`` at the pin, not from a reference
+register, so route the clock and its 33 data pins from the front end with
+equal delay. ``ring_clk`` enters on M5 at the west end of the north pins
+(x 248.8 um) and threads the top's ring node and then every partition's. Its
+4,919 sinks are reached in 394.7 to 501.7 ps at SS (late), and its budgets
+count from its own reference register.
 
 
 Port budgets
 ------------
 
-Every budget except the samples counts from the mean clock arrival at the
-port registers, at every corner. The minimum external delay is 0 at every
-port, and the SDC views carry the numbers at each corner.
+Every clocked budget except the samples' counts from one reference for its
+clock, and the minimum external delay is 0 at every port. The specification
+references the ``clk_core`` budgets to the mean clock arrival at the port
+registers, 545 ps after the pin at SS, and the project's clock report holds
+the timing interface registers within 545 +/- 25 ps (544.2 to 551.5 ps on
+t15). The constraints take the reference from one register, the top register
+whose arrival lies nearest the mean over the top's own 10,304 ``clk_core``
+registers, each taken midway between its early and late arrival (522.5 ps at
+SS on t15). Sign-off
+holds every one of the 384 port registers within 47.1 ps of that mean at every
+corner, and on t15 they lie within 36.7 ps. ``ring_clk`` takes its reference
+in the same way among the top's ring registers. The SDC views carry that
+register's arrival at each corner as numbers.
+
+.. list-table:: Arrival of the reference register after the clock pin in the func SDC views, ps (``make views`` on t15)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - corner
+     - late, for setup
+     - early, for hold
+   * - ``clk_core``
+     - slow
+     - 558.3
+     - 486.3
+   * - ``clk_core``
+     - typical
+     - 397.8
+     - 346.5
+   * - ``clk_core``
+     - fast
+     - 307.4
+     - 266.4
+   * - ``ring_clk``
+     - slow
+     - 427.7
+     - 375.3
+   * - ``ring_clk``
+     - typical
+     - 310.1
+     - 272.5
+   * - ``ring_clk``
+     - fast
+     - 245.7
+     - 215.3
+
+For example, the func view at SS sets the maximum input delay of
+``tod_in_time`` to 1,170.3 ps after the edge at the ``clk_core`` pin
+(612 + 558.3 ps). The shift views' ``clk_core`` reference differs from these
+by at most 2.7 ps.
 
 .. list-table:: Budgets in func mode
    :header-rows: 1
@@ -286,32 +499,32 @@ port, and the SDC views carry the numbers at each corner.
      - east
      - ``clk_core``
      - 612 ps in
-     - mean at the timing interface registers, 545 ps at SS
+     - ``clk_core`` reference, at the timing interface registers (545 ps at SS)
    * - ``corr_out_word``, ``corr_out_peer``, ``corr_out_valid``
      - east
      - ``clk_core``
      - 612 ps out
-     - mean at the timing interface registers, 545 ps at SS
+     - ``clk_core`` reference, at the timing interface registers (545 ps at SS)
    * - ``msg_in_valid``, ``msg_in_data``, ``msg_out_ready``
      - north
      - ``clk_core``
      - 376 ps in
-     - mean at the message port registers
+     - ``clk_core`` reference
    * - ``msg_in_ready``, ``msg_out_valid``, ``msg_out_data``
      - north
      - ``clk_core``
      - 376 ps out
-     - mean at the message port registers
+     - ``clk_core`` reference
    * - ``ring_in_*``
      - north
      - ``ring_clk``
      - 5 ns in
-     - mean at the ring registers
+     - ``ring_clk`` reference
    * - ``ring_out_*``
      - north
      - ``ring_clk``
      - 5 ns out
-     - mean at the ring registers
+     - ``ring_clk`` reference
    * - ``rx_data_k``, ``rx_valid_k``
      - west
      - ``rx_clk_k``
@@ -322,11 +535,11 @@ port, and the SDC views carry the numbers at each corner.
      - none
      - asynchronous
      - one core period from the pin to every register inside
-   * - ``scan_in``, ``scan_out`` (shift mode)
+   * - ``scan_in``, ``scan_out``
      - north
-     - the chain's clock at 100 MHz
-     - 3 ns in and out
-     - mean at the chain's registers
+     - the chain's clock
+     - 376 ps on ``clk_core``, 814 ps on ``rx_clk_k``, 5 ns on ``ring_clk``, in and out
+     - the chain's clock reference
    * - ``scan_en``, ``test_mode``
      - north
      - none
@@ -335,9 +548,10 @@ port, and the SDC views carry the numbers at each corner.
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. In shift
 mode every clock runs at 100 MHz and the clocked ports keep these budgets,
-except the samples, which are bounded by one core period as asynchronous
-inputs, since no sample is taken while the chains shift. The specification's
-section Budgets derives what each budget leaves inside the block.
+except the scan ports, which get 3 ns in and out, and the samples, which are
+bounded by one core period as asynchronous inputs, since no sample is taken
+while the chains shift. Latten-TTE specification, section Budgets, derives
+what each budget leaves inside the block.
 
 
 Resets
@@ -346,11 +560,15 @@ Resets
 Each clock domain has its own active-low reset, which asserts asynchronously
 and is released through a synchronizer in its own domain. With the clocks
 running, hold each reset low for at least 40 ns, four cycles of ``ring_clk``.
-The specification sets no order between the resets: each can be asserted and
+No order is required between the resets, and each can be asserted and
 released alone or with the others. At power-up, assert all of them together
 with every clock running. After a core reset, send an apply to every ring
 node before you enable windows, because the core's copies of the ring
-registers are cleared while the ring keeps its values.
+registers are cleared while the ring keeps its values. Inside the block each
+reset is bounded by one core period from the pin to every register, and hold
+is not checked on the resets. Timed flat across both levels on t16, the
+closest reset path to that bound is ``core_rst_n`` into ``u_peer_0`` with
+97.5 ps to spare at SS.
 
 .. list-table:: One reset alone, at the ports
    :header-rows: 1
@@ -381,41 +599,57 @@ after each one.
 Power
 -----
 
-The block takes its supply from bumps that land on its M9 straps, and the
-specification's section Power, Feed model, gives the bump array that the IR
-figures assume. Static IR drop may reach 2.5% of each rail across the whole
-block, from the bump to the cell: 1.0% inside a partition and 1.5% at the top.
-The drop in your package and bumps comes on top of that. Figures marked
-pending are entered once the final grid and bump array are analysed.
+The chip is assembled flip-chip, and the IR figures assume the feed model of
+Latten-TTE specification, section Power, Feed model. A full array of copper
+pillar bumps on a 40 um pitch is aligned to the block, with bump (i, j) at
+x = 20 + 40 i um and y = 20 + 40 j um from the south-west corner. It is
+``VDD`` where i + j is even and ``VSS`` where it is odd, which gives 8 x 9
+bumps over the block, 36 on each rail. Each bump lands on a 16 um square pad
+that joins every M9 strap of its rail under it, and sign-off feeds the grid at
+points 4 um apart along those straps (194 on ``VDD`` and 204 on ``VSS``).
 
-.. list-table:: Power and IR drop, at the typical corner
+Static IR drop may reach 2.5% of each rail across the whole block, from the
+bump to the cell: 1.0% inside a partition and 1.5% at the top. The drop in
+your package and bumps comes on top of that. Sign-off judges the drop at the
+typical corner, at 0.7 V.
+
+.. list-table:: Power and IR drop at the typical corner
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 32 22
 
    * - figure
      - value
      - run
-   * - bump array, pitch and bumps on each rail
-     - pending
-     - pending
-   * - the block's share of the 2.5%, top and partition
-     - 1.5% and 1.0%
-     - the specification's section Power
-   * - static IR drop at the top, VDD and VSS
-     - pending
-     - pending
-   * - static IR drop inside a partition, VDD and VSS
-     - pending
-     - pending
-   * - power in func mode, sustained workload
-     - pending
-     - pending
+   * - static IR drop at the top, ``VDD`` and ``VSS`` (estimate)
+     - 1.08% (7.55 mV) and 1.49% (10.4 mV), against 1.5%
+     - t15, sign-off
+   * - static IR drop inside a partition, ``VDD`` and ``VSS``
+     - 0.31% (2.15 mV) and 0.33% (2.30 mV), against 1.0%
+     - p10, sign-off
+   * - power in func mode, sustained workload (estimate)
+     - 142.3 mW
+     - t15, sign-off
+   * - of which the eight partitions
+     - 104.8 mW, 13.1 mW each
+     - p10, sign-off
+   * - of which the ten SRAMs (estimate)
+     - 27.4 mW, with 2 mW each added to their Liberty power
+     - t15, sign-off
+   * - of which the top's own cells
+     - 10.1 mW
+     - t15, sign-off
    * - power in func mode, every regional gate closed
-     - pending
-     - pending
+     - not measured
+     -
    * - power in shift mode at 100 MHz
-     - pending
-     - pending
+     - not measured
+     -
+
+The two levels' worst drops, added, stay within 2.5% on each rail (1.39% on
+``VDD`` and 1.82% on ``VSS``). The top's IR analysis draws each partition's
+current at the 13.1 mW of the partition's own run. Power comes from the
+activity of the top bench's sustained workload (27.6 us in func mode), a run
+without cell delays, so glitch power is left out.
 
 
 Scan
@@ -428,7 +662,7 @@ every clock runs at 100 MHz, ``test_mode`` is 1, which holds every regional
 gate open, and ``scan_en`` is 1. The crossing state and the synchronizers are
 not on the chains.
 
-.. list-table:: Chains, run t06 (``scripts/scan_flush.py``)
+.. list-table:: Chains, counted on the netlist views (``make views`` on t15 and p10)
    :header-rows: 1
    :widths: 16 22 18 44
 
@@ -439,23 +673,24 @@ not on the chains.
    * - 0 to 6
      - ``clk_core``
      - 5,589 each
-     - the top's segment k, then ``u_peer_k``'s chains 0 and 1
+     - the top's 1,280 flops of segment k, then ``u_peer_k``'s chains 0 and 1 (2,155 and 2,154)
    * - 7
      - ``clk_core``
      - 5,584
-     - the top's segment 7, then ``u_peer_7``'s chains 0 and 1
+     - the top's 1,275 flops of segment 7, then ``u_peer_7``'s chains 0 and 1
    * - 8
      - ``ring_clk``
      - 4,811
-     - the top's ring flops, then every partition's ring chain
+     - the top's 299 ring flops, then every partition's ring chain (564 each)
    * - 9 to 16
      - ``rx_clk_0`` to ``rx_clk_7``
      - 307 each
      - the rx chain of partitions 0 to 7
 
-The longest chain takes 5,589 shift cycles, 55.9 us at 100 MHz. 633
-asynchronous-reset flops of the crossings and synchronizers are kept off the
-chains.
+The chains hold 51,974 flops. The longest takes 5,589 shift cycles, 55.9 us
+at 100 MHz. 633 asynchronous-reset flops of the crossings and synchronizers
+are kept off the chains. ``make check-scan`` on t15 and p10 shifted a pattern
+through every chain of both levels with no miss.
 
 
 Configuration ring and message port
@@ -474,46 +709,34 @@ section Formats, the frames and beats.
 Not signed off
 --------------
 
-The partition passes sign-off. The top does not, and these items stand open
-on run t06.
+Both levels pass the release bars of sign-off. The partition gives SIGNOFF
+PASS with 28 checks on p10, and the top gives SIGNOFF PASS with 30 checks on
+t16 with partition p10, with setup at +9.7 ps at SS and hold at +4.0 ps at
+FF. Flat timing across both levels passes in both modes at SS and FF. The
+items below stand open, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 26 52 22
 
    * - item
      - figure
      - run
-   * - hold at the top
-     - -10.9 ps at SS, -8.6 ps at FF, 109 endpoints at FF
-     - t06, sign-off
-   * - slew at the top
-     - 3 pins over 320 ps at SS, 36 at TT, one pin over its capacitance limit at TT
-     - t06, sign-off
-   * - static IR drop at the top
-     - VDD 11.2% and VSS 10.0% against 1.5%
-     - t06, sign-off
-   * - ``ring_clk`` slew at TT
-     - 121 register pins up to 145.5 ps against 60 ps
-     - t06, sign-off
-   * - port registers' skew
-     - 50.5 ps against 47.1 ps
-     - t06, sign-off
-   * - ``clk_core`` insertion
-     - two SRAM clock pins at 598.9 and 606.3 ps against 595 ps
-     - t06, ``scripts/clock_report.tcl``
+   * - ``clk_core`` insertion across both levels
+     - 507.2 to 696.6 ps against 595 ps, 356 sinks over. The latest is ``u_scheduler.msg_disable_register`` behind its two useful-skew buffers, and nine always-on leaves behind one slow branch come at 606 to 616 ps. The port registers pass at 544.2 to 551.6 ps.
+     - t16 with p10, ``make check-clock``
    * - ``clk_core`` skew across both levels
-     - 152.4 ps against 100 ps
-     - t06, ``scripts/clock_report.tcl``
-   * - flat timing across both levels, func mode
-     - setup -38.1 ps at SS, hold -24.0 ps at FF
-     - t06, ``scripts/flat_timing.tcl``
-   * - starting utilization of the top
-     - 25.9% against 52%
-     - t06
+     - 189.4 ps against 100 ps
+     - t16 with p10, ``make check-clock``
+   * - ``make signoff`` from a clean checkout
+     - Not finished. The top of t16 rests on databases carried in the build folder from run t13 on. A clean rebuild gave the partition bit for bit and the top's stages through the clock tree as t13's.
+     - none
+   * - release 1.0
+     - Not declared, since no clean-checkout ``make signoff`` has finished.
+     - p10 and t16, release sign-off
    * - hold at the outputs in the Liberty views
-     - up to 137.4 ps later than in the layout at SS (``msg_in_ready``), 31.5 ps at the partition (``rpt_last``)
-     - t06 and p07, ``make views``
+     - Not judged. Up to 89.7 ps later than in the layout at SS (``msg_out_valid``), and 31.5 ps in the partition (``rpt_last``).
+     - ``make views`` on t16 and p10
 
 
 Estimates
@@ -523,6 +746,7 @@ The kit gives the SRAMs an abstract view and a typical timing view only, so
 every figure that passes through an SRAM is an estimate. These are the top's
 timing at SS and FF, where the SRAMs take the typical view with 10% derates,
 the SRAM clock pins in the clock reports, the top's Liberty views and their
-comparison with the layout, and the 2 mW of each SRAM in the IR analysis. The
-top's timing and its views also rest on the partition's Liberty view, and the
-flat timing above gives what that leaves out.
+comparison with the layout, and the top's power and IR drop, which count each
+SRAM at its Liberty power with 2 mW added. The top's sign-off timing rests on
+the partition's abstract, and the top's views on the partition's Liberty
+views, and flat timing (``make check-flat``) times what they leave out.

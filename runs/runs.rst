@@ -329,6 +329,16 @@ top figure is an estimate.
      - 0 (router)
      - 60,295 outside the rx column
      - as t09
+   * - t16
+     - tte_top, t15's routed top with the ring reset's tree rebuilt as a trunk (stage 5_6_reset, commit 61246cb)
+     - 4 cells changed, 129 nets routed again by the incremental router, 0 violations (50 min); final, GDS, release sign-off, the project's checks and the views
+     - +6.2 extracted (+6.3 before); ``ring_rst_n`` at ``u_peer_7``'s pin 339.5 ps (603.5 before)
+     - 0 (final stage; its WNS +9.7 on tod[59]/D)
+     - +4.0 at FF, +11.2 at TT, +7.8 at SS
+     - n/a (incremental route)
+     - 0 (router)
+     - 60,289 outside the rx column
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -340,4 +350,4 @@ The records of runs p01 (first placement of the partition), p04
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
 t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
 causes), t11 (the trunk's balance and the scan chain ends), t12 and t12b (the repair on
-the routed top's extraction), t13 (the current flow to detailed route), t13b and t13c (its repair and a whole new route), t14 (a round of targeted repair on the routed top) and t15 (a second round) explain the runs that changed the design or the flow.
+the routed top's extraction), t13 (the current flow to detailed route), t13b and t13c (its repair and a whole new route), t14 (a round of targeted repair on the routed top), t15 (a second round) and t16 (the ring reset's trunk) explain the runs that changed the design or the flow.

@@ -17,16 +17,16 @@ tte_peer,wire_length_um,166515
 tte_top,bench_dropped_samples_top,0
 tte_top,bench_peer_update_cycles,8
 tte_top,bench_report_to_correction_cycles,17
-tte_top,cell_area_um2,8607.08
+tte_top,cell_area_um2,8607.04
 tte_top,core_area_um2,108371
 tte_top,die_area_um2,111237
 tte_top,excepted_endpoints,7594
 tte_top,exceptions,26
-tte_top,hold_slack_ns,0.004197
+tte_top,hold_slack_ns,0.004003
 tte_top,max_delays_ns,0.941
 tte_top,period_ns,0.941
 tte_top,power_mw,142.265
-tte_top,setup_slack_ns,0.00971
+tte_top,setup_slack_ns,0.009725
 tte_top,synth_cells,46308
 tte_top,timed_endpoints,46242
-tte_top,wire_length_um,576387
+tte_top,wire_length_um,576317
