@@ -6,7 +6,7 @@ for a core clock of 941 ps. It holds eight copies of the partition
 ``tte_peer`` and ten SRAMs, and you place it, clock it and time it as one
 macro. The ports and registers are specified in Latten-TTE interface, and the
 design in Latten-TTE specification. Every figure here comes from the hand-off
-views that ``make views`` built on the routed top of run t15 and the routed
+views that ``make views`` built on the routed top of run t16 and the routed
 partition of run p10, or from the sign-off and the project's checks of those
 two runs, and each table or sentence names its run.
 
@@ -18,7 +18,7 @@ Views
 folder for each level, from the final databases in ``build/tte_peer`` and
 ``build/tte_top``. It never builds a level: it fails if a final database is
 missing, and it runs again only where the content of a database has changed.
-It then checks every view and writes ``build/views/views_report.txt``. On t15
+It then checks every view and writes ``build/views/views_report.txt``. On t16
 and p10 every view was written and the check passed, and its two fault cases
 (the partition's fast view given as its slow one, and one setup arc moved by
 5 ps) failed as they must.
@@ -81,7 +81,7 @@ the view was written. Setup at every port and hold at every input, each edge
 on its own, must agree within 3 ps, or the command fails. Reset inputs are not
 compared.
 
-.. list-table:: Liberty view against the layout in func mode, view slack minus layout slack in ps (``make views`` on t15 and p10)
+.. list-table:: Liberty view against the layout in func mode, view slack minus layout slack in ps (``make views`` on t16 and p10)
    :header-rows: 1
    :widths: 14 12 18 18 18 20
 
@@ -96,19 +96,19 @@ compared.
      - 0.0
      - +0.2 to +1.4
      - 0.0
-     - 0.0 to +89.7
+     - 0.0 to +90.0
    * - ``tte_top`` (estimate)
      - typical
      - 0.0
-     - +0.2 to +1.4
+     - +0.2 to +1.3
      - 0.0
-     - -0.2 to +80.0
+     - -0.2 to +80.2
    * - ``tte_top`` (estimate)
      - fast
      - 0.0
      - +0.2 to +1.3
      - 0.0
-     - -0.2 to +75.2
+     - -0.2 to +75.4
    * - ``tte_peer``
      - slow
      - 0.0
@@ -128,7 +128,7 @@ compared.
      - 0.0
      - +7.1 to +16.8
 
-The largest hold difference at an output is 89.7 ps
+The largest hold difference at an output is 90.0 ps
 at SS, at ``msg_out_valid``. At the partition's outputs it is 31.5 ps, at
 ``rpt_last``.
 
@@ -150,11 +150,11 @@ pin, with the reference register's arrival at that corner added for an input
 and subtracted for an output, so the numbers differ by corner. The resets'
 bound to an output ignores clock arrivals, so it is written again for each
 output that a reset reaches, less that output's reference arrival. In the
-func view at SS that is 382.7 ps from every reset pin to ``corr_out_valid``,
+func view at SS that is 381.45 ps from every reset pin to ``corr_out_valid``,
 ``msg_in_ready`` and ``msg_out_valid``.
 
 Every port's slack under the view, each edge on its own, is checked against
-its slack under the flow's constraints, within 0.1 ps. On t15 and p10 the
+its slack under the flow's constraints, within 0.1 ps. On t16 and p10 the
 largest difference was 0.01 ps, over 2,820 port checks at the top and 624 in
 the partition for each mode and corner. The reason for each exception is
 written beside it in the flow's constraints, ``flow/sdc/tte_top.func.sdc`` and
@@ -164,7 +164,7 @@ written beside it in the flow's constraints, ``flow/sdc/tte_top.func.sdc`` and
 Placing the block
 -----------------
 
-.. list-table:: Outline of ``tte_top`` (``make views`` on t15)
+.. list-table:: Outline of ``tte_top`` (``make views`` on t16)
    :header-rows: 1
    :widths: 30 70
 
@@ -181,7 +181,7 @@ Placing the block
    * - supply pins
      - ``VDD`` and ``VSS`` on M9, 29 vertical straps each, 1.6 um wide every 10.8 um, each ``VSS`` strap 3.2 um west of a ``VDD`` strap
 
-.. list-table:: Pins by edge (``make views`` on t15)
+.. list-table:: Pins by edge (``make views`` on t16)
    :header-rows: 1
    :widths: 12 10 50 28
 
@@ -235,7 +235,7 @@ figures at FF for hold where your registers meet the block's. The spread
 across all sinks misses the specification's targets for insertion and skew
 (see Not signed off).
 
-.. list-table:: ``clk_core`` arrival after the pin by region, late arrival in ps, with 5% OCV (``make views`` on t15 and p10)
+.. list-table:: ``clk_core`` arrival after the pin by region, late arrival in ps, with 5% OCV (``make views`` on t16 and p10)
    :header-rows: 1
    :widths: 22 9 15 9 9 15 9 9
 
@@ -249,111 +249,111 @@ across all sinks misses the specification's targets for insertion and skew
      - FF skew
    * - ``u_peer_0``
      - 4,343
-     - 557.3 to 594.1
-     - 571.9
+     - 563.3 to 600.1
+     - 577.9
      - 36.8
-     - 344.3 to 374.8
-     - 357.9
+     - 349.4 to 380.0
+     - 363.1
      - 30.5
    * - ``u_peer_1``
      - 4,343
-     - 559.1 to 595.9
-     - 573.7
+     - 565.4 to 602.2
+     - 580.0
      - 36.8
-     - 345.2 to 375.7
-     - 358.8
+     - 350.6 to 381.1
+     - 364.2
      - 30.5
    * - ``u_peer_2``
      - 4,343
-     - 559.9 to 596.7
-     - 574.5
+     - 563.7 to 600.5
+     - 578.3
      - 36.8
-     - 333.4 to 364.0
-     - 347.1
+     - 336.2 to 366.8
+     - 349.9
      - 30.5
    * - ``u_peer_3``
      - 4,343
-     - 558.7 to 595.5
-     - 573.3
+     - 562.5 to 599.3
+     - 577.1
      - 36.8
-     - 332.6 to 363.1
-     - 346.2
+     - 335.4 to 365.9
+     - 349.0
      - 30.5
    * - ``u_peer_4``
      - 4,343
-     - 548.9 to 585.7
-     - 563.5
+     - 549.3 to 586.1
+     - 563.9
      - 36.8
-     - 317.5 to 348.0
-     - 331.1
+     - 317.7 to 348.3
+     - 331.4
      - 30.5
    * - ``u_peer_5``
      - 4,343
-     - 548.4 to 585.2
-     - 563.0
+     - 548.8 to 585.6
+     - 563.4
      - 36.8
-     - 317.3 to 347.8
-     - 330.9
+     - 317.5 to 348.1
+     - 331.2
      - 30.5
    * - ``u_peer_6``
      - 4,343
-     - 536.4 to 573.2
-     - 551.0
+     - 536.8 to 573.6
+     - 551.4
      - 36.8
-     - 322.0 to 352.5
-     - 335.6
+     - 322.2 to 352.8
+     - 335.9
      - 30.5
    * - ``u_peer_7``
      - 4,343
-     - 537.3 to 574.1
-     - 551.9
+     - 537.8 to 574.6
+     - 552.4
      - 36.8
-     - 322.9 to 353.4
-     - 336.5
+     - 323.1 to 353.7
+     - 336.8
      - 30.5
    * - ``corr``
      - 688
-     - 506.7 to 576.8
-     - 549.3
-     - 70.1
-     - 267.4 to 333.3
-     - 304.0
-     - 65.9
+     - 507.2 to 576.8
+     - 549.2
+     - 69.6
+     - 267.6 to 331.7
+     - 303.7
+     - 64.2
    * - ``msg``
      - 1,584
-     - 532.9 to 587.2
-     - 559.7
+     - 533.0 to 587.3
+     - 559.9
      - 54.3
-     - 280.1 to 323.8
+     - 280.2 to 323.8
      - 296.3
      - 43.7
    * - ``servo``
      - 6,387
-     - 540.4 to 640.0
-     - 560.1
-     - 99.6
-     - 296.3 to 350.2
-     - 310.2
-     - 53.9
+     - 540.6 to 640.0
+     - 560.2
+     - 99.4
+     - 296.5 to 350.2
+     - 310.3
+     - 53.7
    * - always on
      - 1,645
-     - 533.8 to 696.2
-     - 559.0
+     - 534.3 to 696.6
+     - 559.5
      - 162.3
-     - 283.9 to 411.2
-     - 304.9
+     - 284.1 to 411.4
+     - 305.1
      - 127.3
    * - SRAM clock pins (estimate)
      - 10
-     - 531.6 to 576.1
-     - 555.8
-     - 44.4
-     - 282.5 to 335.7
-     - 305.5
-     - 53.3
+     - 532.3 to 574.8
+     - 555.7
+     - 42.4
+     - 282.9 to 334.3
+     - 305.3
+     - 51.5
    * - timing interface registers
      - 117
-     - 544.2 to 551.5
+     - 544.2 to 551.6
      - 547.3
      - 7.3
      - 285.8 to 293.0
@@ -361,25 +361,25 @@ across all sinks misses the specification's targets for insertion and skew
      - 7.2
    * - message port registers
      - 262
-     - 532.9 to 591.9
-     - 551.7
-     - 59.0
-     - 280.1 to 345.4
-     - 292.7
-     - 65.3
+     - 533.0 to 592.4
+     - 551.8
+     - 59.3
+     - 280.2 to 345.6
+     - 292.8
+     - 65.5
    * - all sinks
      - 45,058
-     - 506.7 to 696.2
-     - 563.9
-     - 189.5
-     - 267.4 to 411.2
-     - 334.7
+     - 507.2 to 696.6
+     - 566.1
+     - 189.4
+     - 267.6 to 411.4
+     - 336.4
      - 143.9
 
 The port registers also count in their own region (``msg`` or always on).
 The skew of a region is the spread of its late arrivals.
 
-.. list-table:: Mean clock arrival at the port registers after the clock pin, ps, with 5% OCV (``make views`` on t15 and p10)
+.. list-table:: Mean clock arrival at the port registers after the clock pin, ps, with 5% OCV (``make views`` on t16 and p10)
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -397,16 +397,16 @@ The skew of a region is the spread of its late arrivals.
      - 255.3
    * - message port (``msg_*``), 262 registers
      - ``clk_core``
-     - 551.7
-     - 479.6
-     - 292.7
-     - 255.0
+     - 551.8
+     - 479.7
+     - 292.8
+     - 255.1
    * - ring (``ring_*``), 59 registers
      - ``ring_clk``
-     - 433.7
-     - 380.5
-     - 254.9
-     - 223.4
+     - 433.9
+     - 380.7
+     - 255.1
+     - 223.5
    * - sample capture of each chain, 33 registers
      - ``rx_clk_k``
      - 152.9 to 153.1
@@ -427,7 +427,7 @@ input delay counts from ``rx_clk_k`` at the pin, not from a reference
 register, so route the clock and its 33 data pins from the front end with
 equal delay. ``ring_clk`` enters on M5 at the west end of the north pins
 (x 248.8 um) and threads the top's ring node and then every partition's. Its
-4,919 sinks are reached in 394.7 to 501.7 ps at SS (late), and its budgets
+4,919 sinks are reached in 392.2 to 501.8 ps at SS (late), and its budgets
 count from its own reference register.
 
 
@@ -438,17 +438,17 @@ Every clocked budget except the samples' counts from one reference for its
 clock, and the minimum external delay is 0 at every port. The specification
 references the ``clk_core`` budgets to the mean clock arrival at the port
 registers, 545 ps after the pin at SS, and the project's clock report holds
-the timing interface registers within 545 +/- 25 ps (544.2 to 551.5 ps on
-t15). The constraints take the reference from one register, the top register
+the timing interface registers within 545 +/- 25 ps (544.2 to 551.6 ps on
+t16). The constraints take the reference from one register, the top register
 whose arrival lies nearest the mean over the top's own 10,304 ``clk_core``
-registers, each taken midway between its early and late arrival (522.5 ps at
-SS on t15). Sign-off
-holds every one of the 384 port registers within 47.1 ps of that mean at every
-corner, and on t15 they lie within 36.7 ps. ``ring_clk`` takes its reference
+registers, each taken midway between its early and late arrival (522.7 ps at
+SS in t16's release sign-off). Sign-off holds every one of the 384 port
+registers within 47.1 ps of that mean at every corner, and in t16's release
+sign-off they lie within 36.8 ps. ``ring_clk`` takes its reference
 in the same way among the top's ring registers. The SDC views carry that
 register's arrival at each corner as numbers.
 
-.. list-table:: Arrival of the reference register after the clock pin in the func SDC views, ps (``make views`` on t15)
+.. list-table:: Arrival of the reference register after the clock pin in the func SDC views, ps (``make views`` on t16)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -458,33 +458,33 @@ register's arrival at each corner as numbers.
      - early, for hold
    * - ``clk_core``
      - slow
-     - 558.3
-     - 486.3
+     - 559.55
+     - 485.39
    * - ``clk_core``
      - typical
-     - 397.8
-     - 346.5
+     - 398.53
+     - 345.99
    * - ``clk_core``
      - fast
-     - 307.4
-     - 266.4
+     - 306.94
+     - 267.12
    * - ``ring_clk``
      - slow
-     - 427.7
-     - 375.3
+     - 427.89
+     - 375.46
    * - ``ring_clk``
      - typical
-     - 310.1
-     - 272.5
+     - 310.31
+     - 272.66
    * - ``ring_clk``
      - fast
-     - 245.7
-     - 215.3
+     - 245.87
+     - 215.47
 
 For example, the func view at SS sets the maximum input delay of
-``tod_in_time`` to 1,170.3 ps after the edge at the ``clk_core`` pin
-(612 + 558.3 ps). The shift views' ``clk_core`` reference differs from these
-by at most 2.7 ps.
+``tod_in_time`` to 1,171.55 ps after the edge at the ``clk_core`` pin
+(612 + 559.55 ps). The shift views' ``clk_core`` reference differs from these
+by at most 3.0 ps.
 
 .. list-table:: Budgets in func mode
    :header-rows: 1
@@ -622,22 +622,22 @@ typical corner, at 0.7 V.
      - run
    * - static IR drop at the top, ``VDD`` and ``VSS`` (estimate)
      - 1.08% (7.55 mV) and 1.49% (10.4 mV), against 1.5%
-     - t15, sign-off
+     - t16, release sign-off
    * - static IR drop inside a partition, ``VDD`` and ``VSS``
      - 0.31% (2.15 mV) and 0.33% (2.30 mV), against 1.0%
      - p10, sign-off
    * - power in func mode, sustained workload (estimate)
      - 142.3 mW
-     - t15, sign-off
+     - t16, release sign-off
    * - of which the eight partitions
      - 104.8 mW, 13.1 mW each
      - p10, sign-off
    * - of which the ten SRAMs (estimate)
      - 27.4 mW, with 2 mW each added to their Liberty power
-     - t15, sign-off
+     - t16, release sign-off
    * - of which the top's own cells
      - 10.1 mW
-     - t15, sign-off
+     - t16, release sign-off
    * - power in func mode, every regional gate closed
      - not measured
      -
@@ -662,7 +662,7 @@ every clock runs at 100 MHz, ``test_mode`` is 1, which holds every regional
 gate open, and ``scan_en`` is 1. The crossing state and the synchronizers are
 not on the chains.
 
-.. list-table:: Chains, counted on the netlist views (``make views`` on t15 and p10)
+.. list-table:: Chains, counted on the netlist views (``make views`` on t16 and p10)
    :header-rows: 1
    :widths: 16 22 18 44
 
@@ -689,7 +689,7 @@ not on the chains.
 
 The chains hold 51,974 flops. The longest takes 5,589 shift cycles, 55.9 us
 at 100 MHz. 633 asynchronous-reset flops of the crossings and synchronizers
-are kept off the chains. ``make check-scan`` on t15 and p10 shifted a pattern
+are kept off the chains. ``make check-scan`` on t16 and p10 shifted a pattern
 through every chain of both levels with no miss.
 
 
@@ -735,7 +735,7 @@ items below stand open, each with the run that measured it.
      - Not declared, since no clean-checkout ``make signoff`` has finished.
      - p10 and t16, release sign-off
    * - hold at the outputs in the Liberty views
-     - Not judged. Up to 89.7 ps later than in the layout at SS (``msg_out_valid``), and 31.5 ps in the partition (``rpt_last``).
+     - Not judged. Up to 90.0 ps later than in the layout at SS (``msg_out_valid``), and 31.5 ps in the partition (``rpt_last``).
      - ``make views`` on t16 and p10
 
 

@@ -166,8 +166,12 @@ which stopped at the clock report, then the checks after it with
    * - utilization
      - PASS: 52.1% at the top, 58.3% in the partition at the start; 60,289
        cells placed outside the rx column at the end
-   * - bump feed points, mutant proofs, reset gating
+   * - bump feed points, reset gating
      - PASS, each with its fault case failing as it must
+   * - mutant proofs
+     - PASS: three survivors proved equivalent and three bad mutations
+       refuted; run again after ``formal/mutants/peak_reduce_valid.toml``
+       joined the list, 1,517 s
 
 Flat timing now passes. The worst path-delay endpoint is ``core_rst_n`` into
 ``u_peer_0`` at +97.5 ps; every ``ring_rst_n`` path has at least +148.2 ps.

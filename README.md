@@ -38,9 +38,10 @@ setup is +9.7 ps and hold +4.0 ps at FF, and flat timing across both levels
 passes in both modes at both corners. The project's clock report fails
 (insertion 507.2 to 696.6 ps, skew 189.4 ps, against 595 ps and 100 ps). A
 `make signoff` from a clean checkout has started in a build folder of its
-own: the partition came out bit for bit as p10, and the top's stages up to
-placement as t13's, but the top has not reached its final stage yet, so
-t16's top still rests on databases carried from run to run (Open items).
+own: the partition came out bit for bit as p10, and the top's stages through
+the clock tree and its balance as t13's, but the top has not reached its
+final stage yet, so t16's top still rests on databases carried from run to
+run (Open items).
 
 ## Targets and results
 
@@ -127,7 +128,11 @@ starts with 'tool:'; `tb/pending` holds no row, since both levels sign off.
 - No `make signoff` from a clean checkout has finished. One started at
   commit d325df2 in a build folder of its own: the partition came out bit for
   bit as p10 (databases and netlist; the extraction differs only in its date
-  line and the GDS only in its time stamps), and the top's stages up to placement bit for bit as t13's.
+  line and the GDS only in its time stamps). The top's stages through the
+  clock tree and its balance came out bit for bit as t13's, and its global
+  route with the same figures as t13's (`reports/5_1_grt.txt` identical,
+  though the database differs); the rebuild was in detailed routing when this
+  record was written.
   Run t16's top rests on databases carried in the build folder from run t13
   on, with the stamps of stages 5_3 and 5_4 brought up to date by hand after
   script changes that leave their settings' behaviour as it was
