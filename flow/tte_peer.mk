@@ -182,6 +182,9 @@ $(PEER)/6_final.odb: $(PEER)/6_final.hash
 	  RESULT_SPEF=$(PEER)/6_final.spef RESULT_NETLIST=$(PEER)/6_final.v RESULT_POWER_NETLIST=$(PEER)/6_final_power.v \
 	  RESULT_DEF=$(PEER)/6_final.def)
 
+# The final stage also writes the extraction, the netlists and the DEF, so a parallel make finds them
+$(PEER)/6_final.spef $(PEER)/6_final_power.v $(PEER)/6_final.def: $(PEER)/6_final.odb ;
+
 # GDS, streamed with the cells' layouts
 $(PEER)/6_final.gds: $(PEER)/6_final.odb flow/scripts/stream.sh
 	@echo "6_final: stream.sh"

@@ -196,6 +196,9 @@ $(TOP)/6_final.odb: $(TOP)/6_final.hash
 	  RESULT_SPEF=$(TOP)/6_final.spef RESULT_NETLIST=$(TOP)/6_final.v RESULT_POWER_NETLIST=$(TOP)/6_final_power.v \
 	  RESULT_DEF=$(TOP)/6_final.def)
 
+# The final stage also writes the extraction, the netlists and the DEF, so a parallel make finds them
+$(TOP)/6_final.spef $(TOP)/6_final_power.v $(TOP)/6_final.def: $(TOP)/6_final.odb ;
+
 # GDS, streamed with the cells' and the partition's layouts
 # The kit's SRAMs have no layout, so their cells stay empty.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PEER)/6_final.gds flow/scripts/stream.sh
