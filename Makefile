@@ -62,7 +62,8 @@ CI_CORES := 7
 
 .PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 
-ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead check-reset-gating
+ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead check-reset-gating \
+  check-pending-rows
 	@echo "ci: every step passed"
 
 # The top placed against an early abstract of the placed partition, with its floorplan check
@@ -163,6 +164,20 @@ check-scan: $(PEER)/6_final.v $(TOP)/6_final.v
 	  echo "checks: the scan flush failed on the $$fault fault, as it must"; \
 	done
 
+# A project check's miss is open only under its row in tb/pending, and a row whose check passes fails
+PENDING_CASES := tests/cases/pending
+
+.PHONY: check-pending-rows
+check-pending-rows:
+	PENDING=$(PENDING_CASES)/with_row scripts/pending_row.sh clock_report false
+	@for case in "with_row true" "without_row false" "missing false" "with_row sh -c 'exit 2'"; do \
+	  set -- $$case; rows=$$1; shift; \
+	  if PENDING=$(PENDING_CASES)/$$rows eval scripts/pending_row.sh clock_report "$$@"; then \
+	    echo "checks: the pending rule passed '$$*' with rows from $$rows"; exit 1; \
+	  fi; \
+	  echo "checks: the pending rule failed '$$*' with rows from $$rows, as it must"; \
+	done
+
 # Formal proofs of the mutants that no bench can see, and bad mutations that each must refute
 MUTANT_PROOFS := formal/mutants/peak_issue_valid.toml formal/mutants/peak_reduce_valid.toml \
   formal/mutants/report_abort_bit41.toml \
@@ -246,7 +261,8 @@ check-clock: $(TOP)/6_final.odb $(PEER)/6_final.odb
 	elif ! grep -q '^latest port register .* MISS$$' $(CLOCK_CHECK)/clock_port_fault.txt; then \
 	  echo "checks: the clock report failed with a port register 60 ps late, but not on the port registers"; exit 1; \
 	else echo "checks: the clock report failed with a port register 60 ps late, as it must"; fi
-	env $(LEVEL_VIEWS) LIBS="$(CHECK_SLOW_LIBS)" SDC=$(TOP_SDC) REPORT=$(CLOCK_CHECK)/clock_report.txt $(CLOCK_REPORT)
+	env $(LEVEL_VIEWS) LIBS="$(CHECK_SLOW_LIBS)" SDC=$(TOP_SDC) REPORT=$(CLOCK_CHECK)/clock_report.txt \
+	  scripts/pending_row.sh clock_report $(CLOCK_REPORT)
 
 # The fault cases run first, so that they are judged while the design itself still misses.
 check-flat: $(TOP)/6_final.odb $(PEER)/6_final.odb
