@@ -122,8 +122,23 @@ ci-early-top: $(TOP)/1_synth.v
 
 # Own checks that the sign-off command does not make
 .PHONY: checks check-xcheck check-gates check-slvt check-scan check-bumps
-checks: check-xcheck check-gates check-slvt check-scan check-clock check-flat check-utilization check-bumps \
+CHECK_NAMES := check-xcheck check-gates check-slvt check-scan check-clock check-flat check-utilization check-bumps \
   check-mutant-proofs check-reset-gating
+CHECK_VERDICTS := build/checks/verdicts
+
+checks: $(addprefix verdict-,$(CHECK_NAMES))
+
+# Run one check and keep its log and verdict for the run record
+# A check that passes under a row of tb/pending is recorded as OPEN.
+verdict-%:
+	@mkdir -p $(CHECK_VERDICTS)
+	@rm -f $(CHECK_VERDICTS)/$* $(CHECK_VERDICTS)/$*.log
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* 2>&1 | tee $(CHECK_VERDICTS)/$*.log; test $${PIPESTATUS[0]} -eq 0; then \
+	  if grep -q '^pending: .* OPEN' $(CHECK_VERDICTS)/$*.log; then verdict=OPEN; else verdict=PASS; fi; \
+	else verdict=FAIL; fi; \
+	echo "$$verdict $$(( $$(date +%s) - start )) s" > $(CHECK_VERDICTS)/$*; \
+	test $$verdict != FAIL
 
 check-xcheck:
 	@mkdir -p build/checks
@@ -315,3 +330,8 @@ signoff-peer: $(PEER)/6_final.gds
 
 signoff-top: $(TOP)/6_final.gds signoff-peer
 	$(SIGNOFF) run signoff/tte_top.toml -j $(SIGNOFF_CORES)
+
+# Stage times, sign-off verdicts and check verdicts of the last make signoff
+.PHONY: run-record
+run-record:
+	$(PYTHON) scripts/run_record.py --commit $$(git rev-parse --short HEAD) --out build/run_record.txt
