@@ -11,6 +11,10 @@ import os
 import sys
 
 LEVELS = ["tte_peer", "tte_top"]
+FIGURES = ["setup_slack_ns", "hold_slack_ns", "setup_slack_func_SS_ns", "hold_slack_func_FF_ns",
+           "setup_slack_shift_SS_ns", "hold_slack_shift_FF_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
+           "die_area_um2", "cell_area_um2", "wire_length_um", "router_violations", "drc_violations", "ir_drop_pct",
+           "power_mw", "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent"]
 CHECKS = ["check-xcheck", "check-gates", "check-slvt", "check-scan", "check-clock", "check-flat",
           "check-utilization", "check-bumps", "check-mutant-proofs", "check-reset-gating"]
 
@@ -82,8 +86,11 @@ def main():
         for name, check in report["checks"].items():
             if check["status"] not in ("pass", "n/a"):
                 lines.append(f"  {name}: {check['status']}")
-        lines += [f"  {name} = {value:g}" if isinstance(value, (int, float)) else f"  {name} = {value}"
-                  for name, value in sorted(report.get("figures", {}).items())]
+        figures = report.get("figures", {})
+        for name in FIGURES:
+            value = figures.get(name)
+            text = "not reported" if value is None else f"{value:g}" if isinstance(value, (int, float)) else value
+            lines.append(f"  {name:<26} {text}")
 
     # Project checks
     lines += ["", "project checks (make checks)"]
