@@ -168,11 +168,12 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead and the partition's reset gating |
+| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead, the partition's reset gating and the rule for rows in `tb/pending` |
 | `make peer-final` | the partition to GDS, in `build/tte_peer` |
 | `make top-final` | the top to GDS, in `build/tte_top`, after the partition and its abstract |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make checks` |
-| `make checks` | the project's own checks on the final databases: reset state, gate coverage, SLVT share, scan flush, clock report, flat timing, utilization, bump feed points, mutant proofs, the partition's reset gating |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make checks`; with `-j3` the partition's sign-off and the checks run beside the top's stages |
+| `make checks` | the project's own checks on the final databases: reset state, gate coverage, SLVT share, scan flush, clock report, flat timing, utilization, bump feed points, mutant proofs, the partition's reset gating; a miss with a row in `tb/pending` prints OPEN and the others go on |
+| `make run-record` | the stage times, both sign-off verdicts and the check verdicts of the last `make signoff`, in `build/run_record.txt`; it says INCOMPLETE while any of them is missing |
 | `make views` | the hand-off views of both levels in `build/views`, each checked against the databases |
 | `python3 model/gen_peer_vectors.py` | writes the partition vectors in `tests/cases/peer` |
 | `python3 model/gen_top_vectors.py` | writes the top datapath vectors in `tests/cases/top` |
