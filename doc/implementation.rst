@@ -44,6 +44,11 @@ floorplan, power grid, placement and clock stages are in ``flow/top``.
 ``make peer-final`` builds the partition to GDS and ``make top-final`` builds
 the top, after the partition's abstract. ``make signoff`` builds both and runs
 the ``signoff`` command on each level, then the project's own checks.
+With ``make -k -j3 signoff`` the partition's sign-off and the checks that
+need no final database run beside the top's stages, and ``-k`` lets every
+check run when one fails. From a clean checkout at 8 threads, the partition
+took 40 minutes to GDS and the top 4.5 hours to the end of its second
+repair round (runs p11 and t17, ``runs/t17_clean_rebuild.rst``).
 
 Synthesis
 ---------

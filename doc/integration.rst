@@ -710,10 +710,13 @@ Not signed off
 --------------
 
 Both levels pass the release bars of sign-off. The partition gives SIGNOFF
-PASS with 28 checks on p10, and the top gives SIGNOFF PASS with 30 checks on
+PASS with 28 checks on p10, and again on p11, its rebuild from a clean
+checkout with the same figures. The top gives SIGNOFF PASS with 30 checks on
 t16 with partition p10, with setup at +9.7 ps at SS and hold at +4.0 ps at
 FF. Flat timing across both levels passes in both modes at SS and FF. The
-items below stand open, each with the run that measured it.
+items below stand open, each with the run that measured it. The clock
+insertion and skew were missed after three attempts, so they stand in
+``tb/pending``, and the block is not signed off in full while they do.
 
 .. list-table::
    :header-rows: 1
@@ -729,8 +732,8 @@ items below stand open, each with the run that measured it.
      - 189.4 ps against 100 ps
      - t16 with p10, ``make check-clock``
    * - ``make signoff`` from a clean checkout
-     - Not finished. The top of t16 rests on databases carried in the build folder from run t13 on. A clean rebuild gave the partition bit for bit and the top's stages through the clock tree as t13's.
-     - none
+     - Not finished. The top of t16 rests on databases carried in the build folder from run t13 on. The clean rebuild of commit 81b8842 gave the partition with p10's figures and the top's reports through detailed routing as t13's.
+     - p11 and t17 (``runs/t17_clean_rebuild.rst``)
    * - release 1.0
      - Not declared, since no clean-checkout ``make signoff`` has finished.
      - p10 and t16, release sign-off

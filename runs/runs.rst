@@ -339,6 +339,26 @@ top figure is an estimate.
      - 0 (router)
      - 60,289 outside the rx column
      - as t09
+   * - p11
+     - tte_peer, ``make -k -j3 signoff`` from a clean checkout of commit 81b8842
+     - sign-off PASS, 27 checks, and the release bars PASS with 27 (lock not applicable in the clone); every figure p10's
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (sign-off DRC)
+     - 38,571 synthesized
+     - die 10,159 um2
+   * - t17
+     - tte_top, the same ``make signoff`` as p11
+     - 5_5_eco with 0 violations, each stage's report as t13 to t15's; 5_6_reset started and not finished; not signed off
+     - +6.3 extracted after 5_5_eco, as t15
+     - not run
+     - +4.2 at FF after 5_5_eco, as t15
+     - 0 (global route identical to t13's)
+     - 0 (router)
+     - as t15
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
@@ -350,4 +370,4 @@ The records of runs p01 (first placement of the partition), p04
 t05 and t06 (the top's first route, the repair stage and sign-off), t07 to
 t09 (the top at its outline), t09b and t10 (t09's sign-off misses at their
 causes), t11 (the trunk's balance and the scan chain ends), t12 and t12b (the repair on
-the routed top's extraction), t13 (the current flow to detailed route), t13b and t13c (its repair and a whole new route), t14 (a round of targeted repair on the routed top), t15 (a second round) and t16 (the ring reset's trunk) explain the runs that changed the design or the flow.
+the routed top's extraction), t13 (the current flow to detailed route), t13b and t13c (its repair and a whole new route), t14 (a round of targeted repair on the routed top), t15 (a second round), t16 (the ring reset's trunk) and p11 and t17 (``make signoff`` from a clean checkout) explain the runs that changed the design or the flow.

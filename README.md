@@ -20,28 +20,35 @@ strips on a 43.2 um pitch, one correlation buffer beside each strip facing a
 collector channel, and the timestamp buffers at the north-east corner.
 `runs/tte_peer_final.png` shows the routed partition.
 
-**Both levels pass the release bars of sign-off, and flat timing passes; the
-project's clock report still fails at the top, and release 1.0 is not
-declared.** `signoff run signoff/tte_peer.toml --release` gives SIGNOFF PASS
-with 28 checks on the routed partition of run p10 (`runs/p10_release.txt`).
-`signoff run signoff/tte_top.toml --release -j 8` gives SIGNOFF PASS with 30
-checks on the routed top of run t16 (`runs/t16_reset_trunk.rst`,
-`runs/t16_release.txt`), with partition p10 and no row in `tb/pending`. Run
-t16's top is built in these steps, each on the database of the one before:
-t13 rebuilt the top from its tree stage with commit 2556de7's flow and routed
-it with 0 violations; t13c ran commit 060a9c3's repair stage (5_3_eco) and
-routed the whole top again; t14 ran the first round of targeted repair
-(5_4_eco, commit 93257cf), t15 the second (5_5_eco, commit 856005d), and t16
-rebuilt the ring reset's tree as a trunk (5_6_reset, commit 61246cb), each
-routing only the nets that it touched and their neighbours' nets. On t16,
-setup is +9.7 ps and hold +4.0 ps at FF, and flat timing across both levels
-passes in both modes at both corners. The project's clock report fails
-(insertion 507.2 to 696.6 ps, skew 189.4 ps, against 595 ps and 100 ps). A
-`make signoff` from a clean checkout has started in a build folder of its
-own: the partition came out bit for bit as p10, and the top's stages through
-the clock tree and its balance as t13's, but the top has not reached its
-final stage yet, so t16's top still rests on databases carried from run to
-run (Open items).
+**Both levels pass the release bars of sign-off and flat timing passes, but
+the design is not signed off in full: the project's clock report misses its
+insertion and skew limits, and release 1.0 is not declared.**
+
+- The partition gives SIGNOFF PASS under `signoff run
+  signoff/tte_peer.toml --release` with 27 checks on run p11, which `make
+  signoff` rebuilt from a clean checkout of commit 81b8842
+  (`runs/p11_release.txt`, `runs/t17_clean_rebuild.rst`). Every figure equals
+  run p10's, on which the same bars passed with 28 checks (the lock check
+  included).
+- The top gives SIGNOFF PASS under `signoff run signoff/tte_top.toml
+  --release -j 8` with 30 checks on run t16 at commit 61246cb
+  (`runs/t16_release.txt`), with setup at +9.7 ps and hold at +4.0 ps at
+  FF. Flat timing across both levels passes in both modes at SS and FF.
+  t16's top was built over runs t13 to t16, each stage on the database of
+  the one before: t13 rebuilt the top from its tree stage and routed it,
+  t13c ran the repair stage 5_3_eco and routed the whole top again, t14 and
+  t15 ran two rounds of targeted repair (5_4_eco, 5_5_eco), and t16 rebuilt
+  the ring reset's tree as a trunk (5_6_reset).
+- The clock report (`make check-clock`) gives 507.2 to 696.6 ps of
+  `clk_core` insertion and 189.4 ps of skew on t16, against 595 ps and
+  100 ps. Three attempts (t10, t11, t13) missed these limits, so the miss
+  stands in `tb/pending` with its causes, and `make checks` prints it as
+  OPEN (Open items).
+- The clean-checkout `make signoff` (runs p11 and t17,
+  `runs/t17_clean_rebuild.rst`) rebuilt the partition with every one of
+  p10's figures and the top through its second repair round (5_5_eco) with every report equal to
+  runs t13 to t15. It had not reached the top's final stage when this
+  record was written, so release 1.0 is not declared.
 
 ## Targets and results
 
@@ -75,9 +82,11 @@ estimates.
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` |
 
 The sign-off runs and checks behind these figures ran at commit 61246cb. The
-partition's database is the one that this commit's flow builds: a clean
-rebuild gave it bit for bit. The top's database was built over runs t13 to
-t16 (see above), and its clean rebuild has not finished.
+partition's database is the one that the flow builds from a clean checkout:
+run p11, at commit 81b8842, gives every one of p10's sign-off figures and
+passes the release bars again (`runs/p11_release.txt`). The top's database
+was built over runs t13 to t16 (see above), and its clean rebuild, run t17,
+has not finished (`runs/t17_clean_rebuild.rst`).
 
 The lag count is 8, the value in the accepted range of 8 to 24 that comes
 nearest to the planned partition size. Both levels stay above the size
@@ -101,11 +110,15 @@ utilization, derived in the specification (Floorplan), are:
 ## Open items
 
 None of these is a fault of the `signoff` command, so no row of `tb/pending`
-starts with 'tool:'; `tb/pending` holds no row, since both levels sign off.
+starts with 'tool:'. The file holds one row, `clock_report`, the project's
+own check, which the sign-off command does not read.
 
 - Clock insertion and skew (clock report, t16, `runs/t16_clock_report.txt`):
   507.2 to 696.6 ps, skew 189.4 ps, against 595 ps and 100 ps, with 356 sinks
-  over 595 ps; the port registers pass at 544.2 to 551.6 ps. Three causes:
+  over 595 ps; the port registers pass at 544.2 to 551.6 ps. The branch
+  balance of t10, the trunk quarters and split leaves of t11 and the tree
+  rebuilt to its latency targets in t13 each missed these limits, so the
+  miss stays open in `tb/pending` with this figure. Three causes:
   - One always-on branch buffer, `clkbuf_3_7_0_u_clk_always_on_net9844`
     (BUFx12), drives 61 fF of wire to nine leaves, whose inputs see about
     262 ps of slew at SS, so their registers come at 606 to 616 ps. In a
@@ -125,17 +138,15 @@ starts with 'tool:'; `tb/pending` holds no row, since both levels sign off.
     added 257 sinks over 595 ps.
   The tree stage also counts as port registers only those behind buffers
   (243), where sign-off counts every register on a port path (384).
-- No `make signoff` from a clean checkout has finished. One started at
-  commit d325df2 in a build folder of its own: the partition came out bit for
-  bit as p10 (databases and netlist; the extraction differs only in its date
-  line and the GDS only in its time stamps). The top's stages through the
-  clock tree and its balance came out bit for bit as t13's, and its global
-  route with the same figures as t13's (`reports/5_1_grt.txt` identical,
-  though the database differs); the rebuild was in detailed routing when this
-  record was written.
-  Run t16's top rests on databases carried in the build folder from run t13
-  on, with the stamps of stages 5_3 and 5_4 brought up to date by hand after
-  script changes that leave their settings' behaviour as it was
+- No `make signoff` from a clean checkout has finished. Runs p11 and t17 are
+  `make -k -j3 signoff` in a clone of commit 81b8842 with a build folder of
+  its own (`runs/t17_clean_rebuild.rst`). The partition and its sign-off
+  gave every figure of p10, and the top's reports through its second repair round (5_5_eco) are
+  those of runs t13 to t15. The top's stages after it, its sign-off and
+  the checks on the final databases have not run. Until they have, t16's
+  top rests on databases carried in the build folder from run t13 on, with
+  the stamps of stages 5_3 and 5_4 brought up to date by hand after script
+  changes that leave their settings' behaviour as it was
   (`runs/t14_eco_round.rst`, `runs/t15_eco_round.rst`).
 - Repair after routing: the first stage (5_3_eco) still routes the whole top
   again and touches 15,221 nets; the rounds touch 94, 51 and 4 cells and,
@@ -155,8 +166,11 @@ starts with 'tool:'; `tb/pending` holds no row, since both levels sign off.
   0.3 lag for a flat-spectrum reference. It comes from the specified method.
 - Release 1.0 is not declared, because no clean-checkout `make signoff` has
   finished. Both levels pass the release bars of sign-off: the partition
-  with 28 checks on p10 at commit e482c86 (`runs/p10_release.txt`) and the
-  top with 30 checks on t16 at commit 61246cb (`runs/t16_release.txt`).
+  with 28 checks on p10 at commit e482c86 (`runs/p10_release.txt`) and 27
+  on p11 at commit 81b8842 (`runs/p11_release.txt`, lock not applicable in
+  its clone), and the top with 30 checks on t16 at commit 61246cb
+  (`runs/t16_release.txt`). The release must also carry the `clock_report`
+  row of `tb/pending` as not signed off.
   `make views` builds every view from t16's top and p10's partition and
   checks them (`runs/t16_views.txt`).
 
