@@ -732,7 +732,7 @@ insertion and skew were missed after three attempts, so they stand in
      - 189.4 ps against 100 ps
      - t16 with p10, ``make check-clock``
    * - ``make signoff`` from a clean checkout
-     - Not finished. The top of t16 rests on databases carried in the build folder from run t13 on. The clean rebuild of commit 81b8842 gave the partition with p10's figures and the top's reports through detailed routing as t13's.
+     - Not finished. The top of t16 rests on databases carried in the build folder from run t13 on. The clean rebuild of commit 81b8842 gave the partition with p10's figures and the top's reports through the ring reset's trunk (stage 5_6_reset) as t13 to t16's.
      - p11 and t17 (``runs/t17_clean_rebuild.rst``)
    * - release 1.0
      - Not declared, since no clean-checkout ``make signoff`` has finished.

@@ -351,10 +351,10 @@ top figure is an estimate.
      - die 10,159 um2
    * - t17
      - tte_top, the same ``make signoff`` as p11
-     - 5_5_eco with 0 violations, each stage's report as t13 to t15's; 5_6_reset started and not finished; not signed off
-     - +6.3 extracted after 5_5_eco, as t15
+     - 5_6_reset with 0 violations, each stage's report as t13 to t16's; the final stage started and not finished; not signed off
+     - +6.2 extracted after 5_6_reset, as t16
      - not run
-     - +4.2 at FF after 5_5_eco, as t15
+     - +4.0 at FF after 5_6_reset, as t16
      - 0 (global route identical to t13's)
      - 0 (router)
      - as t15

@@ -41,7 +41,8 @@ Top
 
 The top's reports are compared with the copies that runs t13 and t13c
 committed. Every one is identical, so the rebuilt top follows the same path
-as the databases that were carried from run to run:
+as the databases that were carried from run to run, through the last
+stage before the final one:
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,12 @@ as the databases that were carried from run to run:
        1,264 nets routed again with 0 violations, setup -38.7 ps before and
        +6.3 ps after, hold +9.2 / +11.3 / +4.2 ps at SS / TT / FF after, and
        no slew pin
+   * - 5_6_reset
+     - the stage's summary lines
+     - as t16 (``runs/t16_reset_trunk.rst``): ``ring_rst_n`` at
+       ``u_peer_7``'s pin 603.5 ps before and 339.5 ps after, 4 cells
+       changed and 129 nets routed again with 0 violations, setup +6.2 ps,
+       hold +7.8 / +11.2 / +4.0 ps at SS / TT / FF
 
 Stage times
 -----------
@@ -142,12 +149,15 @@ From each level's ``reports/runtimes.txt``, in seconds, at 8 threads:
    * - 5_5_eco
      - no stage
      - 2,256
+   * - 5_6_reset
+     - no stage
+     - 1,958
    * - 6_final
      - 106
-     - no stage
+     - 199
    * - total so far
      - 2,395
-     - 16,272
+     - 18,429
 
 Not run
 -------
@@ -160,11 +170,11 @@ must. The run was started at commit 81b8842, before the checks were given
 their rows in ``tb/pending``, so its clock report will be judged without the
 ``clock_report`` row unless the run is taken up again at a later commit.
 
-The session that ran it ended with the top in stage 5_6_reset, after 4.5
-hours of the top's stage time and 5.3 hours after the run began. Still to
-run on the top: stage 5_6_reset, the final stage and the GDS, the top's
-sign-off, and the checks that read the final databases (gate coverage, SLVT
-share, scan flush, clock report, flat timing and utilization). Every completed stage stays in
+The session that ran it ended with the top in its final stage, after 5.1
+hours of the top's stage time and 5.9 hours after the run began. Still to
+run on the top: the final stage and the GDS, the top's sign-off, and the
+checks that read the final databases (gate coverage, SLVT share, scan flush,
+clock report, flat timing and utilization). Every completed stage stays in
 the run's own build folder, and a stage is rebuilt only when the hash of its
 inputs changes, so the run can be taken up again from there with the same
 ``make -k -j3 signoff``. Its wall time is then the sum of the spans of its

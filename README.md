@@ -46,8 +46,8 @@ insertion and skew limits, and release 1.0 is not declared.**
   OPEN (Open items).
 - The clean-checkout `make signoff` (runs p11 and t17,
   `runs/t17_clean_rebuild.rst`) rebuilt the partition with every one of
-  p10's figures and the top through its second repair round (5_5_eco) with every report equal to
-  runs t13 to t15. It had not reached the top's final stage when this
+  p10's figures and the top through the ring reset's trunk (5_6_reset) with every report equal
+  to runs t13 to t16. It had not finished the top's final stage when this
   record was written, so release 1.0 is not declared.
 
 ## Targets and results
@@ -141,8 +141,8 @@ own check, which the sign-off command does not read.
 - No `make signoff` from a clean checkout has finished. Runs p11 and t17 are
   `make -k -j3 signoff` in a clone of commit 81b8842 with a build folder of
   its own (`runs/t17_clean_rebuild.rst`). The partition and its sign-off
-  gave every figure of p10, and the top's reports through its second repair round (5_5_eco) are
-  those of runs t13 to t15. The top's stages after it, its sign-off and
+  gave every figure of p10, and the top's reports through the ring reset's trunk (5_6_reset) are
+  those of runs t13 to t16. The top's final stage, its sign-off and
   the checks on the final databases have not run. Until they have, t16's
   top rests on databases carried in the build folder from run t13 on, with
   the stamps of stages 5_3 and 5_4 brought up to date by hand after script
