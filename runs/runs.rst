@@ -351,7 +351,7 @@ top figure is an estimate.
      - die 10,159 um2
    * - t17
      - tte_top, the same ``make signoff`` as p11
-     - 5_6_reset with 0 violations, each stage's report as t13 to t16's; the final stage started and not finished; not signed off
+     - 5_6_reset with 0 violations, each stage's report as t13 to t16's; the final stage (setup +9.7 ps, hold +4.0 ps, as t16); sign-off started and not finished
      - +6.2 extracted after 5_6_reset, as t16
      - not run
      - +4.0 at FF after 5_6_reset, as t16

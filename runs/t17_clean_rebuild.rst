@@ -41,8 +41,8 @@ Top
 
 The top's reports are compared with the copies that runs t13 and t13c
 committed. Every one is identical, so the rebuilt top follows the same path
-as the databases that were carried from run to run, through the last
-stage before the final one:
+as the databases that were carried from run to run, through the final
+stage:
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +89,9 @@ stage before the final one:
        ``u_peer_7``'s pin 603.5 ps before and 339.5 ps after, 4 cells
        changed and 129 nets routed again with 0 violations, setup +6.2 ps,
        hold +7.8 / +11.2 / +4.0 ps at SS / TT / FF
+   * - 6_final
+     - ``6_final.txt``
+     - setup +9.7 ps and hold +4.0 ps, as t16
 
 Stage times
 -----------
@@ -170,11 +173,10 @@ must. The run was started at commit 81b8842, before the checks were given
 their rows in ``tb/pending``, so its clock report will be judged without the
 ``clock_report`` row unless the run is taken up again at a later commit.
 
-The session that ran it ended with the top in its final stage, after 5.1
-hours of the top's stage time and 5.9 hours after the run began. Still to
-run on the top: the final stage and the GDS, the top's sign-off, and the
-checks that read the final databases (gate coverage, SLVT share, scan flush,
-clock report, flat timing and utilization). Every completed stage stays in
+The session that ran it ended with the top's final stage done, after 5.2
+hours of the top's stage time and 5.9 hours after the run began, while the
+top's GDS, its sign-off and the checks on the final databases were running.
+None of those had given a verdict. Every completed stage stays in
 the run's own build folder, and a stage is rebuilt only when the hash of its
 inputs changes, so the run can be taken up again from there with the same
 ``make -k -j3 signoff``. Its wall time is then the sum of the spans of its

@@ -47,7 +47,7 @@ insertion and skew limits, and release 1.0 is not declared.**
 - The clean-checkout `make signoff` (runs p11 and t17,
   `runs/t17_clean_rebuild.rst`) rebuilt the partition with every one of
   p10's figures and the top through the ring reset's trunk (5_6_reset) with every report equal
-  to runs t13 to t16. It had not finished the top's final stage when this
+  to runs t13 to t16. The top's sign-off had not finished when this
   record was written, so release 1.0 is not declared.
 
 ## Targets and results
@@ -142,7 +142,7 @@ own check, which the sign-off command does not read.
   `make -k -j3 signoff` in a clone of commit 81b8842 with a build folder of
   its own (`runs/t17_clean_rebuild.rst`). The partition and its sign-off
   gave every figure of p10, and the top's reports through the ring reset's trunk (5_6_reset) are
-  those of runs t13 to t16. The top's final stage, its sign-off and
+  those of runs t13 to t16. The top's final stage gives setup +9.7 ps and hold +4.0 ps, as t16's, but its GDS, its sign-off and
   the checks on the final databases have not run. Until they have, t16's
   top rests on databases carried in the build folder from run t13 on, with
   the stamps of stages 5_3 and 5_4 brought up to date by hand after script
