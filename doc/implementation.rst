@@ -47,7 +47,7 @@ the ``signoff`` command on each level, then the project's own checks.
 With ``make -k -j3 signoff`` the partition's sign-off and the checks that
 need no final database run beside the top's stages, and ``-k`` lets every
 check run when one fails. From a clean checkout at 8 threads, the partition
-took 40 minutes to GDS and the top 5.2 hours through its final stage (runs p11 and t17, ``runs/t17_clean_rebuild.rst``).
+took 40 minutes to GDS and the top 5.1 hours through its final stage (runs p11 and t17, ``runs/t17_clean_rebuild.rst``).
 
 Synthesis
 ---------

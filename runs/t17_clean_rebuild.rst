@@ -173,7 +173,7 @@ must. The run was started at commit 81b8842, before the checks were given
 their rows in ``tb/pending``, so its clock report will be judged without the
 ``clock_report`` row unless the run is taken up again at a later commit.
 
-The session that ran it ended with the top's final stage done, after 5.2
+The session that ran it ended with the top's final stage done, after 5.1
 hours of the top's stage time and 5.9 hours after the run began, while the
 top's GDS, its sign-off and the checks on the final databases were running.
 None of those had given a verdict. Every completed stage stays in
