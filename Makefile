@@ -17,12 +17,7 @@ all: peer
 FORCE:
 
 # Refresh a stamp only when the hash of its inputs and settings changes
-# A stage depends on its stamp, so it reruns when content changes and never for a date alone.
-define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
-endef
+include flow/stamp.mk
 
 # Run an OpenROAD stage and keep its log and run time
 # $(1): the script, $(2): the log's name, $(3): its settings
@@ -63,7 +58,7 @@ CI_CORES := 7
 .PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 
 ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead check-reset-gating \
-  check-pending-rows
+  check-pending-rows check-stamps
 	@echo "ci: every step passed"
 
 # The top placed against an early abstract of the placed partition, with its floorplan check
@@ -127,6 +122,13 @@ CHECK_NAMES := check-xcheck check-gates check-slvt check-scan check-clock check-
 CHECK_VERDICTS := build/checks/verdicts
 
 checks: $(addprefix verdict-,$(CHECK_NAMES))
+
+# Each wrapper waits for the databases that its check reads, so that the check's own make finds
+# every stage built and never runs one beside the make that builds them
+verdict-check-gates verdict-check-slvt verdict-check-scan verdict-check-clock verdict-check-flat \
+    verdict-check-utilization: $(TOP)/6_final.odb $(PEER)/6_final.odb
+verdict-check-utilization verdict-check-bumps: $(TOP)/2_3_pdn.odb
+verdict-check-utilization: $(PEER)/2_4_pdn.odb
 
 # Run one check and keep its log and verdict for the run record
 # A check that passes under a row of tb/pending is recorded as OPEN.
@@ -192,6 +194,18 @@ check-pending-rows:
 	  fi; \
 	  echo "checks: the pending rule failed '$$*' with rows from $$rows, as it must"; \
 	done
+
+# Stamps walked by several makes at once, as the checks' own makes walk them beside make signoff
+# Nothing changes, so no stage may run again; stamps written through one shared file must fail.
+.PHONY: check-stamps
+check-stamps:
+	tests/cases/stamp/concurrent_walk.sh flow/stamp.mk build/stamp_walk/good
+	@if tests/cases/stamp/concurrent_walk.sh tests/cases/stamp/shared_file_stamp.mk build/stamp_walk/shared \
+	    > build/stamp_walk/shared.log 2>&1; then \
+	  echo "checks: the concurrent walk passed stamps written through one shared file"; exit 1; \
+	elif ! grep -q '^stamp_walk: FAIL' build/stamp_walk/shared.log; then \
+	  echo "checks: the concurrent walk of shared-file stamps could not run, see build/stamp_walk/shared.log"; exit 1; \
+	else echo "checks: the concurrent walk failed on stamps written through one shared file, as it must"; fi
 
 # Formal proofs of the mutants that no bench can see, and bad mutations that each must refute
 MUTANT_PROOFS := formal/mutants/peak_issue_valid.toml formal/mutants/peak_reduce_valid.toml \

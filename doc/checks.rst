@@ -595,6 +595,24 @@ synthesis.
 The check does not measure the width of the top's cell areas, and it does
 not check where the timestamp buffers sit.
 
+Stamps walked at once
+---------------------
+
+``make check-stamps``, which ``make ci`` runs, builds a chain of four stages
+on the flow's stamps (``flow/stamp.mk``, ``tests/cases/stamp/chain.mk``),
+each a copy of 64 MB so that its stamp takes as long to hash as a database's.
+Four makes then walk the chain at the same time, five times over, as the
+checks' own makes walk the flow's stamps beside ``make signoff``. Nothing has
+changed, so the check fails when any stage runs again or any make stops with
+an error, and cannot pass when the first build does not run all four stages.
+The same walk with stamps written through one shared file
+(``tests/cases/stamp/shared_file_stamp.mk``), as the flow wrote them until
+run t17, must fail. It failed on each of the first two runs of the check: in
+each of the five trials, one or two of the four makes stopped when another
+moved the file away beneath them. Run it with::
+
+   make check-stamps
+
 Partition reset gating
 ----------------------
 

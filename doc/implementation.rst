@@ -49,6 +49,24 @@ need no final database run beside the top's stages, and ``-k`` lets every
 check run when one fails. From a clean checkout at 8 threads, the partition
 took 40 minutes to GDS and the top 5.1 hours through its final stage (runs p11 and t17, ``runs/t17_clean_rebuild.rst``).
 
+Each stage depends on a stamp, the hash of its prerequisites' content and its
+settings (``flow/stamp.mk``), so a stage runs again when its inputs change and
+never for a date alone. Each check of ``make checks`` runs in a make of its
+own, which walks the same stamps as the make that builds the stages. Until
+the fix that followed run t17, every make wrote a new stamp to one shared
+file, so with ``-j3`` a make could compare a stamp that another was still
+writing, take it as changed and run the stage again, at the same time as
+another make and into the same database. In t17 the partition's floorplan ran
+three more times in this way, two of them at once; its database came out
+identical each time, so the stamps after it and every later stage stayed as
+they were. A copy of the partition's build folder walked by four makes at
+once reran stages in each of five trials, detailed routing among them. Each
+make now writes the stamp to a file of its own and moves it in whole, and
+each check's make starts only once the databases that it reads are built.
+The same walk then ran no stage, and ``make check-stamps`` (in ``make ci``)
+repeats it on a chain of four stages, with the shared-file stamps as the
+fault that must fail.
+
 Synthesis
 ---------
 

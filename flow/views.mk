@@ -59,8 +59,8 @@ $(VIEWS)/inputs.hash: FORCE
 	@for file in $(VIEW_INPUTS); do \
 	  test -s $$file || { echo "views: $$file is missing or empty, so its level is not built to GDS"; exit 1; }; \
 	done
-	@sha256sum $(VIEW_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: the final databases changed"; fi
+	@new=$@.new.$$$$; sha256sum $(VIEW_INPUTS) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "views: the final databases changed"; fi
 
 # Views of one level
 define level_views

@@ -182,7 +182,7 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead, the partition's reset gating and the rule for rows in `tb/pending` |
+| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead, the partition's reset gating, the rule for rows in `tb/pending` and stage stamps walked by four makes at once |
 | `make peer-final` | the partition to GDS, in `build/tte_peer` |
 | `make top-final` | the top to GDS, in `build/tte_top`, after the partition and its abstract |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make checks`; with `-j3` the partition's sign-off and the checks run beside the top's stages |
