@@ -340,8 +340,8 @@ top figure is an estimate.
      - 60,289 outside the rx column
      - as t09
    * - p11
-     - tte_peer, ``make -k -j3 signoff`` from a clean checkout of commit 81b8842
-     - sign-off PASS, 27 checks, and the release bars PASS with 27 (lock not applicable in the clone); every figure p10's
+     - tte_peer, ``make -k -j3 signoff`` from a clean checkout of commit 81b8842, taken up again at 20c43a6; the release run of release 1.0
+     - sign-off PASS, 27 checks, in each span, and the release bars PASS with 27 (lock not applicable in the clone); every figure p10's
      - +14.2
      - 0
      - +4.4
@@ -350,11 +350,11 @@ top figure is an estimate.
      - 38,571 synthesized
      - die 10,159 um2
    * - t17
-     - tte_top, the same ``make signoff`` as p11
-     - 5_6_reset with 0 violations, each stage's report as t13 to t16's; the final stage (setup +9.7 ps, hold +4.0 ps, as t16); sign-off started and not finished
-     - +6.2 extracted after 5_6_reset, as t16
-     - not run
-     - +4.0 at FF after 5_6_reset, as t16
+     - tte_top, the same ``make signoff`` as p11 (25,565 s over two spans)
+     - every stage's report as t13 to t16's; sign-off PASS, 29 checks, every figure t16's; the release bars PASS with 29 in 2,273 s (lock not applicable in the clone); checks 9 PASS and the clock report OPEN; ``make views`` written and checked
+     - +9.7 (``tod[59]/D``), as t16
+     - 0
+     - +4.0 at FF, +11.2 at TT, +7.8 at SS, as t16
      - 0 (global route identical to t13's)
      - 0 (router)
      - as t15

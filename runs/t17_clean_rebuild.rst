@@ -162,22 +162,120 @@ From each level's ``reports/runtimes.txt``, in seconds, at 8 threads:
      - 2,395
      - 18,429
 
-Not run
--------
+Taken up again
+--------------
 
-The checks that need no final database ran beside the flow and passed: the
-reset state check (``reset_xcheck: 10 passed, 0 failed``), the six mutant
-proofs (``PROOF PASS`` for each), the bump feed points on the top's grid
-and the partition's reset gating, each with its fault case failing as it
-must. The run was started at commit 81b8842, before the checks were given
-their rows in ``tb/pending``, so its clock report will be judged without the
-``clock_report`` row unless the run is taken up again at a later commit.
+The session that started the run ended with the top's final stage done,
+5.9 hours after the run began (15:56:55 to 21:55:09), while the top's GDS,
+its sign-off and the checks on the final databases were running. The clone
+was brought to commit 20c43a6, which changes no stage's input and gives the
+clock report its row in ``tb/pending``, and the same ``make -k -j3 signoff``
+took the run up again from its build folder (22:22:32 to 23:30:23, 4,071 s).
+Every stamp but one matched, so no stage of either level ran again apart from
+the partition's floorplan (see below); the top's GDS from the first span was
+complete (``stream: wrote build/tte_top/6_final.gds``), and the rest of the
+run was the two sign-off runs and the checks. ``make views`` ran beside it in
+the same clone (3,831 s).
 
-The session that ran it ended with the top's final stage done, after 5.1
-hours of the top's stage time and 5.9 hours after the run began, while the
-top's GDS, its sign-off and the checks on the final databases were running.
-None of those had given a verdict. Every completed stage stays in
-the run's own build folder, and a stage is rebuilt only when the hash of its
-inputs changes, so the run can be taken up again from there with the same
-``make -k -j3 signoff``. Its wall time is then the sum of the spans of its
-parts, each given here, and ``make run-record`` gives each stage's time.
+The run's wall time is the sum of its two spans, 25,565 s (7.1 hours), of
+which 20,822 s are the two levels' stage times. ``make run-record`` on the
+finished build folder reports every stage, both verdicts and every check
+(``runs/t17_run_record.txt``).
+
+Sign-off and checks
+-------------------
+
+``signoff run signoff/tte_peer.toml -j 8`` gave SIGNOFF PASS with 27 checks
+again, and ``signoff run signoff/tte_top.toml -j 8`` gave SIGNOFF PASS with 29
+checks in 2,346 s, the lock being not applicable in the clone. The top's record check
+passes all 18 figures against t16's row in ``runs/signoff.csv``: setup
++9.725 ps at SS, hold +4.003 ps at FF, 576,317 um of wire and 142.27 mW,
+each exactly t16's, and the static IR drop reads 1.487%. The mutant draw leaves t16's survivors
+(the two reset synchronizer stages, not settled, and bit 41 of partition 5's
+aborted report beat, proved equivalent).
+
+The project's checks, from ``build/checks/verdicts``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - seconds
+   * - ``check-xcheck``
+     - PASS
+     - 208
+   * - ``check-gates``
+     - PASS
+     - 22
+   * - ``check-slvt``
+     - PASS
+     - 16
+   * - ``check-scan``
+     - PASS
+     - 1,022
+   * - ``check-clock``
+     - OPEN, under the ``clock_report`` row: 507.2 to 696.6 ps, skew 189.4 ps, 356 sinks over 595 ps, as t16
+     - 560
+   * - ``check-flat``
+     - PASS
+     - 881
+   * - ``check-utilization``
+     - PASS
+     - 10
+   * - ``check-bumps``
+     - PASS
+     - 3
+   * - ``check-mutant-proofs``
+     - PASS, 6 proofs, each bad mutation refuted
+     - 911
+   * - ``check-reset-gating``
+     - PASS
+     - 3
+
+Stamps walked at once
+---------------------
+
+In the second span the partition's floorplan ran three more times, two of
+them at the same moment, and the log shows why::
+
+   stamp: 2_1_floorplan.hash changed
+   2_1_floorplan: floorplan.tcl
+   mv: cannot stat 'build/tte_peer/2_1_floorplan.hash.new': No such file or directory
+   stamp: 2_1_floorplan.hash changed
+   2_1_floorplan: floorplan.tcl
+
+Each check of ``make checks`` runs in a make of its own, and with ``-j3``
+those makes walked the stage stamps beside the make that builds the stages.
+Every make wrote its new stamp to the same file, so one compared a stamp that
+another was still writing, took it as changed and ran the stage. The
+floorplan's database came out byte for byte as before each time: the stamps
+of the stages after it, which hash it, stayed as they were, and no later
+stage ran. The results of the run stand.
+
+The fault is not harmless in general. Four makes walking a copy of the
+partition's build folder at once, five times over, reran stages in every
+trial, three detailed routes into one database among them. Commit 23cd34c
+writes each stamp through a file of its own and starts each check's make only
+once the databases that it reads are built; the same walk then ran no stage
+in five trials, and ``make check-stamps`` repeats it in ``make ci``
+(``doc/checks.rst``).
+
+Views and release bars
+----------------------
+
+``make views`` wrote and checked every view (``runs/t17_views.txt``), each
+line as t16's. ``signoff run signoff/tte_top.toml --release -j 8 --out
+build/signoff/top_release`` then gave SIGNOFF PASS with 29 checks in 2,273 s
+(``runs/t17_release.txt``), the lock check being not applicable in the
+clone. Its mutant draw leaves the same three survivors as the plain run.
+With the partition's release bars from the first span
+(``runs/p11_release.txt``), both levels pass the release bars from a clean
+checkout.
+
+Release 1.0 is commit 23cd34c. A read-only comparison computed every stage
+stamp of both levels as that commit's flow does and compared it with this
+build folder's: all 29 are equal, so a clean checkout of it builds these
+databases. The same comparison with ``THREADS=4`` given found 21 of the 29
+different, so it does see a changed stage.
+

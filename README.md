@@ -14,41 +14,50 @@ east edge. The design is built in ASAP7 for a core clock of 941 ps
 
 ![Routed top level](runs/tte_top_final.png)
 
-The picture is the routed top of run t16 at its outline (`runs/t07_outline.rst`,
+The picture is the routed top of run t16, which t17 rebuilt with every stage
+report equal, at its outline (`runs/t07_outline.rst`,
 `runs/t10_clock_balance.rst`): an rx buffer column on the west edge, the eight
 strips on a 43.2 um pitch, one correlation buffer beside each strip facing a
 collector channel, and the timestamp buffers at the north-east corner.
 `runs/tte_peer_final.png` shows the routed partition.
 
-**Both levels pass the release bars of sign-off and flat timing passes, but
-the design is not signed off in full: the project's clock report misses its
-insertion and skew limits, and release 1.0 is not declared.**
+**Release 1.0 is commit 23cd34c (tag `v1.0`). Both levels give SIGNOFF PASS
+and pass the release bars of sign-off when built by `make signoff` from a
+clean checkout, and flat timing passes. The design is not signed off in full:
+the project's clock report misses its insertion and skew limits, which stand
+open in `tb/pending`.**
 
-- The partition gives SIGNOFF PASS under `signoff run
-  signoff/tte_peer.toml --release` with 27 checks on run p11, which `make
-  signoff` rebuilt from a clean checkout of commit 81b8842
-  (`runs/p11_release.txt`, `runs/t17_clean_rebuild.rst`). Every figure equals
-  run p10's, on which the same bars passed with 28 checks (the lock check
-  included).
-- The top gives SIGNOFF PASS under `signoff run signoff/tte_top.toml
-  --release -j 8` with 30 checks on run t16 at commit 61246cb
-  (`runs/t16_release.txt`), with setup at +9.7 ps and hold at +4.0 ps at
-  FF. Flat timing across both levels passes in both modes at SS and FF.
-  t16's top was built over runs t13 to t16, each stage on the database of
-  the one before: t13 rebuilt the top from its tree stage and routed it,
-  t13c ran the repair stage 5_3_eco and routed the whole top again, t14 and
-  t15 ran two rounds of targeted repair (5_4_eco, 5_5_eco), and t16 rebuilt
-  the ring reset's tree as a trunk (5_6_reset).
+- The release run is runs p11 and t17: `make -k -j3 signoff` in a new clone
+  with an empty build folder (`runs/t17_clean_rebuild.rst`,
+  `runs/t17_run_record.txt`). It began at commit 81b8842 and, after the
+  session that ran it stopped, was taken up again from its build folder at
+  commit 20c43a6. Its wall time is 25,565 s over the two spans, 20,822 s of
+  it the two levels' stage times. At commit 23cd34c every one of the 29 stage
+  stamps of both levels equals the run's, so that commit builds the same
+  databases; between 81b8842 and 23cd34c no RTL, constraint, stage script or
+  sign-off setting changed, only `tb/pending`, the make rules of the checks
+  and the stamps, and the records.
+- Verdicts of the release run:
+  - `signoff run signoff/tte_peer.toml`: SIGNOFF PASS, 27 checks (p11).
+  - `signoff run signoff/tte_top.toml`: SIGNOFF PASS, 29 checks (t17).
+  - `signoff run signoff/tte_peer.toml --release`: SIGNOFF PASS, 27 checks
+    (p11, `runs/p11_release.txt`).
+  - `signoff run signoff/tte_top.toml --release`: SIGNOFF PASS, 29 checks
+    in 2,273 s (t17, `runs/t17_release.txt`); t16 passed the same bars with
+    30, the lock check among them.
+  - In the clone, which has no lock beside it, the lock check is not
+    applicable; `signoff lock` passes in the working checkout.
+  - `make checks`: nine checks PASS and the clock report OPEN under its row
+    in `tb/pending`.
+  - `make views`: every view written and checked (`runs/t17_views.txt`).
+- Every sign-off figure of p11 and t17 equals that of p10 and t16, the runs
+  in which the databases were first built stage by stage (t13 to t16 for the
+  top), and the table below gives them.
 - The clock report (`make check-clock`) gives 507.2 to 696.6 ps of
-  `clk_core` insertion and 189.4 ps of skew on t16, against 595 ps and
-  100 ps. Three attempts (t10, t11, t13) missed these limits, so the miss
-  stands in `tb/pending` with its causes, and `make checks` prints it as
-  OPEN (Open items).
-- The clean-checkout `make signoff` (runs p11 and t17,
-  `runs/t17_clean_rebuild.rst`) rebuilt the partition with every one of
-  p10's figures and the top through the ring reset's trunk (5_6_reset) with every report equal
-  to runs t13 to t16. The top's sign-off had not finished when this
-  record was written, so release 1.0 is not declared.
+  `clk_core` insertion and 189.4 ps of skew on t16 and again on t17, against
+  595 ps and 100 ps. Three attempts (t10, t11, t13) missed these limits, so
+  the miss stands in `tb/pending` with its causes, and `make checks` prints
+  it as OPEN (Open items).
 
 ## Targets and results
 
@@ -58,35 +67,34 @@ estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top +9.7 ps (`tod[59]/D`) | p10 and t16, release sign-off |
-| hold | >= 0 at every corner | partition +4.4 ps at FF; top +4.0 ps at FF, +11.2 ps at TT, +7.8 ps at SS | p10 and t16, release sign-off |
-| flat timing across both levels | setup and hold >= 0, both modes, SS and FF | setup +9.7 ps at SS, hold +4.0 ps at FF, 0 violations (t15: -116.5 ps on the ring reset) | `make check-flat` on t16 with p10 |
-| die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.1 um2; top 318.384 x 349.380 um = 111,237 um2 | p10 and t16, release sign-off goals |
+| core clock, setup | 941 ps, WNS >= 0 | partition +14.2 ps; top +9.7 ps (`tod[59]/D`) | p11 and t17, release sign-off |
+| hold | >= 0 at every corner | partition +4.4 ps at FF; top +4.0 ps at FF, +11.2 ps at TT, +7.8 ps at SS | p11 and t17, release sign-off |
+| flat timing across both levels | setup and hold >= 0, both modes, SS and FF | setup +9.7 ps at SS, hold +4.0 ps at FF, 0 violations (t15: -116.5 ps on the ring reset) | `make check-flat` on t17 with p11 |
+| die area goal | partition <= 10,200 um2, top <= 116,000 um2 | partition 10,159.1 um2; top 318.384 x 349.380 um = 111,237 um2 | p11 and t17, release sign-off goals |
 | outline aspect ratio | <= 1.3:1 | top 1.097 | t09 (outline unchanged since) |
-| starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p10 and t16 |
-| global route overflow | 0 | 0, 689,857 um of wire | t13, the global route under t16 |
-| router violations | 0 | 0; sign-off DRC and routing pass | t16 detailed route; p10 and t16, release sign-off |
-| slew and capacitance | Liberty limits at every corner | no pin over at any corner | p10 and t16, release sign-off |
-| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | 507.2 to 696.6 ps, skew 189.4 ps, 356 sinks over 595 ps (miss); port registers 544.2 to 551.6 ps (pass); sign-off's port-register skew passes | `make check-clock` on t16 with p10 (`runs/t16_clock_report.txt`); t16, release sign-off clocks |
-| regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `make check-gates` on p10 and t16 |
-| report to correction | <= 20 core cycles | 17 | t16, release sign-off bench (top bench, run test=workload) |
-| peer update interval | <= 8 core cycles | 8 | t16, release sign-off bench (top bench, run test=workload) |
-| dropped samples | 0 | 0 (partition), 0 (top, gating active) | p10 and t16, release sign-off bench |
+| starting utilization | 58% partition, 52% top | partition 58.3%; top 52.1% of the rows outside the rx column | `make check-utilization` on p11 and t17 |
+| global route overflow | 0 | 0, 689,857 um of wire | t13, the global route under t16, and t17's equals it |
+| router violations | 0 | 0; sign-off DRC and routing pass | t16 and t17 detailed route; p11 and t17, release sign-off |
+| slew and capacitance | Liberty limits at every corner | no pin over at any corner | p11 and t17, release sign-off |
+| clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | 507.2 to 696.6 ps, skew 189.4 ps, 356 sinks over 595 ps (miss); port registers 544.2 to 551.6 ps (pass); sign-off's port-register skew passes | `make check-clock` on t17 with p11, as on t16 (`runs/t16_clock_report.txt`); t17, release sign-off clocks |
+| regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `make check-gates` on p11 and t17 |
+| report to correction | <= 20 core cycles | 17 | t17, release sign-off bench (top bench, run test=workload) |
+| peer update interval | <= 8 core cycles | 8 | t17, release sign-off bench (top bench, run test=workload) |
+| dropped samples | 0 | 0 (partition), 0 (top, gating active) | p11 and t17, release sign-off bench |
 | gate lead before a window command | >= 32 core cycles | at least 40 over 902 commands | `make check-gate-lead` |
-| SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p10 and t16 |
-| static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p10 and t16, release sign-off ir |
-| workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p10 and t16, release sign-off power |
-| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 98.9% / 98.3% | p10 and t16, release sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 28 of 30 and 19 of 20; three survivors proved equivalent, two not settled (Open items) | p10 and t16, release sign-off mutants; `make check-mutant-proofs` |
-| scan shift | every chain flushes | 4 partition chains, 5,188 bits; 17 top chains, 52,018 bits; 0 misses | `make check-scan` on p10 and t16 |
-| reset state | no control output unknown | 10 of 10 known | `make check-xcheck` |
+| SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p11 and t17 |
+| static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p11 and t17, release sign-off ir |
+| workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p11 and t17, release sign-off power |
+| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 98.9% / 98.3% | p11 and t17, release sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 28 of 30 and 19 of 20; three survivors proved equivalent, two not settled (Open items) | p11 and t17, release sign-off mutants; `make check-mutant-proofs` |
+| scan shift | every chain flushes | 4 partition chains, 5,188 bits; 17 top chains, 52,018 bits; 0 misses | `make check-scan` on p11 and t17 |
+| reset state | no control output unknown | 10 of 10 known | `make check-xcheck` in t17's run |
 
-The sign-off runs and checks behind these figures ran at commit 61246cb. The
-partition's database is the one that the flow builds from a clean checkout:
-run p11, at commit 81b8842, gives every one of p10's sign-off figures and
-passes the release bars again (`runs/p11_release.txt`). The top's database
-was built over runs t13 to t16 (see above), and its clean rebuild, run t17,
-has not finished (`runs/t17_clean_rebuild.rst`).
+The figures are those of the release run, p11 and t17 (commits 81b8842 and
+20c43a6, see above), apart from the outline, the global route, the gate lead
+(`make ci`) and the partition's figures in the release bars (p11 at 81b8842).
+Each equals the figure that p10 and t16 gave at commit 61246cb, on databases
+that were first built stage by stage over runs t13 to t16.
 
 The lag count is 8, the value in the accepted range of 8 to 24 that comes
 nearest to the planned partition size. Both levels stay above the size
@@ -138,16 +146,17 @@ own check, which the sign-off command does not read.
     added 257 sinks over 595 ps.
   The tree stage also counts as port registers only those behind buffers
   (243), where sign-off counts every register on a port path (384).
-- No `make signoff` from a clean checkout has finished. Runs p11 and t17 are
-  `make -k -j3 signoff` in a clone of commit 81b8842 with a build folder of
-  its own (`runs/t17_clean_rebuild.rst`). The partition and its sign-off
-  gave every figure of p10, and the top's reports through the ring reset's trunk (5_6_reset) are
-  those of runs t13 to t16. The top's final stage gives setup +9.7 ps and hold +4.0 ps, as t16's, but its GDS, its sign-off and
-  the checks on the final databases have not run. Until they have, t16's
-  top rests on databases carried in the build folder from run t13 on, with
-  the stamps of stages 5_3 and 5_4 brought up to date by hand after script
-  changes that leave their settings' behaviour as it was
-  (`runs/t14_eco_round.rst`, `runs/t15_eco_round.rst`).
+- The release run's top was rebuilt from a clean checkout, but the
+  design's path through it was first found over runs t13 to t16, each stage
+  on the database of the one before. The clean rebuild (t17) follows that
+  path with every stage report equal, so the flow reproduces it; it was not
+  searched again from the start.
+- Parallel `make signoff` up to commit 20c43a6 could run a stage again, and
+  two makes could run it at once into one database, because every make
+  wrote its stage stamps through one shared file. In t17 the partition's
+  floorplan ran three more times with a byte-identical result, so no later
+  stage changed. Commit 23cd34c fixes it, and `make check-stamps` guards it
+  (`runs/t17_clean_rebuild.rst`, Stamps walked at once).
 - Repair after routing: the first stage (5_3_eco) still routes the whole top
   again and touches 15,221 nets; the rounds touch 94, 51 and 4 cells and,
   with the nets of their neighbours, route 2,308, 1,264 and 129 nets again.
@@ -159,20 +168,17 @@ own check, which the sign-off command does not read.
   latest path).
 - Two top mutants survive, not settled: stage 1 of `u_peer_6`'s rx reset
   synchronizer and stage 2 of `u_peer_0`'s core reset synchronizer stuck at 1
-  (t16's release sign-off). The partition's survivor in p10's release
-  sign-off, `u_peak.reduce_valid` held at 1, is proved equivalent
-  (`formal/mutants/peak_reduce_valid.toml`).
+  (the release sign-off of t16 and of t17). The partition's survivors in the
+  release sign-off of p10 and p11, `u_peak.reduce_valid` held at 1 and the
+  value that `u_peak.issue_valid` takes in its reset and clear branch, are
+  proved equivalent
+  (`formal/mutants/peak_reduce_valid.toml`,
+  `formal/mutants/peak_issue_valid.toml`).
 - The parabolic fraction on squared magnitudes carries a bias of up to about
   0.3 lag for a flat-spectrum reference. It comes from the specified method.
-- Release 1.0 is not declared, because no clean-checkout `make signoff` has
-  finished. Both levels pass the release bars of sign-off: the partition
-  with 28 checks on p10 at commit e482c86 (`runs/p10_release.txt`) and 27
-  on p11 at commit 81b8842 (`runs/p11_release.txt`, lock not applicable in
-  its clone), and the top with 30 checks on t16 at commit 61246cb
-  (`runs/t16_release.txt`). The release must also carry the `clock_report`
-  row of `tb/pending` as not signed off.
-  `make views` builds every view from t16's top and p10's partition and
-  checks them (`runs/t16_views.txt`).
+- Release 1.0 carries the `clock_report` row of `tb/pending` as not signed
+  off. Its views come from the release run's databases (`runs/t17_views.txt`);
+  the views of t16 and p10 gave the same report (`runs/t16_views.txt`).
 
 ## Using it
 
