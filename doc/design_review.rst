@@ -32,7 +32,7 @@ and check in full and says what each leaves out.
      - The sample FIFO stays full across a closed gate, and its old samples enter the next window as if they were new.
      - high
      - Samples carry the synchronized arm level as a tag and untagged ones are discarded. The gate opens 32 cycles before the command, and drops are counted only inside windows.
-     - partition bench, run test=stale, ``clk_core`` stopped for 131,072 rx cycles with the FIFO full, then a window against the model (passes). Top bench, run test=workload, dropped samples with gating active (passes, 0). Gate lead check ``tests/cases/top/tte_top_gate_lead_tb.sv`` over all seven top runs, every window command at least 32 cycles after its partition's gate opened (passes, least lead 40 cycles over 902 commands). CI does not run it.
+     - partition bench, run test=stale, ``clk_core`` stopped for 131,072 rx cycles with the FIFO full, then a window against the model (passes). Top bench, run test=workload, dropped samples with gating active (passes, 0). Gate lead check ``tests/cases/top/tte_top_gate_lead_tb.sv`` over all seven top runs, every window command at least 32 cycles after its partition's gate opened (passes, least lead 40 cycles over 902 commands). ``make ci`` runs it (passes on the CI run of commit 23cd34c).
    * - DR3
      - A timestamp beat has no room for the peer's carrier phase, so the phase loop sees only the one-way phase.
      - high
@@ -52,7 +52,7 @@ and check in full and says what each leaves out.
      - A gate that closes during a handshake freezes or loses the transfer, for example the msg gate closing with ``msg_in_ready`` at 1, or a steering pulse sent to a gated partition.
      - high
      - Valid and ready at gate boundaries come from always-on registers and are forced inactive while the gate is closed or closing. Enables include pending requests, the msg gate opens on ``msg_in_valid``, and ``srv_mu`` is a level held per peer.
-     - partly covered. Top bench, run test=gating, cases ``gating R6``, transfers after idle gaps and under back-pressure, none lost (pass). The gate lead check fails a window command offered while its partition's gate is closed (passes, outside CI). No check observes the other boundary valids and readies.
+     - partly covered. Top bench, run test=gating, cases ``gating R6``, transfers after idle gaps and under back-pressure, none lost (pass). The gate lead check fails a window command offered while its partition's gate is closed (passes, in ``make ci``). No check observes the other boundary valids and readies.
    * - DR7
      - An rx or ring reset alone does not reach the logic behind a closed gate, which keeps old pointers and reads stale entries when the gate opens.
      - high
@@ -62,7 +62,7 @@ and check in full and says what each leaves out.
      - With an ``rx_clk`` that never runs, a write pointer with synchronous reset keeps its power-up value and the core reads phantom samples.
      - high
      - Crossing state and reset synchronizers use asynchronous-reset flops outside the chains, out-of-reset flags cross before any transfer, and the heartbeat marks a dead chain.
-     - partition bench, run test=abort, cases ``abort/r8_...`` (pass). Top bench, run test=resets, a chain whose clock never runs and cases ``resets R8`` (pass). Four-state reset check, all resets together with every clock running (not rerun).
+     - partition bench, run test=abort, cases ``abort/r8_...`` (pass). Top bench, run test=resets, a chain whose clock never runs and cases ``resets R8`` (pass). Four-state reset check, all resets together with every clock running (passes, 10 of 10 control outputs known, on the release run t17).
    * - DR9
      - A ready register with synchronous reset stays 1 for the edge at which reset asserts, so a transfer is taken into logic that is being reset.
      - medium
@@ -77,17 +77,17 @@ and check in full and says what each leaves out.
      - The message port budget had no reference. Read at the clock pin, 376 ps leaves -104 ps at the planned latency.
      - high
      - The msg, ring, tod and corr budgets count from the mean clock arrival at the port registers.
-     - partly covered, fails. Both top SDC files count these budgets from the mean arrival, and the early check in CI holds their values (not rerun). Only sign-off's whole timing run judges the reference. On the routed top, run t06 meets setup (+4.3 ps) and fails hold (-10.9 ps at SS, -8.6 ps at FF).
+     - partly covered, passes. Both top SDC files count these budgets from the mean arrival, and the early check in CI holds their values. Only sign-off's whole timing run judges the reference. On the release run t17, as on t16, the routed top meets setup (+9.7 ps at SS) and hold (+4.0 ps at FF, +7.8 ps at SS), and flat timing across both levels passes.
    * - DR12
      - Held literally at FF, where the tree is about 285 ps, the 545 ps reference leaves about 22 ps for the east inputs.
      - medium
      - None. 545 ps is the SS latency of the clock that both ends share, so the reference follows the port registers' mean arrival at every corner, and the project's latency script holds that mean to 545 +/- 25 ps at SS.
-     - covered, fails. Latency script ``scripts/clock_report.tcl`` on the routed top (run t06), port registers' mean arrival 541.2 ps (passes), two SRAM clock pins over 595 ps and skew across all sinks 152.4 ps against 100 ps (fail). Sign-off timing of the routed top, run t06, fails hold as given for DR11. Neither was rerun.
+     - covered; the port registers pass and the same report's insertion and skew fail. Clock report ``scripts/clock_report.tcl`` on the routed top (release run t17, as t16): every timing-interface port register at 544.2 to 551.6 ps against 520 to 570 ps (passes); insertion up to 696.6 ps against 595 ps and skew across all sinks 189.4 ps against 100 ps (fail, in ``tb/pending`` after three attempts).
    * - DR13
      - The first floorplan, 230 x 300 um, is 1.304:1, and 75 um east of the strips cannot hold the buffer columns, channels and logic.
      - medium
      - Strips 2 um apart, the west buffer column mirrored so both pin edges face the collector channel, timestamp buffers above the columns, cell areas at least 14 um wide. The specification widens the region east of the strips to 100 um for the timestamp row, a core of 255 x 270 um.
-     - partly covered, not run on the current top. Floorplan check ``scripts/check_floorplan.py``, aspect, orientations, pin sides and empty channels on the earlier placed top of 355.5 x 356.4 um (passed outside CI). The top floorplan is now 359.0 x 364.5 um, an aspect ratio of 1.015, and the check has no result on it. CI runs it only on the partition, which has none of these top items. Channel widths and the 14 um rule are not checked.
+     - partly covered, passes. Floorplan check ``scripts/check_floorplan.py`` on the placed top in CI (``make ci``, step ``ci-top-placed``, 20 checks): aspect ratio 1.097 against 1.3, the correlation buffers' orientation, pin sides and layers, the west buffer column, channel widths of 0.540 um against at most 12 um and no cell between the strips; a copy with one rx pin past its buffer must fail, and does. The 14 um minimum width of cell areas and the place of the timestamp buffers are not checked, and the check is not run on the routed top.
    * - DR14
      - When the report and the message of one exchange travel by different routes, a report is differenced with the timestamps of an earlier exchange.
      - high
@@ -252,7 +252,7 @@ Mutant survivors
      - Passes over 15 seeds. A latency of 6 in place of 5 fails the case.
    * - DR2
      - covered
-     - Passes. The gate lead check passes with a least lead of 40 cycles and runs outside CI.
+     - Passes. The gate lead check passes with a least lead of 40 cycles and runs in ``make ci``.
    * - DR3
      - covered
      - Passes.
@@ -270,7 +270,7 @@ Mutant survivors
      - Passes, with the gate's state inferred from the schedule.
    * - DR8
      - covered
-     - Passes. The four-state check was not rerun.
+     - Passes. The four-state check passes on the release run t17.
    * - DR9
      - partly
      - Passes. Not every beat of every port is reset.
@@ -279,13 +279,13 @@ Mutant survivors
      - Passes.
    * - DR11
      - partly
-     - Fails. Constraints written and held to their values in CI. Sign-off timing of the routed top meets setup and fails hold on run t06.
+     - Passes. Constraints written and held to their values in CI. Sign-off timing of the routed top meets setup and hold on the release run t17.
    * - DR12
      - covered
-     - Fails. The port registers' mean arrival passes, but two SRAM clock pins and the skew across all sinks are over their limits (run t06, not rerun).
+     - Port registers pass (544.2 to 551.6 ps). The same report's insertion (696.6 ps) and skew across all sinks (189.4 ps) fail and stand in ``tb/pending`` (release run t17).
    * - DR13
      - partly
-     - Not run on the current top. The floorplan check passed on the earlier placed top, outside CI. CI does not run it on the top, and it does not measure widths.
+     - Passes in CI on the placed top (20 checks), channel widths included. The 14 um rule and the timestamp buffers' place are not checked.
 
 DR1
    Top bench, run ``test=exchange``, case ``exchange R1: symbol at a known
@@ -474,52 +474,57 @@ DR11
    registers. The early check in CI (``signoff run signoff/tte_top.toml
    --early`` on the synthesized top) holds the delays to their values in both
    modes, but it does not judge what a delay counts from. Only the whole
-   sign-off run does. Sign-off timing of the routed top has run. Run t05
-   failed setup by 10.0 ps and hold by 14.6 ps. Run t06, after a repair stage,
-   meets setup by 4.3 ps and fails hold by 10.9 ps at SS and 8.6 ps at FF.
+   sign-off run does. On the release run t17, as on t16, sign-off timing of
+   the routed top meets setup by 9.7 ps at SS and hold by 4.0 ps at FF, 11.2
+   ps at TT and 7.8 ps at SS, in both modes, and the port registers' skew
+   passes. Earlier, run t05 failed setup by 10.0 ps and hold by 14.6 ps, and
+   run t06 failed hold by 10.9 ps at SS and 8.6 ps at FF.
 
 DR12
-   The latency script ``scripts/clock_report.tcl`` checks the mean
-   ``clk_core`` arrival at the timing interface's port registers against
-   545 +/- 25 ps at SS, together with insertion delay and skew. It ran on the
-   routed top (run t06) with the results below. The port registers' mean
-   arrival passes, but two SRAM clock pins arrive late and the skew across
-   all sinks is too large, so the finding is covered and fails. Sign-off timing of the routed top has run as given for
-   DR11.
+   The clock report ``scripts/clock_report.tcl`` checks the earliest and the
+   latest ``clk_core`` arrival at the timing interface's port registers
+   against 545 +/- 25 ps at SS, together with insertion delay and skew. On
+   the routed top of the release run t17 it gives the figures below, each
+   equal to t16's. The port registers pass, so the reference of the budgets
+   holds, but the same report's insertion and skew fail, and that miss stands
+   in ``tb/pending`` after three attempts. Sign-off timing of the routed top
+   is given for DR11.
 
-   .. list-table:: Clock arrival on the routed top, run t06
+   .. list-table:: Clock arrival on the routed top, release run t17
       :header-rows: 1
       :widths: 40 30 30
 
       * - sinks
         - result
         - limit
-      * - port registers, mean
-        - 541.2 ps (pass)
-        - 545 +/- 25 ps
+      * - port registers, earliest and latest
+        - 544.2 and 551.6 ps (pass)
+        - 520 to 570 ps
       * - partitions
-        - 495.8 to 548.4 ps
+        - 536.8 to 602.2 ps
         -
-      * - two SRAM clock pins
-        - 598.9 and 606.3 ps (fail)
+      * - SRAM clock pins
+        - 532.3 to 574.8 ps
+        - 595 ps
+      * - every sink
+        - latest 696.6 ps, 356 over (fail)
         - 595 ps
       * - skew across all sinks
-        - 152.4 ps (fail)
+        - 189.4 ps (fail)
         - 100 ps
 
 DR13
    The floorplan check ``scripts/check_floorplan.py`` holds the outline's
-   aspect ratio to 1.3, every pin to its edge, the west correlation buffer
-   column to MY, the strips to the west edge, and the channels between the
-   strips free of standard cells. CI runs it on the partition only (``make
-   ci``, step ``ci-flow``), together with a copy that moves ``rx_valid`` to
-   the east edge and must fail. On the partition it checks utilization, pin
-   sides and layers and the scan chains, but none of the top's floorplan
-   items above. On the top it was run by hand on the placed database of
-   355.5 x 356.4 um and passed all 15 checks, with an aspect ratio of 1.002.
-   It does
-   not measure the gap between strips, the 12 um channel limit or the 14 um
-   minimum width of cell areas, and it does not check where the timestamp
-   buffers sit. The top floorplan is now 359.0 x 364.5 um, an aspect ratio of
-   1.015, larger than the specification's 255 x 270 um. No result of the
-   check on this outline is recorded here.
+   aspect ratio to 1.3, every pin to its edge and layer, the correlation
+   buffer column to MY with its pin edges facing the channel, the strips to
+   the west edge, the rx ports beside their strips, the west buffer column
+   (each rx port drives one buffer there, which drives its partition pin),
+   the channels between the strips to at most 12 um and free of cells, and
+   the scan chains. CI runs it on the partition (step ``ci-flow``) and on the
+   top placed for wire length (step ``ci-top-placed``), each with a fault
+   that must fail: ``rx_valid`` moved to the east edge of the partition, and
+   one rx pin of the top taken past its buffer. On the CI run of commit
+   23cd34c the top passed all 20 checks, with an aspect ratio of 1.097 and
+   channels of 0.540 um, and both faults failed. It does not check the 14 um
+   minimum width of cell areas or where the timestamp buffers sit, and it is
+   not run on the routed top.

@@ -35,8 +35,9 @@ open in `tb/pending`.**
   it the two levels' stage times. At commit 23cd34c every one of the 29 stage
   stamps of both levels equals the run's, so that commit builds the same
   databases; between 81b8842 and 23cd34c no RTL, constraint, stage script or
-  sign-off setting changed, only `tb/pending`, the make rules of the checks
-  and the stamps, and the records.
+  sign-off setting changed, only `tb/pending`, the checks' scripts, tests
+  and make rules, the rule that writes the stamps, and the documents and
+  records.
 - Verdicts of the release run:
   - `signoff run signoff/tte_peer.toml`: SIGNOFF PASS, 27 checks (p11).
   - `signoff run signoff/tte_top.toml`: SIGNOFF PASS, 29 checks (t17).
