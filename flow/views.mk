@@ -24,6 +24,7 @@ VIEW_CELLS_typical = $(call lib_set,RVT,TT) $(call lib_set,LVT,TT)
 VIEW_CELLS_fast = $(FAST_LIBS_RVT) $(FAST_LIBS_LVT)
 view_libs = $(VIEW_CELLS_$(2)) $(if $(filter tte_top,$(1)),$(SRAM_LIBS) $(VIEWS)/tte_peer/tte_peer_$(2).lib)
 view_peer_lib = $(if $(filter tte_top,$(1)),$(VIEWS)/tte_peer/tte_peer_$(2).lib)
+view_peer_early_lib = $(if $(filter tte_top,$(1)),$(VIEWS)/tte_peer/tte_peer_$(2)_early.lib)
 
 # Inputs without a budget of their own
 # Each reset is bounded by one core period to every register, a bound that a Liberty view cannot carry.
@@ -91,26 +92,32 @@ $(VIEW_CHECK)/$(1)_gds.txt: $(VIEWS)/$(1)/$(1).gds $(VIEW_SCRIPTS)/check_gds.py 
 endef
 
 # Liberty, port timing and constraints of one level at one corner
-# The Liberty view is written as the partition's abstract is, in a session of its own.
+# The Liberty view is written as the partition's abstract is, in a session of its own, and with it the
+# early view, which gives each output's earliest path for hold. At the top, every session that reads
+# the partition's view reads its early view too.
 define corner_views
-$(VIEWS)/$(1)/$(1)_$(2).lib: $(VIEWS)/inputs.hash $(VIEW_SCRIPTS)/liberty.tcl flow/sdc/$(1).func.sdc $(call view_peer_lib,$(1),$(2))
+$(VIEWS)/$(1)/$(1)_$(2).lib $(VIEWS)/$(1)/$(1)_$(2)_early.lib &: $(VIEWS)/inputs.hash $(VIEW_SCRIPTS)/liberty.tcl \
+    flow/sdc/$(1).func.sdc $(call view_peer_lib,$(1),$(2)) $(call view_peer_early_lib,$(1),$(2))
 	$$(call view_session,$(1)_$(2)_lib,env DESIGN=$(1) CORNER=$(2) INPUT_DB=$(call view_build,$(1))/6_final.odb \
 	  SPEF=$(call view_build,$(1))/6_final.spef SDC=flow/sdc/$(1).func.sdc LIBS="$$(call view_libs,$(1),$(2))" \
-	  OUTPUT_LIB=$$@ INPUT_TRANSITION_PS=$$(VIEW_INPUT_TRANSITION_PS) UNCLOCKED_PORTS="$$(VIEW_UNCLOCKED_PORTS)" \
-	  $$(VIEW_OPENROAD) $(VIEW_SCRIPTS)/liberty.tcl)
+	  EARLY_LIBS="$(call view_peer_early_lib,$(1),$(2))" OUTPUT_LIB=$(VIEWS)/$(1)/$(1)_$(2).lib \
+	  OUTPUT_EARLY_LIB=$(VIEWS)/$(1)/$(1)_$(2)_early.lib INPUT_TRANSITION_PS=$$(VIEW_INPUT_TRANSITION_PS) \
+	  UNCLOCKED_PORTS="$$(VIEW_UNCLOCKED_PORTS)" $$(VIEW_OPENROAD) $(VIEW_SCRIPTS)/liberty.tcl)
 
 # Time the routed netlist and the Liberty view in a wrapper of the same ports, both driven as the view was written
 $(VIEW_CHECK)/$(1)_func_$(2).layout.txt: $(VIEWS)/$(1)/$(1)_func_$(2).sdc $(VIEW_SCRIPTS)/timing.tcl \
-    $(VIEW_SCRIPTS)/port_slacks.tcl $(call view_peer_lib,$(1),$(2))
+    $(VIEW_SCRIPTS)/port_slacks.tcl $(call view_peer_lib,$(1),$(2)) $(call view_peer_early_lib,$(1),$(2))
 	$$(call view_session,$(1)_func_$(2)_layout,env DESIGN=$(1) CORNER=$(2) LIBS="$$(call view_libs,$(1),$(2))" \
+	  EARLY_LIBS="$(call view_peer_early_lib,$(1),$(2))" \
 	  NETLISTS=$(call view_build,$(1))/6_final.v SPEF=$(call view_build,$(1))/6_final.spef \
 	  VIEW_SDC=$(VIEWS)/$(1)/$(1)_func_$(2).sdc INPUT_TRANSITION_PS=$$(VIEW_INPUT_TRANSITION_PS) \
 	  SLACKS=$$@ $$(VIEW_STA) $(VIEW_SCRIPTS)/timing.tcl)
 
-$(VIEW_CHECK)/$(1)_func_$(2).model.txt: $(VIEWS)/$(1)/$(1)_$(2).lib \
+$(VIEW_CHECK)/$(1)_func_$(2).model.txt: $(VIEWS)/$(1)/$(1)_$(2).lib $(VIEWS)/$(1)/$(1)_$(2)_early.lib \
     $(VIEWS)/$(1)/$(1)_func_$(2).sdc $(VIEW_SCRIPTS)/timing.tcl $(VIEW_SCRIPTS)/port_slacks.tcl
 	$$(call view_session,$(1)_func_$(2)_model,env DESIGN=$(1) CORNER=$(2) LIBS="$$(call view_libs,$(1),$(2))" \
-	  MODEL_LIB=$(VIEWS)/$(1)/$(1)_$(2).lib PORTS_NETLIST=$(call view_build,$(1))/6_final.v \
+	  MODEL_LIB=$(VIEWS)/$(1)/$(1)_$(2).lib MODEL_EARLY_LIB=$(VIEWS)/$(1)/$(1)_$(2)_early.lib \
+	  PORTS_NETLIST=$(call view_build,$(1))/6_final.v \
 	  VIEW_SDC=$(VIEWS)/$(1)/$(1)_func_$(2).sdc INPUT_TRANSITION_PS=$$(VIEW_INPUT_TRANSITION_PS) \
 	  SLACKS=$$@ $$(VIEW_STA) $(VIEW_SCRIPTS)/timing.tcl)
 endef
@@ -118,8 +125,9 @@ endef
 # Constraints of one level in one mode at one corner, and the port timing that the flow's and the view's give
 define mode_views
 $(VIEWS)/$(1)/$(1)_$(3)_$(2).sdc $(VIEW_CHECK)/$(1)_$(3)_$(2).flow.txt &: $(VIEWS)/inputs.hash flow/sdc/$(1).$(3).sdc \
-    $(VIEW_SCRIPTS)/sdc.tcl $(VIEW_SCRIPTS)/port_slacks.tcl $(call view_peer_lib,$(1),$(2))
+    $(VIEW_SCRIPTS)/sdc.tcl $(VIEW_SCRIPTS)/port_slacks.tcl $(call view_peer_lib,$(1),$(2)) $(call view_peer_early_lib,$(1),$(2))
 	$$(call view_session,$(1)_$(3)_$(2)_sdc,env DESIGN=$(1) CORNER=$(2) MODE=$(3) LIBS="$$(call view_libs,$(1),$(2))" \
+	  EARLY_LIBS="$(call view_peer_early_lib,$(1),$(2))" \
 	  NETLISTS=$(call view_build,$(1))/6_final.v SPEF=$(call view_build,$(1))/6_final.spef MODE_SDC=flow/sdc/$(1).$(3).sdc \
 	  OUTPUT_SDC=$(VIEWS)/$(1)/$(1)_$(3)_$(2).sdc SLACKS=$(VIEW_CHECK)/$(1)_$(3)_$(2).flow.txt \
 	  $$(VIEW_STA) $(VIEW_SCRIPTS)/sdc.tcl)
@@ -127,6 +135,7 @@ $(VIEWS)/$(1)/$(1)_$(3)_$(2).sdc $(VIEW_CHECK)/$(1)_$(3)_$(2).flow.txt &: $(VIEW
 $(VIEW_CHECK)/$(1)_$(3)_$(2).database.txt: $(VIEWS)/$(1)/$(1)_$(3)_$(2).sdc \
     $(VIEW_SCRIPTS)/timing.tcl $(VIEW_SCRIPTS)/port_slacks.tcl
 	$$(call view_session,$(1)_$(3)_$(2)_database,env DESIGN=$(1) CORNER=$(2) LIBS="$$(call view_libs,$(1),$(2))" \
+	  EARLY_LIBS="$(call view_peer_early_lib,$(1),$(2))" \
 	  NETLISTS=$(call view_build,$(1))/6_final.v SPEF=$(call view_build,$(1))/6_final.spef \
 	  VIEW_SDC=$(VIEWS)/$(1)/$(1)_$(3)_$(2).sdc SLACKS=$(VIEW_CHECK)/$(1)_$(3)_$(2).database.txt \
 	  $$(VIEW_STA) $(VIEW_SCRIPTS)/timing.tcl)
@@ -161,7 +170,7 @@ $(VIEWS)/tte_top/tte_top_clock_report_slow.txt: $(VIEWS)/inputs.hash scripts/clo
 
 # Every view, and the check of each against the databases
 VIEW_FILES = $(foreach level,$(VIEW_LEVELS),$(addprefix $(VIEWS)/$(level)/$(level),.gds .v _power.v .spef .lef \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).sdc)) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner)_early.lib $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).sdc)) \
   _clocks_slow.txt _clocks_fast.txt)) $(VIEWS)/tte_top/tte_top_clock_report_slow.txt
 VIEW_TABLES = $(foreach level,$(VIEW_LEVELS),$(VIEW_CHECK)/$(level)_gds.txt $(foreach corner,$(VIEW_CORNERS),\
   $(VIEW_CHECK)/$(level)_func_$(corner).model.txt $(VIEW_CHECK)/$(level)_func_$(corner).layout.txt \
@@ -176,9 +185,10 @@ $(VIEWS)/views_report.txt: $(VIEW_FILES) $(VIEW_TABLES) $(VIEW_SCRIPTS)/check_vi
 	  $(VIEWS)/tte_peer/tte_peer_$(corner).lib=$(ABSTRACT)/tte_peer_$(corner).lib) --report $@.new
 	@mv $@.new $@
 
-# A Liberty view from the wrong corner, and one with a single arc moved, must fail the comparison
+# A Liberty view from the wrong corner, one with a single arc moved, and a view read for hold in place
+# of its early view must fail the comparison
 views-fault: $(VIEW_TABLES) tests/cases/views/bad_liberty.sh
-	@for fault in wrong_corner shifted_arc; do \
+	@for fault in wrong_corner shifted_arc late_as_early; do \
 	  env VIEWS=$(VIEWS) VIEW_CHECK=$(VIEW_CHECK) VIEW_LIBS="$(VIEW_CELLS_slow)" VIEW_NETLIST=$(PEER)/6_final.v \
 	    VIEW_SDC=$(VIEWS)/tte_peer/tte_peer_func_slow.sdc VIEW_INPUT_TRANSITION_PS=$(VIEW_INPUT_TRANSITION_PS) \
 	    VIEW_LIB_TOLERANCE_PS=$(VIEW_LIB_TOLERANCE_PS) STA="$(STA)" \

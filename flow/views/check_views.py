@@ -99,7 +99,7 @@ if not arguments.only_liberty:
     for level in arguments.levels:
         folder = os.path.join(arguments.views, level)
         names = [f"{level}.gds", f"{level}.v", f"{level}_power.v", f"{level}.lef", f"{level}.spef"]
-        names += [f"{level}_{corner}.lib" for corner in arguments.corners]
+        names += [f"{level}_{corner}{kind}.lib" for corner in arguments.corners for kind in ("", "_early")]
         names += [f"{level}_{mode}_{corner}.sdc" for mode in arguments.modes for corner in arguments.corners]
         names += [f"{level}_clocks_slow.txt", f"{level}_clocks_fast.txt"]
         if level == "tte_top":
@@ -177,9 +177,9 @@ if not arguments.only_liberty:
         if not re.search(rf'^\*DESIGN "?{level}"?', head, re.M):
             fail(f"{level}.spef names no design {level}")
 
-        # Liberty: the cell, the library of the corner, the corner's conditions
-        for corner in arguments.corners:
-            text = read_text(os.path.join(folder, f"{level}_{corner}.lib"))
+        # Liberty: the cell, the library of the corner, the corner's conditions, for the view and its early view
+        for corner, kind in ((corner, kind) for corner in arguments.corners for kind in ("", "_early")):
+            text = read_text(os.path.join(folder, f"{level}_{corner}{kind}.lib"))
             kit = read_text(kit_libs[corner])[:20000]
             conditions = []
             for key in ("nom_voltage", "nom_temperature"):
@@ -189,12 +189,12 @@ if not arguments.only_liberty:
                     conditions.append(f"{key} {found.group(1) if found else None} against the kit's {wanted.group(1) if wanted else None}")
                 else:
                     conditions.append(f"{key} {found.group(1)}")
-            if not re.search(rf"^library \({level}_{corner}\)", text, re.M) or not re.search(rf'cell \("?{level}"?\)', text):
-                fail(f"{level}_{corner}.lib: not library {level}_{corner} with cell {level}")
+            if not re.search(rf"^library \({level}_{corner}{kind}\)", text, re.M) or not re.search(rf'cell \("?{level}"?\)', text):
+                fail(f"{level}_{corner}{kind}.lib: not library {level}_{corner}{kind} with cell {level}")
             elif any("against" in item for item in conditions):
-                fail(f"{level}_{corner}.lib: {', '.join(conditions)}")
+                fail(f"{level}_{corner}{kind}.lib: {', '.join(conditions)}")
             else:
-                say(f"{level}_{corner}.lib: {', '.join(conditions)}")
+                say(f"{level}_{corner}{kind}.lib: {', '.join(conditions)}")
 
         # Constraints: no reference pin and no file sourced
         for mode in arguments.modes:
@@ -250,13 +250,12 @@ if not arguments.only_liberty:
 
 # Compare the Liberty views with the routed database
 # Both are timed with the same stand-alone SDC, its derates included, as the top times the partition's
-# view, and with the inputs driven as the view was written. Setup at every port and hold at every input
-# are judged. Hold at an output is shown, not judged: a view has one clock to output arc, from the
-# latest path, so it reads hold there later than the database does.
+# view, and with the inputs driven as the view was written. The view is read for setup and its early
+# view for hold (read_liberty -max and -min), and setup and hold at every port are judged.
 say()
-say("Liberty view against the routed database, func mode: view slack minus database slack, ps")
-say(f"Judged: setup at every port and hold at every input, within +/- {arguments.lib_tolerance} ps.")
-say("Hold at outputs is shown and not judged. Reset inputs are not judged.")
+say("Liberty views against the routed database, func mode: view slack minus database slack, ps")
+say("The view is read for setup and the early view for hold (read_liberty -max and -min).")
+say(f"Judged: setup and hold at every port, within +/- {arguments.lib_tolerance} ps. Reset inputs are not judged.")
 say()
 say(f"{'level':<9} {'corner':<8} {'check':<16} {'edges':>5} {'least':>8} {'most':>8} {'worst port':<24}")
 for level in arguments.levels:
@@ -271,17 +270,15 @@ for level in arguments.levels:
             if base(port) in arguments.resets:
                 continue
             other = model.get(key, (direction, None))[1]
-            judged = check == "max" or direction == "input"
             if slack is None and other is None:
                 continue
             if slack is None or other is None:
-                if judged:
-                    misses.append(f"{port} {check} {edge}: database {slack}, view {other}")
+                misses.append(f"{port} {check} {edge}: database {slack}, view {other}")
                 continue
             difference = other - slack
             label = f"{direction} {'setup' if check == 'max' else 'hold'}"
             groups.setdefault(label, []).append((difference, f"{port} {edge}"))
-            if judged and abs(difference) > arguments.lib_tolerance:
+            if abs(difference) > arguments.lib_tolerance:
                 misses.append(f"{port} {check} {edge}: view {other}, database {slack}, {difference:+.2f} ps")
         for miss in misses[:10]:
             fail(f"{level} {corner} Liberty: {miss}")

@@ -1,6 +1,6 @@
 # Liberty view of one corner
 
-foreach name {DESIGN CORNER LIBS INPUT_DB SPEF SDC OUTPUT_LIB INPUT_TRANSITION_PS UNCLOCKED_PORTS} {
+foreach name {DESIGN CORNER LIBS INPUT_DB SPEF SDC OUTPUT_LIB OUTPUT_EARLY_LIB INPUT_TRANSITION_PS UNCLOCKED_PORTS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "views: $name is not set"
     exit 2
@@ -12,6 +12,12 @@ foreach name {DESIGN CORNER LIBS INPUT_DB SPEF SDC OUTPUT_LIB INPUT_TRANSITION_P
 read_db $::env(INPUT_DB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
+}
+# A level's early views, read for hold, where the level holds one
+if {[info exists ::env(EARLY_LIBS)]} {
+  foreach lib $::env(EARLY_LIBS) {
+    read_liberty -min $lib
+  }
 }
 puts "views: read $::env(DESIGN) from $::env(INPUT_DB) at the $::env(CORNER) corner"
 
@@ -154,3 +160,96 @@ set file [open $lib_file w]
 puts -nonewline $file [join $limited "\n"]
 close $file
 puts "views: wrote $lib_file with the derated margins and the limits"
+
+# Write the early view
+# write_timing_model gives each output one arc from each clock, from the latest path, so a level
+# above that reads hold from it sees the output change later than it can. The early view moves the
+# delays of each clock to output arc by the difference between the earliest and the latest
+# register-launched path to its output, found without derates as the arcs were written, and keeps
+# everything else. The level above reads it for hold (read_liberty -min) beside the view itself.
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict lappend ports [get_full_name $source] $clock
+    }
+  }
+  return $ports
+}
+
+# Arrival at an output through a path launched by a register on one of the clocks, latest or earliest
+proc register_arrival {port clocks edge side} {
+  set found ""
+  foreach clock $clocks {
+    foreach path [find_timing_paths -path_delay $side -from $clock -${edge}_to [get_ports $port] \
+        -group_path_count 20 -endpoint_path_count 20] {
+      if {[[get_property $path startpoint] instance] eq "NULL"} {
+        continue
+      }
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      if {$found eq "" || ($side eq "max" && $arrival > $found) || ($side eq "min" && $arrival < $found)} {
+        set found $arrival
+      }
+      break
+    }
+  }
+  return $found
+}
+
+set clock_sources [clock_ports]
+set early $limited
+set pin ""
+set direction ""
+set related ""
+set type ""
+set table ""
+set shifts {}
+set moved 0
+set index 0
+foreach line $limited {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*direction : (\w+);} $line -> direction
+  regexp {related_pin : "([^"]+)";} $line -> related
+  regexp {timing_type : (\w+);} $line -> type
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+  if {$direction eq "output" && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall} \
+      && [regexp {values\("([^"]+)"\)} $line -> values]} {
+    set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    set key "$pin $related $edge"
+    if {![dict exists $shifts $key]} {
+      if {![dict exists $clock_sources $related]} {
+        puts "views: $pin has an arc from $related, which is no clock's source"
+        exit 1
+      }
+      set clocks [dict get $clock_sources $related]
+      set latest [register_arrival $pin $clocks $edge max]
+      set earliest [register_arrival $pin $clocks $edge min]
+      if {$latest eq "" || $earliest eq ""} {
+        puts "views: no register-launched path from $related to $pin $edge, so its early arc is unknown"
+        exit 1
+      }
+      dict set shifts $key [expr {min(0.0, $earliest - $latest)}]
+    }
+    set shift [dict get $shifts $key]
+    set shifted [lmap value [split $values ","] { format %.5f [expr {[string trim $value] + $shift}] }]
+    lset early $index [regsub {values\("[^"]+"\)} $line "values(\"[join $shifted ,]\")"]
+    incr moved
+  }
+  incr index
+}
+if {![dict size $shifts]} {
+  puts "views: no clock to output arc found for the early view"
+  exit 1
+}
+set largest 0.0
+dict for {key shift} $shifts {
+  set largest [expr {min($largest, $shift)}]
+}
+set early [lmap line $early {
+  regsub "^library \\($::env(DESIGN)_$::env(CORNER)\\)" $line "library ($::env(DESIGN)_$::env(CORNER)_early)"
+}]
+set file [open $::env(OUTPUT_EARLY_LIB) w]
+puts -nonewline $file [join $early "\n"]
+close $file
+puts [format "views: wrote %s, %d clock to output arcs of %d outputs and edges moved earlier by up to %.1f ps" \
+  $::env(OUTPUT_EARLY_LIB) $moved [dict size $shifts] [expr {-$largest}]]

@@ -13,6 +13,12 @@ source [file join [file dirname [info script]] port_slacks.tcl]
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+# A level's early views, read for hold, where the level holds one
+if {[info exists ::env(EARLY_LIBS)]} {
+  foreach lib $::env(EARLY_LIBS) {
+    read_liberty -min $lib
+  }
+}
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }

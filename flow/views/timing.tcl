@@ -11,10 +11,22 @@ source [file join [file dirname [info script]] port_slacks.tcl]
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+# A level's early views, read for hold, where the level holds one
+if {[info exists ::env(EARLY_LIBS)]} {
+  foreach lib $::env(EARLY_LIBS) {
+    read_liberty -min $lib
+  }
+}
 
 # Time the routed netlist with its parasitics, or the Liberty view in a wrapper of the same ports
 if {[info exists ::env(MODEL_LIB)] && $::env(MODEL_LIB) ne ""} {
-  read_liberty $::env(MODEL_LIB)
+  # The view gives the latest path to each output and the early view its earliest, read for hold
+  if {![info exists ::env(MODEL_EARLY_LIB)] || $::env(MODEL_EARLY_LIB) eq ""} {
+    puts "views: MODEL_EARLY_LIB is not set"
+    exit 2
+  }
+  read_liberty -max $::env(MODEL_LIB)
+  read_liberty -min $::env(MODEL_EARLY_LIB)
 
   # Copy the port declarations from the head of the netlist
   set netlist [open $::env(PORTS_NETLIST) r]
