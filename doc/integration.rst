@@ -7,8 +7,9 @@ for a core clock of 941 ps. It holds eight copies of the partition
 macro. The ports and registers are specified in Latten-TTE interface, and the
 design in Latten-TTE specification. Every figure here comes from the hand-off
 views that ``make views`` built on the routed top of run t16 and the routed
-partition of run p10, or from the sign-off and the project's checks of those
-two runs, and each table or sentence names its run.
+partition of run p10, or on their clean rebuilds t17 and p11 (release 1.0),
+or from the sign-off and the project's checks of those runs, and each table
+or sentence names its run. t17 and p11 give every figure of t16 and p10.
 
 
 Views
@@ -18,10 +19,13 @@ Views
 folder for each level, from the final databases in ``build/tte_peer`` and
 ``build/tte_top``. It never builds a level: it fails if a final database is
 missing, and it runs again only where the content of a database has changed.
-It then checks every view and writes ``build/views/views_report.txt``. On t16
-and p10 every view was written and the check passed, and its two fault cases
-(the partition's fast view given as its slow one, and one setup arc moved by
-5 ps) failed as they must.
+It then checks every view and writes ``build/views/views_report.txt``. On t17
+and p11, at commit d5e5f6d, every view was written and the check passed, and
+its three fault cases (the partition's fast views given as its slow ones, one
+setup arc moved by 5 ps, and the slow view read for hold in place of its early
+view) failed as they must (``runs/t17_early_views.txt``). Release 1.0 itself,
+commit 23cd34c, writes the same views without the early ones
+(``runs/t17_views.txt``).
 
 .. list-table:: Views of each level (LEVEL is ``tte_top`` or ``tte_peer``)
    :header-rows: 1
@@ -40,8 +44,8 @@ and p10 every view was written and the check passed, and its two fault cases
      - ``LEVEL.lef``
      - The outline, every pin, obstructions over every occupied layer, and the supply pins on the level's top layer (M9 at the top, M6 in the partition).
    * - timing
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - A timing model for each corner, described below.
+     - ``LEVEL_CORNER.lib``, ``LEVEL_CORNER_early.lib``, for ``slow``, ``typical`` and ``fast``
+     - A timing model for each corner, and an early model beside it for hold, described below.
    * - parasitics
      - ``LEVEL.spef``
      - The extraction of the routed wires. The kit has one set of extraction rules, so this one file serves all three corners.
@@ -66,22 +70,31 @@ the SDC's 5% on-chip variation. The delay arcs, from a clock to an output and
 from an input to an output, are nominal and take the derates of your own
 timing run.
 
-Two things are not in the models. Each output has one arc from its clock,
-taken from the latest path, so hold at an output reads later in the model
-than in the layout. Time hold at the outputs with the netlist, extraction and
-constraints, or add the margin in the table below. The resets are bounded by
-one core period from the pin to every register (see Resets), an exception
-that a Liberty view cannot carry, so the views have no arcs from a reset to
-the registers.
+Each output has one arc from each clock, and in ``LEVEL_CORNER.lib`` that arc
+comes from the latest path to the output, so read alone for hold the model
+would show the output changing later than it can: by up to 90.0 ps at the
+top (``msg_out_valid`` at SS) and 31.5 ps in the partition (``rpt_last``).
+``LEVEL_CORNER_early.lib`` is the same model with each clock to output arc
+moved to the earliest path that a register launches to that output, found
+without derates as the arcs are. Read both, the model for setup and the early
+model for hold::
+
+   read_liberty -max tte_top_slow.lib
+   read_liberty -min tte_top_slow_early.lib
+
+The resets are bounded by one core period from the pin to every register (see
+Resets), an exception that a Liberty view cannot carry, so the views have no
+arcs from a reset to the registers.
 
 ``make views`` times every port twice at every corner: once on the routed
-netlist with its extraction, and once on the Liberty view in a netlist of the
+netlist with its extraction, and once on the two models in a netlist of the
 same ports, both with the same stand-alone SDC and with the inputs driven as
-the view was written. Setup at every port and hold at every input, each edge
-on its own, must agree within 3 ps, or the command fails. Reset inputs are not
-compared.
+the views were written. Setup and hold at every port, each edge on its own,
+must agree within 3 ps, or the command fails. Reset inputs are not compared.
+At the top, every session that reads the partition's model reads its early
+model for hold as well.
 
-.. list-table:: Liberty view against the layout in func mode, view slack minus layout slack in ps (``make views`` on t16 and p10)
+.. list-table:: Liberty views against the layout in func mode, view slack minus layout slack in ps (``make views`` on t17 and p11, commit d5e5f6d)
    :header-rows: 1
    :widths: 14 12 18 18 18 20
 
@@ -90,53 +103,57 @@ compared.
      - setup, inputs
      - setup, outputs
      - hold, inputs
-     - hold, outputs (not judged)
+     - hold, outputs
    * - ``tte_top`` (estimate)
      - slow
      - 0.0
      - +0.2 to +1.4
      - 0.0
-     - 0.0 to +90.0
+     - -1.2 to -0.2
    * - ``tte_top`` (estimate)
      - typical
      - 0.0
      - +0.2 to +1.3
      - 0.0
-     - -0.2 to +80.2
+     - -1.2 to -0.2
    * - ``tte_top`` (estimate)
      - fast
      - 0.0
      - +0.2 to +1.3
      - 0.0
-     - -0.2 to +75.4
+     - -1.2 to -0.2
    * - ``tte_peer``
      - slow
      - 0.0
      - +0.2 to +0.3
      - 0.0
-     - +15.3 to +31.5
+     - -0.3 to -0.2
    * - ``tte_peer``
      - typical
      - 0.0
      - +0.2 to +0.3
      - 0.0
-     - +10.0 to +22.6
+     - -0.3 to -0.2
    * - ``tte_peer``
      - fast
      - 0.0
      - +0.2 to +0.3
      - 0.0
-     - +7.1 to +16.8
+     - -0.3 to -0.2
 
-The largest hold difference at an output is 90.0 ps
-at SS, at ``msg_out_valid``. At the partition's outputs it is 31.5 ps, at
-``rpt_last``.
+The early models move the arcs earlier by up to 95.0 ps at the top and 33.3
+ps in the partition at SS, 84.7 and 24.0 ps at TT, and 79.6 and 17.9 ps at
+FF. With the model alone, hold at an output read up to 90.0 ps late at the
+top and 31.5 ps in the partition (``runs/t17_views.txt``).
 
 The top's views are written with the partition's Liberty views from the same
 command. The top's flow and its sign-off read the partition's abstract from
 the top's own build, and ``make views`` notes that the two differ at every
 corner. The abstract's delay arcs are about 8 to 9 ps later at SS, and its
-setup and hold values are the same.
+setup and hold values are the same. The abstract has no early model, so the
+top's flow and sign-off read hold from the partition's outputs into the top
+late by up to the partition's figures above; flat timing across both levels
+(``make check-flat``) times those paths whole and passes.
 
 Constraints
 ~~~~~~~~~~~
@@ -732,9 +749,6 @@ in ``tb/pending``, and the block is not signed off in full while they do.
    * - ``clk_core`` skew across both levels
      - 189.4 ps against 100 ps
      - t17 with p11, ``make check-clock``, as t16 with p10
-   * - hold at the outputs in the Liberty views
-     - Not judged. Up to 90.0 ps later than in the layout at SS (``msg_out_valid``), and 31.5 ps in the partition (``rpt_last``).
-     - ``make views`` on t17 and p11, as on t16 and p10
 
 
 Estimates

@@ -279,3 +279,19 @@ build folder's: all 29 are equal, so a clean checkout of it builds these
 databases. The same comparison with ``THREADS=4`` given found 21 of the 29
 different, so it does see a changed stage.
 
+
+Early views after the release
+-----------------------------
+
+In the views of release 1.0 each output's clock to output arc comes from its
+latest path, so hold at an output is shown and not judged: read alone, the
+model gives the output up to 90.0 ps later than the layout does at the top
+(``msg_out_valid`` at SS) and 31.5 ps in the partition. Commit d5e5f6d writes
+an early model beside each Liberty view, with each of those arcs moved to the
+earliest path that a register launches to its output, and times every port
+with the view read for setup and the early view for hold. ``make views`` at
+that commit, on this run's databases (3,916 s), passes with hold at every
+output within -1.2 to -0.2 ps of the layout at the top and -0.3 to -0.2 ps
+in the partition, and a slow view read for hold in place of its early view
+fails, as it must (``runs/t17_early_views.txt``). The other views hold the
+same lines as before.

@@ -166,7 +166,9 @@ own check, which the sign-off command does not read.
   latency and the abstract's setup arc does not; flat timing is the check
   that sees these paths whole. Its clock-to-output arcs read 8 to 9 ps late
   at SS, and its output hold is optimistic (one arc per output from the
-  latest path).
+  latest path), which flat timing covers. The hand-off views carry an early
+  model for hold beside each Liberty view since commit d5e5f6d, after the
+  release (`runs/t17_early_views.txt`); the flow's abstract does not.
 - Two top mutants survive, not settled: stage 1 of `u_peer_6`'s rx reset
   synchronizer and stage 2 of `u_peer_0`'s core reset synchronizer stuck at 1
   (the release sign-off of t16 and of t17). The partition's survivors in the
@@ -179,7 +181,12 @@ own check, which the sign-off command does not read.
   0.3 lag for a flat-spectrum reference. It comes from the specified method.
 - Release 1.0 carries the `clock_report` row of `tb/pending` as not signed
   off. Its views come from the release run's databases (`runs/t17_views.txt`);
-  the views of t16 and p10 gave the same report (`runs/t16_views.txt`).
+  the views of t16 and p10 gave the same report (`runs/t16_views.txt`). In
+  those views hold at an output is shown and not judged, since each output's
+  arc comes from its latest path (up to 90.0 ps late at the top). Commit
+  d5e5f6d, after the release, adds the early models and judges hold at every
+  output within 3 ps (-1.2 to -0.2 ps on the same databases,
+  `runs/t17_early_views.txt`).
 
 ## Using it
 
