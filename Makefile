@@ -232,7 +232,7 @@ check-gate-lead:
 	$(GATE_LEAD_VERILATOR) -j 4 --top-module tte_top_gate_lead_tb --Mdir $(GATE_LEAD)/top -o top \
 	  $$($(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
 	  tests/cases/top/tte_top_gate_lead_tb.sv > $(GATE_LEAD)/top_build.log 2>&1
-	@for run in workload exchange phase tod gating resets readout; do \
+	@for run in $$($(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))"); do \
 	  $(GATE_LEAD)/top/top +test=$$run +period_ns=0.941 > $(GATE_LEAD)/$$run.log 2>&1; \
 	  echo "checks: gate lead, test=$$run: $$(grep '^GATE LEAD \(PASS\|FAIL\)' $(GATE_LEAD)/$$run.log | tail -1)"; \
 	  grep -q '^BENCH PASS' $(GATE_LEAD)/$$run.log && grep -q '^GATE LEAD PASS' $(GATE_LEAD)/$$run.log || exit 1; \

@@ -152,7 +152,8 @@
       "+test=tod",
       "+test=gating",
       "+test=resets",
-      "+test=readout"
+      "+test=readout",
+      "+test=reduced_clock"
     ],
     "timescale": "1ns/1ps"
   },

@@ -101,6 +101,16 @@ assert). The crossings are these:
 
 Every crossing path is constrained to one core period of delay.
 
+``clk_core`` can also run slower than 941 ps, for example from the PLL's
+reference before the PLL locks. The control rules counted in core cycles then
+hold as written: window commands and aborts, resets, the apply handshakes and
+the gate enables. The sample FIFO keeps up with a chain only while a core
+cycle is shorter than a sample period, so at longer periods tagged samples are
+refused and the summary's gap bit is set. The heartbeat is judged by edges of
+``rx_beat`` sampled in ``clk_core``, and a core period near an even multiple
+of the sample period shows too few edges, so the chain is taken as stopped. The time of day still advances by 16/17 ns
+per cycle, so times, measurements and corrections are valid only at 941 ps.
+
 
 Partition
 ---------
@@ -254,7 +264,7 @@ Slot scheduler
 A slot counter counts core cycles modulo ``slot_period``, and peer k's window
 command falls in the cycle in which the counter equals ``slot_offset_k``. The
 scheduler sends the command only if bit k of ``peer_enable`` is 1, chain k is
-out of reset and alive (its heartbeat showed an edge within the last 32
+out of reset and alive (its heartbeat showed an edge within the last 64
 cycles), the peer is not busy, and gate ``peer_k`` has been open for the 32
 cycles before. Otherwise it skips that slot. The 32-cycle lead is counted
 modulo ``slot_period``, which the host keeps at 64 or more.
@@ -577,8 +587,10 @@ the window is open (a stopped ``rx_clk``). The abort clears the correlator and
 window state, lowers the arm level and sends a one-beat aborted report.
 ``win_busy`` falls in the cycle after that beat is accepted. The top writes
 nothing to the correlation buffer for an aborted report, sends no measurement
-and passes nothing to the servo. The scheduler uses the same 32-cycle rule to
-mark a chain dead, and opens no window on a dead chain.
+and passes nothing to the servo. The scheduler marks a chain dead after 64
+core cycles without an edge, and opens no window on a dead chain. A window
+commanded on a chain whose clock stopped less than 64 cycles before, and
+stays stopped, is abandoned by the partition's 32-cycle rule.
 
 FIFO clear ordering
 ~~~~~~~~~~~~~~~~~~~

@@ -191,9 +191,14 @@ module tte_top_tb;
   // the simulator otherwise unrolls and inlines them at each call and the bench takes half an hour to compile.
 
   real core_period_ns = 0.941;
+
+  // Reduced clock, as before the PLL locks: 1.23 sample periods, so the heartbeat shows an edge at
+  // least every second core cycle, and 32 core cycles (80 ns) outlast a 40 ns rx reset with the restart
+  localparam real REDUCED_PERIOD_NS = 2.5;
   longint core_cycle = 0;
   real core_edge_ns = 0.0;
   logic [PEERS-1:0] rx_running = '1;
+  logic [PEERS-1:0] rx_quiet = '0;
   real rx_period_ps [PEERS];
   real rx_origin_ps [PEERS];
   longint rx_edge_number [PEERS];
@@ -203,6 +208,9 @@ module tte_top_tb;
     int period_ps;
     int high_ps;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    if ($test$plusargs("test=reduced_clock")) begin
+      core_period_ns = REDUCED_PERIOD_NS;
+    end
     period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     forever begin
@@ -396,7 +404,10 @@ module tte_top_tb;
         fall_ps = $floor((rx_edge_ps(chain, rx_edge_number[chain] - 1) + next_ps) / 2.0);
         #((fall_ps - now_ps()) / 1000.0);
         rx_clk[chain] = 1'b0;
-        if (rx_running[chain]) begin
+        if (rx_running[chain] && rx_quiet[chain]) begin
+          rx_valid[chain] = 1'b0;
+        end
+        else if (rx_running[chain]) begin
           rx_data[chain] = sample_value(chain, next_ps);
           rx_valid[chain] = 1'b1;
           rx_log[chain][rx_count[chain] & LOG_MASK] = rx_data[chain];
@@ -3729,6 +3740,39 @@ module tte_top_tb;
     half_turn_set = 8'h00;
     configure_top();
     end_case();
+
+    // Stop rx_clk_7 from 48 cycles before a command to 4 after it, so that the command is due on a chain
+    // silent for about 46 cycles: inside the 64-cycle limit the chain is alive and the slot is not skipped.
+    // The command cycle c0 comes from the window's first tagged sample, captured at the second rx_clk edge
+    // after the arm level rises at c0 + 1, so 2.2 to 4.3 cycles later.
+    begin_case("gating: chain 7 silent for about 46 cycles when its command is due is alive, and its window runs");
+    begin
+      longint command;
+      int earlier;
+      wait_between_windows(7, 300);
+      command = cycle_at_ps(rx_capture_ps[7][windows[7][$].start & LOG_MASK]) - 4;
+      while (command < core_cycle + 200) begin
+        command += slot_period;
+      end
+      $display("  next command of peer 7 expected at cycle %0d", command);
+      earlier = measurement_count(7);
+      while (core_cycle < command - 48) begin
+        @(posedge clk_core);
+      end
+      rx_running[7] = 1'b0;
+      while (core_cycle < command + 4) begin
+        @(posedge clk_core);
+      end
+      rx_running[7] = 1'b1;
+      while (core_cycle < command + slot_period / 2) begin
+        @(posedge clk_core);
+      end
+      if (measurement_count(7) == earlier) begin
+        fail("no window in the slot whose command was due on a chain silent for about 46 cycles");
+      end
+      wait_identified(4000);
+    end
+    end_case();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -4391,6 +4435,65 @@ module tte_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // test=reduced_clock
+  // ---------------------------------------------------------------------------------------------
+
+  // At 2.5 ns a 40 ns rx reset and the chain's restart end well inside the 32-cycle heartbeat limit,
+  // so only the reset itself can abandon the window. The FIFO can't keep up at this period and the
+  // time of day still counts 16/17 ns per cycle, so windows are counted here, never identified.
+  task automatic test_reduced_clock();
+    localparam int SLOT = 1200;
+    bit ok;
+    int first;
+    int earlier;
+    longint cut_cycle;
+    longint last_allowed;
+
+    begin_case("reduced clock: chain 6 alone with clk_core at 2.5 ns, a window without a reset gives a measurement");
+    identify_enabled = 1'b0;
+    cross_latency = nominal_cross_latency;
+    standard_start(8'h40, SLOT, 300, 0);
+    wait_measurements(6, 1, 3 * SLOT, ok);
+    if (!ok) begin
+      fail("no measurement from chain 6 at the reduced clock");
+    end
+    end_case();
+
+    begin_case("reduced clock: rx_rst_n_6 for 40 ns (16 core cycles) while a window waits for its first sample, the window is abandoned");
+    first = last_measurement(6);
+
+    // Starve the next window: its command comes one slot after the last one, before this measurement's cycle plus a slot
+    rx_quiet[6] = 1'b1;
+    earlier = measurement_count(6);
+    while (core_cycle < measurements[first].cycle + SLOT) begin
+      @(posedge clk_core);
+    end
+    cut_cycle = core_cycle;
+    pulse_rx_reset(6, 40.0);
+
+    // Restart the samples; a window still open after the reset would now take them and report
+    repeat (100) @(posedge clk_core);
+    rx_quiet[6] = 1'b0;
+    last_allowed = cut_cycle + SLOT / 2 + 300;
+    while (core_cycle < last_allowed) begin
+      @(posedge clk_core);
+    end
+    $display("  %0d measurements from chain 6 in the %0d cycles after the rx reset", measurement_count(6) - earlier,
+             core_cycle - cut_cycle);
+    if (measurement_count(6) != earlier) begin
+      fail("a measurement came from the window cut by the rx reset");
+    end
+    end_case();
+
+    begin_case("reduced clock: chain 6 runs on after the rx reset");
+    wait_measurements(6, earlier + 1, 2 * SLOT, ok);
+    if (!ok) begin
+      fail("no measurement from chain 6 after the rx reset");
+    end
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------------------------------
 
@@ -4433,6 +4536,9 @@ module tte_top_tb;
     if (test_name == "resets") begin
       rx_running[5] = 1'b0;
     end
+    if (test_name == "reduced_clock") begin
+      core_period_ns = REDUCED_PERIOD_NS;
+    end
     $display("BENCH tte_top_tb test=%s period_ns=%.3f", test_name, core_period_ns);
     case (test_name)
       "workload": begin
@@ -4462,6 +4568,10 @@ module tte_top_tb;
       "readout": begin
         watchdog_ns = 100000.0;
         test_readout();
+      end
+      "reduced_clock": begin
+        watchdog_ns = 60000.0;
+        test_reduced_clock();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
