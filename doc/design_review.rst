@@ -32,7 +32,7 @@ and check in full and says what each leaves out.
      - The sample FIFO stays full across a closed gate, and its old samples enter the next window as if they were new.
      - high
      - Samples carry the synchronized arm level as a tag and untagged ones are discarded. The gate opens 32 cycles before the command, and drops are counted only inside windows.
-     - partition bench, run test=stale, ``clk_core`` stopped for 131,072 rx cycles with the FIFO full, then a window against the model (passes). Top bench, run test=workload, dropped samples with gating active (passes, 0). Gate lead check ``tests/cases/top/tte_top_gate_lead_tb.sv`` over all seven top runs, every window command at least 32 cycles after its partition's gate opened (passes, least lead 40 cycles over 902 commands). ``make ci`` runs it (passes on the CI run of commit 23cd34c).
+     - partition bench, run test=stale, ``clk_core`` stopped for 131,072 rx cycles with the FIFO full, then a window against the model (passes). Top bench, run test=workload, dropped samples with gating active (passes, 0). Gate lead check ``tests/cases/top/tte_top_gate_lead_tb.sv`` over all eight top runs, every window command at least 32 cycles after its partition's gate opened (passes over 907 commands at commit 579984e, and a required lead of 41 fails in run ``test=gating`` at leads of 40). ``make ci`` runs it.
    * - DR3
      - A timestamp beat has no room for the peer's carrier phase, so the phase loop sees only the one-way phase.
      - high
@@ -199,10 +199,11 @@ runs of ``design.json`` for the top and of ``designs/tte_peer.json`` for the
 partition, and you start one with that plusarg, for example
 ``+test=exchange``. Cases are named below as the bench prints them. The top
 bench tags a case with the finding it covers, R1 for DR1 up to R13 for DR13,
-and S1 to S6 for DR14 to DR19. Every partition run passes, and all seven top
+and S1 to S6 for DR14 to DR19. Every partition run passes, and all eight top
 runs pass under ``signoff run signoff/tte_top.toml --only
-lock,design,bench,coverage,mutants``. The top's coverage is 98.9% of lines
-and 98.3% of branches, and the mutant check passes (28 of 30 and 19 of 20).
+lock,design,bench,coverage,mutants`` at commit 579984e. The top's coverage is
+99.3% of lines and 98.8% of branches, and the mutant check passes (29 of 30
+and 19 of 20, ``runs/bench_reduced_clock.txt``).
 The earlier misses of ``test=exchange`` and ``test=tod`` came from a fault
 of the bench, which placed rx edges at ``$realtime * 1000.0``. The simulator
 evaluated that product from whole nanoseconds, so an edge could come up to
@@ -212,7 +213,7 @@ and no RTL changed.
 Mutant survivors
    ``signoff run signoff/tte_peer.toml --only mutants`` catches 30 of 30
    mutants and 19 of 20 control mutants, and ``signoff run signoff/tte_top.toml
-   --only mutants`` catches 28 of 30 and 19 of 20. The partition's release
+   --only mutants`` catches 29 of 30 and 19 of 20. The partition's release
    sign-off on run p10 drew another partition set, which catches 29 of 30:
    ``u_peak.reduce_valid`` held at 1 survives. Three of the five survivors
    are proved equivalent by ``formal/prove_mutant.py``, which first searches
@@ -230,15 +231,30 @@ Mutant survivors
    correlation buffer nor the differencing unit. The same script finds a trace
    for each bad mutation in ``tests/cases/peer/peak_element_start.toml``,
    ``tests/cases/top/report_abort_flag.toml`` and
-   ``tests/cases/top/diff_summary_always.toml``. The other two top survivors
-   are not settled: stage 1 of ``u_peer_6``'s rx reset synchronizer in its
-   sample FIFO stuck at 1, and stage 2 of ``u_peer_0``'s core reset
-   synchronizer stuck at 1. The first shows only with an rx reset shorter than
-   the specified 40 ns, because a 40 ns reset stops the heartbeat long enough
-   to abort the window anyway. The second releases partition 0's core logic two
-   cycles before the scheduler can command a window. No test reaches either at
-   the ports with resets of the specified length, and no complete proof has
-   been made, so both stay survivors.
+   ``tests/cases/top/diff_summary_always.toml``. Stage 1 of ``u_peer_6``'s
+   rx reset synchronizer in its sample FIFO stuck at 1 is caught by run
+   ``test=reduced_clock``. At the specified 941 ps a 40 ns rx reset also
+   stops the heartbeat for more than 32 cycles, so the window is abandoned
+   anyway. With ``clk_core`` at 2.5 ns the reset and the chain's restart end
+   inside that limit, so only the reset itself can abandon the window, and the
+   mutant lets the window run on and report. Stage 2 of ``u_peer_0``'s core
+   reset synchronizer stuck at 1 still survives, and no test or proof settles
+   it. It releases partition 0's functional registers on the first core edge
+   after ``core_rst_n`` rises instead of the third. In those two edges every
+   input that could move the partition's state is idle: the scheduler is
+   held in reset through the same three edges and sends a command 40 cycles
+   after a slot match at the earliest, the collector is in reset, and the
+   apply handshake is held by its own reset synchronizer, which releases on
+   the third edge in both. What runs ahead by two cycles is the FIFO's clear
+   sequence, its rx reset and write-open synchronizers, and the heartbeat
+   synchronizer and silence counter. An accepted command clears the silence
+   counter, which acts only while a window is open. The FIFO's write side can
+   leave reset one ``rx_clk`` edge earlier, so the mutant's pointers stay one
+   entry ahead, but the core side reads faster than samples arrive, and with
+   the gate closed both FIFOs fill. Both therefore hold the same entries in
+   the same order before the 40-cycle lead of any command ends. A proof would
+   relate the two FIFOs by that pointer offset across two asynchronous
+   clocks with their ratio assumed, and none has been run.
 
 .. list-table:: Coverage of each finding
    :header-rows: 1
@@ -327,9 +343,10 @@ DR2
    ``tests/cases/top/tte_top_gate_lead_tb.sv`` (``make check-gate-lead``, in
    CI) runs the top bench unchanged inside a wrapper that reads each
    partition's ``clk_core`` and ``win_valid`` pins, because the sign-off bench
-   may not look inside the design. Over the seven top runs it sees 902 window
-   commands, each taken at least 40 cycles after its gate opened (passes). A
-   required lead of 41 cycles fails it, and its self-test
+   may not look inside the design. Over the eight top runs it sees 907 window
+   commands, each taken at least 32 cycles after its gate opened (passes), and
+   in run ``test=gating`` a required lead of 41 cycles fails it at leads of 40.
+   Its self-test
    ``tests/cases/top/gate_lead_short_tb.sv`` requires it to fail leads of 31
    and 5 cycles and a command while the gate is closed.
 
@@ -414,7 +431,11 @@ DR8
    In the top bench, run ``test=resets``, chain 5's clock never runs and no
    measurement may come from it, and cases ``resets R8: chain 2 stopped,
    reset, restarted, and released`` and ``resets R8: chain 2 stopped in
-   mid-window, the window is abandoned`` pass. The four-state reset check (``scripts/reset_xcheck.sh``, described
+   mid-window, the window is abandoned`` pass. Run ``test=gating`` holds
+   the scheduler's dead-chain limit of 64 cycles in case ``gating: chain 7
+   silent for about 46 cycles when its command is due is alive, and its window
+   runs``, which passes and fails on a copy of the RTL with the limit at 32
+   (``runs/bench_reduced_clock.txt``). The four-state reset check (``scripts/reset_xcheck.sh``, described
    in Project checks) starts both levels with every register at X and
    passes, but it runs every clock and releases every reset together, so it
    does not cover a dead chain. The benches simulate RTL from the simulator's

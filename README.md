@@ -82,12 +82,12 @@ estimates.
 | report to correction | <= 20 core cycles | 17 | t17, release sign-off bench (top bench, run test=workload) |
 | peer update interval | <= 8 core cycles | 8 | t17, release sign-off bench (top bench, run test=workload) |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | p11 and t17, release sign-off bench |
-| gate lead before a window command | >= 32 core cycles | at least 40 over 902 commands | `make check-gate-lead` |
+| gate lead before a window command | >= 32 core cycles | at least 32 over 907 commands, and 40 in run test=gating | `make check-gate-lead` at commit 579984e (`runs/bench_reduced_clock.txt`) |
 | SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p11 and t17 |
 | static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p11 and t17, release sign-off ir |
 | workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p11 and t17, release sign-off power |
-| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 98.9% / 98.3% | p11 and t17, release sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 28 of 30 and 19 of 20; three survivors proved equivalent, two not settled (Open items) | p11 and t17, release sign-off mutants; `make check-mutant-proofs` |
+| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.8% | partition: p11, release sign-off coverage; top: sign-off coverage at commit 579984e (`runs/bench_reduced_clock.txt`) |
+| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20; three survivors proved equivalent, one caught by run test=reduced_clock, one not settled (Open items) | partition: p11, release sign-off mutants; top: sign-off mutants at commit 579984e (`runs/bench_reduced_clock.txt`); `make check-mutant-proofs` |
 | scan shift | every chain flushes | 4 partition chains, 5,188 bits; 17 top chains, 52,018 bits; 0 misses | `make check-scan` on p11 and t17 |
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` in t17's run |
 
@@ -169,14 +169,24 @@ own check, which the sign-off command does not read.
   latest path), which flat timing covers. The hand-off views carry an early
   model for hold beside each Liberty view since commit d5e5f6d, after the
   release (`runs/t17_early_views.txt`); the flow's abstract does not.
-- Two top mutants survive, not settled: stage 1 of `u_peer_6`'s rx reset
-  synchronizer and stage 2 of `u_peer_0`'s core reset synchronizer stuck at 1
-  (the release sign-off of t16 and of t17). The partition's survivors in the
+- One top mutant survives and is not settled: stage 2 of `u_peer_0`'s core
+  reset synchronizer stuck at 1, which releases partition 0's functional
+  registers two core edges early. The design review (Mutant survivors) gives
+  the reasons that no port shows it and what a proof would need; no test
+  kills it and no proof has been run. Stage 1 of `u_peer_6`'s FIFO rx reset
+  synchronizer stuck at 1, the other survivor of the release sign-off of t16
+  and of t17, is caught since commit 579984e by run `test=reduced_clock`
+  (`runs/bench_reduced_clock.txt`). The partition's survivors in the
   release sign-off of p10 and p11, `u_peak.reduce_valid` held at 1 and the
   value that `u_peak.issue_valid` takes in its reset and clear branch, are
   proved equivalent
   (`formal/mutants/peak_reduce_valid.toml`,
   `formal/mutants/peak_issue_valid.toml`).
+- The scheduler marks a chain dead after 64 core cycles without a heartbeat
+  edge, as its RTL has done since it was written. Up to commit 579984e the
+  specification gave 32, the partition's abort limit, and no test told the
+  two apart. The specification now gives 64, and run `test=gating` holds it;
+  a copy of the RTL with 32 fails that case.
 - The parabolic fraction on squared magnitudes carries a bias of up to about
   0.3 lag for a flat-spectrum reference. It comes from the specified method.
 - Release 1.0 carries the `clock_report` row of `tb/pending` as not signed
