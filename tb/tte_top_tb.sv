@@ -3750,7 +3750,13 @@ module tte_top_tb;
       longint command;
       int earlier;
       wait_between_windows(7, 300);
-      command = cycle_at_ps(rx_capture_ps[7][windows[7][$].start & LOG_MASK]) - 4;
+      if (windows[7].size() == 0) begin
+        fail("no identified window of peer 7 to place the next command");
+        command = core_cycle;
+      end
+      else begin
+        command = cycle_at_ps(rx_capture_ps[7][windows[7][$].start & LOG_MASK]) - 4;
+      end
       while (command < core_cycle + 200) begin
         command += slot_period;
       end
@@ -4465,7 +4471,7 @@ module tte_top_tb;
     // Starve the next window: its command comes one slot after the last one, before this measurement's cycle plus a slot
     rx_quiet[6] = 1'b1;
     earlier = measurement_count(6);
-    while (core_cycle < measurements[first].cycle + SLOT) begin
+    while (core_cycle < ((first < 0) ? core_cycle : measurements[first].cycle + SLOT)) begin
       @(posedge clk_core);
     end
     cut_cycle = core_cycle;
