@@ -728,6 +728,11 @@ module tte_top_tb;
   int ring_received = 0;
   int ring_in_flight = 0;
   bit ring_check_framing = 1'b1;
+  longint ring_cycle = 0;
+  longint ring_start_cycles [$];
+  longint ring_frames_timed = 0;
+  longint ring_frames_dropped = 0;
+  longint ring_reset_cycle = -1;
 
   // Send queued frames, four bytes on consecutive cycles and one idle cycle after each
   initial begin : ring_driver
@@ -738,6 +743,9 @@ module tte_top_tb;
       ring_in_data = '0;
       if (ring_send_queue.size() > 0) begin
         frame = ring_send_queue.pop_front();
+        if (ring_check_framing) begin
+          ring_start_cycles.push_back(ring_cycle + 1);
+        end
         /*verilator unroll_disable*/
         for (int b = 3; b >= 0; b--) begin
           ring_in_valid = 1'b1;
@@ -758,9 +766,36 @@ module tte_top_tb;
     length = 0;
     forever begin
       @(posedge ring_clk);
+      ring_cycle++;
+      if (!ring_check_framing) begin
+        ring_start_cycles = {};
+      end
+      if (ring_rst_n !== 1'b1) begin
+        ring_reset_cycle = ring_cycle;
+      end
       if (ring_out_valid === 1'b1) begin
         frame = {frame[23:0], ring_out_data};
         length++;
+
+        // Time each frame's first byte through the nine nodes
+        // A frame that entered before the last ring reset may have been dropped by it; any other
+        // frame must leave nine ring cycles after its first byte entered.
+        if (length == 1 && ring_check_framing) begin
+          while (ring_start_cycles.size() > 0 && ring_start_cycles[0] < ring_cycle - 9
+                 && ring_start_cycles[0] <= ring_reset_cycle + 1) begin
+            void'(ring_start_cycles.pop_front());
+            ring_frames_dropped++;
+          end
+          if (ring_start_cycles.size() == 0) begin
+            fail("ring frame left with no frame in flight");
+          end else if (ring_cycle - ring_start_cycles[0] != 9) begin
+            fail($sformatf("ring frame left %0d ring cycles after it entered, 9 expected", ring_cycle - ring_start_cycles[0]));
+            void'(ring_start_cycles.pop_front());
+          end else begin
+            void'(ring_start_cycles.pop_front());
+            ring_frames_timed++;
+          end
+        end
         if (length == 4) begin
           ring_returned.push_back(frame);
           ring_received++;
@@ -4589,6 +4624,8 @@ module tte_top_tb;
     end
     $display("  %0d windows identified, %0d corrections checked, %0d read requests repeated after a core reset",
              windows_checked, checked_corrections, read_repeats);
+    $display("  %0d ring frames timed through the ring, %0d dropped by a ring reset", ring_frames_timed,
+             ring_frames_dropped);
     finish_bench();
   end
 
