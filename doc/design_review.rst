@@ -549,3 +549,48 @@ DR13
    channels of 0.540 um, and both faults failed. It does not check the 14 um
    minimum width of cell areas or where the timestamp buffers sit, and it is
    not run on the routed top.
+
+
+Specification against the RTL
+-----------------------------
+
+A reading of every unit's RTL against the specification and the interface
+description found statements that the RTL does not do. Each finding below was
+checked in the RTL, and the documents now describe what the RTL does. Three
+of them are behaviours that differ from what the plan or an earlier text
+asked for, and they stay open (README, Open items), since changing them needs
+an RTL change and a new layout.
+
+.. list-table:: Findings of the reading
+   :header-rows: 1
+
+   * - finding
+     - RTL
+     - outcome
+   * - The top applies its configuration in a cycle in which no servo update runs, and the servo starts no update while an apply waits.
+     - The top copies as soon as the request has crossed. An update takes kp + ki for products 0 to 3 from registers loaded one cycle after the copy and ki for products 4 to 7 from the copies, so one update can mix old and new gains.
+     - open. The interface description (Apply) tells the host to apply servo gains while no exchange can complete.
+   * - A return register in the top drives ``ring_out``, so a byte leaves ten ring cycles after it enters.
+     - ``u_peer_7``'s node drives ``ring_out`` through the top's wiring, and a byte leaves after nine ring cycles.
+     - open against the plan's ring entry and return. Documents corrected, and the top bench checks the nine cycles on each frame that it sends with framing checked.
+   * - Output beats leave in the order in which their causes arrived.
+     - A measurement's job reaches the message port 7 cycles after its summary, a read's 1 cycle after its request, and a read goes first on a tie, so a read taken up to 6 cycles after a summary is answered first.
+     - open. The interface description (Messages) gives the order.
+   * - The peer gate opens 32 cycles before the command and stays open 2 after it, and the corr gate opens on any ``win_busy_k``.
+     - The scheduler's lead is 40 cycles from the slot match and the command comes in the 42nd cycle, the gate stays open 3 cycles after it and while ``rpt_valid_k`` is 1, and the corr gate opens on any ``rpt_valid_k``.
+     - documents corrected
+   * - The ring reset term holds every gate open.
+     - It holds only the ``peer_k`` gates.
+     - documents corrected
+   * - ``rpt_ready`` comes from an always-on register.
+     - It is the collector's ready, forced to 0 by the ``corr`` gate's open flag, and a beat is taken only while the ``peer_k`` gate's open flag is 1.
+     - documents corrected
+   * - The differencing unit reads the timestamp buffers, a mu is recorded with each command, and parts of one exchange with different epochs are dropped.
+     - The buffers are only written. The mu of t4 is ``srv_mu``, held from the command until ``win_busy`` falls. Parts with different epochs are never paired and wait until replaced.
+     - documents corrected
+   * - A measurement goes out for every summary that is not aborted, and ``msg_in_ready`` is 0 while a read waits to start.
+     - A measurement goes out only while time-valid is 1. ``msg_in_ready`` is 0 from the second cycle after a read request is taken until the last beat of its read-out is loaded.
+     - documents corrected
+   * - The arm level falls after the 79th sample, and the top has a return register in its configuration unit.
+     - The arm level falls after the last of the 63 + LAGS samples, and the configuration unit has no return register.
+     - documents corrected

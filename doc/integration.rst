@@ -715,7 +715,7 @@ Configuration ring and message port
 
 The configuration ring carries 8-bit bytes with a valid bit on ``ring_clk``,
 without back-pressure, through the top and then every partition, and a byte
-leaves ten ring cycles after it enters. A frame is four bytes that write, read
+leaves nine ring cycles after it enters. A frame is four bytes that write, read
 or apply one 16-bit register of one node. The message port carries 128-bit
 beats on ``clk_core`` with a valid/ready handshake in each direction: peer
 messages and read requests in, measurements and read data out. Latten-TTE

@@ -129,7 +129,7 @@ For k = 0 to 7 the rx group appears once per chain with the suffix ``_k``
      - 8
      - ring_clk
      - north
-     - ring byte out, ten ring cycles after it entered
+     - ring byte out, nine ring cycles after it entered
    * - ``ring_out_valid``
      - out
      - 1
@@ -360,8 +360,9 @@ Report
 
 A report is a summary beat and then LAGS lag beats, or a summary alone when
 aborted. The partition holds each beat until it is taken. The top's
-``rpt_ready`` comes from an always-on register, and the collector takes one
-beat per cycle. A read-out of the same correlation buffer waits until the
+``rpt_ready`` is the collector's ready, forced to 0 while the ``corr`` gate is
+closed, and the collector takes one beat per cycle while the partition's gate
+is open as well. A read-out of the same correlation buffer waits until the
 report's writes leave the buffer free, so it can wait up to about 17 cycles.
 ``win_busy`` falls in the cycle after the beat with ``rpt_last`` is taken.
 
@@ -378,12 +379,17 @@ Messages
 
 The port takes one input beat per cycle while ``msg_in_ready`` is 1. A header
 beat is always followed by its t2/t3 beat. The per-peer message registers are
-written when the t2/t3 beat is taken. The port holds one read request. While a
-read request waits for its read-out to start, ``msg_in_ready`` is 0.
+written when the t2/t3 beat is taken. The port holds one read request.
+``msg_in_ready`` is 0 from the second cycle after a read request is taken
+through the cycle in which the last beat of its read-out is loaded: the
+read-out's only beat for type 4, its third for type 5.
 
-Output beats leave in the order in which their causes arrived: a summary
-taken at the top for a measurement, a read request for read data. The port
-holds at most one waiting measurement per peer and one read-out. A type 5
+Output beats leave in the order in which their jobs reach the port. A
+measurement's job arrives 7 cycles after its summary is taken at the top, and
+a read's job 1 cycle after the read request is taken, with the read first when
+both arrive in one cycle. A read request taken up to 6 cycles after a summary
+is therefore answered before that summary's measurement. The port holds at
+most one waiting measurement per peer and one read-out. A type 5
 read-out leaves as three consecutive transfers, and a measurement waits
 behind a read-out that has started.
 
@@ -523,8 +529,13 @@ every shadow register into its own copies and toggles an acknowledge, and the
 apply is pending until the acknowledge has crossed back. ``cfg_pending`` and
 ``status`` bit 0 show it. The scheduler holds the partition's gate open while
 ``cfg_pending`` is 1. A partition copies only while no window runs, so a
-window uses one complete set. The top copies in one core cycle while no servo
-update runs, and the servo starts no update while a copy waits.
+window uses one complete set. The top copies in one core cycle as soon as the
+request has crossed, whether or not a servo update runs. An update issues its
+eight products over 8 cycles: products 0 to 3 take kp + ki from registers
+loaded one cycle after the copies, and products 4 to 7 take ki from the
+copies. An update that runs across a copy can therefore form its correction
+and phase step with the old gains and its integrators with the new ones. To
+avoid that, apply new servo gains while no exchange of any peer can complete.
 
 While an apply is pending, writes to that node are refused and set ``status``
 bit 1. An apply is refused, and sets the same bit, while one is pending or
@@ -543,7 +554,7 @@ Where requests meet
    * - case
      - outcome
    * - ring write and a core read of the same register
-     - The core reads only its copies, which change only when an apply is copied. It sees the old set or the new one whole, never a mix.
+     - The core reads only its copies, which change only when an apply is copied. A partition's window and the scheduler see the old set or the new one whole. A servo update that runs across the top's copy can mix old and new gains (Apply).
    * - ring write while an apply is pending
      - Refused. ``status`` bit 1 is set and stays set until ``status`` is read. The frame is still marked taken.
    * - apply while an apply is pending
@@ -553,11 +564,11 @@ Where requests meet
    * - apply copied in the cycle in which a window command is accepted
      - The command is judged by the ``ctrl`` copy in force before that cycle, and the window runs with the new reference table.
    * - report write and a read-out of the same correlation buffer in one cycle
-     - The write goes first. The read-out takes the buffer in the next cycle, in which the collector writes nothing (``rpt_ready`` is 0 for that cycle), so a read of the same address returns the new word.
+     - The write goes first, and the read-out waits until the report's writes leave the buffer free, up to about 17 cycles (Report), so a read of the same address returns the new word.
    * - completed exchange write and a read-out of the same timestamp buffer in one cycle
      - The same rule: the write first, the read-out in the next cycle, returning the new exchange at the same address.
    * - peer message and report of the same exchange
-     - Either order. Differencing starts when the later part arrives, with the four timestamps of that one exchange. Parts of different exchanges wait, each replaced by a newer part on its own side. Parts of one exchange but different epochs are dropped.
+     - Either order. Differencing starts when the later part arrives, with the four timestamps of that one exchange. Parts of different exchanges wait, each replaced by a newer part on its own side. Parts of one exchange but different epochs are never paired, and wait in the same way.
    * - a new part arrives in the cycle in which the held pair of that peer is taken for differencing
      - The pair is differenced and the new part is kept.
    * - two summaries reach the differencing unit in one cycle

@@ -179,9 +179,9 @@ The arm level crosses into ``rx_clk`` through two flops, and every sample
 registered after it arrives carries tag 1. The core side reads the FIFO one
 entry per cycle and discards untagged entries. The first tagged entry, read in
 cycle c1, opens the window, and the first-sample count is c1 - c0, saturating
-at 255. The window takes 63 + LAGS tagged samples, lowers the arm level after the
-79th, and then runs the peak search and the report. ``win_busy`` falls in the
-cycle after the last report beat is accepted.
+at 255. The window takes 63 + LAGS tagged samples, lowers the arm level after
+the last of them, and then runs the peak search and the report. ``win_busy``
+falls in the cycle after the last report beat is accepted.
 
 The FIFO fills only while the partition's gate is closed. When a tagged sample
 finds the FIFO full it is refused, the next entry written carries gap 1, and
@@ -251,8 +251,8 @@ Top
      - 64-bit time in 2^-16 ns, time-valid bit, epoch
    * - configuration
      - ring_clk, always on
-     - ring node, return register, apply handshake
-     - the top's registers and the ring's entry and return
+     - ring node, apply handshake
+     - the top's registers and the ring's entry
 
 When the buffers hold 16 words per event and ``LAGS`` differs from 16, unused
 words are written zero, and for more than 16 lags the 16 kept words are the
@@ -261,19 +261,22 @@ ones centred on the peak, clamped inside the lag range.
 Slot scheduler
 ~~~~~~~~~~~~~~
 
-A slot counter counts core cycles modulo ``slot_period``, and peer k's window
-command falls in the cycle in which the counter equals ``slot_offset_k``. The
-scheduler sends the command only if bit k of ``peer_enable`` is 1, chain k is
-out of reset and alive (its heartbeat showed an edge within the last 64
-cycles), the peer is not busy, and gate ``peer_k`` has been open for the 32
-cycles before. Otherwise it skips that slot. The 32-cycle lead is counted
-modulo ``slot_period``, which the host keeps at 64 or more.
+A slot counter counts core cycles modulo ``slot_period``. In the cycle in
+which the counter equals ``slot_offset_k``, the scheduler starts a 40-cycle
+lead for peer k if bit k of ``peer_enable`` is 1, chain k is out of reset and
+alive (its heartbeat showed an edge within the last 64 cycles), and the peer
+is not busy. The lead opens gate ``peer_k``. When it ends, the scheduler sends
+the command if the same conditions still hold, so ``win_valid_k`` is 1 in the
+42nd cycle after the slot match, with the gate open for at least the 40
+cycles before. Otherwise it skips that slot. The lead needs at least 32
+cycles (Clock gating), and the host keeps ``slot_period`` at 64 or more.
 
-With each command the scheduler records T_cmd and the peer's ``srv_mu`` and
-holds them until its next command to that peer, which is never sent while the
-peer is busy. The exchange number sent on ``win_event`` starts at 0 after a
-core reset and advances by one, modulo 16, with each command sent to that
-peer.
+With each command the scheduler records T_cmd and holds it until its next
+command to that peer, which is never sent while the peer is busy. The mu of t4
+is the peer's ``srv_mu``, which stays fixed from the command until
+``win_busy`` falls, after the summary has been taken. The exchange number sent
+on ``win_event`` starts at 0 after a core reset and advances by one, modulo
+16, with each command sent to that peer.
 
 Exchange matching
 ~~~~~~~~~~~~~~~~~
@@ -286,9 +289,10 @@ written when the t2/t3 beat of a peer message is taken. The report registers
 not aborted has had its t4 formed, with the epoch of T_cmd. A newer message or
 report replaces the one held on its side. Differencing for the peer starts
 when both sides are valid with the same exchange and epoch and time-valid is
-set, and both valid bits are then cleared. A pair whose epochs differ is
-dropped. Report and message can therefore arrive in either order, and the
-difference always uses the four timestamps of one exchange.
+set, and both valid bits are then cleared. A report and a message whose
+epochs differ are never paired, and each waits until a newer part on its own
+side replaces it. Report and message can therefore arrive in either order, and
+the difference always uses the four timestamps of one exchange.
 
 The completed exchange is written to the timestamp buffer, and the time and
 phase errors go to the servo. The phase error carries the per-peer half-turn
@@ -308,10 +312,11 @@ a new steering value for the peer. The scheduler writes it into the peer's
 until ``win_busy`` falls. A newer result for the same peer replaces one that
 waits.
 
-For every summary that is not aborted, the message port sends a measurement
-beat with t4 and this unit's phase. A read request returns one word of a
-correlation buffer or one exchange of a timestamp buffer. Output beats leave
-in the order in which their causes arrived.
+For every summary that is not aborted and is taken while time-valid is 1,
+the message port sends a measurement beat with t4 and this unit's phase. A
+read request returns one word of a correlation buffer or one exchange of a
+timestamp buffer. Output beats leave in the order in which their jobs reach
+the message port (Interface, Messages).
 
 
 Formats
@@ -434,8 +439,9 @@ cycle.
 
 The nodes are, in ring order, the top (hop 0), then ``u_peer_0`` to
 ``u_peer_7`` (hops 1 to 8). Every node registers the stream and passes it on
-one ring cycle later, and a return register in the top drives ``ring_out``, so
-a byte leaves ten ring cycles after it enters. A node that receives hop 0 acts
+one ring cycle later. The node of ``u_peer_7`` drives ``ring_out`` through the
+top's wiring, with no register of the top's own, so a byte leaves nine ring
+cycles after it enters. A node that receives hop 0 acts
 on the frame and sends hop 15 on. It sends hop 1 to 14 on decremented and hop
 15 unchanged. A write writes data to the register when byte 3 arrives, a read
 replaces bytes 2 and 3 with the register's value, and an apply starts the
@@ -459,10 +465,10 @@ register, placed beside it, driving its enable with no logic between. The
 enable register written at one edge decides the clock pulse of the next edge.
 
 A gate is open while any term of its row below holds, and it closes in the
-cycle after none does. Every row also includes two common terms: ``core_rst_n``
-low and for 16 cycles after it rises, and ``ring_rst_n`` low and for 16 cycles
-after it rises (the ring term matters only for the partition gates, where the
-apply crossings sit).
+cycle after none does. Every row also includes ``core_rst_n`` low and for 16
+cycles after it rises. The ``peer_k`` rows include ``ring_rst_n`` low and for
+16 cycles after it rises as well, because the apply crossings sit behind those
+gates.
 
 .. list-table:: Gate enables
    :header-rows: 1
@@ -471,29 +477,33 @@ apply crossings sit).
    * - gate
      - open while any of these holds
    * - ``peer_k``
-     - the cycles from 32 before peer k's window command to 2 after it, ``win_busy_k``, ``cfg_pending_k`` as synchronized into the scheduler, or ``rx_rst_n_k`` low and for 16 cycles after it rises, as synchronized into the scheduler
+     - the 40-cycle lead before peer k's window command and the 3 cycles after it, ``win_busy_k``, ``rpt_valid_k``, ``cfg_pending_k`` as synchronized into the scheduler, or ``rx_rst_n_k`` low and for 16 cycles after it rises, as synchronized into the scheduler
    * - ``corr``
-     - any ``win_busy_k`` (a report can arrive), a correlation read-out waiting or running, or a beat in a collector's pipeline
+     - any ``rpt_valid_k`` (a report beat waits), a correlation read-out waiting or running, or a beat in a collector's pipeline
    * - ``servo``
      - the ``corr`` enable, an exchange waiting in the differencing unit, a peer update waiting or not yet taken, a measurement, a timestamp buffer write, ``corr_out_valid`` or a new ``srv_mu`` waiting, and for 15 cycles after the last of these, which covers the differencing unit's pipeline
    * - ``msg``
      - the ``servo`` enable, ``msg_in_valid`` as registered by the always-on input flop, or the message port busy (a beat in the parser, a read-out waiting or being sent, ``msg_out_valid``)
 
 The timestamp buffers are clocked by the ``msg`` gate. The differencing unit
-reads them while its exchange waits, which holds the ``servo`` enable and so
-the ``msg`` enable too.
+writes each completed exchange into them, and that write holds the ``servo``
+enable and so the ``msg`` enable too. The differencing unit never reads them.
 
-The 32-cycle lead lets the FIFO drain the entries that collected while the
-gate was closed before the command is sent. Eight stale entries drain at a
+The lead must be at least 32 cycles, so that the FIFO drains the entries
+that collected while the gate was closed before the command is sent, and the
+scheduler's 40 cycles leave 8 to spare. Eight stale entries drain at a
 net rate of about 0.54 entries per cycle (one read per cycle against one write
 per 2.16 cycles) in about 15 cycles, plus three cycles for the pointer
 synchronizers and two for the enable register and gate. A stale entry left at
 the command would delay the first tagged read and bias the count.
 
 Every valid and ready that crosses from an always-on region into a gated
-region (``win_valid_k``, ``rpt_ready_k``), and the message port's
-``msg_in_ready`` and ``msg_out_valid``, is driven from an always-on register and is forced inactive while the
-receiving gate is closed or closes in the next cycle. A valid from one gated
+region (``win_valid_k``), and the message port's ``msg_in_ready`` and
+``msg_out_valid``, is driven from an always-on register and is forced
+inactive while the receiving gate is closed or closes in the next cycle.
+``rpt_ready_k`` is the collector's ready, forced to 0 by the always-on open
+flag of the ``corr`` gate, and the collector takes a beat only while the
+``peer_k`` gate's open flag is 1 as well. A valid from one gated
 region into another needs no forcing, because the receiving region's enable
 includes every request that the sender can make. The ``peer_k`` gate closes
 only while ``win_busy_k`` is 0, so a closed partition never holds a report.

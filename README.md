@@ -187,6 +187,16 @@ own check, which the sign-off command does not read.
   specification gave 32, the partition's abort limit, and no test told the
   two apart. The specification now gives 64, and run `test=gating` holds it;
   a copy of the RTL with 32 fails that case.
+- Three behaviours of the RTL differ from what the plan or the earlier
+  specification asked for, and stay until an RTL change and a new layout
+  (design review, Specification against the RTL). The top's apply is not
+  held off while a servo update runs, so one update can mix old and new
+  gains; apply servo gains while no exchange can complete. `ring_out` is
+  driven by `u_peer_7`'s node with no return register in the top, so a byte
+  leaves after nine ring cycles, not ten. Output beats leave in the order in
+  which their jobs reach the message port, so a read taken up to 6 cycles
+  after a summary is answered before that summary's measurement. The other
+  statements that the RTL did not do were corrected in the documents.
 - The parabolic fraction on squared magnitudes carries a bias of up to about
   0.3 lag for a flat-spectrum reference. It comes from the specified method.
 - Release 1.0 carries the `clock_report` row of `tb/pending` as not signed
