@@ -32,7 +32,7 @@ and check in full and says what each leaves out.
      - The sample FIFO stays full across a closed gate, and its old samples enter the next window as if they were new.
      - high
      - Samples carry the synchronized arm level as a tag and untagged ones are discarded. The gate opens 32 cycles before the command, and drops are counted only inside windows.
-     - partition bench, run test=stale, ``clk_core`` stopped for 131,072 rx cycles with the FIFO full, then a window against the model (passes). Top bench, run test=workload, dropped samples with gating active (passes, 0). Gate lead check ``tests/cases/top/tte_top_gate_lead_tb.sv`` over all eight top runs, every window command at least 32 cycles after its partition's gate opened (passes over 907 commands at commit 579984e, and a required lead of 41 fails in run ``test=gating`` at leads of 40). ``make ci`` runs it.
+     - partition bench, run test=stale, ``clk_core`` stopped for 131,072 rx cycles with the FIFO full, then a window against the model (passes). Top bench, run test=workload, dropped samples with gating active (passes, 0). Gate lead check ``tests/cases/top/tte_top_gate_lead_tb.sv`` over all eight top runs, every window command at least 32 cycles after its partition's gate opened (passes over 907 commands at commits 579984e and 02559e1, and a required lead of 41 fails in run ``test=gating`` at leads of 40). ``make ci`` runs it.
    * - DR3
      - A timestamp beat has no room for the peer's carrier phase, so the phase loop sees only the one-way phase.
      - high
@@ -201,9 +201,10 @@ partition, and you start one with that plusarg, for example
 bench tags a case with the finding it covers, R1 for DR1 up to R13 for DR13,
 and S1 to S6 for DR14 to DR19. Every partition run passes, and all eight top
 runs pass under ``signoff run signoff/tte_top.toml --only
-lock,design,bench,coverage,mutants`` at commit 579984e. The top's coverage is
+lock,design,bench,coverage,mutants`` at commits 579984e and 02559e1, the
+second with every ring frame timed through the ring. The top's coverage is
 99.3% of lines and 98.8% of branches, and the mutant check passes (29 of 30
-and 19 of 20, ``runs/bench_reduced_clock.txt``).
+and 19 of 20, ``runs/bench_reduced_clock.txt``, ``runs/bench_ring_timing.txt``).
 The earlier misses of ``test=exchange`` and ``test=tod`` came from a fault
 of the bench, which placed rx edges at ``$realtime * 1000.0``. The simulator
 evaluated that product from whole nanoseconds, so an edge could come up to

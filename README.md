@@ -82,12 +82,12 @@ estimates.
 | report to correction | <= 20 core cycles | 17 | t17, release sign-off bench (top bench, run test=workload) |
 | peer update interval | <= 8 core cycles | 8 | t17, release sign-off bench (top bench, run test=workload) |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | p11 and t17, release sign-off bench |
-| gate lead before a window command | >= 32 core cycles | at least 32 over 907 commands, and 40 in run test=gating | `make check-gate-lead` at commit 579984e (`runs/bench_reduced_clock.txt`) |
+| gate lead before a window command | >= 32 core cycles | at least 32 over 907 commands, and 40 in run test=gating | `make check-gate-lead` at commit 02559e1 (`runs/bench_ring_timing.txt`) |
 | SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p11 and t17 |
 | static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p11 and t17, release sign-off ir |
 | workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p11 and t17, release sign-off power |
-| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.8% | partition: p11, release sign-off coverage; top: sign-off coverage at commit 579984e (`runs/bench_reduced_clock.txt`) |
-| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20; three survivors proved equivalent, one caught by run test=reduced_clock, one not settled (Open items) | partition: p11, release sign-off mutants; top: sign-off mutants at commit 579984e (`runs/bench_reduced_clock.txt`); `make check-mutant-proofs` |
+| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.8% | partition: p11, release sign-off coverage; top: sign-off coverage at commit 02559e1 (`runs/bench_ring_timing.txt`) |
+| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20; three survivors proved equivalent, one caught by run test=reduced_clock, one not settled (Open items) | partition: p11, release sign-off mutants; top: sign-off mutants at commit 02559e1 (`runs/bench_ring_timing.txt`); `make check-mutant-proofs` |
 | scan shift | every chain flushes | 4 partition chains, 5,188 bits; 17 top chains, 52,018 bits; 0 misses | `make check-scan` on p11 and t17 |
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` in t17's run |
 
