@@ -211,7 +211,7 @@ check-stamps:
 MUTANT_PROOFS := formal/mutants/peak_issue_valid.toml formal/mutants/peak_reduce_valid.toml \
   formal/mutants/report_abort_bit41.toml \
   tests/cases/peer/peak_element_start.toml tests/cases/top/report_abort_flag.toml \
-  tests/cases/top/diff_summary_always.toml
+  tests/cases/top/diff_summary_always.toml tests/cases/peer/core_reset_short_lead.toml
 
 .PHONY: check-mutant-proofs check-gate-lead
 check-mutant-proofs:

@@ -253,9 +253,28 @@ Mutant survivors
    leave reset one ``rx_clk`` edge earlier, so the mutant's pointers stay one
    entry ahead, but the core side reads faster than samples arrive, and with
    the gate closed both FIFOs fill. Both therefore hold the same entries in
-   the same order before the 40-cycle lead of any command ends. A proof would
-   relate the two FIFOs by that pointer offset across two asynchronous
-   clocks with their ratio assumed, and none has been run.
+   the same order before the 40-cycle lead of any command ends.
+   ``formal/mutants/core_reset_stage2.toml`` is a proof of this that does not
+   finish. It compares two copies of the partition's front (rx capture,
+   sample FIFO and window control) under the real scheduler, reset
+   synchronizers and clock gate, with both clocks as signals, at least two
+   core edges in each rx period, every core reset of at least four core
+   cycles and every rx reset of at least 40 ns. Its steps prove that in the
+   two edges in which only the mutant is out of reset no command arrives and
+   both window controls hold their reset values, and that the interpolator,
+   correlator, peak search, report and configuration copy hold their reset
+   values through those edges with idle inputs, so the rest of the
+   partition leaves reset in the original's state. A search over the 53 core
+   cycles from power-up to the earliest command finds no difference. The
+   last step, every output of the two fronts equal in every cycle, was
+   undecided when PDR stopped at its 1,700 s limit, having proved 2 of its 14
+   comparisons (``runs/formal_core_reset.txt``). It needs an invariant that relates the two FIFOs by their
+   pointer offset, which PDR did not find, and a lemma that each copy is
+   drained at the command fails where the rx clock stops. So the mutant is
+   not settled. The same miter with the command sent one cycle into its lead
+   (``tests/cases/peer/core_reset_short_lead.toml``) shows a difference in
+   the window's first sample, as it must, and ``make check-mutant-proofs``
+   runs that case.
 
 .. list-table:: Coverage of each finding
    :header-rows: 1

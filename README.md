@@ -172,8 +172,14 @@ own check, which the sign-off command does not read.
 - One top mutant survives and is not settled: stage 2 of `u_peer_0`'s core
   reset synchronizer stuck at 1, which releases partition 0's functional
   registers two core edges early. The design review (Mutant survivors) gives
-  the reasons that no port shows it and what a proof would need; no test
-  kills it and no proof has been run. Stage 1 of `u_peer_6`'s FIFO rx reset
+  the reasons that no port shows it. No test kills it, and its proof
+  (`formal/mutants/core_reset_stage2.toml`) passes every step but the last,
+  the two partition fronts' outputs compared in every cycle, which was
+  undecided at its 1,700 s limit (`runs/formal_core_reset.txt`). That step needs an invariant relating the
+  two sample FIFOs by their pointer offset. Run it with
+  `python3 formal/prove_mutant.py formal/mutants/core_reset_stage2.toml
+  --timeout 1700`; it prints `PROOF FAIL core_reset_stage2: undecided`, so it
+  is not part of `make checks`. Stage 1 of `u_peer_6`'s FIFO rx reset
   synchronizer stuck at 1, the other survivor of the release sign-off of t16
   and of t17, is caught since commit 579984e by run `test=reduced_clock`
   (`runs/bench_reduced_clock.txt`). The partition's survivors in the
