@@ -359,6 +359,26 @@ top figure is an estimate.
      - 0 (router)
      - as t15
      - as t09
+   * - p12
+     - tte_peer, ``make -k -j2 signoff`` from a clean checkout of commit 22118b6 (``runs/t18_rebuild.txt``)
+     - sign-off PASS, 27 checks; every figure p11's
+     - +14.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (sign-off DRC)
+     - 38,571 synthesized
+     - die 10,159 um2
+   * - t18
+     - tte_top, the same ``make signoff`` as p12, stopped in stage 5_3_eco with the session
+     - reports of the tree, the balance and the global route equal to t13's; detailed route with 0 violations
+     - -48.3 at global route, as t13
+     - -94.4 at global route
+     - -26.1 at FF at global route
+     - 0
+     - 0 (router)
+     - as t15
+     - as t09
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of
