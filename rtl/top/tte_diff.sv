@@ -16,6 +16,7 @@ module tte_diff (
   input  logic [63:0]  msg_t3,
   input  logic [15:0]  msg_phase,
   input  logic [15:0]  msg_magnitude,
+  output logic         msg_hold,
   input  logic [63:0]  tod,
   input  logic         time_valid,
   input  logic [7:0]   epoch,
@@ -94,8 +95,13 @@ module tte_diff (
   logic        pending_phase_enable [8];
 
   // Summary fields per peer: exchange, lag, count, magnitude, fraction and phase
+  logic [7:0]  summary_waiting;
   logic [7:0]  summary_pending;
   logic [61:0] summary_held [8];
+  logic [7:0]  report_due;
+  logic [7:0]  pair_waiting;
+  logic [7:0]  pair_forming;
+  logic [7:0]  message_wanted;
 
   // Cross latency product
   logic [19:0] latency_scaled;
@@ -127,7 +133,6 @@ module tte_diff (
   // Selection
   logic [7:0]  summary_match;
   logic        claim;
-  logic        snapshot_busy;
   logic [61:0] granted_summary;
   logic [63:0] granted_command;
   logic [15:0] granted_mu;
@@ -143,10 +148,22 @@ module tte_diff (
   logic [21:0] position_row;
   logic [15:0] mu_row;
 
-  // Snapshot of the claimed message
-  logic [63:0] snapshot_t1;
-  logic [63:0] snapshot_t2;
-  logic [63:0] snapshot_t3;
+  // Message timestamps, carried with each job
+  logic [63:0] select_t1;
+  logic [63:0] select_t2;
+  logic [63:0] select_t3;
+  logic [63:0] tree_t1;
+  logic [63:0] tree_t2;
+  logic [63:0] tree_t3;
+  logic [63:0] merge_t1;
+  logic [63:0] merge_t2;
+  logic [63:0] merge_t3;
+  logic [63:0] segment_t1;
+  logic [63:0] segment_t2;
+  logic [63:0] segment_t3;
+  logic [63:0] meas_t1;
+  logic [63:0] meas_t2;
+  logic [63:0] meas_t3;
 
   // Selected job
   logic        select_valid;
@@ -276,16 +293,33 @@ module tte_diff (
   end
 
   // Request a turn for each summary and each matched record pair
-  assign summary_request = summary_valid | summary_pending;
-
+  // A summary's turn releases its peer's report record, so it waits while that record forms a pair
+  // or is completed by the message arriving now.
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
       record_match[peer] = report_held[peer] && message_held[peer]
                            && report_exchange[peer] == message_exchange[peer]
                            && report_epoch[peer] == message_epoch[peer];
       record_request[peer] = record_match[peer] && time_valid && !grant[peer];
+      pair_waiting[peer] = record_match[peer] && time_valid;
+      pair_forming[peer] = msg_valid && msg_peer == 3'(peer) && report_held[peer] && time_valid
+                           && report_exchange[peer] == msg_exchange && report_epoch[peer] == epoch;
     end
   end
+
+  assign summary_waiting = summary_valid | summary_pending;
+  assign summary_request = summary_waiting & ~pair_waiting & ~pair_forming;
+
+  // Hold a peer's next message while the held one may still be needed
+  // The message record is the only copy of t1 to t3 until a job takes it: for a summary waiting for
+  // its turn, for a summary on its way to the report record, or for a record pair.
+  always_comb begin
+    for (int peer = 0; peer < 8; peer++) begin
+      message_wanted[peer] = report_due[peer] || record_match[peer] || (summary_waiting[peer] && message_held[peer]);
+    end
+  end
+
+  assign msg_hold = time_valid && message_wanted[msg_peer];
 
   // Grant the lowest requesting peer, summaries first
   always_comb begin
@@ -323,7 +357,7 @@ module tte_diff (
       grant_summary_select <= 8'd0;
       grant_record_select <= 8'd0;
     end else begin
-      summary_pending <= summary_request & ~(issue_summary ? summary_first : 8'd0);
+      summary_pending <= summary_waiting & ~(issue_summary ? summary_first : 8'd0);
       grant_valid <= issue_summary || issue_record;
       grant_summary <= issue_summary;
       grant <= issue_grant;
@@ -347,8 +381,6 @@ module tte_diff (
   end
 
   // Decide the match of the granted job from the registers of each peer
-  // A matched job holds the snapshot until its buffer write, so a summary that would match
-  // while the snapshot is in use goes to its report record and is matched from there.
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
       summary_match[peer] = message_held[peer]
@@ -357,10 +389,23 @@ module tte_diff (
     end
   end
 
-  assign snapshot_busy = (select_valid && select_matched) || (tree_valid && tree_matched)
-                         || (merge_valid && merge_matched) || (segment_valid && segment_matched);
-  assign claim = time_valid && !snapshot_busy
+  assign claim = time_valid
                  && ((grant_summary_select & summary_match) | (grant_record_select & record_match)) != 8'd0;
+
+  // Mark each summary that leaves without a match until its report record is written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_due <= 8'd0;
+    end else begin
+      for (int peer = 0; peer < 8; peer++) begin
+        if (grant_valid && grant_summary && grant[peer] && time_valid && !claim) begin
+          report_due[peer] <= 1'b1;
+        end else if (record_write && meas_peer == 3'(peer)) begin
+          report_due[peer] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // Read the granted peer's registers through one-hot selects
   always_comb begin
@@ -419,13 +464,11 @@ module tte_diff (
     select_own_phase <= granted_summary[15:0] | granted_own_phase;
   end
 
-  // Copy the message whenever the snapshot is free, so the copy waits for no compare
+  // Copy the message with every job, so the copy waits for no compare
   always_ff @(posedge clk) begin
-    if (grant_valid && !snapshot_busy) begin
-      snapshot_t1 <= granted_t1;
-      snapshot_t2 <= granted_t2;
-      snapshot_t3 <= granted_t3;
-    end
+    select_t1 <= granted_t1;
+    select_t2 <= granted_t2;
+    select_t3 <= granted_t3;
   end
 
   // Build the arrival rows, count x T_core - L x T_core + (position - mu) x T_sample + 1/2
@@ -473,7 +516,7 @@ module tte_diff (
   // Compress t2 - t1 + t3 - T_cmd, less the two that the difference rows add
   always_comb begin
     logic [127:0] first;
-    first = compress64(snapshot_t2, ~snapshot_t1, snapshot_t3);
+    first = compress64(select_t2, ~select_t1, select_t3);
     base_merge = compress64(first[63:0], first[127:64], ~select_command);
   end
 
@@ -499,6 +542,9 @@ module tte_diff (
     tree_phase_enable <= select_phase_enable;
     tree_phase_error <= {phase_difference[15] ^ select_half_turn, phase_difference[15:1]};
     tree_command <= select_command;
+    tree_t1 <= select_t1;
+    tree_t2 <= select_t2;
+    tree_t3 <= select_t3;
     arrival_sum <= arrival_level6[0];
     arrival_carry <= arrival_level6[1];
     base_sum <= base_merge[63:0];
@@ -530,6 +576,9 @@ module tte_diff (
     merge_magnitude <= tree_magnitude;
     merge_phase_enable <= tree_phase_enable;
     merge_phase_error <= tree_phase_error;
+    merge_t1 <= tree_t1;
+    merge_t2 <= tree_t2;
+    merge_t3 <= tree_t3;
     difference_sum <= difference_last[WIDTH-1:0];
     difference_carry <= difference_last[2*WIDTH-1:WIDTH];
     t4_sum <= arrival_merge[WIDTH-1:0];
@@ -565,6 +614,9 @@ module tte_diff (
     segment_magnitude <= merge_magnitude;
     segment_phase_enable <= merge_phase_enable;
     segment_phase_error <= merge_phase_error;
+    segment_t1 <= merge_t1;
+    segment_t2 <= merge_t2;
+    segment_t3 <= merge_t3;
     difference_carry16 <= difference_low[16];
     difference_middle <= {1'b0, difference_sum[47:16]} + {1'b0, difference_carry[47:16]};
     difference_middle_plus_one <= difference_middle_carry_in[33:1];
@@ -617,12 +669,15 @@ module tte_diff (
       meas_t4 <= t4;
       meas_phase <= segment_own_phase;
       meas_magnitude <= segment_magnitude;
+      meas_t1 <= segment_t1;
+      meas_t2 <= segment_t2;
+      meas_t3 <= segment_t3;
     end
   end
 
   assign ts_write_peer = meas_peer;
   assign ts_write_exchange = meas_exchange;
-  assign ts_write_data = {snapshot_t1, snapshot_t2, snapshot_t3, meas_t4};
+  assign ts_write_data = {meas_t1, meas_t2, meas_t3, meas_t4};
 
   // Keep the message records
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module tte_msg_port (
   input  logic           rst_n,
   input  logic           core_rst_n,
   input  logic           gate_open,
+  input  logic           in_seen,
   input  logic           msg_in_valid,
   output logic           msg_in_ready,
   input  logic [127:0]   msg_in_data,
@@ -19,6 +20,7 @@ module tte_msg_port (
   output logic [63:0]    msg_t3,
   output logic [15:0]    msg_phase,
   output logic [15:0]    msg_magnitude,
+  input  logic           msg_hold,
   input  logic           meas_valid,
   input  logic [2:0]     meas_peer,
   input  logic [3:0]     meas_exchange,
@@ -50,6 +52,7 @@ module tte_msg_port (
   logic [127:0] in_data;
   logic         in_valid;
   logic         ready;
+  logic         take_open;
   logic         in_take;
   logic [3:0]   in_type;
   logic         in_header;
@@ -111,16 +114,21 @@ module tte_msg_port (
   // Gate the port handshakes with the region and the raw reset
   // The raw reset stays out of the internal transfer terms: the synchronized reset asserts with
   // it and clears every state register at the same edge.
-  assign msg_in_ready = ready & gate_open & core_rst_n;
+  // A beat is taken only while a valid seen in the cycle before or a busy port keeps the region
+  // clocked on the next edge too, where the port decodes it and updates its ready register.
+  // A message held for the differencing unit can stall the port in a cycle whose ready register is 1.
+  assign take_open = gate_open & (in_seen | busy) & ~in_stall;
+  assign msg_in_ready = ready & take_open & core_rst_n;
   assign msg_out_valid = out_valid & gate_open & core_rst_n;
   assign msg_out_data = out_data;
-  assign in_take = msg_in_valid & ready & gate_open;
+  assign in_take = msg_in_valid & ready & take_open;
   assign out_taken = msg_out_ready & out_valid & gate_open;
 
   // Register the input beat
-  // The ready register is low whenever the held beat cannot leave at the next edge, so it also guards the capture.
+  // The ready register is low whenever a read keeps the held beat for the next edge, so with the stall
+  // it guards the capture.
   always_ff @(posedge clk) begin
-    if (ready) begin
+    if (ready && !in_stall) begin
       in_data <= msg_in_data;
     end
   end
@@ -129,7 +137,7 @@ module tte_msg_port (
   assign in_type = in_data[127:124];
   assign in_header = ~header_held & (in_type == TYPE_HEADER);
   assign in_read = ~header_held & (in_type == TYPE_READ);
-  assign in_stall = in_valid & in_read & read_busy;
+  assign in_stall = in_valid & ((in_read & read_busy) | (header_held & msg_hold));
   assign in_consume = in_valid & ~in_stall;
   assign read_accept = in_consume & in_read;
 
@@ -170,7 +178,7 @@ module tte_msg_port (
   end
 
   // Pass the exchange to the differencing unit
-  assign msg_valid = in_valid & header_held & gate_open;
+  assign msg_valid = in_valid & header_held & gate_open & ~msg_hold;
   assign msg_peer = header_peer;
   assign msg_exchange = header_exchange;
   assign msg_t1 = header_t1;

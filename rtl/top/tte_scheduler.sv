@@ -24,6 +24,8 @@ module tte_scheduler (
   input  logic [2:0]   mu_peer,
   input  logic [15:0]  mu_value,
   input  logic         msg_in_valid,
+  output logic         msg_in_seen,
+  input  logic         top_cfg_copy,
   input  logic [7:0]   collector_busy,
   input  logic         corr_read_pending,
   input  logic         exchange_pending,
@@ -68,6 +70,8 @@ module tte_scheduler (
   logic [15:0] mu_next [8];
   logic [7:0]  mu_pending;
   logic        mu_taken;
+  logic        ring_level;
+  logic [7:0]  rx_level;
   logic [7:0]  beat_core;
   logic [7:0]  beat_last;
   logic [6:0]  silent_count [8];
@@ -79,7 +83,6 @@ module tte_scheduler (
   logic        core_hold;
   logic        ring_hold;
   logic [7:0]  rx_hold;
-  logic        msg_in_seen;
   logic [3:0]  servo_hold_count;
   logic        corr_activity;
   logic        servo_activity;
@@ -91,6 +94,18 @@ module tte_scheduler (
   logic        corr_disable_register;
   logic        servo_disable_register;
   logic        msg_disable_register;
+
+  // Synchronize the reset levels
+  // The reset synchronizers assert at once with their reset, so their outputs are asynchronous
+  // here and must pass two flops before any register takes them as data.
+  tte_sync #(
+    .WIDTH (9)
+  ) u_reset_level_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({ring_rst_n, rx_rst_n}),
+    .data_out ({ring_level, rx_level})
+  );
 
   // Synchronize heartbeats and apply flags
   tte_sync #(
@@ -157,7 +172,7 @@ module tte_scheduler (
     for (int peer = 0; peer < 8; peer++) begin
       slot_match[peer] = (slot_count == slot_offset[16*peer +: 16]);
       peer_busy[peer] = command_valid[peer] | (command_hold[peer] != 3'd0) | win_busy[peer];
-      peer_ready[peer] = peer_enable[peer] & alive[peer] & rx_rst_n[peer] & ~peer_busy[peer];
+      peer_ready[peer] = peer_enable[peer] & alive[peer] & rx_level[peer] & ~peer_busy[peer];
       lead_start[peer] = slot_match[peer] & peer_ready[peer] & ~lead_active[peer];
       lead_end[peer] = lead_active[peer] & (lead_count[peer] == 6'd0);
       issue[peer] = lead_end[peer] & peer_ready[peer];
@@ -242,13 +257,13 @@ module tte_scheduler (
       if (core_hold_count != 5'd0) begin
         core_hold_count <= core_hold_count - 5'd1;
       end
-      if (!ring_rst_n) begin
+      if (!ring_level) begin
         ring_hold_count <= RESET_HOLD;
       end else if (ring_hold_count != 5'd0) begin
         ring_hold_count <= ring_hold_count - 5'd1;
       end
       for (int peer = 0; peer < 8; peer++) begin
-        if (!rx_rst_n[peer]) begin
+        if (!rx_level[peer]) begin
           rx_hold_count[peer] <= RESET_HOLD;
         end else if (rx_hold_count[peer] != 5'd0) begin
           rx_hold_count[peer] <= rx_hold_count[peer] - 5'd1;
@@ -258,11 +273,11 @@ module tte_scheduler (
   end
 
   assign core_hold = (core_hold_count != 5'd0);
-  assign ring_hold = ~ring_rst_n | (ring_hold_count != 5'd0);
+  assign ring_hold = ~ring_level | (ring_hold_count != 5'd0);
 
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
-      rx_hold[peer] = ~rx_rst_n[peer] | (rx_hold_count[peer] != 5'd0);
+      rx_hold[peer] = ~rx_level[peer] | (rx_hold_count[peer] != 5'd0);
     end
   end
 
@@ -289,9 +304,11 @@ module tte_scheduler (
 
   // Form the enables
   // A region that sends a one-cycle valid into another region keeps that region clocked with its own enable.
+  // A copy of the top configuration clocks the servo region for the hold, so the registers that it
+  // derives from the configuration follow the copy while no exchange is under way.
   assign corr_activity = (|rpt_valid) | (|collector_busy) | corr_read_pending;
   assign servo_activity = corr_activity | exchange_pending | update_valid | ~servo_ready
-                        | meas_valid | ts_write_valid | corr_out_valid | mu_valid;
+                        | meas_valid | ts_write_valid | corr_out_valid | mu_valid | top_cfg_copy;
 
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin

@@ -146,6 +146,9 @@ module tte_top (
   logic [63:0]    msg_t3;
   logic [15:0]    msg_phase;
   logic [15:0]    msg_magnitude;
+  logic           msg_hold;
+  logic           msg_in_seen;
+  logic           top_cfg_copy;
   logic           exchange_pending;
   logic           msg_busy;
 
@@ -351,6 +354,8 @@ module tte_top (
     .mu_peer           (mu_peer),
     .mu_value          (mu_value),
     .msg_in_valid      (msg_in_valid),
+    .msg_in_seen       (msg_in_seen),
+    .top_cfg_copy      (top_cfg_copy),
     .collector_busy    (collector_busy),
     .corr_read_pending (corr_read_pending),
     .exchange_pending  (exchange_pending),
@@ -420,7 +425,8 @@ module tte_top (
     .kp_phase        (kp_phase),
     .ki_phase        (ki_phase),
     .half_turn       (half_turn),
-    .half_turn_set   (half_turn_set)
+    .half_turn_set   (half_turn_set),
+    .copy            (top_cfg_copy)
   );
 
   // Leave the ring after the last partition
@@ -951,6 +957,7 @@ module tte_top (
     .rst_n             (core_rst_n_sync),
     .core_rst_n        (core_rst_n),
     .gate_open         (msg_gate_open),
+    .in_seen           (msg_in_seen),
     .msg_in_valid      (msg_in_valid),
     .msg_in_ready      (msg_in_ready),
     .msg_in_data       (msg_in_data),
@@ -965,6 +972,7 @@ module tte_top (
     .msg_t3            (msg_t3),
     .msg_phase         (msg_phase),
     .msg_magnitude     (msg_magnitude),
+    .msg_hold          (msg_hold),
     .meas_valid        (meas_taken),
     .meas_peer         (meas_peer),
     .meas_exchange     (meas_exchange),
@@ -1001,6 +1009,7 @@ module tte_top (
     .msg_t3              (msg_t3),
     .msg_phase           (msg_phase),
     .msg_magnitude       (msg_magnitude),
+    .msg_hold            (msg_hold),
     .tod                 (tod),
     .time_valid          (time_valid),
     .epoch               (epoch),

@@ -22,7 +22,8 @@ module tte_top_config (
   output logic [15:0]  kp_phase,
   output logic [15:0]  ki_phase,
   output logic [7:0]   half_turn,
-  output logic [7:0]   half_turn_set
+  output logic [7:0]   half_turn_set,
+  output logic         copy
 );
 
   localparam logic [7:0] ADDRESS_SLOT_PERIOD = 8'h00;
@@ -63,7 +64,6 @@ module tte_top_config (
   logic        acknowledge;
   logic        acknowledge_ring;
   logic        apply_taken;
-  logic        copy;
 
   // Clear the handshake when either domain resets
   assign cross_rst_n = ring_port_rst_n & core_port_rst_n;
