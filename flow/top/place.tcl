@@ -84,6 +84,19 @@ global_connect
 set_dont_touch [get_nets [lmap name $pin_buffers {string cat $name _net}]]
 puts "place: [llength $pin_buffers] partition inputs driven by a buffer beside the pin"
 
+# Keep each regional gate's enable net free of repeaters
+# The clock tree stage places every enable register beside its gate, which it drives with no logic
+# between, and it stops on a gate whose enable comes from anything else. Placement repair had put a
+# buffer on u_gate_peer_2's enable net (run t19).
+set enable_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_gate_* [$inst getName]]} {
+    [[$inst findITerm ENA] getNet] setDoNotTouch 1
+    incr enable_count
+  }
+}
+puts "place: $enable_count gate enable nets kept from repair"
+
 # Repair slew, capacitance and fanout, then legalize around the fixed macros
 # repair_design skips a net that case analysis holds, yet test_mode reaches every regional gate
 # and partition across the die, so the held ports are freed for the repair and the SDC read again.
