@@ -153,7 +153,8 @@
       "+test=gating",
       "+test=resets",
       "+test=readout",
-      "+test=reduced_clock"
+      "+test=reduced_clock",
+      "+test=contention"
     ],
     "timescale": "1ns/1ps"
   },

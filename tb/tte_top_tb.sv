@@ -1,6 +1,17 @@
 // Top-level testbench
 `timescale 1ns/1ps
 
+// Shared with the probes bound into the design
+package tte_top_tb_probe;
+  bit metastability_model = 1'b0;
+  int enable_probes = 0;
+  int gate_probes = 0;
+  longint asynchronous_changes = 0;
+  longint randomized_registers = 0;
+  string enable_faults [$];
+  string gate_faults [$];
+endpackage
+
 module tte_top_tb;
 
   localparam int PEERS = 8;
@@ -17,6 +28,11 @@ module tte_top_tb;
   localparam real SAMPLE_UNITS = 400000.0 / 3.0;
   localparam real CORE_UNITS = 61680.0 + 16.0 / 17.0;
   localparam real RX_PERIOD_PS = 2034.5;
+
+  // First tagged read after the capture edge of the window's first sample, in core cycles
+  localparam real CROSSING_MIN = 4.2;
+  localparam real CROSSING_MAX = 5.2;
+  localparam real CROSSING_MARGIN = 0.25;
 
   // Ring operations and registers
   localparam int OP_WRITE = 0;
@@ -221,8 +237,9 @@ module tte_top_tb;
     end
   end
 
+  // Count with a nonblocking update, so every monitor at an edge reads the same cycle
   always @(posedge clk_core) begin
-    core_cycle++;
+    core_cycle <= core_cycle + 1;
     core_edge_ns = $realtime;
   end
 
@@ -388,6 +405,11 @@ module tte_top_tb;
         rx_period_ps[chain] = RX_PERIOD_PS;
       end
       rx_origin_ps[chain] = 100.0 + $urandom_range(0, 2034);
+
+      // Run every chain on one rx clock phase in test=contention
+      if ($test$plusargs("test=contention")) begin
+        rx_origin_ps[chain] = 1117.0;
+      end
       forever begin
         if (!rx_running[chain]) begin
           wait (rx_running[chain]);
@@ -951,6 +973,7 @@ module tte_top_tb;
   corr_data_t corr_reads [$];
   ts_data_t ts_reads [$];
   correction_t corrections [$];
+  correction_t correction_log [$];
   longint msg_out_beats = 0;
 
   always @(posedge clk_core) begin
@@ -1070,6 +1093,7 @@ module tte_top_tb;
       correction.peer = int'(corr_out_peer);
       correction.word = corr_out_word;
       corrections.push_back(correction);
+      correction_log.push_back(correction);
     end
   end
 
@@ -1086,6 +1110,100 @@ module tte_top_tb;
     end
     if (core_rst_n && core_cycle > 200 && $isunknown({msg_in_ready, msg_out_valid, corr_out_valid})) begin
       fail("a message or correction control output is unknown");
+    end
+  end
+
+  // msg_in_ready around read requests (Latten-TTE interface, Messages)
+  // It must be 0 from the second cycle after a read request is taken until the last beat of the read-out is
+  // in an output register. The port has a second output register behind msg_out, so that beat can be in
+  // one from the cycle after the beat two places ahead of it has left, or at the latest from its first
+  // cycle on msg_out. The check ends at the earlier of the two.
+  typedef struct {
+    longint taken;
+    int buffer;
+    longint last_index;
+    longint visible;
+    longint end_cycle;
+    longint first_ready;
+  } read_window_t;
+
+  read_window_t read_windows [$];
+  read_window_t read_windows_closed [$];
+  longint ready_cycle = 0;
+  longint out_beats_sent = 0;
+  longint out_transfer_cycle [1024];
+  longint read_windows_checked = 0;
+
+  always @(posedge clk_core) begin : read_ready_monitor
+    static bit previous_valid = 1'b0;
+    static bit previous_transfer = 1'b0;
+    static longint continuation_until = 0;
+    longint index;
+    ready_cycle++;
+    if (!core_rst_n) begin
+      read_windows = {};
+      continuation_until = out_beats_sent;
+      previous_valid = 1'b0;
+      previous_transfer = 1'b0;
+    end
+    else begin
+      // Note the first cycle of msg_in_ready at 1 inside each open window
+      foreach (read_windows[i]) begin
+        if (msg_in_ready === 1'b1 && ready_cycle >= read_windows[i].taken + 2 && read_windows[i].first_ready < 0) begin
+          read_windows[i].first_ready = ready_cycle;
+        end
+      end
+
+      // Follow the beat on msg_out; a new beat is one shown after a transfer or an idle cycle
+      if (msg_out_valid === 1'b1 && (previous_transfer || !previous_valid)) begin
+        index = out_beats_sent + 1;
+        if (index > continuation_until && (msg_out_data[127:124] == TYPE_CORR_DATA || msg_out_data[127:124] == TYPE_TS_DATA)) begin
+          if (msg_out_data[127:124] == TYPE_TS_DATA) begin
+            continuation_until = index + 2;
+          end
+          foreach (read_windows[i]) begin
+            if (read_windows[i].last_index < 0) begin
+              read_windows[i].last_index = (msg_out_data[127:124] == TYPE_TS_DATA) ? index + 2 : index;
+              break;
+            end
+          end
+        end
+        if (read_windows.size() > 0 && read_windows[0].last_index == index) begin
+          read_windows[0].visible = ready_cycle;
+          read_windows[0].end_cycle = ready_cycle;
+          if (index > 2 && out_transfer_cycle[(index - 2) & 1023] + 1 < read_windows[0].end_cycle) begin
+            read_windows[0].end_cycle = out_transfer_cycle[(index - 2) & 1023] + 1;
+          end
+          if (read_windows[0].end_cycle < read_windows[0].taken + 2) begin
+            read_windows[0].end_cycle = read_windows[0].taken + 2;
+          end
+          read_windows_checked++;
+          if (read_windows[0].first_ready >= 0 && read_windows[0].first_ready < read_windows[0].end_cycle) begin
+            fail($sformatf("msg_in_ready is 1 %0d cycles after a read request was taken, %0d cycles before the last beat of its read-out can be in an output register",
+                           read_windows[0].first_ready - read_windows[0].taken,
+                           read_windows[0].end_cycle - read_windows[0].first_ready));
+          end
+          read_windows_closed.push_back(read_windows.pop_front());
+        end
+      end
+      previous_valid = (msg_out_valid === 1'b1);
+      previous_transfer = (msg_out_valid === 1'b1 && msg_out_ready);
+      if (previous_transfer) begin
+        out_beats_sent++;
+        out_transfer_cycle[out_beats_sent & 1023] = ready_cycle;
+      end
+
+      // Open a window for each read request taken
+      if (msg_in_valid && msg_in_ready === 1'b1 && msg_in_data[127:124] == TYPE_READ) begin
+        read_window_t window;
+        window.taken = ready_cycle;
+        window.buffer = int'(msg_in_data[120]);
+        window.last_index = -1;
+        window.visible = -1;
+        window.end_cycle = -1;
+        window.first_ready = -1;
+        read_windows.push_back(window);
+      end
     end
   end
 
@@ -1481,6 +1599,7 @@ module tte_top_tb;
     logic [47:0] word;
     bit phase_enabled;
     int mu;
+    int peer;
     int exchange;
     logic [63:0] t1;
     logic [63:0] t2;
@@ -1498,6 +1617,7 @@ module tte_top_tb;
   report_hold_t held_report [PEERS];
   update_t expected_updates [PEERS][$];
   update_t done_updates [PEERS][$];
+  update_t completed_exchanges [$];
   taken_beat_t taken_beats [$];
   int steering [PEERS];
   int steering_before [PEERS];
@@ -1573,6 +1693,7 @@ module tte_top_tb;
       held_report[peer].valid = 1'b0;
       return;
     end
+    update.peer = peer;
     update.exchange = held_message[peer].exchange;
     update.t1 = held_message[peer].t1;
     update.t2 = held_message[peer].t2;
@@ -1590,6 +1711,7 @@ module tte_top_tb;
                update.mu, core_cycle, update.t4);
     end
     expected_updates[peer].push_back(update);
+    completed_exchanges.push_back(update);
     held_message[peer].valid = 1'b0;
     held_report[peer].valid = 1'b0;
   endfunction
@@ -2045,8 +2167,51 @@ module tte_top_tb;
                      measurement.exchange, measurement.magnitude, record.result.magnitude));
     end
     check_t4(record);
+    check_crossing(record);
     windows[measurement.peer].push_back(record);
   endtask
+
+  // Every t4 must use the cross_latency applied (Top datapath, Arrival time t4). t4 less the peak position
+  // is T_cmd + (count - L) x T_core, the first tagged read less L core cycles, and that read follows the
+  // first window sample's capture edge by 4.2 to 5.2 core cycles. A t4 formed with another L is off by
+  // the difference in whole core cycles.
+  real crossing_low = 1.0e9;
+  real last_crossing = 0.0;
+  real crossing_high = -1.0e9;
+
+  function automatic void check_crossing(input window_record_t record);
+    real capture_ps;
+    longint capture_cycle;
+    real position;
+    real crossing;
+    int used;
+    capture_ps = rx_capture_ps[record.peer][record.start & LOG_MASK];
+    capture_cycle = cycle_at_ps(capture_ps);
+    if (!time_valid_at(capture_cycle - 300) || epoch_at(capture_cycle - 300) != epoch_at(capture_cycle)) begin
+      return;
+    end
+    position = (record.result.peak_lag - 1 + record.result.fraction / 32768.0 - record.mu / 65536.0) * SAMPLE_UNITS;
+    crossing = (real'(record.measurement.t4) - position - tod_real_at_ps(capture_ps)) / CORE_UNITS + cross_latency;
+    last_crossing = crossing;
+    if (verbose) begin
+      $display("  peer %0d event %0d: first read %.3f core cycles after the capture edge with cross_latency %0d",
+               record.peer, record.exchange, crossing, cross_latency);
+    end
+    if (crossing < CROSSING_MIN - CROSSING_MARGIN || crossing > CROSSING_MAX + CROSSING_MARGIN) begin
+      used = cross_latency - $rtoi($floor(crossing - (CROSSING_MIN + CROSSING_MAX) / 2.0 + 0.5));
+      $display("CHECK FAIL [%s] at %0t ns: peer %0d event %0d: t4 formed with cross_latency %0d, %0d applied (first read %.2f core cycles after the capture edge by the applied value, %.1f to %.1f expected)",
+               case_name, $realtime, record.peer, record.exchange, used, cross_latency, crossing, CROSSING_MIN, CROSSING_MAX);
+      case_errors++;
+      total_errors++;
+      return;
+    end
+    if (crossing < crossing_low) begin
+      crossing_low = crossing;
+    end
+    if (crossing > crossing_high) begin
+      crossing_high = crossing;
+    end
+  endfunction
 
   function automatic real measurement_time_ps(measurement_t measurement);
     return core_edge_ns * 1000.0 - (core_cycle - measurement.cycle) * core_period_ns * 1000.0;
@@ -3119,6 +3284,52 @@ module tte_top_tb;
       end
     end
     end_case();
+
+    // First t4 after a core reset and after a new cross_latency, judged by check_crossing
+    begin_case("exchange: first measurement after a core reset and the first configuration uses the applied cross_latency");
+    core_reset_alone(40.0);
+    load_time(64'h0000_2800_0000_0000);
+    configure_peers(8'h0F, 1'b0);
+    configure_top();
+    report_first_crossing(1, "after the core reset");
+    end_case();
+
+    begin_case("exchange: cross_latency 5 to 9 applied while every peer is disabled reaches the next t4");
+    peer_enable = 8'h00;
+    configure_top();
+    repeat (1500) @(posedge clk_core);
+    cross_latency = 9;
+    configure_top();
+    repeat (500) @(posedge clk_core);
+    peer_enable = 8'h02;
+    configure_top();
+    report_first_crossing(1, "after cross_latency 9");
+
+    // Restore 5 the same way, so that no window is measured while the bench and the design differ
+    peer_enable = 8'h00;
+    configure_top();
+    repeat (1500) @(posedge clk_core);
+    cross_latency = nominal_cross_latency;
+    peer_enable = 8'h0F;
+    configure_top();
+    report_first_crossing(1, "after cross_latency 5 again");
+    end_case();
+  endtask
+
+  // Wait for a peer's next measurement and show how far its t4 puts the first read after the capture edge
+  task automatic report_first_crossing(input int peer, input string label);
+    int earlier;
+    bit ok;
+    earlier = windows_checked;
+    wait_measurements(peer, measurement_count(peer) + 1, 3 * slot_period, ok);
+    wait_identified(4000);
+    if (!ok || windows_checked == earlier) begin
+      fail($sformatf("%s: no measurement of peer %0d was identified", label, peer));
+    end
+    else begin
+      $display("  %s: first read of peer %0d %.2f core cycles after the capture edge with cross_latency %0d", label, peer,
+               last_crossing, cross_latency);
+    end
   endtask
 
   // Core reset alone: the scoreboard drops its held parts, epoch 0 and time invalid
@@ -3282,15 +3493,17 @@ module tte_top_tb;
 
   // Strobe the time of day in the cycle after a given core cycle's rising edge
   task automatic load_time_at(input longint cycle, input logic [63:0] value);
+    longint strobe_cycle;
     while (core_cycle < cycle - 1) begin
       @(negedge clk_core);
     end
     @(negedge clk_core);
     tod_in_time = value;
     tod_in_strobe = 1'b1;
+    strobe_cycle = core_cycle + 1;
     @(negedge clk_core);
     tod_in_strobe = 1'b0;
-    tod_load_segment(cycle + tod_load_delay - 1, value);
+    tod_load_segment(strobe_cycle + tod_load_delay - 1, value);
   endtask
 
   task automatic test_tod();
@@ -3814,11 +4027,177 @@ module tte_top_tb;
       wait_identified(4000);
     end
     end_case();
+
+    // The scheduler may take a reset level into its gate enable registers only through a clk_core
+    // synchronizer. The probe on those registers gives each one that samples a change made away from a
+    // core edge a random value, as a metastable flop might resolve.
+    begin_case("gating: ring and rx resets of 40 ns at random points of a core cycle while every partition is idle");
+    tte_top_tb_probe::enable_faults = {};
+    tte_top_tb_probe::asynchronous_changes = 0;
+    tte_top_tb_probe::randomized_registers = 0;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      wait_between_windows(7, 250);
+      ring_check_framing = 1'b0;
+      tte_top_tb_probe::metastability_model = 1'b1;
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 6; step++) begin
+        bit ring;
+        int chain;
+        ring = (step == 0) || (step == 5);
+        chain = (step == 0) ? -1 : 4 * round + step - 1;
+        if (step == 5) begin
+          chain = 6 + round;
+        end
+
+        // Assert each reset at its own point inside a core cycle
+        @(posedge clk_core);
+        #($urandom_range(1, int'(core_period_ns * 1000.0) - 1) / 1000.0);
+        if (ring) begin
+          ring_rst_n = 1'b0;
+        end
+        if (chain >= 0) begin
+          if (ring) begin
+            @(posedge clk_core);
+            #($urandom_range(1, int'(core_period_ns * 1000.0) - 1) / 1000.0);
+          end
+          rx_rst_n[chain] = 1'b0;
+        end
+        #40.0;
+        ring_rst_n = 1'b1;
+        rx_rst_n = '1;
+        if (ring && chain >= 0) begin
+          $display("  ring_rst_n and rx_rst_n_%0d asserted and released at cycle %0d", chain, core_cycle);
+        end
+        else if (ring) begin
+          $display("  ring_rst_n asserted and released at cycle %0d", core_cycle);
+        end
+        else begin
+          $display("  rx_rst_n_%0d asserted and released at cycle %0d", chain, core_cycle);
+        end
+        repeat (25) @(posedge clk_core);
+      end
+      tte_top_tb_probe::metastability_model = 1'b0;
+      repeat (20) @(posedge ring_clk);
+      ring_returned = {};
+      ring_check_framing = 1'b1;
+    end
+    $display("  %0d changes of a gate enable register's input away from a core edge, %0d registers given a random value",
+             tte_top_tb_probe::asynchronous_changes, tte_top_tb_probe::randomized_registers);
+    if (tte_top_tb_probe::enable_probes == 0) begin
+      $display("  note: this build has no scheduler module, so the gate enable registers are not modelled");
+    end
+    foreach (tte_top_tb_probe::enable_faults[i]) begin
+      if (i < 8) begin
+        fail($sformatf("gate enable and open flag disagree after sampling an asynchronous reset level: %s",
+                       tte_top_tb_probe::enable_faults[i]));
+      end
+    end
+    if (tte_top_tb_probe::enable_faults.size() > 8) begin
+      fail($sformatf("%0d more disagreements of a gate enable and its open flag", tte_top_tb_probe::enable_faults.size() - 8));
+    end
+    check_gate_pulses();
+    one_exchange(6, ORDER_REPORT_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    one_exchange(7, ORDER_MESSAGE_FIRST, 7.0, 0.0, 0, 0, index, symbol_ps);
+    end_case();
+  endtask
+
+  // Fail for every runt pulse that a clock gate passed
+  task automatic check_gate_pulses();
+    foreach (tte_top_tb_probe::gate_faults[i]) begin
+      if (i < 8) begin
+        fail(tte_top_tb_probe::gate_faults[i]);
+      end
+    end
+    if (tte_top_tb_probe::gate_faults.size() > 8) begin
+      fail($sformatf("%0d more runt pulses at clock gates", tte_top_tb_probe::gate_faults.size() - 8));
+    end
+    tte_top_tb_probe::gate_faults = {};
   endtask
 
   // ---------------------------------------------------------------------------------------------
   // test=readout
   // ---------------------------------------------------------------------------------------------
+
+  // Hold a directed beat on msg_in until it is taken, and return the cycle of the take
+  task automatic offer_directed(input logic [127:0] beat, output longint taken);
+    msg_in_data = beat;
+    msg_in_valid = 1'b1;
+    do begin
+      @(posedge clk_core);
+    end while (msg_in_ready !== 1'b1);
+    #0.01;
+    taken = ready_cycle;
+  endtask
+
+  // Offer a beat of an unknown type at an idle port, leave msg_in_valid low for a gap, offer a read request,
+  // and offer a second one in the cycle after the first is taken. From the second cycle after the first is
+  // taken, the second may be taken only once the first read-out's last beat can be in an output register.
+  task automatic read_after_unknown_beat(input int gap, input int buffer, input int peer, input int address);
+    longint unknown_taken;
+    longint first_taken;
+    longint second_taken;
+    int waited;
+    read_window_t first;
+
+    // Wait for an idle port and a closed msg gate, and keep queued beats back meanwhile
+    wait_identified(4000);
+    while (msg_in_queue.size() > 0 || msg_first_queue.size() > 0 || msg_in_valid) begin
+      @(posedge clk_core);
+    end
+    msg_in_pause = 1'b1;
+    repeat (60) @(posedge clk_core);
+    corr_reads = {};
+    ts_reads = {};
+
+    @(negedge clk_core);
+    #0.05;
+    offer_directed({4'hF, 124'h0}, unknown_taken);
+    @(negedge clk_core);
+    #0.05;
+    if (gap > 0) begin
+      msg_in_valid = 1'b0;
+      repeat (gap) @(negedge clk_core);
+      #0.05;
+    end
+    offer_directed(read_beat(peer, buffer, address), first_taken);
+    @(negedge clk_core);
+    #0.05;
+    offer_directed(read_beat(peer, buffer, address), second_taken);
+    @(negedge clk_core);
+    #0.05;
+    msg_in_valid = 1'b0;
+    msg_in_pause = 1'b0;
+
+    // Wait for both answers
+    waited = 0;
+    while (corr_reads.size() + ts_reads.size() < 2 && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (corr_reads.size() + ts_reads.size() != 2) begin
+      fail($sformatf("%0d answers to two read requests", corr_reads.size() + ts_reads.size()));
+    end
+    corr_reads = {};
+    ts_reads = {};
+    first.end_cycle = -1;
+    foreach (read_windows_closed[i]) begin
+      if (read_windows_closed[i].taken == first_taken) begin
+        first = read_windows_closed[i];
+      end
+    end
+    $display("  %s read after a gap of %0d: taken %0d cycles after the unknown beat, msg_in_ready 1 again at %s, last beat in an output register from +%0d, second request taken at +%0d",
+             (buffer == 1) ? "timestamp" : "correlation", gap, first_taken - unknown_taken,
+             (first.first_ready < 0) ? "its end" : $sformatf("+%0d", first.first_ready - unknown_taken),
+             first.end_cycle - unknown_taken, second_taken - unknown_taken);
+    if (first.end_cycle < 0) begin
+      fail("the first read-out was not seen on msg_out");
+    end
+    else if (second_taken >= first_taken + 2 && second_taken < first.end_cycle) begin
+      fail($sformatf("a second read request was taken %0d cycles after the first, %0d cycles before the first read-out's last beat can be in an output register",
+                     second_taken - first_taken, first.end_cycle - second_taken));
+    end
+  endtask
 
   task automatic test_readout();
     int index;
@@ -3891,6 +4270,18 @@ module tte_top_tb;
       end
     end
     msg_out_ready_percent = 100;
+    end_case();
+
+    // An unknown beat, an idle gap, a read request and a second one held behind it, at an idle port
+    begin_case("readout: read requests after an unknown beat and a gap of 0 to 2 cycles, msg_in_ready until the read-out");
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 6; trial++) begin
+      int buffer;
+      int address;
+      buffer = (trial < 3) ? 1 : 0;
+      address = (buffer == 1) ? done_updates[0][$].exchange : ((windows[0][$].exchange << 4) | trial);
+      read_after_unknown_beat(trial % 3, buffer, 0, address);
+    end
     end_case();
 
     // A read-out meets the report's writes: each read returns the old word or the new one, never a
@@ -4535,6 +4926,287 @@ module tte_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // test=contention
+  // ---------------------------------------------------------------------------------------------
+
+  // Answer measurements with peer messages. A peer's answer follows the last measurement of its anchor
+  // peer (normally itself) by a set number of cycles plus a spread, and carries the next exchange or the
+  // same one. A delay of -1 sends no answer, and a delay of 0 offers the header in the cycle after the
+  // measurement leaves msg_out.
+  int answer_delay [PEERS];
+  int answer_spread [PEERS];
+  int answer_anchor [PEERS];
+  bit answer_same_exchange [PEERS];
+  int answer_serial = 0;
+  int answers_seen = 0;
+  longint anchor_cycle [PEERS];
+
+  typedef struct {
+    longint due;
+    logic [127:0] header;
+    logic [127:0] times;
+  } answer_t;
+
+  answer_t answers [$];
+
+  function automatic void answers_off();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      answer_delay[k] = -1;
+      answer_spread[k] = 0;
+      answer_anchor[k] = k;
+      answer_same_exchange[k] = 1'b0;
+    end
+    answers = {};
+    answers_seen = measurements.size();
+  endfunction
+
+  initial begin : answer_driver
+    answers_off();
+    forever begin
+      @(posedge clk_core);
+      #0.01;
+      while (answers_seen < measurements.size()) begin
+        measurement_t measurement;
+        answer_t answer;
+        logic [63:0] t1;
+        logic [63:0] t2;
+        logic [63:0] t3;
+        logic [63:0] t4;
+        int peer;
+        int exchange;
+        int position;
+        measurement = measurements[answers_seen];
+        answers_seen++;
+        peer = measurement.peer;
+        anchor_cycle[peer] = measurement.cycle;
+        if (answer_delay[peer] >= 0) begin
+          if (answer_same_exchange[peer]) begin
+            t4 = measurement.t4;
+            exchange = measurement.exchange;
+          end
+          else begin
+            t4 = measurement.t4 + 64'(longint'(slot_period * CORE_UNITS));
+            exchange = (measurement.exchange + 1) % 16;
+          end
+          exchange_times(peer, t4, t1, t2, t3);
+
+          // Give every answer its own offset, so that each correction word names its exchange
+          answer_serial++;
+          t2 = t2 + 64'(answer_serial * 2018);
+          answer.header = header_beat(peer, exchange, 0, 16'h1234, t1);
+          answer.times = {t2, t3};
+          answer.due = anchor_cycle[answer_anchor[peer]] + answer_delay[peer]
+                       + ((answer_spread[peer] > 0) ? answer_serial % (answer_spread[peer] + 1) : 0);
+          position = answers.size();
+          while (position > 0 && answers[position - 1].due > answer.due) begin
+            position--;
+          end
+          answers.insert(position, answer);
+        end
+      end
+
+      // Offer each answer that is due, header and t2/t3 beat back to back
+      while (answers.size() > 0 && answers[0].due <= core_cycle) begin
+        msg_first_queue.push_back(answers[0].header);
+        msg_first_queue.push_back(answers[0].times);
+        void'(answers.pop_front());
+      end
+    end
+  end
+
+  // Reset every domain, load the time, and configure the peers in a mask with their own slot offsets
+  task automatic contention_start(input logic [7:0] mask, input int period, input int offsets [PEERS]);
+    bring_up();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      new_reference(k);
+      slot_offset[k] = mask[k] ? offsets[k] : period;
+    end
+    peer_ctrl = mask;
+    peer_enable = mask;
+    slot_period = period;
+    load_time(64'h0000_1000_0000_0000);
+    configure_peers(mask, 1'b1);
+    configure_top();
+  endtask
+
+  // Every exchange that the scoreboard completed since an index must have its correction word and its
+  // timestamp buffer word
+  task automatic check_exchanges(input int first, input int log_first, input logic [7:0] mask);
+    bit used [$];
+    int complete [PEERS];
+    int corrected [PEERS];
+    int written [PEERS];
+    bit found;
+    bit ok;
+    ts_data_t timestamp;
+    update_t exchange;
+    used = {};
+    foreach (correction_log[j]) begin
+      used.push_back(1'b0);
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      complete[k] = 0;
+      corrected[k] = 0;
+      written[k] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int i = first; i < completed_exchanges.size(); i++) begin
+      exchange = completed_exchanges[i];
+      if (!mask[exchange.peer]) begin
+        continue;
+      end
+      complete[exchange.peer]++;
+      found = 1'b0;
+      /*verilator unroll_disable*/
+      for (int j = log_first; j < correction_log.size(); j++) begin
+        if (!used[j] && correction_log[j].peer == exchange.peer && correction_log[j].word === exchange.word
+            && correction_log[j].cycle >= exchange.cycle - 20) begin
+          used[j] = 1'b1;
+          found = 1'b1;
+          break;
+        end
+      end
+      read_ts_word(exchange.peer, exchange.exchange, timestamp, ok);
+      ok = ok && timestamp.t1 === exchange.t1 && timestamp.t2 === exchange.t2 && timestamp.t3 === exchange.t3
+           && timestamp.t4 === exchange.t4;
+      corrected[exchange.peer] += found;
+      written[exchange.peer] += ok;
+      if (!found || !ok) begin
+        fail($sformatf("peer %0d exchange %0d, complete at cycle %0d, was never differenced:%s%s", exchange.peer,
+                       exchange.exchange, exchange.cycle, found ? "" : " no correction word (servo update)",
+                       ok ? "" : " no timestamp buffer write"));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      if (mask[k]) begin
+        $display("  peer %0d: %0d exchanges complete, %0d corrected, %0d written to the timestamp buffer", k, complete[k],
+                 corrected[k], written[k]);
+      end
+    end
+  endtask
+
+  task automatic test_contention();
+    int offsets [PEERS];
+    int first;
+    int log_first;
+    int earlier;
+    longint part_start;
+    bit ok;
+
+    identify_enabled = 1'b0;
+    kp_time = 16'h0100;
+    ki_time = 16'h0000;
+    kp_phase = 16'h0000;
+    ki_phase = 16'h0000;
+    half_turn = 8'h00;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      peer_offset_units[k] = 64'd5000 * (k + 1);
+    end
+
+    // Message side: peer 1's summary is taken a cycle after peer 0's, and the answer to its measurement
+    // brings the next exchange's message at once
+    begin_case("contention: peers 0, 1 and 2 on one rx clock phase in slots 0, 3 and 9 of 1,024 cycles");
+    offsets = '{0, 3, 9, 0, 0, 0, 0, 0};
+    contention_start(8'h07, 1024, offsets);
+    end_case();
+
+    begin_case("contention: peer 1 answered with its next message in the cycle after its measurement leaves msg_out");
+    first = completed_exchanges.size();
+    log_first = correction_log.size();
+    answers_off();
+    answer_delay[0] = 200;
+    answer_delay[1] = 0;
+    answer_delay[2] = 200;
+    earlier = measurement_count(1);
+    wait_measurements(1, earlier + 12, 14 * slot_period, ok);
+    if (!ok) begin
+      fail("peer 1 gave fewer than 12 measurements");
+    end
+    answers_off();
+    settle(3000);
+    check_exchanges(first, log_first, 8'h07);
+    end_case();
+
+    // Report side: peer 7's message completes an exchange while six other summaries wait, and its next
+    // summary comes 20 cycles after the others
+    begin_case("contention: peers 0 to 6 in one slot and peer 7 20 cycles later, on one rx clock phase");
+    offsets = '{100, 100, 100, 100, 100, 100, 100, 120};
+    contention_start(8'hFF, 1024, offsets);
+    end_case();
+
+    begin_case("contention: peer 7's message taken in the cycle after seven summaries, its next summary 20 cycles later");
+    part_start = core_cycle;
+    first = completed_exchanges.size();
+    log_first = correction_log.size();
+    answers_off();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 7; k++) begin
+      answer_delay[k] = 200;
+    end
+
+    // The header follows peer 0's measurement of the period (its summary's cycle + 9) by a slot period
+    // less 10, so the t2/t3 beat is taken 1 to 4 cycles after the next summaries
+    answer_delay[7] = slot_period - 10;
+    answer_anchor[7] = 0;
+    answer_spread[7] = 3;
+    answer_same_exchange[7] = 1'b1;
+    earlier = measurement_count(7);
+    wait_measurements(7, earlier + 10, 12 * slot_period, ok);
+    if (!ok) begin
+      fail("peer 7 gave fewer than 10 measurements");
+    end
+    answers_off();
+    settle(3000);
+    check_exchanges(first, log_first, 8'hFF);
+    end_case();
+
+    begin_case("contention: updates of seven summaries taken in one cycle reach the servo lowest peer first");
+    foreach (measurements[i]) begin
+      string order;
+      int peers [$];
+      int expected;
+      bit ascending;
+      longint summary_cycle;
+      if (measurements[i].peer != 0 || measurements[i].cycle < part_start) begin
+        continue;
+      end
+      summary_cycle = measurements[i].cycle - MEASUREMENT_DELAY;
+      peers = {};
+      order = "";
+      for (int j = log_first; j < correction_log.size(); j++) begin
+        if (correction_log[j].cycle >= summary_cycle && correction_log[j].cycle < summary_cycle + 200) begin
+          peers.push_back(correction_log[j].peer);
+          order = {order, $sformatf("%0d ", correction_log[j].peer)};
+        end
+      end
+      if (peers.size() == 0) begin
+        continue;
+      end
+      $display("  summaries at cycle %0d: servo order %s", summary_cycle, order);
+      expected = 0;
+      ascending = 1'b1;
+      foreach (peers[j]) begin
+        if (peers[j] < 7) begin
+          ascending &= (peers[j] == expected);
+          expected++;
+        end
+      end
+      if (!ascending || expected != 7) begin
+        fail($sformatf("summaries of peers 0 to 6 taken in cycle %0d reached the servo in the order %s, lowest peer first expected",
+                       summary_cycle, order));
+      end
+    end
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------------------------------
 
@@ -4614,11 +5286,17 @@ module tte_top_tb;
         watchdog_ns = 60000.0;
         test_reduced_clock();
       end
+      "contention": begin
+        watchdog_ns = 100000.0;
+        test_contention();
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
     check_no_expected_left("end of run");
+    check_gate_pulses();
+    $display("  %0d clock gates watched for runt pulses", tte_top_tb_probe::gate_probes);
     if (unexpected_corrections != 0) begin
       $display("  %0d corrections that no exchange explains", unexpected_corrections);
     end
@@ -4626,6 +5304,11 @@ module tte_top_tb;
              windows_checked, checked_corrections, read_repeats);
     $display("  %0d ring frames timed through the ring, %0d dropped by a ring reset", ring_frames_timed,
              ring_frames_dropped);
+    if (crossing_high >= crossing_low) begin
+      $display("  first tagged read %.2f to %.2f core cycles after the capture edge, from t4 and the applied cross_latency",
+               crossing_low, crossing_high);
+    end
+    $display("  %0d read-outs checked for msg_in_ready", read_windows_checked);
     finish_bench();
   end
 
@@ -4644,3 +5327,141 @@ module tte_top_tb;
   end
 
 endmodule
+
+// Gate enable registers of the scheduler under the metastability model
+// A register whose next-state input moves between clk_core edges samples an asynchronous edge, which
+// simulation resolves cleanly. While the model is on, each such register takes an independent random
+// value just after the edge that samples the change, and keeps it until the next edge.
+module tte_top_tb_enable_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [7:0] enable_next,
+  input logic [7:0] disable_register,
+  input logic [7:0] gate_open
+);
+  import tte_top_tb_probe::*;
+
+  realtime edge_time = -1.0;
+  logic [7:0] previous_next = '0;
+  logic [7:0] unsettled = '0;
+  bit previous_rst_n = 1'b0;
+
+  initial begin
+    enable_probes++;
+  end
+
+  // Note each clk_core edge before the registers behind it change
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  // Mark the inputs that change away from an edge
+  always @(enable_next) begin
+    if (metastability_model && $realtime != edge_time) begin
+      unsettled |= enable_next ^ previous_next;
+      asynchronous_changes++;
+    end
+    previous_next = enable_next;
+  end
+
+  // Give both registers of each marked input a random value after the edge that samples it
+  always @(posedge clk) begin
+    logic [7:0] which;
+    logic [7:0] disable_value;
+    logic [7:0] open_value;
+    which = unsettled;
+    unsettled = '0;
+    if (metastability_model && which != '0 && rst_n === 1'b1) begin
+      #0.001;
+      disable_value = disable_register;
+      open_value = gate_open;
+      for (int k = 0; k < 8; k++) begin
+        if (which[k]) begin
+          disable_value[k] = 1'($urandom_range(0, 1));
+          open_value[k] = 1'($urandom_range(0, 1));
+          randomized_registers += 2;
+        end
+      end
+      force tte_scheduler.peer_disable_register = disable_value;
+      force tte_scheduler.peer_gate_open = open_value;
+      #0.001;
+      release tte_scheduler.peer_disable_register;
+      release tte_scheduler.peer_gate_open;
+    end
+  end
+
+  // Check that each partition's gate enable and open flag agree out of reset
+  always @(posedge clk) begin
+    if (metastability_model && rst_n === 1'b1 && previous_rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!disable_register[k] !== gate_open[k]) begin
+          enable_faults.push_back($sformatf("at %0t ns partition %0d has gate enable %b and open flag %b", $realtime, k,
+                                            !disable_register[k], gate_open[k]));
+        end
+      end
+    end
+    previous_rst_n = (rst_n === 1'b1);
+  end
+endmodule
+
+// Pulses at a clock gate output
+// Each half period of the clock is judged once it has ended: the gated clock may rise only with the
+// clock and fall only with it.
+module tte_top_tb_gate_probe (
+  input logic CLK,
+  input logic GCLK
+);
+  import tte_top_tb_probe::*;
+
+  realtime clock_rise = 0.0;
+  realtime clock_fall = 0.0;
+  realtime gated_rise = -1.0;
+  realtime gated_fall = -1.0;
+
+  initial begin
+    gate_probes++;
+  end
+
+  always @(posedge GCLK) begin
+    gated_rise = $realtime;
+  end
+
+  always @(negedge GCLK) begin
+    gated_fall = $realtime;
+  end
+
+  always @(negedge CLK) begin
+    if (gated_rise > clock_rise || (gated_fall > clock_rise && gated_fall < $realtime)) begin
+      gate_faults.push_back($sformatf("%m: runt pulse in the clock high phase from %0t ns (gated rise %0t, fall %0t)",
+                                      clock_rise, gated_rise, gated_fall));
+    end
+    clock_fall = $realtime;
+  end
+
+  always @(posedge CLK) begin
+    if ((gated_rise > clock_fall && gated_rise < $realtime) || (gated_fall > clock_fall && gated_fall < $realtime)) begin
+      gate_faults.push_back($sformatf("%m: pulse edge in the clock low phase from %0t ns (gated rise %0t, fall %0t)",
+                                      clock_fall, gated_rise, gated_fall));
+    end
+    clock_rise = $realtime;
+  end
+endmodule
+
+// Bind the probes where the design has them; a netlist without the scheduler module keeps the gate probes
+bind tte_scheduler tte_top_tb_enable_probe u_enable_probe (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .enable_next      (peer_enable_next),
+  .disable_register (peer_disable_register),
+  .gate_open        (peer_gate_open)
+);
+
+bind ICGx1_ASAP7_75t_R tte_top_tb_gate_probe u_gate_probe (
+  .CLK  (CLK),
+  .GCLK (GCLK)
+);
+
+bind ICGx5_ASAP7_75t_R tte_top_tb_gate_probe u_gate_probe (
+  .CLK  (CLK),
+  .GCLK (GCLK)
+);
