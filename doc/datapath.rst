@@ -27,8 +27,8 @@ delays by one and a half samples.
 
 The steering value ``mu`` is srv_mu, an unsigned fraction of a sample in units
 of 2^-16. The interpolator recodes it into registers every cycle and uses it in
-three pipeline stages, so you must hold it constant from ``clear`` until the
-last output of the window.
+three pipeline stages. The window control latches ``srv_mu`` with the window
+command and holds the interpolator's mu for the whole window.
 
 The coefficients are six times the Lagrange coefficients, so they are
 integers:
@@ -283,8 +283,9 @@ in. The angles A[i] are round(atan(2^-i) / 2 pi x 2^20):
      - 5
 
 The phase error of the CORDIC is within about one unit of 2^-16 turn when the
-sums exceed 2^16, and grows as 1/|sum| below that. A peak lag whose sums are
-both zero reports phase 18183, which carries no information.
+sums exceed 2^16, and grows inversely with the sums' magnitude below that. A
+peak lag whose sums are both zero reports phase 18183, which carries no
+information.
 
 The magnitude field is bits [31:19] of P[p].
 
@@ -357,10 +358,11 @@ For unclipped windows the generator compares the fixed-point result with the
 same algorithm in floating point (exact Lagrange weights, no rounding). Across
 its windows the lag estimate agrees within 10^-4 lag, the phase within
 2 x 10^-5 turn, and the peak lag's sum within 10^-4 relative error. The
-three-point fit itself is biased: for a reference with a flat spectrum, the
-estimate differs from the true delay by up to about 0.3 lag, depending on the
-fractional delay. The bias comes from the fit, not from the rounding, and the
-vectors do not check it.
+three-point fit itself is biased: for a reference with a flat spectrum, such
+as a Zadoff-Chu sequence in 4-bit entries, the estimate differs from the true
+delay by up to 0.34 lag for any mu, depending on the fractional delay. The
+bias comes from the fit and, with a fractional mu, from the interpolator's own
+error, not from the rounding. The vectors do not check it.
 
 Test vectors
 ------------

@@ -575,15 +575,16 @@ Resets
 ------
 
 Each clock domain has its own active-low reset, which asserts asynchronously
-and is released through a synchronizer in its own domain. With the clocks
-running, hold each reset low for at least 40 ns, four cycles of ``ring_clk``.
-No order is required between the resets, and each can be asserted and
-released alone or with the others. At power-up, assert all of them together
-with every clock running. After a core reset, send an apply to every ring
-node before you enable windows, because the core's copies of the ring
-registers are cleared while the ring keeps its values. Inside the block each
-reset is bounded by one core period from the pin to every register, and hold
-is not checked on the resets. Timed flat across both levels on t16, the
+and is released through a synchronizer in its own domain. Hold each reset low
+for at least 40 ns, four cycles of ``ring_clk``, with ``clk_core`` and
+``ring_clk`` running for at least 40 ns of it. Only ``rx_clk_k`` may be
+stopped through a reset. No order is required between the resets, and each can
+be asserted and released alone or with the others. At power-up, assert all of
+them together with every clock running. After a core reset, send an apply to
+every ring node before you enable windows, because the core's copies of the
+ring registers are cleared while the ring keeps its values. Inside the block
+each reset is bounded by one core period from the pin to every register, and
+hold is not checked on the resets. Timed flat across both levels on t16, the
 closest reset path to that bound is ``core_rst_n`` into ``u_peer_0`` with
 97.5 ps to spare at SS.
 
@@ -598,7 +599,7 @@ closest reset path to that bound is ``core_rst_n`` into ``u_peer_0`` with
    * - ``core_rst_n``
      - 40 ns
      - ``msg_in_ready``, ``msg_out_valid`` and ``corr_out_valid`` are 0, and ``tod_in_strobe`` is ignored. A read request that was taken and not answered is dropped, so repeat it.
-     - ``msg_in_ready`` rises no earlier than the fourth core cycle. Load the time of day again, since a strobe before then is ignored.
+     - Counting the first whole core cycle after the release as the first, ``msg_in_ready`` rises no earlier than the fourth. Load the time of day again with a strobe in the fourth cycle or later, since one in the first two is ignored and one in the third may be.
    * - ``ring_rst_n``
      - 40 ns
      - ``ring_out_valid`` is 0 and no byte is taken. Windows, servo and scheduler run on with the set applied last.

@@ -295,7 +295,7 @@ its west edge.
      - in
      - 16
      - clk_core
-     - steering, unsigned, 2^-16 sample of delay, a level taken with an accepted ``win_valid``
+     - steering, unsigned, 2^-16 sample of delay, a level taken with an accepted ``win_valid``. It is 0 after a core reset until the peer's first phase-loop update is written to it.
    * - ``win_valid``
      - in
      - 1
@@ -377,21 +377,32 @@ peer constant from that peer's ``win_valid`` until its ``win_busy`` falls.
 Messages
 ~~~~~~~~
 
-The port takes one input beat per cycle while ``msg_in_ready`` is 1. A header
-beat is always followed by its t2/t3 beat. The per-peer message registers are
-written when the t2/t3 beat is taken. The port holds one read request.
+The port takes one input beat per cycle while ``msg_in_ready`` is 1. It
+takes a beat only in a cycle that follows one with ``msg_in_valid`` at 1, or
+while it still handles an earlier beat, so hold ``msg_in_valid`` until the
+beat is taken. A header beat is always followed by its t2/t3 beat. The
+per-peer message registers are written in the cycle after the t2/t3 beat is
+taken. While the differencing unit may still need the held message of that
+peer for an earlier exchange, the port keeps the t2/t3 beat and
+``msg_in_ready`` is 0, for at most 16 cycles and only under contention
+(Top datapath, Contention and hold rules). The port holds one read request.
 ``msg_in_ready`` is 0 from the second cycle after a read request is taken
-through the cycle in which the last beat of its read-out is loaded: the
-read-out's only beat for type 4, its third for type 5.
+until the last beat of its read-out is in an output register (below), and it
+can be 1 from the first cycle in which that beat is there. The last beat is
+the read-out's only beat for type 4 and its third for type 5.
 
 Output beats leave in the order in which their jobs reach the port. A
 measurement's job arrives 7 cycles after its summary is taken at the top, and
 a read's job 1 cycle after the read request is taken, with the read first when
 both arrive in one cycle. A read request taken up to 6 cycles after a summary
-is therefore answered before that summary's measurement. The port holds at
-most one waiting measurement per peer and one read-out. A type 5
-read-out leaves as three consecutive transfers, and a measurement waits
-behind a read-out that has started.
+is therefore answered before that summary's measurement. The port has two
+output registers, the one on ``msg_out`` and one behind it, and a beat in
+either has started. Behind them the port holds at most one waiting measurement
+per peer and one read-out. A newer measurement of a peer replaces a waiting
+one in its place. A measurement that has started is not replaced, and the
+newer one waits behind as a job of its own. A type 5 read-out leaves as three
+consecutive transfers, and a measurement waits behind a read-out that has
+started.
 
 Outbound message timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +459,7 @@ nothing and reads 0.
      - ``slot_offset_k``
      - RW
      - 0x0000
-     - core cycle of peer k's window command in the slot (0x01 is peer 0), where a value of ``slot_period`` or more sends no command
+     - core cycle in the slot at which peer k's 40-cycle lead starts (0x01 is peer 0), with ``win_valid_k`` in the 42nd cycle after it, where a value of ``slot_period`` or more sends no command
    * - 0x09
      - ``peer_enable``
      - RW
@@ -571,8 +582,12 @@ Where requests meet
      - Either order. Differencing starts when the later part arrives, with the four timestamps of that one exchange. Parts of different exchanges wait, each replaced by a newer part on its own side. Parts of one exchange but different epochs are never paired, and wait in the same way.
    * - a new part arrives in the cycle in which the held pair of that peer is taken for differencing
      - The pair is differenced and the new part is kept.
+   * - a newer part of a peer while that peer's complete exchange waits for differencing
+     - The exchange is differenced first, at most 8 cycles after its later part arrived. A newer summary waits for it, and a newer message waits in the port with ``msg_in_ready`` at 0.
+   * - a second message of one exchange around its summary
+     - The message differenced is the last whose t2/t3 beat was taken by the cycle in which the summary beat is taken at the top. When none was taken by then, the first taken in the 7 cycles after may be used. The message not used is kept.
    * - two summaries reach the differencing unit in one cycle
-     - Each peer has its own registers, so both are held. Their updates run one after the other, lowest peer first.
+     - Each peer has its own registers, so both are held. They are differenced one per cycle and their updates run one after the other, lowest peer first.
    * - servo result for a peer while ``srv_mu`` must hold (from ``win_valid`` until ``win_busy`` falls)
      - The result waits in the scheduler and is written to ``srv_mu`` in the cycle after ``win_busy`` falls. A newer result replaces a waiting one. A result in the cycle of ``win_valid`` also waits.
    * - ``win_valid`` while ``win_busy`` is 1, or while ``ctrl`` bit 0 is 0
@@ -584,7 +599,7 @@ Where requests meet
    * - read request while another waits
      - ``msg_in_ready`` is 0 until the waiting one starts.
    * - measurement and read data ready together
-     - In the order of their causes. A newer measurement of a peer replaces a waiting one of the same peer in its place.
+     - In the order in which their jobs reach the port (Messages). A newer measurement of a peer replaces a waiting one of the same peer in its place, but not one already in an output register.
    * - updates of several peers waiting
      - One at a time, each in 8 cycles, lowest waiting peer first.
 
@@ -601,7 +616,7 @@ Ports around a reset
      - first transfer after it rises
    * - ``core_rst_n``
      - ``msg_in_ready``, ``msg_out_valid``, ``rpt_valid``, ``rpt_ready``, ``win_valid`` and ``corr_out_valid`` are 0, and ``win_busy`` is 0 from the first core edge of the reset. ``tod_in_strobe`` is ignored. A read request that the port took and has not answered is dropped, and the host repeats it.
-     - ``msg_in_ready`` rises no earlier than the fourth core cycle after the reset rises, and a beat offered earlier waits. A strobe before that cycle is ignored, so the timing unit loads again. A partition takes ``win_valid`` from that cycle as well.
+     - Count the first whole core cycle after the reset rises as the first. The timing unit must load the time again. A strobe in the first two cycles is ignored, one in the third may be taken or ignored, and one from the fourth on is taken. ``msg_in_ready`` rises no earlier than the fourth cycle, and a beat offered earlier waits. A partition also takes ``win_valid`` no earlier than the fourth cycle.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 and no byte is taken.
      - A node takes a frame only after it has seen ``ring_in_valid`` at 0 after its own reset ended (three ring cycles after ``ring_rst_n`` rises). A frame cut by the end of the reset is dropped whole, and nothing of it is passed on. Start the first frame 8 ring cycles after the reset rises. An apply is refused until the core side's out-of-reset flag has crossed, at most 8 ring cycles.
@@ -609,5 +624,6 @@ Ports around a reset
      - No sample is taken, and ``rx_beat_k`` stops.
      - Samples are written into the FIFO once the clear sequence has released its write side, and are read once the write side's flag has crossed into ``clk_core``, at most 20 core cycles after the reset rises. Samples offered before are not taken.
 
-The minimum length of every reset, with the clocks running, is 40 ns. The
-specification's section Resets gives what each reset alone does.
+Every reset must last at least 40 ns, and ``clk_core`` and ``ring_clk`` must
+run for at least 40 ns of it. Only ``rx_clk_k`` may be stopped through a
+reset. The specification's section Resets gives what each reset alone does.

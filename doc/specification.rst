@@ -94,7 +94,9 @@ assert). The crossings are these:
   pointers in both directions
 * the window arm level from ``clk_core`` to ``rx_clk``
 * the rx heartbeat ``rx_beat`` and the rx reset level into ``clk_core``, in the
-  partition and in the scheduler
+  partition and in the scheduler, and the ring reset level into the scheduler.
+  The scheduler takes each reset level from its ``tte_reset_sync``, which
+  asserts at once, through two more flops before any register uses it as data
 * the configuration apply handshake between ``ring_clk`` and ``clk_core``, in
   the top and in each partition, and ``cfg_pending`` into the scheduler
 * each reset into the other domains of the crossings that it clears
@@ -270,6 +272,15 @@ the command if the same conditions still hold, so ``win_valid_k`` is 1 in the
 42nd cycle after the slot match, with the gate open for at least the 40
 cycles before. Otherwise it skips that slot. The lead needs at least 32
 cycles (Clock gating), and the host keeps ``slot_period`` at 64 or more.
+
+You place the predicted arrival of peer k's reference about LAGS/2 samples
+into the window through ``slot_offset_k``. The block does not move the window
+to follow its estimates.
+
+A new ``slot_period`` is used from the second cycle after the top copies it.
+The counter keeps its count and wraps to 0 after it reaches the new period
+less one, at once if it is already past it. A lead already under way still
+ends in its command.
 
 With each command the scheduler records T_cmd and holds it until its next
 command to that peer, which is never sent while the peer is busy. The mu of t4
@@ -466,9 +477,9 @@ enable register written at one edge decides the clock pulse of the next edge.
 
 A gate is open while any term of its row below holds, and it closes in the
 cycle after none does. Every row also includes ``core_rst_n`` low and for 16
-cycles after it rises. The ``peer_k`` rows include ``ring_rst_n`` low and for
-16 cycles after it rises as well, because the apply crossings sit behind those
-gates.
+cycles after it rises. The ``peer_k`` rows include ``ring_rst_n`` low, as
+synchronized into the scheduler, and for 16 cycles after it rises there as well,
+because the apply crossings sit behind those gates.
 
 .. list-table:: Gate enables
    :header-rows: 1
@@ -481,7 +492,7 @@ gates.
    * - ``corr``
      - any ``rpt_valid_k`` (a report beat waits), a correlation read-out waiting or running, or a beat in a collector's pipeline
    * - ``servo``
-     - the ``corr`` enable, an exchange waiting in the differencing unit, a peer update waiting or not yet taken, a measurement, a timestamp buffer write, ``corr_out_valid`` or a new ``srv_mu`` waiting, and for 15 cycles after the last of these, which covers the differencing unit's pipeline
+     - the ``corr`` enable, an exchange waiting in the differencing unit, a peer update waiting or not yet taken, a measurement, a timestamp buffer write, ``corr_out_valid``, a new ``srv_mu`` waiting or a copy of the top configuration, and for 15 cycles after the last of these, which covers the differencing unit's pipeline and the four steps of L x K_C
    * - ``msg``
      - the ``servo`` enable, ``msg_in_valid`` as registered by the always-on input flop, or the message port busy (a beat in the parser, a read-out waiting or being sent, ``msg_out_valid``)
 
@@ -576,9 +587,12 @@ for a sample lost to metastability and for the three-stage release.
      - 40 ns
 
 The rx reset is given the same 40 ns so that one figure serves every reset.
-A reset with a stopped clock clears the crossing state at once, and the
-synchronous registers clear within the first three edges after the clock
-starts.
+``clk_core`` and ``ring_clk`` must run for at least 40 ns of every reset. A
+register that sees no edge in reset keeps its old value, so a port valid or
+ready driven from it could take a transfer into logic that is still in reset.
+Only ``rx_clk_k`` may be stopped through a reset. The crossing state then
+clears at once, and the rx registers clear within the first three edges after
+the clock starts.
 
 After a reset ends, a port takes transfers only once its reset synchronizer
 has released (three cycles of its clock) and, for a crossing, once the other
@@ -593,14 +607,17 @@ Window abort
 
 An open window is abandoned when the partition's core side sees the rx reset,
 or when the synchronized ``rx_beat`` shows no edge for 32 core cycles while
-the window is open (a stopped ``rx_clk``). The abort clears the correlator and
-window state, lowers the arm level and sends a one-beat aborted report.
-``win_busy`` falls in the cycle after that beat is accepted. The top writes
-nothing to the correlation buffer for an aborted report, sends no measurement
-and passes nothing to the servo. The scheduler marks a chain dead after 64
-core cycles without an edge, and opens no window on a dead chain. A window
-commanded on a chain whose clock stopped less than 64 cycles before, and
-stays stopped, is abandoned by the partition's 32-cycle rule.
+the window is open (a stopped ``rx_clk``). For these rules a window is open
+from cycle c0 + 1 through the cycle in which its last tagged sample is taken,
+so an rx reset or a stopped ``rx_clk`` after that leaves a normal report. The
+abort clears the correlator and window state, lowers the arm level and sends a
+one-beat aborted report. ``win_busy`` falls in the cycle after that beat is
+accepted. The top writes nothing to the correlation buffer for an aborted
+report, sends no measurement and passes nothing to the servo. The scheduler
+marks a chain dead after 64 core cycles without an edge, and opens no window
+on a dead chain. A window commanded on a chain whose clock stopped less than
+64 cycles before, and stays stopped, is abandoned by the partition's 32-cycle
+rule.
 
 FIFO clear ordering
 ~~~~~~~~~~~~~~~~~~~
@@ -818,19 +835,19 @@ contention, from a partition's summary beat accepted at the top
      - now
    * - report input register and summary decode
      - 2
-     - 2
+     - 1
    * - hand-off to the differencing unit
      - 1
      - 1
    * - t4: products (two stages) and sum
      - 0
-     - 3
+     - 0
    * - exchange match and start
      - 0
      - 1
    * - differencing from registered t1 to t3, t4 and phases
      - 3
-     - 3
+     - 4
    * - servo update
      - 8
      - 8
@@ -839,17 +856,17 @@ contention, from a partition's summary beat accepted at the top
      - 1
    * - total
      - 15
-     - 19
+     - 16
 
 The timestamp buffer stays off this path, because t1 to t3 are copied into
 per-peer registers when the message arrives. The bound assumes that the
 exchange's message is already held. When the message comes last, the
 correction follows its t2/t3 beat within the same bound. The stage split
 inside t4, differencing and the servo is in Top datapath, and any change there
-must keep the total at 20 or less. As built, the summary reaches
-``corr_out_valid`` in 16 cycles, with the always-on correction port register
-after the servo, and the top bench's workload run measures 17 cycles counted
-to the cycle in which ``corr_out_valid`` is seen.
+must keep the total at 20 or less. Counting the cycle in which the summary
+beat is accepted as S, ``corr_out_valid`` is high in cycle S + 16. The products
+of L x K_C are formed beside the datapath from the ``cross_latency`` register,
+and t4 is summed in the arrival tree with the difference.
 
 Peer update
 ~~~~~~~~~~~
@@ -857,7 +874,7 @@ Peer update
 One peer update takes 8 core cycles. The servo starts an update as soon as it
 is free and a peer waits, so an update never waits for a fixed slot. With all
 eight peers waiting at once the last starts after 56 cycles and reaches the
-correction output after 56 + 19 = 75 cycles. At the reset slot period of 4,096
+correction output after 56 + 16 = 72 cycles. At the reset slot period of 4,096
 cycles the servo is busy for at most 64 of them.
 
 

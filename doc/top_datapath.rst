@@ -104,18 +104,23 @@ One rounding is applied, to the nearest unit with halves rounded up, after all t
 added. K_C has the byte pattern 0xF0 repeated, so count x K_C is two shifted copies of
 the count repeated four times, and L x K_C is computed beside the datapath in four
 registered steps from ``cross_latency``, none with an add wider than 24 bits. A change of
-``cross_latency`` therefore reaches t4 four cycles later, which matters only while the
-register is being written.
+``cross_latency`` therefore reaches t4 four cycles later. The steps run on the ``servo``
+clock, and each copy of the top configuration holds that gate open for 16 cycles, so they
+follow a copy even while no exchange is under way.
 
 Records and matching
 --------------------
 
 ``tte_diff`` keeps two records per peer. A message record holds t1, t2, t3, the peer phase,
-the exchange number and the epoch at which the message was taken. A report record holds
-t4, the own phase, the exchange number and the epoch of T_cmd, which the scheduler records
-with T_cmd and passes on ``cmd_epoch``. A time load between a window command and its
-summary therefore keeps that report from pairing with a message taken after the load. A
-newer message or report replaces the held one of the same peer.
+the exchange number and the epoch of the cycle in which ``msg_valid`` passes the message
+on, which is the cycle after its t2/t3 beat is taken unless the port holds the beat. After
+a strobe in cycle k, a message whose t2/t3 beat is taken from cycle k + 1 on therefore
+carries the new epoch. A report record holds t4, the own phase, the exchange number and the
+epoch of T_cmd, which the scheduler records with T_cmd and passes on ``cmd_epoch``. A time
+load between a window command and its summary therefore keeps that report from pairing
+with a message taken after the load. A newer message or report replaces the held one of
+the same peer, except while the held one may still be differenced (Contention and hold
+rules).
 
 An exchange is differenced when both records of a peer are held, their exchange numbers
 and epochs are equal, and ``time_valid`` is high. The common case takes a shortcut. When a
@@ -258,7 +263,8 @@ Cycles are counted from the cycle in which ``summary_valid[k]`` is high (cycle 0
    * - select
      - 1
      - one-hot reads of the granted peer's registers; match from the per-peer compares;
-       message snapshot; position lag x 2^16 + 2 x fraction
+       copy of t1 to t3, carried with the job to its buffer write; position lag x 2^16 +
+       2 x fraction
    * - arrival tree
      - 2
      - 18 unsigned rows of C to two rows (six levels of 3:2 counters); t2 - t1 + t3 - T_cmd
@@ -307,17 +313,18 @@ Cycles are counted from the cycle in which ``summary_valid[k]`` is high (cycle 0
 The update register is written at the end of cycle 5 and ``update_valid`` is high in
 cycle 6. If the servo is idle it takes the update in cycle 6. Issue 2 reaches the output
 stage at the end of cycle 6 + 7, so ``corr_out_valid`` and ``mu_valid`` of ``tte_servo``
-are high in cycle 14. The report collector takes two cycles from the accepted summary beat
-to ``summary_valid``, and the always-on correction port register of the top adds one, so
-a report reaches the east edge in 17 cycles, inside the specification's limit of 20.
+are high in cycle 14. The report collector raises ``summary_valid`` in the cycle after it
+accepts the summary beat, and the always-on correction port register of the top adds one,
+so ``corr_out_valid`` is high at the east edge in cycle S + 16, with S the cycle in which
+the summary beat is accepted. The specification's limit is 20.
 
 .. list-table:: Report-to-correction latency without contention
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - report input register and summary decode (collector)
-     - 2
+   * - report input register (collector)
+     - 1
    * - grant and selection into the differencing pipeline
      - 2
    * - differencing to the update register
@@ -329,7 +336,7 @@ a report reaches the east edge in 17 cycles, inside the specification's limit of
    * - correction port register at the east edge
      - 1
    * - total
-     - 17
+     - 16
 
 The servo is ready whenever its step counter is idle and takes a new update every 8
 cycles while updates are pending. ``tte_diff`` holds one update per peer and always offers
@@ -341,17 +348,21 @@ Contention and hold rules
 
 Summaries are granted one per cycle, lowest peer first, ahead of matches from the
 records. Eight summaries in one cycle are all granted by the end of cycle 7 and selected
-by cycle 8. ``tte_diff`` copies the fields of every summary beat in its valid cycle,
+by cycle 8, and their updates reach the servo in peer order. ``tte_diff`` copies the fields of every summary beat in its valid cycle,
 because the collector's beat register takes the first lag beat in the next cycle.
 ``cmd_time[k]`` and ``cmd_mu[k]`` are read in the select stage, so they must stay
 unchanged from cycle 0 to cycle 8. The scheduler holds them until the window's
 ``win_busy`` falls, which with 8 lags is cycle 8 at the earliest, and a waiting steering
 value is written at the end of that cycle.
 
-A matched job keeps a copy of t1, t2 and t3 for its buffer write and holds that copy for
-five cycles. A summary that would match while the copy is in use writes its report record
-instead, and the match follows from the records as soon as the copy is free. This costs
-that exchange about 10 cycles of latency, which happens only under contention.
+Every job carries its own copy of t1, t2 and t3 to its buffer write, so a summary whose
+message is held is always differenced at once. A match from the records waits only for
+summaries, and is granted at most 8 cycles after its later part arrives. Until a pair is
+granted, a summary of the same peer waits, because its grant releases the report record.
+The message record is the only copy of t1 to t3 until a job takes it, so the port holds a
+newer message of a peer (``msg_hold``) while that peer's summary waits for its grant with
+a message held, while a summary that found no match travels to its report record, and
+while a pair waits. The hold lasts at most 16 cycles and happens only under contention.
 
 Verification
 ------------

@@ -203,8 +203,9 @@ own check, which the sign-off command does not read.
   which their jobs reach the message port, so a read taken up to 6 cycles
   after a summary is answered before that summary's measurement. The other
   statements that the RTL did not do were corrected in the documents.
-- The parabolic fraction on squared magnitudes carries a bias of up to about
-  0.3 lag for a flat-spectrum reference. It comes from the specified method.
+- The parabolic fraction on squared magnitudes carries a bias of up to
+  0.34 lag for a flat-spectrum reference at any steering value. It comes from
+  the specified method.
 - Release 1.0 carries the `clock_report` row of `tb/pending` as not signed
   off. Its views come from the release run's databases (`runs/t17_views.txt`);
   the views of t16 and p10 gave the same report (`runs/t16_views.txt`). In
