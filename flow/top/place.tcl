@@ -86,16 +86,41 @@ puts "place: [llength $pin_buffers] partition inputs driven by a buffer beside t
 
 # Keep each regional gate's enable net free of repeaters
 # The clock tree stage places every enable register beside its gate, which it drives with no logic
-# between, and it stops on a gate whose enable comes from anything else. Placement repair had put a
-# buffer on u_gate_peer_2's enable net (run t19).
-set enable_count 0
+# between, and it stops on a gate whose enable comes from anything else. Timing-driven global
+# placement had put a buffer on u_gate_peer_2's enable net (run t19), so such buffers are taken out
+# and the nets kept from repair.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set enable_gates {}
+set enable_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_gate_* [$inst getName]]} {
-    [[$inst findITerm ENA] getNet] setDoNotTouch 1
-    incr enable_count
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_gate_* [$inst getName]]} {
+    continue
+  }
+  lappend enable_gates $inst
+  set driver [net_driver [[$inst findITerm ENA] getNet]]
+  while {$driver ne "NULL" && ![[$driver getMaster] isSequential]} {
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      error "place: the enable of [$inst getName] passes [$driver getName], which is not a buffer"
+    }
+    lappend enable_buffers [$driver getName]
+    set driver [net_driver [[$driver findITerm A] getNet]]
   }
 }
-puts "place: $enable_count gate enable nets kept from repair"
+if {[llength $enable_buffers] > 0} {
+  remove_buffers [get_cells $enable_buffers]
+}
+foreach inst $enable_gates {
+  [[$inst findITerm ENA] getNet] setDoNotTouch 1
+}
+puts "place: [llength $enable_gates] gate enable nets kept from repair, [llength $enable_buffers] buffers taken out"
 
 # Repair slew, capacitance and fanout, then legalize around the fixed macros
 # repair_design skips a net that case analysis holds, yet test_mode reaches every regional gate
