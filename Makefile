@@ -58,6 +58,7 @@ CI_CORES := 7
 .PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 
 ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead check-reset-gating \
+  check-bench-probes \
   check-pending-rows check-stamps
 	@echo "ci: every step passed"
 
@@ -241,6 +242,35 @@ check-gate-lead:
 	if grep -q '^GATE LEAD PASS' $(GATE_LEAD)/gating_41.log; then \
 	  echo "checks: the gate lead check passed a lead of 40 cycles against 41"; exit 1; \
 	else echo "checks: the gate lead check failed a lead of 40 cycles against 41, as it must"; fi
+
+# The top bench with its probes bound into the design: the scheduler's gate enable registers under the
+# metastability model, runt pulses at the clock gates and the longest wait of a message for the
+# differencing unit. The sign-off bench leaves the probes out, since it keeps to the ports. A copy of the
+# scheduler that takes the reset levels as data must fail run test=gating on the model.
+BENCH_PROBES := build/bench_probes
+TOP_BENCH_FILES = $$($(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_SEEDS := +verilator+seed+1 +verilator+rand+reset+1
+
+.PHONY: check-bench-probes
+check-bench-probes:
+	@mkdir -p $(BENCH_PROBES)
+	$(GATE_LEAD_VERILATOR) -j 4 --top-module tte_top_tb --Mdir $(BENCH_PROBES)/bench -o bench \
+	  $(TOP_BENCH_FILES) tb/tte_top_probes.sv > $(BENCH_PROBES)/bench_build.log 2>&1
+	@for run in $$($(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	  $(BENCH_PROBES)/bench/bench $(BENCH_SEEDS) +test=$$run +period_ns=0.941 +probes > $(BENCH_PROBES)/$$run.log 2>&1; \
+	  echo "checks: bench probes, test=$$run: $$(grep '^BENCH \(PASS\|FAIL\)' $(BENCH_PROBES)/$$run.log | tail -1),$$(grep 'longest message wait' $(BENCH_PROBES)/$$run.log)"; \
+	  grep -q '^BENCH PASS' $(BENCH_PROBES)/$$run.log || exit 1; \
+	done
+	$(PYTHON) tests/cases/top/scheduler_async_levels.py rtl/top/tte_scheduler.sv $(BENCH_PROBES)/tte_scheduler.sv
+	$(GATE_LEAD_VERILATOR) -j 4 --top-module tte_top_tb --Mdir $(BENCH_PROBES)/fault -o fault \
+	  $$(echo $(TOP_BENCH_FILES) | tr ' ' '\n' | grep -v '^rtl/top/tte_scheduler.sv$$') $(BENCH_PROBES)/tte_scheduler.sv \
+	  tb/tte_top_probes.sv > $(BENCH_PROBES)/fault_build.log 2>&1
+	@$(BENCH_PROBES)/fault/fault $(BENCH_SEEDS) +test=gating +period_ns=0.941 +probes > $(BENCH_PROBES)/fault.log 2>&1; \
+	if grep -q '^BENCH PASS' $(BENCH_PROBES)/fault.log; then \
+	  echo "checks: the bench passed a scheduler that takes the reset levels as data"; exit 1; \
+	elif ! grep -q 'gate enable and open flag disagree' $(BENCH_PROBES)/fault.log; then \
+	  echo "checks: the bench failed the asynchronous reset levels, but not on the gate enable check"; exit 1; \
+	else echo "checks: the bench failed a scheduler that takes the reset levels as data, as it must"; fi
 
 # The partition's report and busy gating releases no edge with core_rst_n, which the top's SDC relies on
 # The partition bench checks it; a copy of the RTL whose rpt_valid pulses after the release must fail it.

@@ -17,6 +17,7 @@ module tte_diff (
   input  logic [15:0]  msg_phase,
   input  logic [15:0]  msg_magnitude,
   output logic         msg_hold,
+  output logic         msg_park_full,
   input  logic [63:0]  tod,
   input  logic         time_valid,
   input  logic [7:0]   epoch,
@@ -102,6 +103,19 @@ module tte_diff (
   logic [7:0]  pair_waiting;
   logic [7:0]  pair_forming;
   logic [7:0]  message_wanted;
+
+  // A message parked while its peer's record is still wanted
+  logic        msg_direct;
+  logic        msg_park;
+  logic        park_valid;
+  logic        park_release;
+  logic [2:0]  park_peer;
+  logic [3:0]  park_exchange;
+  logic [7:0]  park_epoch;
+  logic [63:0] park_t1;
+  logic [63:0] park_t2;
+  logic [63:0] park_t3;
+  logic [15:0] park_phase;
 
   // Cross latency product
   logic [19:0] latency_scaled;
@@ -302,24 +316,55 @@ module tte_diff (
                            && report_epoch[peer] == message_epoch[peer];
       record_request[peer] = record_match[peer] && time_valid && !grant[peer];
       pair_waiting[peer] = record_match[peer] && time_valid;
-      pair_forming[peer] = msg_valid && msg_peer == 3'(peer) && report_held[peer] && time_valid
-                           && report_exchange[peer] == msg_exchange && report_epoch[peer] == epoch;
+      pair_forming[peer] = report_held[peer] && time_valid
+                           && ((msg_direct && msg_peer == 3'(peer)
+                                && report_exchange[peer] == msg_exchange && report_epoch[peer] == epoch)
+                               || (park_release && park_peer == 3'(peer)
+                                   && report_exchange[peer] == park_exchange && report_epoch[peer] == park_epoch));
     end
   end
 
   assign summary_waiting = summary_valid | summary_pending;
   assign summary_request = summary_waiting & ~pair_waiting & ~pair_forming;
 
-  // Hold a peer's next message while the held one may still be needed
+  // Park a peer's next message while the held one may still be needed
   // The message record is the only copy of t1 to t3 until a job takes it: for a summary waiting for
-  // its turn, for a summary on its way to the report record, or for a record pair.
+  // its turn, for a summary on its way to the report record, or for a record pair. A second message
+  // that would need the park while it is full is held in the port, whose ready register falls while
+  // the park is full, so msg_in_ready never waits on this logic.
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
       message_wanted[peer] = report_due[peer] || record_match[peer] || (summary_waiting[peer] && message_held[peer]);
     end
   end
 
-  assign msg_hold = time_valid && message_wanted[msg_peer];
+  assign msg_hold = time_valid && park_valid && message_wanted[msg_peer];
+  assign msg_park = msg_valid && time_valid && message_wanted[msg_peer];
+  assign msg_direct = msg_valid && !msg_park;
+  assign park_release = park_valid && !(time_valid && message_wanted[park_peer]);
+  assign msg_park_full = park_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else if (msg_park) begin
+      park_valid <= 1'b1;
+    end else if (park_release) begin
+      park_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (msg_park) begin
+      park_peer <= msg_peer;
+      park_exchange <= msg_exchange;
+      park_epoch <= epoch;
+      park_t1 <= msg_t1;
+      park_t2 <= msg_t2;
+      park_t3 <= msg_t3;
+      park_phase <= msg_phase;
+    end
+  end
 
   // Grant the lowest requesting peer, summaries first
   always_comb begin
@@ -687,7 +732,7 @@ module tte_diff (
       end
     end else begin
       for (int peer = 0; peer < 8; peer++) begin
-        if (msg_valid && msg_peer == 3'(peer)) begin
+        if ((msg_direct && msg_peer == 3'(peer)) || (park_release && park_peer == 3'(peer))) begin
           message_held[peer] <= 1'b1;
         end else if (claim && grant[peer]) begin
           message_held[peer] <= 1'b0;
@@ -696,8 +741,17 @@ module tte_diff (
     end
   end
 
+  // Write the direct message after the parked one, so the newer wins for one peer
   always_ff @(posedge clk) begin
-    if (msg_valid) begin
+    if (park_release) begin
+      message_exchange[park_peer] <= park_exchange;
+      message_epoch[park_peer] <= park_epoch;
+      message_t1[park_peer] <= park_t1;
+      message_t2[park_peer] <= park_t2;
+      message_t3[park_peer] <= park_t3;
+      message_phase[park_peer] <= park_phase;
+    end
+    if (msg_direct) begin
       message_exchange[msg_peer] <= msg_exchange;
       message_epoch[msg_peer] <= epoch;
       message_t1[msg_peer] <= msg_t1;

@@ -21,6 +21,7 @@ module tte_msg_port (
   output logic [15:0]    msg_phase,
   output logic [15:0]    msg_magnitude,
   input  logic           msg_hold,
+  input  logic           msg_park_full,
   input  logic           meas_valid,
   input  logic [2:0]     meas_peer,
   input  logic [3:0]     meas_exchange,
@@ -116,8 +117,7 @@ module tte_msg_port (
   // it and clears every state register at the same edge.
   // A beat is taken only while a valid seen in the cycle before or a busy port keeps the region
   // clocked on the next edge too, where the port decodes it and updates its ready register.
-  // A message held for the differencing unit can stall the port in a cycle whose ready register is 1.
-  assign take_open = gate_open & (in_seen | busy) & ~in_stall;
+  assign take_open = gate_open & (in_seen | busy);
   assign msg_in_ready = ready & take_open & core_rst_n;
   assign msg_out_valid = out_valid & gate_open & core_rst_n;
   assign msg_out_data = out_data;
@@ -125,10 +125,11 @@ module tte_msg_port (
   assign out_taken = msg_out_ready & out_valid & gate_open;
 
   // Register the input beat
-  // The ready register is low whenever a read keeps the held beat for the next edge, so with the stall
-  // it guards the capture.
+  // The ready register is low whenever the held beat cannot leave at the next edge, so it also guards the capture.
+  // A message stalls only while the differencing unit's park is full, and the ready register has
+  // fallen with the park's fill by the time the message's t2/t3 beat is held.
   always_ff @(posedge clk) begin
-    if (ready && !in_stall) begin
+    if (ready) begin
       in_data <= msg_in_data;
     end
   end
@@ -151,7 +152,7 @@ module tte_msg_port (
       read_busy <= 1'b0;
     end else begin
       in_valid <= in_take | in_stall;
-      ready <= ~read_busy_next & ~in_stall;
+      ready <= ~read_busy_next & ~in_stall & ~msg_park_full;
       read_busy <= read_busy_next;
     end
   end

@@ -147,6 +147,7 @@ module tte_top (
   logic [15:0]    msg_phase;
   logic [15:0]    msg_magnitude;
   logic           msg_hold;
+  logic           msg_park_full;
   logic           msg_in_seen;
   logic           top_cfg_copy;
   logic           exchange_pending;
@@ -973,6 +974,7 @@ module tte_top (
     .msg_phase         (msg_phase),
     .msg_magnitude     (msg_magnitude),
     .msg_hold          (msg_hold),
+    .msg_park_full     (msg_park_full),
     .meas_valid        (meas_taken),
     .meas_peer         (meas_peer),
     .meas_exchange     (meas_exchange),
@@ -1010,6 +1012,7 @@ module tte_top (
     .msg_phase           (msg_phase),
     .msg_magnitude       (msg_magnitude),
     .msg_hold            (msg_hold),
+    .msg_park_full       (msg_park_full),
     .tod                 (tod),
     .time_valid          (time_valid),
     .epoch               (epoch),
