@@ -382,10 +382,12 @@ takes a beat only in a cycle that follows one with ``msg_in_valid`` at 1, or
 while it still handles an earlier beat, so hold ``msg_in_valid`` until the
 beat is taken. A header beat is always followed by its t2/t3 beat. The
 per-peer message registers are written in the cycle after the t2/t3 beat is
-taken. While the differencing unit may still need the held message of that
-peer for an earlier exchange, the port keeps the t2/t3 beat and
-``msg_in_ready`` is 0, for at most 16 cycles and only under contention
-(Top datapath, Contention and hold rules). The port holds one read request.
+taken. A message that arrives while the differencing unit may still need the
+held message of that peer for an earlier exchange waits in the unit instead.
+While one message waits there, ``msg_in_ready`` is 0 from the next cycle and
+the port keeps the t2/t3 beat of a second such message. Each wait lasts at
+most 16 cycles and happens only under contention (Top datapath, Contention
+and hold rules). The port holds one read request.
 ``msg_in_ready`` is 0 from the second cycle after a read request is taken
 until the last beat of its read-out is in an output register (below), and it
 can be 1 from the first cycle in which that beat is there. The last beat is
@@ -583,7 +585,7 @@ Where requests meet
    * - a new part arrives in the cycle in which the held pair of that peer is taken for differencing
      - The pair is differenced and the new part is kept.
    * - a newer part of a peer while that peer's complete exchange waits for differencing
-     - The exchange is differenced first, at most 8 cycles after its later part arrived. A newer summary waits for it, and a newer message waits in the port with ``msg_in_ready`` at 0.
+     - The exchange is differenced first, at most 8 cycles after its later part arrived. A newer summary waits for it, and a newer message waits in the differencing unit (Messages).
    * - a second message of one exchange around its summary
      - The message differenced is the last whose t2/t3 beat was taken by the cycle in which the summary beat is taken at the top. When none was taken by then, the first taken in the 7 cycles after may be used. The message not used is kept.
    * - two summaries reach the differencing unit in one cycle

@@ -359,10 +359,13 @@ Every job carries its own copy of t1, t2 and t3 to its buffer write, so a summar
 message is held is always differenced at once. A match from the records waits only for
 summaries, and is granted at most 8 cycles after its later part arrives. Until a pair is
 granted, a summary of the same peer waits, because its grant releases the report record.
-The message record is the only copy of t1 to t3 until a job takes it, so the port holds a
-newer message of a peer (``msg_hold``) while that peer's summary waits for its grant with
-a message held, while a summary that found no match travels to its report record, and
-while a pair waits. The hold lasts at most 16 cycles and happens only under contention.
+The message record is the only copy of t1 to t3 until a job takes it, so a newer message
+of a peer waits in a park register while that peer's summary waits for its grant with a
+message held, while a summary that found no match travels to its report record, and while
+a pair waits. The park holds one message and writes it into the record once the record is
+no longer wanted. While the park is full, the message port's ready register falls, and a
+second message that needs the park waits in the port (``msg_hold``). Each wait lasts at most 16 cycles and
+happens only under contention.
 
 Verification
 ------------
