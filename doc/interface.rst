@@ -587,7 +587,7 @@ Where requests meet
    * - a newer part of a peer while that peer's complete exchange waits for differencing
      - The exchange is differenced first, at most 8 cycles after its later part arrived. A newer summary waits for it, and a newer message waits in the differencing unit (Messages).
    * - a second message of one exchange around its summary
-     - The message differenced is the last whose t2/t3 beat was taken by the cycle in which the summary beat is taken at the top. When none was taken by then, the first taken in the 7 cycles after may be used. The message not used is kept.
+     - The message differenced is the last whose t2/t3 beat was taken before the cycle in which the summary beat is taken at the top. When none was taken before it, the first taken from that cycle through the 7 cycles after it may be used. The message not used is kept.
    * - two summaries reach the differencing unit in one cycle
      - Each peer has its own registers, so both are held. They are differenced one per cycle and their updates run one after the other, lowest peer first.
    * - servo result for a peer while ``srv_mu`` must hold (from ``win_valid`` until ``win_busy`` falls)

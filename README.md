@@ -79,15 +79,15 @@ estimates.
 | slew and capacitance | Liberty limits at every corner | no pin over at any corner | p11 and t17, release sign-off |
 | clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | 507.2 to 696.6 ps, skew 189.4 ps, 356 sinks over 595 ps (miss); port registers 544.2 to 551.6 ps (pass); sign-off's port-register skew passes | `make check-clock` on t17 with p11, as on t16 (`runs/t16_clock_report.txt`); t17, release sign-off clocks |
 | regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `make check-gates` on p11 and t17 |
-| report to correction | <= 20 core cycles | 17 | t17, release sign-off bench (top bench, run test=workload) |
-| peer update interval | <= 8 core cycles | 8 | t17, release sign-off bench (top bench, run test=workload) |
+| report to correction | <= 20 core cycles | 16, `corr_out_valid` in cycle S + 16 with S the cycle in which the summary beat is accepted | sign-off bench at commit f7a450e (top bench, run test=workload, `runs/bench_issue25.txt`) |
+| peer update interval | <= 8 core cycles | 8 | sign-off bench at commit f7a450e (top bench, run test=workload, `runs/bench_issue25.txt`) |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | p11 and t17, release sign-off bench |
 | gate lead before a window command | >= 32 core cycles | at least 32 over 907 commands, and 40 in run test=gating | `make check-gate-lead` at commit 02559e1 (`runs/bench_ring_timing.txt`) |
 | SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p11 and t17 |
 | static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p11 and t17, release sign-off ir |
 | workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p11 and t17, release sign-off power |
-| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.8% | partition: p11, release sign-off coverage; top: sign-off coverage at commit 02559e1 (`runs/bench_ring_timing.txt`) |
-| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20; three survivors proved equivalent, one caught by run test=reduced_clock, one not settled (Open items) | partition: p11, release sign-off mutants; top: sign-off mutants at commit 02559e1 (`runs/bench_ring_timing.txt`); `make check-mutant-proofs` |
+| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.8% | partition: p11, release sign-off coverage; top: sign-off coverage at commit f7a450e (`runs/bench_issue25.txt`) |
+| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20; three survivors proved equivalent, one caught by run test=reduced_clock, one not settled (Open items) | partition: p11, release sign-off mutants; top: sign-off mutants at commit f7a450e (`runs/bench_issue25.txt`); `make check-mutant-proofs` |
 | scan shift | every chain flushes | 4 partition chains, 5,188 bits; 17 top chains, 52,018 bits; 0 misses | `make check-scan` on p11 and t17 |
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` in t17's run |
 
@@ -223,7 +223,7 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead, the partition's reset gating, the rule for rows in `tb/pending` and stage stamps walked by four makes at once |
+| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead, the partition's reset gating, the top bench with its probes in the design (`make check-bench-probes`), the rule for rows in `tb/pending` and stage stamps walked by four makes at once |
 | `make peer-final` | the partition to GDS, in `build/tte_peer` |
 | `make top-final` | the top to GDS, in `build/tte_top`, after the partition and its abstract |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make checks`; with `-j3` the partition's sign-off and the checks run beside the top's stages |
