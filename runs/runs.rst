@@ -370,7 +370,7 @@ top figure is an estimate.
      - 38,571 synthesized
      - die 10,159 um2
    * - t18
-     - tte_top, the same ``make signoff`` as p12, in stage 5_4_eco when recorded
+     - tte_top, the same ``make signoff`` as p12, stopped in stage 5_5_eco by the end of its session, so it has no sign-off
      - reports of the tree, the balance and the global route equal to t13's; detailed route with 0 violations; 5_3_eco's summary equal to t17's
      - -48.3 at global route, as t13
      - -94.4 at global route

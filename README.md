@@ -27,6 +27,16 @@ clean checkout, and flat timing passes. The design is not signed off in full:
 the project's clock report misses its insertion and skew limits, which stand
 open in `tb/pending`.**
 
+**The top's RTL has changed since release 1.0 (commits 15f342c to f7a450e)
+to repair four faults: a complete exchange could be lost when its match
+waited and a newer part of that peer arrived, a `cross_latency` applied while
+the servo region was idle reached t4 only after the first summary,
+`msg_in_ready` could rise in the second cycle after a read request, and the
+scheduler took reset levels that assert asynchronously as data. The repaired
+RTL passes the top's function sign-off (`runs/bench_issue25.txt`). It has not
+yet been laid out to GDS and signed off, so the layout and sign-off figures
+below are release 1.0's, of the RTL before the repair (Open items).**
+
 - The release run is runs p11 and t17: `make -k -j3 signoff` in a new clone
   with an empty build folder (`runs/t17_clean_rebuild.rst`,
   `runs/t17_run_record.txt`). It began at commit 81b8842 and, after the
@@ -82,7 +92,7 @@ estimates.
 | report to correction | <= 20 core cycles | 16, `corr_out_valid` in cycle S + 16 with S the cycle in which the summary beat is accepted | sign-off bench at commit f7a450e (top bench, run test=workload, `runs/bench_issue25.txt`) |
 | peer update interval | <= 8 core cycles | 8 | sign-off bench at commit f7a450e (top bench, run test=workload, `runs/bench_issue25.txt`) |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | p11 and t17, release sign-off bench |
-| gate lead before a window command | >= 32 core cycles | at least 32 over 907 commands, and 40 in run test=gating | `make check-gate-lead` at commit 02559e1 (`runs/bench_ring_timing.txt`) |
+| gate lead before a window command | >= 32 core cycles | at least 32 over 1132 commands, and 40 in run test=gating | `make check-gate-lead` at commit ad89fd8 (`runs/bench_issue25.txt`) |
 | SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p11 and t17 |
 | static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p11 and t17, release sign-off ir |
 | workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p11 and t17, release sign-off power |
@@ -92,7 +102,8 @@ estimates.
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` in t17's run |
 
 The figures are those of the release run, p11 and t17 (commits 81b8842 and
-20c43a6, see above), apart from the outline, the global route, the gate lead
+20c43a6, see above), apart from the report-to-correction, peer update,
+coverage and mutant rows, which are the repaired RTL's, the outline, the global route, the gate lead
 (`make ci`) and the partition's figures in the release bars (p11 at 81b8842).
 Each equals the figure that p10 and t16 gave at commit 61246cb, on databases
 that were first built stage by stage over runs t13 to t16.
