@@ -379,6 +379,26 @@ top figure is an estimate.
      - 0 (router)
      - as t15
      - as t09
+   * - p13
+     - tte_peer, ``make`` from a clean checkout of commit f8c09bc, whose partition inputs are unchanged since (``runs/t19_rebuild.txt``)
+     - SIGNOFF PASS, every figure p11's
+     - +14.2
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 38,571 synthesized
+     - die 10,159 um2
+   * - t19
+     - tte_top, the repaired RTL of commit f7a450e on p13, in detailed routing when recorded, so it has no sign-off
+     - placement +0.6 ps; clock tree latencies 514.0 to 571.1 ps; global route with 0 overflow and 715,087 um of wire
+     - -17.2 at global route
+     - -392.5 at global route
+     - -26.1 at FF at global route
+     - 0
+     - not routed
+     - 59,094 placed
+     - 322.272 x 349.380 um
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of

@@ -133,6 +133,17 @@ None of these is a fault of the `signoff` command, so no row of `tb/pending`
 starts with 'tool:'. The file holds one row, `clock_report`, the project's
 own check, which the sign-off command does not read.
 
+- The repaired RTL (commit f7a450e) has not been through `make signoff`. Its
+  partition is unchanged and signed off again from a clean checkout (p13), and
+  the top's run (t19) had not reached its GDS when the session that started it
+  ended (`runs/t19_rebuild.txt`). Until that run and the project's checks pass
+  on it, release 1.0 stands for the layout, with the four faults above.
+- The metastability model of the scheduler's gate enable registers and the
+  longest wait of a message need probes inside the design, which the sign-off
+  bench leaves out, so they run only in `make check-bench-probes`. There the
+  runt check at the clock gates cannot fail in zero-delay simulation, and the
+  16-cycle bound on a message's wait is derived, with 5 cycles the longest
+  seen (`runs/bench_issue25.txt`).
 - Clock insertion and skew (clock report, t16, `runs/t16_clock_report.txt`):
   507.2 to 696.6 ps, skew 189.4 ps, against 595 ps and 100 ps, with 356 sinks
   over 595 ps; the port registers pass at 544.2 to 551.6 ps. The branch
