@@ -93,10 +93,16 @@ TOP_ECO_ENV := ECO_REPAIR=1 ECO_BALANCE=1 ECO_REROUTE_ALL=1 OPENROAD_EXE=$(OPENR
 # buffers sized up, then the resizer's repair with 4 ps of margin. Only the nets that this touches and their
 # neighbours' nets are routed again, as run t13c left 19 setup, 23 hold and 5 slew endpoints after the first
 # repair, on wires that a new route had moved.
-TOP_ECO_ROUND_ENV := ECO_STAGE=5_4 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=0 ECO_TARGETS=1 OPENROAD_EXE=$(OPENROAD) \
+# On run t19 the router stopped on a pin with no access point (DRT-1231) in its third pass over the touched
+# nets, and its second try then stayed at 330 violations for five passes, so every signal net is routed
+# again on the kept guides here too, as in the first repair, which left no violation. The repair also
+# reached only -71.1 ps at u_scheduler.msg_disable_register, so this round tries the clock buffers for
+# useful skew as well, and gives the enable registers' other loads a buffer (ECO_ENABLE_BUFFER).
+TOP_ECO_ROUND_ENV := ECO_STAGE=5_4 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=1 ECO_TARGETS=1 OPENROAD_EXE=$(OPENROAD) \
   ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=4 ECO_HOLD_MARGIN_PS=4 ECO_NEIGHBOUR_UM=0.5 ECO_PORT_WINDOW_PS=55 \
-  ECO_FAR_SINK_UM=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 \
-  ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R"
+  ECO_FAR_SINK_UM=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 ECO_ENABLE_BUFFER=BUFx2_ASAP7_75t_R \
+  ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R" \
+  ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=2
 # A second round on the first round's routed top. Run t14 left one setup and one hold endpoint, two pins
 # over their slew limit and two port registers outside the window: the port registers are taken as
 # sign-off takes them, with the scan ports and against the mean of all registers at every corner, and
@@ -108,7 +114,7 @@ TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=0
   ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=6 ECO_HOLD_MARGIN_PS=6 ECO_NEIGHBOUR_UM=0.5 \
   ECO_PORT_RULE=timing ECO_PORT_WINDOW_PS=40 ECO_PORT_LEAF_PS=30 ECO_PORT_REACH_UM=60 ECO_PORT_MAX_MOVES=8 \
   ECO_PORT_SKIP="clk_core ring_clk rx_clk_* core_rst_n ring_rst_n rx_rst_n_* scan_en test_mode" \
-  ECO_FAR_SINK_UM=60 ECO_FAR_SKIP_PORTS=1 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 \
+  ECO_FAR_SINK_UM=60 ECO_FAR_SKIP_PORTS=1 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 ECO_ENABLE_BUFFER=BUFx2_ASAP7_75t_R \
   ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R" \
   ECO_LOAD_SLEW_PCT=5 ECO_REPEATER=BUFx6f_ASAP7_75t_R ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=2
 # The ring reset's buffer tree rebuilt as a trunk on the routed top (flow/scripts/eco_reset.tcl). On run

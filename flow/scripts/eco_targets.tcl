@@ -3,6 +3,7 @@
 # wires read. Each step names what it changes, so that the round touches tens of nets, not thousands:
 #   1. a buffer between a regional clock gate's enable and its register is taken out, and the enable
 #      net is kept from the repairs, since the specification wants each enable straight from its register;
+#      any other load of the register (a scan input) moves onto a buffer of its own, which the repairs reach;
 #   2. a port register whose clock arrives further from the port registers' mean than the aim allows is
 #      moved onto the nearest leaf of the port tree of its own region;
 #   3. a hold buffer on a path that misses setup is taken out where every corner's hold slack through it
@@ -120,6 +121,7 @@ proc eco_clock_arrival {pin_name corner} {
 
 # 1. Regional gate enables straight from their registers
 set gate_enables 0
+set enable_splits 0
 foreach inst [$::block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -144,12 +146,45 @@ foreach inst [$::block getInsts] {
     eco_note "took out $buffer_name between [$inst getName]'s enable and its register"
   }
   set driver [eco_driver [$enable getNet]]
-  if {$driver ne "NULL" && [eco_is_register [$driver getInst]]} {
-    set_dont_touch [get_nets [[$enable getNet] getName]]
-    incr gate_enables
+  if {$driver eq "NULL" || ![eco_is_register [$driver getInst]]} {
+    continue
   }
+
+  # Move the enable register's other loads behind a buffer of their own
+  # The scan input of the next flop in the chain shares the kept net, so hold repair could not reach it:
+  # u_collector_4.beat[47]/SI behind peer_disable_register[4] missed hold by 29.6 ps at FF on run t19.
+  set others {}
+  foreach iterm [[$enable getNet] getITerms] {
+    if {[$iterm isInputSignal] && [eco_pin_name $iterm] ne [eco_pin_name $enable]} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others]} {
+    set name "eco_enable_split_$enable_splits"
+    set other_names [lmap iterm $others {eco_pin_name $iterm}]
+    set xs [lmap iterm $others {lindex [eco_location [$iterm getInst]] 0}]
+    set ys [lmap iterm $others {lindex [eco_location [$iterm getInst]] 1}]
+    [$enable getNet] setDoNotTouch 0
+    set near [eco_renew [list [$enable getNet]] $other_names]
+    make_instance $name [lindex [get_lib_cells $::env(ECO_ENABLE_BUFFER)] 0]
+    connect_pin [$near getName] [get_pins $name/A]
+    set far [eco_renew {}]
+    connect_pin [$far getName] [get_pins $name/Y]
+    foreach pin_name $other_names {
+      connect_pin [$far getName] [get_pins $pin_name]
+    }
+    set placed [$::block findInst $name]
+    $placed setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$placed getMaster] getWidth] / 2}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [[$placed getMaster] getHeight] / 2}]
+    $placed setPlacementStatus PLACED
+    lappend ::eco_targets_changed $name
+    incr enable_splits
+    eco_note "$name takes [join $other_names {, }] off [$inst getName]'s enable net"
+  }
+  set_dont_touch [get_nets [[$enable getNet] getName]]
+  incr gate_enables
 }
-eco_note "$gate_enables gate enables straight from their registers, kept from the repairs"
+eco_note "$gate_enables gate enables straight from their registers, kept from the repairs, $enable_splits other loads moved off"
 
 # 2. Port registers onto a leaf near the mean
 # The port registers end the paths from the timing interface's inputs and start those to its outputs.
