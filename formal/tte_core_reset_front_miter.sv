@@ -463,11 +463,50 @@ module tte_core_reset_front_miter #(
     end
   end
 
+  // Stop the rx clock across the write-side release
+  // Phase 4 plays one case inside the assumptions above. The core reset lasts four cycles, and rx_clk runs
+  // at two core cycles and stops high from core cycle 12 to 54. Its edge in cycle 11 falls between the two
+  // copies' clear releases and is the last one before the first command.
+  if (PHASE == 4) begin : g_stopped_rx_clock
+    localparam int RX_STOP_CYCLE = 12;
+    localparam int RX_START_CYCLE = 54;
+
+    logic [7:0] environment_cycles;
+    logic       core_reset_model;
+    logic       rx_clock_model;
+
+    // Count core cycles
+    always_ff @(posedge clk) begin
+      if (environment_cycles != 8'd255) begin
+        environment_cycles <= environment_cycles + 8'd1;
+      end
+    end
+
+    // Drive the core reset and rx_clk on falling core edges
+    always_ff @(negedge clk) begin
+      core_reset_model <= environment_cycles >= 8'(CORE_RESET_EDGES);
+      if (environment_cycles < 8'(RX_STOP_CYCLE) || environment_cycles >= 8'(RX_START_CYCLE)) begin
+        rx_clock_model <= ~rx_clock_model;
+      end
+    end
+
+    // Tie the inputs to the case
+    always_comb begin
+      assume (core_rst_n == core_reset_model);
+      assume (rx_clk == rx_clock_model);
+      assume (rx_rst_n && rx_valid && rx_data == 32'd0 && ring_rst_n_core);
+      assume (slot_period == 16'd1 && slot_offset[15:0] == 16'd0 && peer_enable[0]);
+      assume (windows_enabled && !corr_done && !peak_busy && !peak_done && !report_done);
+      assume (!mu_valid && cfg_pending == 8'd0 && rpt_valid == 8'd0 && collector_busy == 8'd0);
+      assume (other_win_busy == 7'd0);
+    end
+  end
+
   // Compare what the front sends to the rest of the partition and to the ports
   // Each field is compared in the cycles in which its receiver reads it: the sample when the
   // interpolator takes it, and the summary fields when the report loads them. Every other field is read
   // in every cycle.
-  if (PHASE == 2 || PHASE == 3) begin : g_compare
+  if (PHASE == 2 || PHASE == 3 || PHASE == 4) begin : g_compare
     always_comb begin
       assert (mutant_busy == original_busy);
       assert (mutant_arm == original_arm);
