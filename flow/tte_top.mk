@@ -95,14 +95,12 @@ TOP_ECO_ENV := ECO_REPAIR=1 ECO_BALANCE=1 ECO_REROUTE_ALL=1 OPENROAD_EXE=$(OPENR
 # repair, on wires that a new route had moved.
 # On run t19 the router stopped on a pin with no access point (DRT-1231) in its third pass over the touched
 # nets, and its second try then stayed at 330 violations for five passes, so every signal net is routed
-# again on the kept guides here too, as in the first repair, which left no violation. The repair also
-# reached only -71.1 ps at u_scheduler.msg_disable_register, so this round tries the clock buffers for
-# useful skew as well, and gives the enable registers' other loads a buffer (ECO_ENABLE_BUFFER).
+# again on the kept guides here too, as in the first repair, which left no violation. The enable
+# registers' other loads get a buffer of their own (ECO_ENABLE_BUFFER), which the repairs can reach.
 TOP_ECO_ROUND_ENV := ECO_STAGE=5_4 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=1 ECO_TARGETS=1 OPENROAD_EXE=$(OPENROAD) \
   ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=4 ECO_HOLD_MARGIN_PS=4 ECO_NEIGHBOUR_UM=0.5 ECO_PORT_WINDOW_PS=55 \
   ECO_FAR_SINK_UM=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 ECO_ENABLE_BUFFER=BUFx2_ASAP7_75t_R \
-  ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R" \
-  ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=2
+  ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R"
 # A second round on the first round's routed top. Run t14 left one setup and one hold endpoint, two pins
 # over their slew limit and two port registers outside the window: the port registers are taken as
 # sign-off takes them, with the scan ports and against the mean of all registers at every corner, and
@@ -116,7 +114,8 @@ TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=0
   ECO_PORT_SKIP="clk_core ring_clk rx_clk_* core_rst_n ring_rst_n rx_rst_n_* scan_en test_mode" \
   ECO_FAR_SINK_UM=60 ECO_FAR_SKIP_PORTS=1 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 ECO_ENABLE_BUFFER=BUFx2_ASAP7_75t_R \
   ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R" \
-  ECO_LOAD_SLEW_PCT=5 ECO_REPEATER=BUFx6f_ASAP7_75t_R ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=2
+  ECO_LOAD_SLEW_PCT=5 ECO_REPEATER=BUFx6f_ASAP7_75t_R ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=2 \
+  ECO_SKEW_MAX_REGISTERS=8
 # The ring reset's buffer tree rebuilt as a trunk on the routed top (flow/scripts/eco_reset.tcl). On run
 # t15 the tree reached u_peer_7's pin 603 ps after the port, and the partition's own path from its pin
 # takes up to 455 ps at the slow corner with setup, so flat timing missed the one-period bound of 941 ps.

@@ -591,9 +591,12 @@ if {[info exists ::env(ECO_SKEW_BUFFER)]} {
   set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS)}]
   set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS)}]
   read_extracted $::spef
+
+  # Try the worst registers only, since each trial reads the extracted wires again (about 90 s at the top)
   set ends {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100 \
-      -endpoint_path_count 1] {
+  set register_count [expr {[info exists ::env(ECO_SKEW_MAX_REGISTERS)] ? $::env(ECO_SKEW_MAX_REGISTERS) : 100}]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count $register_count -endpoint_path_count 1] {
     set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
     if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {NULL ""}
         || ![eco_is_register $inst] || [$inst findITerm CLK] eq "NULL"
