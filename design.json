@@ -154,7 +154,8 @@
       "+test=resets",
       "+test=readout",
       "+test=reduced_clock",
-      "+test=contention"
+      "+test=contention",
+      "+test=rx_clock_stop"
     ],
     "timescale": "1ns/1ps"
   },

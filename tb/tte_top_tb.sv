@@ -215,6 +215,14 @@ module tte_top_tb;
   // Reduced clock, as before the PLL locks: 1.23 sample periods, so the heartbeat shows an edge at
   // least every second core cycle, and 32 core cycles (80 ns) outlast a 40 ns rx reset with the restart
   localparam real REDUCED_PERIOD_NS = 2.5;
+
+  // Core clock of test=rx_clock_stop
+  // At 941 ps the apply after a core reset (about 50 ns of ring_clk) and the 40-cycle lead put the first
+  // command about 100 cycles after the release, past the 64-cycle dead-chain limit of a chain stopped from
+  // the eighth cycle. At 2.0 ns the scheduler has seen no heartbeat edge for 61 cycles when the command is
+  // due, and the FIFO still keeps up with the chain.
+  localparam real STOP_PERIOD_NS = 2.0;
+
   longint core_cycle = 0;
   real core_edge_ns = 0.0;
   logic [PEERS-1:0] rx_running = '1;
@@ -230,6 +238,9 @@ module tte_top_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if ($test$plusargs("test=reduced_clock")) begin
       core_period_ns = REDUCED_PERIOD_NS;
+    end
+    if ($test$plusargs("test=rx_clock_stop")) begin
+      core_period_ns = STOP_PERIOD_NS;
     end
     period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
@@ -4948,6 +4959,216 @@ module tte_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // test=rx_clock_stop
+  // ---------------------------------------------------------------------------------------------
+
+  // Timing of the case in core cycles from the release
+  // The slot matches in cycle 30, two cycles after the earliest copy of the applied top registers, and the
+  // command follows in cycle 72, 61 cycles after the scheduler last saw a heartbeat edge. The copy cycle and
+  // the slot count after a core reset are set by the design, so if either moves by more than two cycles the
+  // command is skipped and the case fails for want of a measurement.
+  localparam int STOP_SLOT_OFFSET = 26;
+  localparam int STOP_COMMAND_CYCLES = 72;
+  localparam int STOP_RESTART_CYCLES = 8;
+
+  task automatic test_rx_clock_stop();
+    bit ok;
+    real release_ps;
+    real seventh_edge_ps;
+    real gap_ps;
+    real restart_ps [3];
+    real position;
+    real crossing;
+    real earliest_read;
+    real latest_read;
+    longint gap_edge;
+    longint release_cycle;
+    longint expected_start;
+    int index;
+    int earlier;
+    int status;
+    int mu_candidates [$];
+    logic [31:0] frames [$];
+    logic [31:0] returned [$];
+    window_record_t record;
+
+    begin_case("rx clock stop: rx_clk_0 stops after one edge between the FIFO clear and its write-side release, and restarts after the first command");
+    identify_enabled = 1'b0;
+    cross_latency = nominal_cross_latency;
+    standard_start(8'h01, 4096, STOP_SLOT_OFFSET, 0);
+
+    // Pick a release 0.3 ns before a ring edge with one rx_clk_0 edge 0.3 to 1.8 ns after the 7th core edge
+    // The edge then falls after the clear release of a partition released on the first core edge and
+    // before the 9th core edge, where the clear of three synchronizer stages, two rx reset flops and the
+    // 4-cycle hold ends. The edge before it comes before the 7th core edge.
+    release_ps = -1.0;
+    seventh_edge_ps = 0.0;
+    gap_ps = 0.0;
+    gap_edge = 0;
+    /*verilator unroll_disable*/
+    for (longint ring_edge = $rtoi((now_ps() + 80000.0) / 10000.0); ring_edge < $rtoi(now_ps() / 10000.0) + 200; ring_edge++) begin
+      real candidate_ps;
+      real first_ps;
+      longint number;
+      candidate_ps = 5000.0 + 10000.0 * ring_edge - 300.0;
+      first_ps = core_edge_ns * 1000.0 + $ceil((candidate_ps - core_edge_ns * 1000.0) / (STOP_PERIOD_NS * 1000.0))
+                 * STOP_PERIOD_NS * 1000.0;
+      seventh_edge_ps = first_ps + 6.0 * STOP_PERIOD_NS * 1000.0;
+      number = rx_edge_number[0];
+      while (rx_edge_ps(0, number) <= seventh_edge_ps + 300.0) begin
+        number++;
+      end
+      if (rx_edge_ps(0, number) < seventh_edge_ps + 1800.0 && rx_edge_ps(0, number - 1) < seventh_edge_ps - 200.0) begin
+        release_ps = candidate_ps;
+        gap_edge = number;
+        gap_ps = rx_edge_ps(0, number);
+        break;
+      end
+    end
+    if (release_ps < 0.0) begin
+      fail("no ring edge found with an rx_clk_0 edge just after the 7th core edge of the release");
+      end_case();
+      return;
+    end
+
+    // Reset the core for 50 ns
+    #((release_ps - 50000.0 - now_ps()) / 1000.0);
+    core_rst_n = 1'b0;
+    tod_reset_segment(core_cycle);
+    #((release_ps - now_ps()) / 1000.0);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    scoreboard_reset();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      done_updates[k] = {};
+    end
+    $display("  core_rst_n released at %.1f ns, rx_clk_0 edge %.3f ns after the 7th core edge", release_ps / 1000.0,
+             (gap_ps - seventh_edge_ps) / 1000.0);
+
+    // Apply the top and partition 0 as early as the ring allows
+    // The top's frame reaches its node on the 2nd ring edge after the release and is taken on the 6th,
+    // one edge after the core side's out-of-reset flag has crossed.
+    frames = '{ring_frame(0, OP_APPLY, 0, 0), ring_frame(1, OP_APPLY, 0, 0)};
+    foreach (frames[i]) begin
+      ring_send_queue.push_back(frames[i]);
+    end
+
+    // Stop rx_clk_0 after the edge between the two clear releases
+    #((gap_ps + 100.0 - now_ps()) / 1000.0);
+    if (rx_clk[0] !== 1'b1 || rx_edge_number[0] != gap_edge + 1) begin
+      fail($sformatf("rx_clk_0 edge %0d was not at %.3f ns", gap_edge, gap_ps / 1000.0));
+    end
+    rx_running[0] = 1'b0;
+    $display("  rx_clk_0 stopped after its edge in cycle %0d of the release", cycle_at_ps(gap_ps) - release_cycle);
+
+    // Load the time of day
+    load_time(64'h0000_2000_0000_0000);
+
+    // Restart rx_clk_0 after the command
+    earlier = measurement_count(0);
+    while (core_cycle < release_cycle + STOP_COMMAND_CYCLES + STOP_RESTART_CYCLES) begin
+      @(posedge clk_core);
+    end
+    rx_running[0] = 1'b1;
+    @(posedge rx_clk[0]);
+    /*verilator unroll_disable*/
+    for (int number = 0; number < 3; number++) begin
+      restart_ps[number] = rx_edge_ps(0, number);
+    end
+    $display("  rx_clk_0 restarted at %.3f ns, cycle %0d of the release, %0d cycles after its last edge",
+             restart_ps[0] / 1000.0, cycle_at_ps(restart_ps[0]) - release_cycle, cycle_at_ps(restart_ps[0]) - cycle_at_ps(gap_ps));
+
+    // Place the reference symbol four lags into the window
+    place_symbol(0, restart_ps[2] + 3.0 * RX_PERIOD_PS, 1500.0, 0.2);
+
+    // Collect the frames and the measurement
+    ring_collect(frames, returned);
+    wait_measurements(0, earlier + 1, 2000, ok);
+    if (!ok) begin
+      fail("no measurement from chain 0: the command was skipped or its window abandoned");
+      end_case();
+      return;
+    end
+    index = last_measurement(0);
+
+    // Confirm that both applies were taken at the first attempt
+    ring_read(0, TOP_STATUS, status);
+    if (status != 0) begin
+      fail($sformatf("top status %h after the apply, not 0", status));
+    end
+    ring_read(1, PEER_STATUS, status);
+    if (status != 0) begin
+      fail($sformatf("partition 0 status %h after the apply, not 0", status));
+    end
+
+    // Check the exchange and read the correlation words of event 0
+    if (measurements[index].exchange != 0) begin
+      fail($sformatf("first measurement after the core reset has exchange %0d, not 0", measurements[index].exchange));
+    end
+    record.peer = 0;
+    record.exchange = measurements[index].exchange;
+    record.measurement = measurements[index];
+    /*verilator unroll_disable*/
+    for (int lag = 0; lag < BUFFER_WORDS; lag++) begin
+      read_corr_word(0, (record.exchange << 4) | lag, record.words[lag], ok);
+      if (!ok) begin
+        fail($sformatf("no read data for correlation word %0d of peer 0", lag));
+        end_case();
+        return;
+      end
+    end
+
+    // Find the window's first sample, which must be that of the 3rd edge after the restart
+    // The write side opens on that edge. The arm level reaches the rx side on the 2nd edge, so the sample
+    // of the 2nd edge is tagged but offered while the write side is still held, which refuses it without a gap.
+    expected_start = sample_at_or_after(0, restart_ps[2]);
+    mu_candidates = '{0};
+    search_window(0, record.words, mu_candidates, expected_start - 4, expected_start + 4, record);
+    windows_checked++;
+    if (!record.found) begin
+      fail("no run of chain 0 samples near the restart reproduces the correlation words");
+      end_case();
+      return;
+    end
+    $display("  window starts at the sample of rx_clk_0 edge %0d after the restart, lag %0d, fraction %0d", record.start
+             - expected_start + 3, record.result.peak_lag, record.result.fraction);
+    if (record.start != expected_start) begin
+      fail($sformatf("window starts at the sample of rx_clk_0 edge %0d after the restart, not at that of the 3rd, the first that the write side can take",
+                     record.start - expected_start + 3));
+    end
+
+    // Check the measurement against the model of that window
+    if (measurements[index].phase != record.result.phase) begin
+      fail($sformatf("measurement phase %h, model %h", measurements[index].phase, record.result.phase));
+    end
+    if (measurements[index].magnitude != record.result.magnitude) begin
+      fail($sformatf("measurement magnitude %h, model %h", measurements[index].magnitude, record.result.magnitude));
+    end
+    /*verilator unroll_disable*/
+    for (int lag = LAGS; lag < BUFFER_WORDS; lag++) begin
+      if (record.words[lag] !== '0) begin
+        fail($sformatf("buffer word %0d beyond the %0d lags is %h, not zero", lag, LAGS, record.words[lag]));
+      end
+    end
+
+    // Check the first tagged read against the crossing from t4
+    // The read follows the capture edge by one rx period, two synchronizer edges and the read register,
+    // so by T_sample / T_core + 2 to T_sample / T_core + 3 core cycles.
+    position = (record.result.peak_lag - 1 + record.result.fraction / 32768.0) * SAMPLE_UNITS;
+    crossing = (real'(measurements[index].t4) - position - tod_real_at_ps(restart_ps[2])) / CORE_UNITS + cross_latency;
+    earliest_read = RX_PERIOD_PS / (STOP_PERIOD_NS * 1000.0) + 2.0 - CROSSING_MARGIN;
+    latest_read = RX_PERIOD_PS / (STOP_PERIOD_NS * 1000.0) + 3.0 + CROSSING_MARGIN;
+    $display("  first tagged read %.2f core cycles after the 3rd edge after the restart, from t4 with cross_latency %0d",
+             crossing, cross_latency);
+    if (crossing < earliest_read || crossing > latest_read) begin
+      fail($sformatf("first tagged read %.2f core cycles after the capture of the window's first sample, %.2f to %.2f expected",
+                     crossing, earliest_read, latest_read));
+    end
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // test=contention
   // ---------------------------------------------------------------------------------------------
 
@@ -5277,6 +5498,9 @@ module tte_top_tb;
     if (test_name == "reduced_clock") begin
       core_period_ns = REDUCED_PERIOD_NS;
     end
+    if (test_name == "rx_clock_stop") begin
+      core_period_ns = STOP_PERIOD_NS;
+    end
     $display("BENCH tte_top_tb test=%s period_ns=%.3f", test_name, core_period_ns);
     case (test_name)
       "workload": begin
@@ -5314,6 +5538,10 @@ module tte_top_tb;
       "contention": begin
         watchdog_ns = 100000.0;
         test_contention();
+      end
+      "rx_clock_stop": begin
+        watchdog_ns = 60000.0;
+        test_rx_clock_stop();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
