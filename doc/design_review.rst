@@ -205,6 +205,9 @@ lock,design,bench,coverage,mutants`` at commits 579984e and 02559e1, the
 second with every ring frame timed through the ring. The top's coverage is
 99.3% of lines and 98.8% of branches, and the mutant check passes (29 of 30
 and 19 of 20, ``runs/bench_reduced_clock.txt``, ``runs/bench_ring_timing.txt``).
+With run ``test=rx_clock_stop``, added at commit 5b50552, all ten top runs
+pass and the mutant check catches 29 of 30 and 20 of 20 with the same
+coverage (``runs/bench_survivor92.txt``).
 The earlier misses of ``test=exchange`` and ``test=tod`` came from a fault
 of the bench, which placed rx edges at ``$realtime * 1000.0``. The simulator
 evaluated that product from whole nanoseconds, so an edge could come up to
@@ -214,7 +217,8 @@ and no RTL changed.
 Mutant survivors
    ``signoff run signoff/tte_peer.toml --only mutants`` catches 30 of 30
    mutants and 19 of 20 control mutants, and ``signoff run signoff/tte_top.toml
-   --only mutants`` catches 29 of 30 and 19 of 20. The partition's release
+   --only mutants`` catches 29 of 30 and 20 of 20 since run
+   ``test=rx_clock_stop`` (19 of 20 before it). The partition's release
    sign-off on run p10 drew another partition set, which catches 29 of 30:
    ``u_peak.reduce_valid`` held at 1 survives. Three of the five survivors
    are proved equivalent by ``formal/prove_mutant.py``, which first searches
@@ -239,42 +243,24 @@ Mutant survivors
    anyway. With ``clk_core`` at 2.5 ns the reset and the chain's restart end
    inside that limit, so only the reset itself can abandon the window, and the
    mutant lets the window run on and report. Stage 2 of ``u_peer_0``'s core
-   reset synchronizer stuck at 1 still survives, and no test or proof settles
-   it. It releases partition 0's functional registers on the first core edge
-   after ``core_rst_n`` rises instead of the third. In those two edges every
-   input that could move the partition's state is idle: the scheduler is
-   held in reset through the same three edges and sends a command 40 cycles
-   after a slot match at the earliest, the collector is in reset, and the
-   apply handshake is held by its own reset synchronizer, which releases on
-   the third edge in both. What runs ahead by two cycles is the FIFO's clear
-   sequence, its rx reset and write-open synchronizers, and the heartbeat
-   synchronizer and silence counter. An accepted command clears the silence
-   counter, which acts only while a window is open. The FIFO's write side can
-   leave reset one ``rx_clk`` edge earlier, so the mutant's pointers stay one
-   entry ahead, but the core side reads faster than samples arrive, and with
-   the gate closed both FIFOs fill. Both therefore hold the same entries in
-   the same order before the 40-cycle lead of any command ends.
-   ``formal/mutants/core_reset_stage2.toml`` is a proof of this that does not
-   finish. It compares two copies of the partition's front (rx capture,
-   sample FIFO and window control) under the real scheduler, reset
-   synchronizers and clock gate, with both clocks as signals, at least two
-   core edges in each rx period, every core reset of at least four core
-   cycles and every rx reset of at least 40 ns. Its steps prove that in the
-   two edges in which only the mutant is out of reset no command arrives and
-   both window controls hold their reset values, and that the interpolator,
-   correlator, peak search, report and configuration copy hold their reset
-   values through those edges with idle inputs, so the rest of the
-   partition leaves reset in the original's state. A search over the 53 core
-   cycles from power-up to the earliest command finds no difference. The
-   last step, every output of the two fronts equal in every cycle, was
-   undecided when PDR stopped at its 1,700 s limit, having proved 2 of its 14
-   comparisons (``runs/formal_core_reset.txt``). It needs an invariant that relates the two FIFOs by their
-   pointer offset, which PDR did not find, and a lemma that each copy is
-   drained at the command fails where the rx clock stops. So the mutant is
-   not settled. The same miter with the command sent one cycle into its lead
-   (``tests/cases/peer/core_reset_short_lead.toml``) shows a difference in
-   the window's first sample, as it must, and ``make check-mutant-proofs``
-   runs that case.
+   reset synchronizer stuck at 1 is caught by run ``test=rx_clock_stop``. It
+   releases partition 0's functional registers on the first core edge after
+   ``core_rst_n`` rises instead of the third, so the FIFO's clear ends two
+   core cycles early. An ``rx_clk`` edge in those two cycles moves only the
+   mutant's write-side reset synchronizer on. If ``rx_clk`` then stops until
+   after the first command, neither FIFO takes a sample in the lead, and when
+   it restarts the mutant's write side opens one edge early and takes the
+   window's first tagged sample, which the design refuses without a gap. The
+   window then starts one sample early. A bounded search on the partition's
+   front (``formal/mutants/core_reset_stage2.toml``) found this trace after an
+   earlier proof of equivalence had stayed undecided
+   (``runs/formal_core_reset.txt``). The run drives the case at a 2.0 ns core
+   clock, since at 941 ps the apply after a core reset and the 40-cycle lead
+   put the command past the 64-cycle dead-chain limit of the stopped chain
+   (``runs/bench_survivor92.txt``). The same miter with the command sent one
+   cycle into its lead (``tests/cases/peer/core_reset_short_lead.toml``)
+   shows a difference in the window's first sample, as it must, and
+   ``make check-mutant-proofs`` runs that case.
 
 .. list-table:: Coverage of each finding
    :header-rows: 1

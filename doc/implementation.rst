@@ -410,9 +410,12 @@ sizing moves too many cells for a repair after routing, and the far leaves of
 the regional trees (Clock trunk) need drivers of their own.
 
 A second stage, ``5_4_eco``, runs ``eco.tcl`` again on the repaired and routed
-top as a round of targeted repair (``ECO_TARGETS``), without the clock balance
-and without a whole new route: only the nets that it touches and the nets of
-cells within 0.5 um of its changes lose their wires. It reads the extracted
+top as a round of targeted repair (``ECO_TARGETS``), without the clock balance.
+Up to run t18 it routed only the nets that it touched and the nets of cells
+within 0.5 um of its changes. On run t19 that route stopped on a pin with no
+access point (DRT-1231) in its third pass, and its second try stayed at 330
+violations for five passes, so the stage now routes every signal net again on
+the kept guides, as the first repair does. It reads the extracted
 wires over an estimate from placement, so that a net that the round changes is
 estimated from placement, not left with no wire at all, and a net whose pins
 change gets a new name so that the extracted wires read again afterwards do
@@ -423,7 +426,11 @@ repair, ``flow/scripts/eco_targets.tcl``:
    register and keeps the enable nets from the repairs, since the
    specification wants each enable straight from its register (run t13c's
    repair put ``load_slew13917`` on the msg gate's enable, and
-   ``make check-gates`` failed on it);
+   ``make check-gates`` failed on it). Any other load of the enable register,
+   the scan input of the next flop in its chain, moves onto a BUFx2 of its own
+   (``ECO_ENABLE_BUFFER``), which the hold repair can reach. On run t19
+   ``u_collector_4.beat[47]/SI`` shared the kept net of
+   ``u_scheduler.peer_disable_register[4]`` and missed hold by 29.6 ps at FF;
 #. moves a port register whose clock arrives more than 55 ps from the port
    registers' mean at the typical corner, as this stage reads them, onto the
    nearest leaf of the port tree of its region. Sign-off's limit is 47.1 ps
@@ -485,7 +492,9 @@ routed top, with four changes behind settings of their own
    the loads at least as far out (``ECO_LOAD_SLEW_PCT``);
 #. a register that misses setup, or meets it by less than the margin, gets a
    BUFx4 beside it in front of its clock pin, up to two, read again from the
-   extraction and the estimate after each; a buffer that leaves the hold
+   extraction and the estimate after each, at the eight worst registers
+   (``ECO_SKEW_MAX_REGISTERS``), since each trial takes about 90 s at the
+   top; a buffer that leaves the hold
    slack into the register or the setup slack out of it under its margin
    goes again (``ECO_SKEW_BUFFER``).
 

@@ -97,7 +97,7 @@ estimates.
 | static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p11 and t17, release sign-off ir |
 | workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p11 and t17, release sign-off power |
 | coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.8% | partition: p11, release sign-off coverage; top: sign-off coverage at commit f7a450e (`runs/bench_issue25.txt`) |
-| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20; three survivors proved equivalent, one caught by run test=reduced_clock, one not settled (Open items) | partition: p11, release sign-off mutants; top: sign-off mutants at commit f7a450e (`runs/bench_issue25.txt`); `make check-mutant-proofs` |
+| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20; three survivors proved equivalent, one caught by run test=reduced_clock and one by run test=rx_clock_stop | partition: p11, release sign-off mutants; top: sign-off mutants at commit 00046cd with run test=rx_clock_stop (`runs/bench_survivor92.txt`); `make check-mutant-proofs` |
 | scan shift | every chain flushes | 4 partition chains, 5,188 bits; 17 top chains, 52,018 bits; 0 misses | `make check-scan` on p11 and t17 |
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` in t17's run |
 
@@ -191,23 +191,23 @@ own check, which the sign-off command does not read.
   latest path), which flat timing covers. The hand-off views carry an early
   model for hold beside each Liberty view since commit d5e5f6d, after the
   release (`runs/t17_early_views.txt`); the flow's abstract does not.
-- One top mutant survives and is not settled: stage 2 of `u_peer_0`'s core
-  reset synchronizer stuck at 1, which releases partition 0's functional
-  registers two core edges early. The design review (Mutant survivors) gives
-  the reasons that no port shows it. No test kills it, and its proof
-  (`formal/mutants/core_reset_stage2.toml`) passes every step but the last,
-  the two partition fronts' outputs compared in every cycle, which was
-  undecided at its 1,700 s limit (`runs/formal_core_reset.txt`). That step needs an invariant relating the
-  two sample FIFOs by their pointer offset. Run it with
-  `python3 formal/prove_mutant.py formal/mutants/core_reset_stage2.toml
-  --timeout 1700`; it prints `PROOF FAIL core_reset_stage2: undecided`, so it
-  is not part of `make checks`. Stage 1 of `u_peer_6`'s FIFO rx reset
-  synchronizer stuck at 1, the other survivor of the release sign-off of t16
-  and of t17, is caught since commit 579984e by run `test=reduced_clock`
-  (`runs/bench_reduced_clock.txt`). The partition's survivors in the
-  release sign-off of p10 and p11, `u_peak.reduce_valid` held at 1 and the
-  value that `u_peak.issue_valid` takes in its reset and clear branch, are
-  proved equivalent
+- Stage 2 of `u_peer_0`'s core reset synchronizer stuck at 1, a top mutant
+  that survived every sign-off up to commit f7a450e, is caught since commit
+  5b50552 by run `test=rx_clock_stop` (`runs/bench_survivor92.txt`). A
+  bounded search on the partition's front showed that it is seen when
+  `rx_clk` stops just after a core reset and restarts after the first
+  command (`formal/mutants/core_reset_stage2.toml`,
+  `runs/formal_core_reset.txt`); the earlier proof of equivalence could not
+  pass. The run drives this at a 2.0 ns core clock, since at 941 ps the
+  stopped chain is marked dead before its first command. It rests on the
+  design's own cycle of the apply copy and the slot count after a core reset,
+  which the specification does not give. Stage 1 of `u_peer_6`'s FIFO rx
+  reset synchronizer stuck at 1, the other survivor of the release sign-off
+  of t16 and of t17, is caught since commit 579984e by run
+  `test=reduced_clock` (`runs/bench_reduced_clock.txt`). The partition's
+  survivors in the release sign-off of p10 and p11, `u_peak.reduce_valid`
+  held at 1 and the value that `u_peak.issue_valid` takes in its reset and
+  clear branch, are proved equivalent
   (`formal/mutants/peak_reduce_valid.toml`,
   `formal/mutants/peak_issue_valid.toml`).
 - The scheduler marks a chain dead after 64 core cycles without a heartbeat
