@@ -491,7 +491,8 @@ routed top, with four changes behind settings of their own
    where none brings it under, a BUFx6f halfway along the wire that drives
    the loads at least as far out (``ECO_LOAD_SLEW_PCT``);
 #. a register that misses setup, or meets it by less than the margin, gets a
-   BUFx4 beside it in front of its clock pin, up to two, read again from the
+   BUFx4 beside it in front of its clock pin, up to four (two up to run t19),
+   read again from the
    extraction and the estimate after each, at the eight worst registers
    (``ECO_SKEW_MAX_REGISTERS``), since each trial takes about 90 s at the
    top; a buffer that leaves the hold

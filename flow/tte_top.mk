@@ -107,14 +107,15 @@ TOP_ECO_ROUND_ENV := ECO_STAGE=5_4 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=1 
 # moved onto a leaf near the mean below the same gate; far sinks among them keep their leaf; a pin over
 # its slew limit gets a larger driver or a repeater; a register that misses setup gets a clock buffer
 # where hold and its own outputs allow. The margins are 6 ps, since the first round's estimate of the
-# nets that it changed was 9 ps off for hold.
+# nets that it changed was 9 ps off for hold. Up to four clock buffers go in front of one register, since
+# the first round of run t19 left u_scheduler.msg_disable_register at -71.1 ps, which two do not cover.
 TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=0 ECO_TARGETS=1 OPENROAD_EXE=$(OPENROAD) \
   ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=6 ECO_HOLD_MARGIN_PS=6 ECO_NEIGHBOUR_UM=0.5 \
   ECO_PORT_RULE=timing ECO_PORT_WINDOW_PS=40 ECO_PORT_LEAF_PS=30 ECO_PORT_REACH_UM=60 ECO_PORT_MAX_MOVES=8 \
   ECO_PORT_SKIP="clk_core ring_clk rx_clk_* core_rst_n ring_rst_n rx_rst_n_* scan_en test_mode" \
   ECO_FAR_SINK_UM=60 ECO_FAR_SKIP_PORTS=1 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_PIN_SLEW_PS=54 ECO_ENABLE_BUFFER=BUFx2_ASAP7_75t_R \
   ECO_PIN_BUFFERS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R" \
-  ECO_LOAD_SLEW_PCT=5 ECO_REPEATER=BUFx6f_ASAP7_75t_R ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=2 \
+  ECO_LOAD_SLEW_PCT=5 ECO_REPEATER=BUFx6f_ASAP7_75t_R ECO_SKEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SKEW_MAX_BUFFERS=4 \
   ECO_SKEW_MAX_REGISTERS=8
 # The ring reset's buffer tree rebuilt as a trunk on the routed top (flow/scripts/eco_reset.tcl). On run
 # t15 the tree reached u_peer_7's pin 603 ps after the port, and the partition's own path from its pin
