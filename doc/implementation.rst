@@ -469,8 +469,8 @@ later, which broke sign-off's port-register skew at SS on
 ``msg_out_data_reg[122]``.
 
 A third stage, ``5_5_eco``, runs the round once more on the first round's
-routed top, with four changes behind settings of their own
-(``TOP_ECO_ROUND2_ENV``):
+routed top, and since run t19 routes every signal net again too, with four
+changes behind settings of their own (``TOP_ECO_ROUND2_ENV``):
 
 #. the port registers are taken as sign-off's clock check takes them
    (``ECO_PORT_RULE=timing``, ``flow/scripts/eco_ports.tcl``): every

@@ -109,7 +109,8 @@ TOP_ECO_ROUND_ENV := ECO_STAGE=5_4 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=1 
 # where hold and its own outputs allow. The margins are 6 ps, since the first round's estimate of the
 # nets that it changed was 9 ps off for hold. Up to four clock buffers go in front of one register, since
 # the first round of run t19 left u_scheduler.msg_disable_register at -71.1 ps, which two do not cover.
-TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=0 ECO_TARGETS=1 OPENROAD_EXE=$(OPENROAD) \
+# Every signal net is routed again, as in the first round.
+TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=1 ECO_TARGETS=1 OPENROAD_EXE=$(OPENROAD) \
   ECO_SLEW_MARGIN_PCT=10 ECO_SETUP_MARGIN_PS=6 ECO_HOLD_MARGIN_PS=6 ECO_NEIGHBOUR_UM=0.5 \
   ECO_PORT_RULE=timing ECO_PORT_WINDOW_PS=40 ECO_PORT_LEAF_PS=30 ECO_PORT_REACH_UM=60 ECO_PORT_MAX_MOVES=8 \
   ECO_PORT_SKIP="clk_core ring_clk rx_clk_* core_rst_n ring_rst_n rx_rst_n_* scan_en test_mode" \

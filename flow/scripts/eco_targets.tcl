@@ -59,6 +59,17 @@ proc eco_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Name a new cell after the first free index of its kind
+# Each round numbers its cells from 0, and make_instance crashed on a name that an earlier round had
+# used (run t19, 5_5_eco on eco_enable_split_0).
+proc eco_free_name {prefix} {
+  set index 0
+  while {[$::block findInst "${prefix}_$index"] ne "NULL"} {
+    incr index
+  }
+  return "${prefix}_$index"
+}
+
 # Put every pin of some nets onto one new net, and delete the old nets
 # A net whose pins change gets a name of its own, so that the extracted wires read afterwards do not
 # fit it a parasitic network without its new pins: it is estimated from placement until it is routed.
@@ -155,12 +166,13 @@ foreach inst [$::block getInsts] {
   # u_collector_4.beat[47]/SI behind peer_disable_register[4] missed hold by 29.6 ps at FF on run t19.
   set others {}
   foreach iterm [[$enable getNet] getITerms] {
-    if {[$iterm isInputSignal] && [eco_pin_name $iterm] ne [eco_pin_name $enable]} {
+    if {[$iterm isInputSignal] && [eco_pin_name $iterm] ne [eco_pin_name $enable]
+        && ![string match eco_enable_split_* [[$iterm getInst] getName]]} {
       lappend others $iterm
     }
   }
   if {[llength $others]} {
-    set name "eco_enable_split_$enable_splits"
+    set name [eco_free_name eco_enable_split]
     set other_names [lmap iterm $others {eco_pin_name $iterm}]
     set xs [lmap iterm $others {lindex [eco_location [$iterm getInst]] 0}]
     set ys [lmap iterm $others {lindex [eco_location [$iterm getInst]] 1}]
@@ -392,7 +404,7 @@ foreach clock_net $clock_nets {
   set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $::dbu}]
   set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $::dbu}]
   # insert_buffer stops here with EST-0104 (inconsistent parasitics state), so the buffer is made by hand
-  set name "eco_clock_split_$splits"
+  set name [eco_free_name eco_clock_split]
   set far_names [lmap iterm $far {eco_pin_name $iterm}]
   set near [eco_renew [list $net] $far_names]
   $near setSigType CLOCK
@@ -538,7 +550,7 @@ if {[info exists ::env(ECO_LOAD_SLEW_PCT)]} {
       }
     }
     set kind [$net getSigType]
-    set name "eco_repeater_$repeaters"
+    set name [eco_free_name eco_repeater]
     set near [eco_renew [list $net] $far]
     $near setSigType $kind
     make_instance $name [lindex [get_lib_cells $::env(ECO_REPEATER)] 0]
@@ -615,7 +627,7 @@ if {[info exists ::env(ECO_SKEW_BUFFER)]} {
       }
       set clock_pin "$name/CLK"
       set net [[$inst findITerm CLK] getNet]
-      set buffer "eco_skew_$skew_buffers"
+      set buffer [eco_free_name eco_skew]
       set near [eco_renew [list $net] [list $clock_pin]]
       $near setSigType CLOCK
       make_instance $buffer [lindex [get_lib_cells $::env(ECO_SKEW_BUFFER)] 0]
