@@ -33,7 +33,9 @@ waited and a newer part of that peer arrived, a `cross_latency` applied while
 the servo region was idle reached t4 only after the first summary,
 `msg_in_ready` could rise in the second cycle after a read request, and the
 scheduler took reset levels that assert asynchronously as data. The repaired
-RTL passes the top's function sign-off (`runs/bench_issue25.txt`). It has not
+RTL passes the top's function sign-off (`runs/bench_issue25.txt`), and again
+with run `test=rx_clock_stop`, which catches every control mutant
+(`runs/bench_survivor92.txt`). It has not
 yet been laid out to GDS and signed off, so the layout and sign-off figures
 below are release 1.0's, of the RTL before the repair (Open items).**
 
@@ -134,10 +136,30 @@ starts with 'tool:'. The file holds one row, `clock_report`, the project's
 own check, which the sign-off command does not read.
 
 - The repaired RTL (commit f7a450e) has not been through `make signoff`. Its
-  partition is unchanged and signed off again from a clean checkout (p13), and
-  the top's run (t19) had not reached its GDS when the session that started it
-  ended (`runs/t19_rebuild.txt`). Until that run and the project's checks pass
-  on it, release 1.0 stands for the layout, with the four faults above.
+  partition is unchanged and signed off again from a clean checkout (p13,
+  and again with `signoff run signoff/tte_peer.toml -j 4` in the same build
+  folder: SIGNOFF PASS, every figure p11's). The top's run (t19) has reached
+  the second targeted repair round (`5_5_eco`), not its GDS
+  (`runs/t19_rebuild.txt`). Until that run and the project's checks pass on
+  it, release 1.0 stands for the layout, with the four faults above.
+  - The first round's incremental route stopped on a pin with no access
+    point (DRT-1231) and its second try kept 330 violations. The round now
+    routes every signal net again, which left none.
+  - `u_collector_4.beat[47]/SI` missed hold by 29.6 ps at FF, since it hung
+    on a gate enable net that the flow keeps from repair. The round now
+    moves an enable register's other loads onto a buffer of their own, and
+    hold after it reads +4.1 ps at FF.
+  - After the first round, setup reads -48.0 ps at SS on peer 4's message
+    record (`u_diff.message_t3[4][*]`), through a 60 fF net at 353.9 ps of
+    slew, with 12 pins over their slew limit, and -15.9 ps at
+    `u_scheduler.msg_disable_register`, whose path from `u_peer_0/rpt_valid`
+    crosses ten cells of the scheduler's enable logic. The second round
+    repairs slew pins and may put up to four clock buffers in front of a
+    register that misses setup. Whether that closes both is not yet known.
+  - The second round crashed at commit b52727a on a cell name that the first
+    round had used. Commit 3c68f53 names each new cell after the first free
+    index, which changes a script of the first round, so that round was run
+    again.
 - The metastability model of the scheduler's gate enable registers and the
   longest wait of a message need probes inside the design, which the sign-off
   bench leaves out, so they run only in `make check-bench-probes`. There the
