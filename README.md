@@ -153,9 +153,13 @@ own check, which the sign-off command does not read.
     record (`u_diff.message_t3[4][*]`), through a 60 fF net at 353.9 ps of
     slew, with 12 pins over their slew limit, and -15.9 ps at
     `u_scheduler.msg_disable_register`, whose path from `u_peer_0/rpt_valid`
-    crosses ten cells of the scheduler's enable logic. The second round
-    repairs slew pins and may put up to four clock buffers in front of a
-    register that misses setup. Whether that closes both is not yet known.
+    crosses ten cells of the scheduler's enable logic. The second round put
+    two repeaters on that net and eight clock buffers for useful skew, one of
+    them in front of `u_scheduler.msg_disable_register`. On its estimate,
+    before its route, setup reads -11.9 ps on 2 endpoints, the worst at
+    `u_scheduler.servo_disable_register`, whose enable logic takes the same
+    `rpt_valid` inputs. Whether the extraction after the route agrees is not
+    yet known.
   - The second round crashed at commit b52727a on a cell name that the first
     round had used. Commit 3c68f53 names each new cell after the first free
     index, which changes a script of the first round, so that round was run
