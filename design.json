@@ -155,7 +155,8 @@
       "+test=readout",
       "+test=reduced_clock",
       "+test=contention",
-      "+test=rx_clock_stop"
+      "+test=rx_clock_stop",
+      "+test=message_park"
     ],
     "timescale": "1ns/1ps"
   },

@@ -385,9 +385,11 @@ per-peer message registers are written in the cycle after the t2/t3 beat is
 taken. A message that arrives while the differencing unit may still need the
 held message of that peer for an earlier exchange waits in the unit instead.
 While one message waits there, ``msg_in_ready`` is 0 from the next cycle and
-the port keeps the t2/t3 beat of a second such message. Each wait lasts at
-most 16 cycles and happens only under contention (Top datapath, Contention
-and hold rules). The port holds one read request.
+the port keeps the t2/t3 beat of a second such message, or of any message of
+the waiting one's peer, until the unit can take it. Each wait lasts at most 16
+cycles and happens only under contention (Top datapath, Contention and hold
+rules). A message carries the epoch of the cycle after its t2/t3 beat is
+taken, however long it waits. The port holds one read request.
 ``msg_in_ready`` is 0 from the second cycle after a read request is taken
 until the last beat of its read-out is in an output register (below), and it
 can be 1 from the first cycle in which that beat is there. The last beat is
@@ -587,7 +589,7 @@ Where requests meet
    * - a newer part of a peer while that peer's complete exchange waits for differencing
      - The exchange is differenced first, at most 8 cycles after its later part arrived. A newer summary waits for it, and a newer message waits in the differencing unit (Messages).
    * - a second message of one exchange around its summary
-     - The message differenced is the last whose t2/t3 beat was taken before the cycle in which the summary beat is taken at the top. When none was taken before it, the first taken from that cycle through the 7 cycles after it may be used. The message not used is kept.
+     - The message differenced is the last whose t2/t3 beat was taken before the cycle in which the summary beat is taken at the top. When none was taken before it, the first taken in or after that cycle is used. The message not used is kept.
    * - two summaries reach the differencing unit in one cycle
      - Each peer has its own registers, so both are held. They are differenced one per cycle and their updates run one after the other, lowest peer first.
    * - servo result for a peer while ``srv_mu`` must hold (from ``win_valid`` until ``win_busy`` falls)

@@ -295,10 +295,13 @@ Exchange matching
 A report and a peer message belong to one exchange when their exchange numbers
 and epochs are equal. The differencing unit keeps two register sets per peer.
 The message registers {t1, t2, t3, peer phase, exchange, epoch, valid} are
-written when the t2/t3 beat of a peer message is taken. The report registers
-{t4, own phase, exchange, epoch, valid} are written when a summary that is
-not aborted has had its t4 formed, with the epoch of T_cmd. A newer message or
-report replaces the one held on its side. Differencing for the peer starts
+written with a peer message once its t2/t3 beat is taken, with the epoch of
+the cycle after that beat, however long the message waits under contention. The
+report registers {t4, own phase, exchange, epoch, valid} are written when a
+summary that is not aborted has had its t4 formed, with the epoch of T_cmd. A
+newer message or report replaces the one held on its side, except that a pair
+that has formed is differenced first: a newer part of that peer waits for it
+and is kept. Differencing for the peer starts
 when both sides are valid with the same exchange and epoch and time-valid is
 set, and both valid bits are then cleared. A report and a message whose
 epochs differ are never paired, and each waits until a newer part on its own

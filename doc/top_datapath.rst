@@ -111,16 +111,16 @@ follow a copy even while no exchange is under way.
 Records and matching
 --------------------
 
-``tte_diff`` keeps two records per peer. A message record holds t1, t2, t3, the peer phase,
-the exchange number and the epoch of the cycle in which ``msg_valid`` passes the message
-on, which is the cycle after its t2/t3 beat is taken unless the port holds the beat. After
-a strobe in cycle k, a message whose t2/t3 beat is taken from cycle k + 1 on therefore
-carries the new epoch. A report record holds t4, the own phase, the exchange number and the
-epoch of T_cmd, which the scheduler records with T_cmd and passes on ``cmd_epoch``. A time
-load between a window command and its summary therefore keeps that report from pairing
-with a message taken after the load. A newer message or report replaces the held one of
-the same peer, except while the held one may still be differenced (Contention and hold
-rules).
+``tte_diff`` keeps two records per peer. A message record holds t1, t2, t3, the peer
+phase, the exchange number and the epoch of the cycle after its t2/t3 beat is taken. A
+beat that the port holds keeps that epoch with it (``msg_epoch``), however long it waits.
+After a strobe in cycle k, a message whose t2/t3 beat is taken up to cycle k therefore
+carries the old epoch, and one taken from cycle k + 1 on the new one. A report record
+holds t4, the own phase, the exchange number and the epoch of T_cmd, which the scheduler
+records with T_cmd and passes on ``cmd_epoch``. A time load between a window command and
+its summary therefore keeps that report from pairing with a message taken after the load.
+A newer message or report replaces the held one of the same peer, except while the held
+one may still be differenced (Contention and hold rules).
 
 An exchange is differenced when both records of a peer are held, their exchange numbers
 and epochs are equal, and ``time_valid`` is high. The common case takes a shortcut. When a
@@ -364,8 +364,13 @@ of a peer waits in a park register while that peer's summary waits for its grant
 message held, while a summary that found no match travels to its report record, and while
 a pair waits. The park holds one message and writes it into the record once the record is
 no longer wanted. While the park is full, the message port's ready register falls, and a
-second message that needs the park waits in the port (``msg_hold``). Each wait lasts at most 16 cycles and
-happens only under contention.
+second message waits in the port (``msg_hold``) when it needs the park or is of the parked
+message's peer. The latter waits until the park is empty, so a record takes at most one
+message per cycle: a parked message that completes a pair is in the record for a cycle
+before the next message of its peer can reach it, and that message is then parked behind
+the pair. Of two messages of one exchange taken after its summary, the first is therefore
+differenced and the second is kept. Each wait lasts at most 16 cycles and happens only
+under contention.
 
 Verification
 ------------

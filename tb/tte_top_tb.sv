@@ -1630,6 +1630,17 @@ module tte_top_tb;
 
   message_hold_t held_message [PEERS];
   report_hold_t held_report [PEERS];
+
+  // Messages of each peer taken since its last report, each with the record it replaced and whether
+  // it used a held report, so that a report can be placed at its summary's cycle, ahead of the
+  // messages taken from that cycle on (Latten-TTE interface, Where requests meet)
+  typedef struct {
+    message_hold_t replaced;
+    message_hold_t message;
+    bit used_report;
+  } message_event_t;
+
+  message_event_t message_events [PEERS][$];
   update_t expected_updates [PEERS][$];
   update_t done_updates [PEERS][$];
   update_t completed_exchanges [$];
@@ -1659,6 +1670,7 @@ module tte_top_tb;
       for (int k = 0; k < PEERS; k++) begin
       held_message[k].valid = 1'b0;
       held_report[k].valid = 1'b0;
+      message_events[k] = {};
       expected_updates[k] = {};
       time_integrator[k] = 0;
       phase_integrator[k] = 0;
@@ -1745,18 +1757,30 @@ module tte_top_tb;
         beat = taken_beats.pop_front();
         if (header_pending) begin
           int peer;
+          message_event_t message_event;
           header_pending = 0;
           peer = int'(header_data[123:121]);
+          message_event.replaced = held_message[peer];
           held_message[peer].valid = 1'b1;
           held_message[peer].exchange = int'(header_data[120:117]);
           held_message[peer].phase = int'(header_data[116:101]);
           held_message[peer].t1 = header_data[63:0];
           held_message[peer].t2 = beat.data[127:64];
           held_message[peer].t3 = beat.data[63:0];
-          held_message[peer].epoch = epoch_at(beat.taken_cycle);
+          // The epoch of the cycle after the t2/t3 beat is taken: new for a beat taken in the cycle after
+          // the strobe, whose segment starts a cycle later (Top datapath, Records and matching)
+          held_message[peer].epoch = epoch_at(beat.taken_cycle + 1);
           held_message[peer].cycle = beat.taken_cycle;
+          message_event.message = held_message[peer];
+          message_event.used_report = 1'b0;
           if (engine_enabled) begin
+            message_event.used_report = held_report[peer].valid;
             try_match(peer);
+            message_event.used_report &= !held_report[peer].valid;
+          end
+          message_events[peer].push_back(message_event);
+          if (message_events[peer].size() > 16) begin
+            void'(message_events[peer].pop_front());
           end
         end
         else if (beat.data[127:124] == TYPE_HEADER) begin
@@ -1766,20 +1790,48 @@ module tte_top_tb;
       end
       while (measurements_seen < measurements.size()) begin
         measurement_t measurement;
+        int peer;
+        int first;
+        longint summary_cycle;
         measurement = measurements[measurements_seen];
         measurements_seen++;
         if (!time_valid_at(measurement.cycle - 12)) begin
           continue;
         end
-        held_report[measurement.peer].valid = 1'b1;
-        held_report[measurement.peer].exchange = measurement.exchange;
-        held_report[measurement.peer].phase = measurement.phase;
-        held_report[measurement.peer].t4 = measurement.t4;
-        held_report[measurement.peer].epoch = window_epoch(measurement.peer, measurement.cycle);
-        held_report[measurement.peer].cycle = measurement.cycle;
-        if (engine_enabled) begin
-          try_match(measurement.peer);
+        peer = measurement.peer;
+
+        // The summary was taken no later than MEASUREMENT_DELAY cycles before its measurement, so a
+        // message taken from that cycle on arrived after the report: undo it, pair the report with
+        // the record as it was, and take those messages again in their order
+        summary_cycle = measurement.cycle - MEASUREMENT_DELAY;
+        first = message_events[peer].size();
+        /*verilator unroll_disable*/
+        for (int i = message_events[peer].size() - 1; i >= 0; i--) begin
+          if (message_events[peer][i].message.cycle < summary_cycle || message_events[peer][i].used_report) begin
+            break;
+          end
+          first = i;
         end
+        if (first < message_events[peer].size()) begin
+          held_message[peer] = message_events[peer][first].replaced;
+        end
+        held_report[peer].valid = 1'b1;
+        held_report[peer].exchange = measurement.exchange;
+        held_report[peer].phase = measurement.phase;
+        held_report[peer].t4 = measurement.t4;
+        held_report[peer].epoch = window_epoch(peer, measurement.cycle);
+        held_report[peer].cycle = measurement.cycle;
+        if (engine_enabled) begin
+          try_match(peer);
+        end
+        /*verilator unroll_disable*/
+        for (int i = first; i < message_events[peer].size(); i++) begin
+          held_message[peer] = message_events[peer][i].message;
+          if (engine_enabled) begin
+            try_match(peer);
+          end
+        end
+        message_events[peer] = {};
       end
       while (corrections.size() > 0) begin
         correction_t correction;
@@ -5450,6 +5502,206 @@ module tte_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Two messages of one peer around its summary
+  // ---------------------------------------------------------------------------------------------
+
+  // Taken t2/t3 beats, logged while a case asks for them
+  bit taken_log_enabled = 1'b0;
+  taken_beat_t taken_log [$];
+
+  always @(posedge clk_core) begin
+    if (taken_log_enabled && msg_in_valid && msg_in_ready === 1'b1 && core_rst_n) begin
+      taken_beat_t beat;
+      beat.taken_cycle = core_cycle;
+      beat.data = msg_in_data;
+      taken_log.push_back(beat);
+    end
+  end
+
+  function automatic longint taken_cycle_of(logic [127:0] data);
+    foreach (taken_log[i]) begin
+      if (taken_log[i].data === data) begin
+        return taken_log[i].taken_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  typedef struct {
+    longint summary;
+    longint first_taken;
+    longint second_taken;
+    longint strobe;
+  } park_trial_t;
+
+  // One trial on peer 0 alone: wait for the measurement of exchange x - 1, offer message X of exchange x so
+  // that its t2/t3 beat is offered a chosen number of cycles after the predicted summary of x, with message
+  // Y right behind it, of exchange x + 1 or of x again. With a load, the time is loaded a chosen number of
+  // cycles after Y's t2/t3 beat is offered. The trial ends with the measurement of x, whose cycle gives the
+  // summary's.
+  task automatic park_trial(input int offset, input bit same_exchange, input int load_after, output park_trial_t trial);
+    measurement_t measurement;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    logic [63:0] t4;
+    logic [127:0] first_times;
+    logic [127:0] second_times;
+    longint predicted;
+    int exchange;
+    int count;
+    bit ok;
+    trial.summary = -1;
+    trial.first_taken = -1;
+    trial.second_taken = -1;
+    trial.strobe = -1;
+    count = measurement_count(0);
+    wait_measurements(0, count + 1, 3 * slot_period, ok);
+    if (!ok) begin
+      fail("peer 0 gave no measurement within three slot periods");
+      return;
+    end
+    measurement = measurements[last_measurement(0)];
+    predicted = measurement.cycle - MEASUREMENT_DELAY + slot_period;
+    exchange = (measurement.exchange + 1) % 16;
+    t4 = measurement.t4 + 64'(longint'(slot_period * CORE_UNITS));
+    exchange_times(0, t4, t1, t2, t3);
+    answer_serial++;
+    first_times = {t2 + 64'(answer_serial * 2018), t3};
+    answer_serial++;
+    second_times = {t2 + 64'(answer_serial * 2018), t3};
+
+    // The driver offers a queued beat at the next falling edge, and the port takes the header a cycle
+    // after it is first offered, so the t2/t3 beat is offered 2 cycles after the queueing cycle
+    while (core_cycle < predicted + offset - 2) begin
+      @(posedge clk_core);
+    end
+    #0.01;
+    taken_log = {};
+    taken_log_enabled = 1'b1;
+    msg_first_queue.push_back(header_beat(0, exchange, 0, 16'h1234, t1));
+    msg_first_queue.push_back(first_times);
+    msg_first_queue.push_back(header_beat(0, same_exchange ? exchange : (exchange + 1) % 16, 0, 16'h1234, t1));
+    msg_first_queue.push_back(second_times);
+    if (load_after >= 0) begin
+      load_time_at(predicted + offset + 2 + load_after, tod_at(predicted + offset + 2 + load_after) + 64'h0000_0010_0000_0000);
+      // load_time_at names the cycle after the strobe's; the time and the epoch change two cycles after it
+      trial.strobe = tod_segments[$].cycle - tod_load_delay;
+    end
+    wait_measurements(0, count + 2, 3 * slot_period, ok);
+    if (!ok) begin
+      fail("peer 0 gave no measurement of the exchange under trial");
+      return;
+    end
+    trial.summary = measurements[last_measurement(0)].cycle - MEASUREMENT_DELAY;
+    trial.first_taken = taken_cycle_of(first_times);
+    trial.second_taken = taken_cycle_of(second_times);
+    taken_log_enabled = 1'b0;
+    if (verbose) begin
+      $display("  trial: summary %0d, first t2/t3 beat taken %0d, second %0d, strobe %0d", trial.summary,
+               trial.first_taken, trial.second_taken, trial.strobe);
+    end
+  endtask
+
+  // Check the exchanges of every four trials, eight exchange numbers, before the buffer addresses repeat
+  task automatic park_check(input int trial, inout int first, inout int log_first);
+    if (trial % 4 == 3) begin
+      settle(3000);
+      check_exchanges(first, log_first, 8'h01);
+      first = completed_exchanges.size();
+      log_first = correction_log.size();
+    end
+  endtask
+
+  task automatic test_message_park();
+    int offsets [PEERS];
+    int first;
+    int log_first;
+    int hits;
+    park_trial_t trial;
+
+    identify_enabled = 1'b0;
+    kp_time = 16'h0100;
+    ki_time = 16'h0000;
+    kp_phase = 16'h0000;
+    ki_phase = 16'h0000;
+    half_turn = 8'h00;
+    half_turn_set = 8'h00;
+    cross_latency = nominal_cross_latency;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PEERS; k++) begin
+      peer_offset_units[k] = 64'd5000 * (k + 1);
+    end
+
+    begin_case("message park: peer 0 alone in slots of 700 cycles");
+    offsets = '{0, 0, 0, 0, 0, 0, 0, 0};
+    contention_start(8'h01, 700, offsets);
+    answers_off();
+    end_case();
+
+    // Exchange x completes with X while its report travels to the report record, and Y of x + 1 follows
+    begin_case("message park: X of exchange x taken 0 to 9 cycles after its summary, Y of x + 1 right behind");
+    first = completed_exchanges.size();
+    log_first = correction_log.size();
+    hits = 0;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 20; n++) begin
+      park_trial(n % 10, 1'b0, -1, trial);
+      if (trial.first_taken >= trial.summary + 2 && trial.first_taken <= trial.summary + 5
+          && trial.second_taken > trial.first_taken && trial.second_taken <= trial.first_taken + 4) begin
+        hits++;
+      end
+      park_check(n, first, log_first);
+    end
+    $display("  %0d trials with X's t2/t3 beat 2 to 5 cycles after the summary and Y within 4 cycles of it", hits);
+    if (hits < 6) begin
+      fail($sformatf("only %0d trials put X's t2/t3 beat 2 to 5 cycles after the summary, 6 needed", hits));
+    end
+    end_case();
+
+    // Y is a second message of exchange x: X, the first taken after the summary, is used and Y is kept
+    begin_case("message park: X and Y both of exchange x, taken after its summary");
+    first = completed_exchanges.size();
+    log_first = correction_log.size();
+    hits = 0;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 20; n++) begin
+      park_trial(n % 10, 1'b1, -1, trial);
+      if (trial.first_taken >= trial.summary + 2 && trial.first_taken <= trial.summary + 5
+          && trial.second_taken > trial.first_taken && trial.second_taken <= trial.first_taken + 4) begin
+        hits++;
+      end
+      park_check(n, first, log_first);
+    end
+    $display("  %0d trials with X's t2/t3 beat 2 to 5 cycles after the summary and Y within 4 cycles of it", hits);
+    if (hits < 6) begin
+      fail($sformatf("only %0d trials put X's t2/t3 beat 2 to 5 cycles after the summary, 6 needed", hits));
+    end
+    end_case();
+
+    // A time load in the cycle in which Y's t2/t3 beat is taken, or the cycle after: Y carries the old
+    // epoch and is never differenced with the report of x + 1, whose command follows the load
+    begin_case("message park: a time load in the cycle of Y's t2/t3 beat or the cycle after");
+    first = completed_exchanges.size();
+    log_first = correction_log.size();
+    hits = 0;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 12; n++) begin
+      park_trial(3, 1'b0, n % 4 - 1, trial);
+      if (trial.second_taken >= 0 && trial.strobe >= trial.second_taken && trial.strobe <= trial.second_taken + 1
+          && trial.first_taken >= trial.summary + 2 && trial.first_taken <= trial.summary + 5) begin
+        hits++;
+      end
+      park_check(n, first, log_first);
+    end
+    $display("  %0d trials with the strobe in the cycle of Y's t2/t3 beat or the next", hits);
+    if (hits < 4) begin
+      fail($sformatf("only %0d trials put the strobe in the cycle of Y's t2/t3 beat or the next, 4 needed", hits));
+    end
+    end_case();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------------------------------
 
@@ -5542,6 +5794,10 @@ module tte_top_tb;
       "rx_clock_stop": begin
         watchdog_ns = 60000.0;
         test_rx_clock_stop();
+      end
+      "message_park": begin
+        watchdog_ns = 120000.0;
+        test_message_park();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -16,11 +16,11 @@ module tte_diff (
   input  logic [63:0]  msg_t3,
   input  logic [15:0]  msg_phase,
   input  logic [15:0]  msg_magnitude,
+  input  logic [7:0]   msg_epoch,
   output logic         msg_hold,
   output logic         msg_park_full,
   input  logic [63:0]  tod,
   input  logic         time_valid,
-  input  logic [7:0]   epoch,
   input  logic [15:0]  cross_latency,
   input  logic [7:0]   half_turn,
   input  logic [7:0]   half_turn_set,
@@ -318,7 +318,7 @@ module tte_diff (
       pair_waiting[peer] = record_match[peer] && time_valid;
       pair_forming[peer] = report_held[peer] && time_valid
                            && ((msg_direct && msg_peer == 3'(peer)
-                                && report_exchange[peer] == msg_exchange && report_epoch[peer] == epoch)
+                                && report_exchange[peer] == msg_exchange && report_epoch[peer] == msg_epoch)
                                || (park_release && park_peer == 3'(peer)
                                    && report_exchange[peer] == park_exchange && report_epoch[peer] == park_epoch));
     end
@@ -331,14 +331,16 @@ module tte_diff (
   // The message record is the only copy of t1 to t3 until a job takes it: for a summary waiting for
   // its turn, for a summary on its way to the report record, or for a record pair. A second message
   // that would need the park while it is full is held in the port, whose ready register falls while
-  // the park is full, so msg_in_ready never waits on this logic.
+  // the park is full, so msg_in_ready never waits on this logic. A message of the parked one's peer
+  // is held until the park is empty, so a record takes at most one message per cycle and a parked
+  // message that completes a pair is never replaced in the cycle in which it is written.
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
       message_wanted[peer] = report_due[peer] || record_match[peer] || (summary_waiting[peer] && message_held[peer]);
     end
   end
 
-  assign msg_hold = time_valid && park_valid && message_wanted[msg_peer];
+  assign msg_hold = park_valid && (msg_peer == park_peer || (time_valid && message_wanted[msg_peer]));
   assign msg_park = msg_valid && time_valid && message_wanted[msg_peer];
   assign msg_direct = msg_valid && !msg_park;
   assign park_release = park_valid && !(time_valid && message_wanted[park_peer]);
@@ -358,7 +360,7 @@ module tte_diff (
     if (msg_park) begin
       park_peer <= msg_peer;
       park_exchange <= msg_exchange;
-      park_epoch <= epoch;
+      park_epoch <= msg_epoch;
       park_t1 <= msg_t1;
       park_t2 <= msg_t2;
       park_t3 <= msg_t3;
@@ -741,7 +743,7 @@ module tte_diff (
     end
   end
 
-  // Write the direct message after the parked one, so the newer wins for one peer
+  // Write the parked and the direct message, which never name the same peer in one cycle
   always_ff @(posedge clk) begin
     if (park_release) begin
       message_exchange[park_peer] <= park_exchange;
@@ -753,7 +755,7 @@ module tte_diff (
     end
     if (msg_direct) begin
       message_exchange[msg_peer] <= msg_exchange;
-      message_epoch[msg_peer] <= epoch;
+      message_epoch[msg_peer] <= msg_epoch;
       message_t1[msg_peer] <= msg_t1;
       message_t2[msg_peer] <= msg_t2;
       message_t3[msg_peer] <= msg_t3;

@@ -20,6 +20,8 @@ module tte_msg_port (
   output logic [63:0]    msg_t3,
   output logic [15:0]    msg_phase,
   output logic [15:0]    msg_magnitude,
+  output logic [7:0]     msg_epoch,
+  input  logic [7:0]     epoch,
   input  logic           msg_hold,
   input  logic           msg_park_full,
   input  logic           meas_valid,
@@ -61,6 +63,8 @@ module tte_msg_port (
   logic         in_stall;
   logic         in_consume;
   logic         read_accept;
+  logic         beat_stalled;
+  logic [7:0]   stall_epoch;
 
   logic         header_held;
   logic [2:0]   header_peer;
@@ -178,8 +182,25 @@ module tte_msg_port (
     end
   end
 
+  // Keep the epoch of the cycle after a beat is taken for as long as the beat is held, so a held
+  // message carries the epoch of its t2/t3 beat and not that of the cycle that lets it go
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_stalled <= 1'b0;
+    end else begin
+      beat_stalled <= in_stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!beat_stalled) begin
+      stall_epoch <= epoch;
+    end
+  end
+
   // Pass the exchange to the differencing unit
   assign msg_valid = in_valid & header_held & gate_open & ~msg_hold;
+  assign msg_epoch = beat_stalled ? stall_epoch : epoch;
   assign msg_peer = header_peer;
   assign msg_exchange = header_exchange;
   assign msg_t1 = header_t1;

@@ -147,6 +147,7 @@ module tte_top (
   logic [15:0]    msg_phase;
   logic [15:0]    msg_magnitude;
   logic           msg_hold;
+  logic [7:0]     msg_epoch;
   logic           msg_park_full;
   logic           msg_in_seen;
   logic           top_cfg_copy;
@@ -973,6 +974,8 @@ module tte_top (
     .msg_t3            (msg_t3),
     .msg_phase         (msg_phase),
     .msg_magnitude     (msg_magnitude),
+    .msg_epoch         (msg_epoch),
+    .epoch             (epoch),
     .msg_hold          (msg_hold),
     .msg_park_full     (msg_park_full),
     .meas_valid        (meas_taken),
@@ -1011,11 +1014,11 @@ module tte_top (
     .msg_t3              (msg_t3),
     .msg_phase           (msg_phase),
     .msg_magnitude       (msg_magnitude),
+    .msg_epoch           (msg_epoch),
     .msg_hold            (msg_hold),
     .msg_park_full       (msg_park_full),
     .tod                 (tod),
     .time_valid          (time_valid),
-    .epoch               (epoch),
     .cross_latency       (cross_latency),
     .half_turn           (half_turn),
     .half_turn_set       (half_turn_set),
