@@ -416,6 +416,10 @@ summary is valid exactly 9 cycles after the cycle in which the summary beat
 was taken at the top. When the peer's message for the same exchange is
 already held and the servo is free, ``corr_out_valid`` follows 16 cycles after
 the summary was taken, within the 20 cycles that the specification allows.
+When the message completes the exchange later, ``corr_out_valid`` follows 16
+cycles after the cycle in which its t2/t3 beat is taken, and up to 20 when
+that beat is taken 1 to 4 cycles after the summary, while the summary's
+report is still on its way to its record.
 Verification uses the first rule to find when a summary entered the top.
 
 Time of day and correction

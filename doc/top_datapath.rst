@@ -126,8 +126,11 @@ An exchange is differenced when both records of a peer are held, their exchange 
 and epochs are equal, and ``time_valid`` is high. The common case takes a shortcut. When a
 summary enters the pipeline and the message of the same exchange is already held in the
 epoch of the summary's T_cmd, the summary is differenced at once and no report record is
-written. When the message comes later, the report record is written and the match is taken
-from the two records. Both records are released when differencing starts.
+written. When the message comes later, the report record is written in the cycle in which
+the summary's job leaves the pipeline, and the match is taken from the two records. A pair
+that a part written in a cycle completes requests its turn in that same cycle, since its
+job reads the records a cycle after its grant. Both records are released when differencing
+starts.
 
 Each job is granted in one cycle and decided in the next. The grant looks only at request
 bits, and the decision compares the records of every peer in parallel and then picks the

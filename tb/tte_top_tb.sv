@@ -5527,11 +5527,14 @@ module tte_top_tb;
     return -1;
   endfunction
 
+  longint longest_message_to_correction = -1;
+
   typedef struct {
     longint summary;
     longint first_taken;
     longint second_taken;
     longint strobe;
+    longint message_to_correction;
   } park_trial_t;
 
   // One trial on peer 0 alone: wait for the measurement of exchange x - 1, offer message X of exchange x so
@@ -5555,6 +5558,7 @@ module tte_top_tb;
     trial.first_taken = -1;
     trial.second_taken = -1;
     trial.strobe = -1;
+    trial.message_to_correction = -1;
     count = measurement_count(0);
     wait_measurements(0, count + 1, 3 * slot_period, ok);
     if (!ok) begin
@@ -5597,9 +5601,27 @@ module tte_top_tb;
     trial.first_taken = taken_cycle_of(first_times);
     trial.second_taken = taken_cycle_of(second_times);
     taken_log_enabled = 1'b0;
+
+    // Cycles from X's t2/t3 beat to the correction word of the exchange that X completed, in the cycle
+    // in which corr_out_valid is high
+    wait_cycles(40);
+    for (int i = completed_exchanges.size() - 1; i >= 0 && trial.first_taken >= 0 && trial.message_to_correction < 0; i--) begin
+      if (completed_exchanges[i].peer == 0 && completed_exchanges[i].t2 === first_times[127:64]) begin
+        foreach (correction_log[j]) begin
+          if (correction_log[j].peer == 0 && correction_log[j].word === completed_exchanges[i].word
+              && correction_log[j].cycle >= trial.first_taken) begin
+            trial.message_to_correction = correction_log[j].cycle - trial.first_taken;
+            break;
+          end
+        end
+      end
+    end
+    if (trial.message_to_correction > longest_message_to_correction) begin
+      longest_message_to_correction = trial.message_to_correction;
+    end
     if (verbose) begin
-      $display("  trial: summary %0d, first t2/t3 beat taken %0d, second %0d, strobe %0d", trial.summary,
-               trial.first_taken, trial.second_taken, trial.strobe);
+      $display("  trial: summary %0d, first t2/t3 beat taken %0d, second %0d, strobe %0d, first to correction %0d",
+               trial.summary, trial.first_taken, trial.second_taken, trial.strobe, trial.message_to_correction);
     end
   endtask
 
@@ -5646,7 +5668,7 @@ module tte_top_tb;
     hits = 0;
     /*verilator unroll_disable*/
     for (int n = 0; n < 20; n++) begin
-      park_trial(n % 10, 1'b0, -1, trial);
+      park_trial(n % 10 - 1, 1'b0, -1, trial);
       if (trial.first_taken >= trial.summary + 2 && trial.first_taken <= trial.summary + 5
           && trial.second_taken > trial.first_taken && trial.second_taken <= trial.first_taken + 4) begin
         hits++;
@@ -5666,7 +5688,7 @@ module tte_top_tb;
     hits = 0;
     /*verilator unroll_disable*/
     for (int n = 0; n < 20; n++) begin
-      park_trial(n % 10, 1'b1, -1, trial);
+      park_trial(n % 10 - 1, 1'b1, -1, trial);
       if (trial.first_taken >= trial.summary + 2 && trial.first_taken <= trial.summary + 5
           && trial.second_taken > trial.first_taken && trial.second_taken <= trial.first_taken + 4) begin
         hits++;
@@ -5697,6 +5719,18 @@ module tte_top_tb;
     $display("  %0d trials with the strobe in the cycle of Y's t2/t3 beat or the next", hits);
     if (hits < 4) begin
       fail($sformatf("only %0d trials put the strobe in the cycle of Y's t2/t3 beat or the next, 4 needed", hits));
+    end
+    end_case();
+
+    // Every X above completed its exchange after the summary
+    begin_case("message park: a message that completes an exchange to its correction word, within 20 cycles");
+    $display("  longest completing message to correction: %0d cycles, corr_out_valid in cycle M + %0d with M the cycle in which its t2/t3 beat is taken",
+             longest_message_to_correction, longest_message_to_correction);
+    if (longest_message_to_correction < 0) begin
+      fail("no completing message was timed to its correction word");
+    end
+    else if (longest_message_to_correction > 20) begin
+      fail($sformatf("a completing message reached its correction word in %0d cycles, over 20", longest_message_to_correction));
     end
     end_case();
   endtask

@@ -100,6 +100,11 @@ module tte_diff (
   logic [7:0]  summary_pending;
   logic [61:0] summary_held [8];
   logic [7:0]  report_due;
+  logic [7:0]  report_arriving;
+  logic [7:0]  arriving_match;
+  logic [7:0]  report_valid_now;
+  logic [3:0]  report_exchange_now [8];
+  logic [7:0]  report_epoch_now [8];
   logic [7:0]  pair_waiting;
   logic [7:0]  pair_forming;
   logic [7:0]  message_wanted;
@@ -285,7 +290,6 @@ module tte_diff (
   logic [63:0] t4;
   logic        finish;
   logic        record_write;
-  logic [7:0]  record_epoch;
 
   // Servo side
   logic [2:0]  lowest_pending;
@@ -308,19 +312,28 @@ module tte_diff (
 
   // Request a turn for each summary and each matched record pair
   // A summary's turn releases its peer's report record, so it waits while that record forms a pair
-  // or is completed by the message arriving now.
+  // or is completed by a part written now. A pair formed now, by a message or by a report written
+  // now, requests its turn at once, since its job reads the records a cycle after its grant.
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
+      report_arriving[peer] = record_write && segment_peer == 3'(peer);
+      report_valid_now[peer] = report_held[peer] || report_arriving[peer];
+      report_exchange_now[peer] = report_arriving[peer] ? segment_exchange : report_exchange[peer];
+      report_epoch_now[peer] = report_arriving[peer] ? segment_epoch : report_epoch[peer];
       record_match[peer] = report_held[peer] && message_held[peer]
                            && report_exchange[peer] == message_exchange[peer]
                            && report_epoch[peer] == message_epoch[peer];
-      record_request[peer] = record_match[peer] && time_valid && !grant[peer];
+      arriving_match[peer] = report_arriving[peer] && message_held[peer]
+                             && segment_exchange == message_exchange[peer] && segment_epoch == message_epoch[peer];
       pair_waiting[peer] = record_match[peer] && time_valid;
-      pair_forming[peer] = report_held[peer] && time_valid
-                           && ((msg_direct && msg_peer == 3'(peer)
-                                && report_exchange[peer] == msg_exchange && report_epoch[peer] == msg_epoch)
-                               || (park_release && park_peer == 3'(peer)
-                                   && report_exchange[peer] == park_exchange && report_epoch[peer] == park_epoch));
+      pair_forming[peer] = time_valid
+                           && (arriving_match[peer]
+                               || (report_valid_now[peer] && msg_direct && msg_peer == 3'(peer)
+                                   && report_exchange_now[peer] == msg_exchange && report_epoch_now[peer] == msg_epoch)
+                               || (report_valid_now[peer] && park_release && park_peer == 3'(peer)
+                                   && report_exchange_now[peer] == park_exchange
+                                   && report_epoch_now[peer] == park_epoch));
+      record_request[peer] = (record_match[peer] || pair_forming[peer]) && time_valid && !grant[peer];
     end
   end
 
@@ -336,7 +349,8 @@ module tte_diff (
   // message that completes a pair is never replaced in the cycle in which it is written.
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
-      message_wanted[peer] = report_due[peer] || record_match[peer] || (summary_waiting[peer] && message_held[peer]);
+      message_wanted[peer] = (report_due[peer] && !report_arriving[peer]) || arriving_match[peer] || record_match[peer]
+                             || (summary_waiting[peer] && message_held[peer]);
     end
   end
 
@@ -447,7 +461,7 @@ module tte_diff (
       for (int peer = 0; peer < 8; peer++) begin
         if (grant_valid && grant_summary && grant[peer] && time_valid && !claim) begin
           report_due[peer] <= 1'b1;
-        end else if (record_write && meas_peer == 3'(peer)) begin
+        end else if (report_arriving[peer]) begin
           report_due[peer] <= 1'b0;
         end
       end
@@ -697,17 +711,14 @@ module tte_diff (
     if (!rst_n) begin
       meas_valid <= 1'b0;
       ts_write_valid <= 1'b0;
-      record_write <= 1'b0;
     end else begin
       meas_valid <= finish && segment_summary;
       ts_write_valid <= finish && segment_matched;
-      record_write <= finish && segment_summary && !segment_matched;
     end
   end
 
-  always_ff @(posedge clk) begin
-    record_epoch <= segment_epoch;
-  end
+  // Write the report record in the finish cycle, beside the measurement registers
+  assign record_write = finish && segment_summary && !segment_matched;
 
   always_ff @(posedge clk) begin
     if (finish) begin
@@ -763,7 +774,7 @@ module tte_diff (
     end
   end
 
-  // Keep the report records, written from the measurement registers
+  // Keep the report records, written in the finish cycle of a summary without a match
   // A new summary of the peer drops its held report, and wins over an older job that is written
   // in the same cycle. A record job releases the report only when it claims the pair.
   always_ff @(posedge clk) begin
@@ -775,7 +786,7 @@ module tte_diff (
       for (int peer = 0; peer < 8; peer++) begin
         if (grant[peer] && (grant_summary || claim)) begin
           report_held[peer] <= 1'b0;
-        end else if (record_write && meas_peer == 3'(peer)) begin
+        end else if (report_arriving[peer]) begin
           report_held[peer] <= 1'b1;
         end
       end
@@ -784,10 +795,10 @@ module tte_diff (
 
   always_ff @(posedge clk) begin
     if (record_write) begin
-      report_exchange[meas_peer] <= meas_exchange;
-      report_epoch[meas_peer] <= record_epoch;
-      report_t4[meas_peer] <= meas_t4;
-      report_phase[meas_peer] <= meas_phase;
+      report_exchange[segment_peer] <= segment_exchange;
+      report_epoch[segment_peer] <= segment_epoch;
+      report_t4[segment_peer] <= t4;
+      report_phase[segment_peer] <= segment_own_phase;
     end
   end
 
