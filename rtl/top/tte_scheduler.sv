@@ -86,6 +86,10 @@ module tte_scheduler (
   logic [3:0]  servo_hold_count;
   logic        corr_activity;
   logic        servo_activity;
+  logic        report_any;
+  (* keep *) logic corr_enable_early;
+  (* keep *) logic servo_enable_early;
+  (* keep *) logic msg_enable_early;
   logic [7:0]  peer_enable_next;
   logic        corr_enable_next;
   logic        servo_enable_next;
@@ -306,7 +310,8 @@ module tte_scheduler (
   // A region that sends a one-cycle valid into another region keeps that region clocked with its own enable.
   // A copy of the top configuration clocks the servo region for the hold, so the registers that it
   // derives from the configuration follow the copy while no exchange is under way.
-  assign corr_activity = (|rpt_valid) | (|collector_busy) | corr_read_pending;
+  assign report_any = |rpt_valid;
+  assign corr_activity = report_any | (|collector_busy) | corr_read_pending;
   assign servo_activity = corr_activity | exchange_pending | update_valid | ~servo_ready
                         | meas_valid | ts_write_valid | corr_out_valid | mu_valid | top_cfg_copy;
 
@@ -317,9 +322,15 @@ module tte_scheduler (
     end
   end
 
-  assign corr_enable_next = core_hold | corr_activity;
-  assign servo_enable_next = core_hold | servo_activity | (servo_hold_count != 4'd0);
-  assign msg_enable_next = core_hold | msg_in_seen | msg_busy | servo_enable_next;
+  // The partitions' rpt_valid come late in the cycle, so each shared enable is split into them and
+  // the rest, which the kept nets hold apart: the late inputs pass one short OR into each register.
+  assign corr_enable_early = core_hold | (|collector_busy) | corr_read_pending;
+  assign servo_enable_early = corr_enable_early | exchange_pending | update_valid | ~servo_ready | meas_valid
+                            | ts_write_valid | corr_out_valid | mu_valid | top_cfg_copy | (servo_hold_count != 4'd0);
+  assign msg_enable_early = msg_in_seen | msg_busy | servo_enable_early;
+  assign corr_enable_next = report_any | corr_enable_early;
+  assign servo_enable_next = report_any | servo_enable_early;
+  assign msg_enable_next = report_any | msg_enable_early;
 
   // Drive one enable register per gate
   // Each register holds the inverted enable, so the kit's QN-only flop drives the gate's enable pin with no
