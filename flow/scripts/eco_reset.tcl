@@ -121,9 +121,33 @@ if {$port eq "NULL"} {
 }
 set root [$port getNet]
 lassign [walk_tree $root] buffers loads
-set first [lindex $buffers 0]
-if {[llength [$root getITerms]] != 1 || [[lindex [$root getITerms] 0] getInst] ne $first} {
-  error "eco_reset: $port_name drives more than its port buffer"
+
+# The port drives buffers only. The one nearest the port is kept as the trunk's first stage: the
+# resizer may have put more than one on the port's net before routing (run t19 had a slew buffer and
+# a wire repeater there), and the others go with the rest of the tree.
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set first ""
+set first_distance 0
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $buffers $inst] < 0} {
+    error "eco_reset: $port_name drives [pin_name $iterm], which is not a buffer of its tree"
+  }
+  lassign [location $inst] x y
+  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  if {$first eq "" || $distance < $first_distance} {
+    set first $inst
+    set first_distance $distance
+  }
+}
+if {$first eq ""} {
+  error "eco_reset: $port_name drives no buffer"
+}
+set buffers [concat [list $first] [lsearch -all -inline -exact -not $buffers $first]]
+if {[llength [$root getITerms]] > 1} {
+  puts "eco_reset: $port_name drives [llength [$root getITerms]] buffers; [$first getName] is kept as the first stage"
 }
 set before [figures]
 set arrivals_before [pin_arrivals $port_name]
