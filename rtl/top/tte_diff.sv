@@ -8,7 +8,7 @@ module tte_diff (
   input  logic [511:0] cmd_time,
   input  logic [63:0]  cmd_epoch,
   input  logic [127:0] cmd_mu,
-  input  logic         msg_valid,
+  input  logic         msg_offered,
   input  logic [2:0]   msg_peer,
   input  logic [3:0]   msg_exchange,
   input  logic [63:0]  msg_t1,
@@ -101,6 +101,7 @@ module tte_diff (
   logic [61:0] summary_held [8];
   logic [7:0]  report_due;
   logic [7:0]  report_arriving;
+  logic [7:0]  segment_report;
   logic [7:0]  arriving_match;
   logic [7:0]  report_valid_now;
   logic [3:0]  report_exchange_now [8];
@@ -110,7 +111,7 @@ module tte_diff (
   logic [7:0]  message_wanted;
 
   // A message parked while its peer's record is still wanted
-  logic        msg_direct;
+  logic [7:0]  msg_direct;
   logic        msg_park;
   logic        park_valid;
   logic        park_release;
@@ -289,7 +290,6 @@ module tte_diff (
   logic        t4_carry48;
   logic [63:0] t4;
   logic        finish;
-  logic        record_write;
 
   // Servo side
   logic [2:0]  lowest_pending;
@@ -316,7 +316,7 @@ module tte_diff (
   // now, requests its turn at once, since its job reads the records a cycle after its grant.
   always_comb begin
     for (int peer = 0; peer < 8; peer++) begin
-      report_arriving[peer] = record_write && segment_peer == 3'(peer);
+      report_arriving[peer] = segment_report[peer];
       report_valid_now[peer] = report_held[peer] || report_arriving[peer];
       report_exchange_now[peer] = report_arriving[peer] ? segment_exchange : report_exchange[peer];
       report_epoch_now[peer] = report_arriving[peer] ? segment_epoch : report_epoch[peer];
@@ -328,7 +328,7 @@ module tte_diff (
       pair_waiting[peer] = record_match[peer] && time_valid;
       pair_forming[peer] = time_valid
                            && (arriving_match[peer]
-                               || (report_valid_now[peer] && msg_direct && msg_peer == 3'(peer)
+                               || (report_valid_now[peer] && msg_direct[peer]
                                    && report_exchange_now[peer] == msg_exchange && report_epoch_now[peer] == msg_epoch)
                                || (report_valid_now[peer] && park_release && park_peer == 3'(peer)
                                    && report_exchange_now[peer] == park_exchange
@@ -354,9 +354,18 @@ module tte_diff (
     end
   end
 
+  // The port offers a message while it holds one, and holds it while msg_hold is high. Each peer's
+  // direct write reads only that peer's record state, so no select of the offered peer's state
+  // stands before the records' write enables.
   assign msg_hold = park_valid && (msg_peer == park_peer || (time_valid && message_wanted[msg_peer]));
-  assign msg_park = msg_valid && time_valid && message_wanted[msg_peer];
-  assign msg_direct = msg_valid && !msg_park;
+  assign msg_park = msg_offered && !msg_hold && time_valid && message_wanted[msg_peer];
+
+  always_comb begin
+    for (int peer = 0; peer < 8; peer++) begin
+      msg_direct[peer] = msg_offered && msg_peer == 3'(peer) && !(time_valid && message_wanted[peer])
+                         && !(park_valid && park_peer == 3'(peer));
+    end
+  end
   assign park_release = park_valid && !(time_valid && message_wanted[park_peer]);
   assign msg_park_full = park_valid;
 
@@ -657,11 +666,14 @@ module tte_diff (
   assign t4_middle_carry_in = {1'b0, t4_sum[47:16], 1'b1} + {1'b0, t4_carry[47:16], 1'b1};
   assign t4_top_carry_in = {t4_sum[79:48], 1'b1} + {t4_carry[79:48], 1'b1};
 
+  // The peer of a summary without a match, one-hot, so its report record is written from a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       segment_valid <= 1'b0;
+      segment_report <= 8'd0;
     end else begin
       segment_valid <= merge_valid;
+      segment_report <= (merge_valid && merge_summary && !merge_matched) ? 8'd1 << merge_peer : 8'd0;
     end
   end
 
@@ -717,9 +729,6 @@ module tte_diff (
     end
   end
 
-  // Write the report record in the finish cycle, beside the measurement registers
-  assign record_write = finish && segment_summary && !segment_matched;
-
   always_ff @(posedge clk) begin
     if (finish) begin
       meas_peer <= segment_peer;
@@ -745,7 +754,7 @@ module tte_diff (
       end
     end else begin
       for (int peer = 0; peer < 8; peer++) begin
-        if ((msg_direct && msg_peer == 3'(peer)) || (park_release && park_peer == 3'(peer))) begin
+        if (msg_direct[peer] || (park_release && park_peer == 3'(peer))) begin
           message_held[peer] <= 1'b1;
         end else if (claim && grant[peer]) begin
           message_held[peer] <= 1'b0;
@@ -756,21 +765,22 @@ module tte_diff (
 
   // Write the parked and the direct message, which never name the same peer in one cycle
   always_ff @(posedge clk) begin
-    if (park_release) begin
-      message_exchange[park_peer] <= park_exchange;
-      message_epoch[park_peer] <= park_epoch;
-      message_t1[park_peer] <= park_t1;
-      message_t2[park_peer] <= park_t2;
-      message_t3[park_peer] <= park_t3;
-      message_phase[park_peer] <= park_phase;
-    end
-    if (msg_direct) begin
-      message_exchange[msg_peer] <= msg_exchange;
-      message_epoch[msg_peer] <= msg_epoch;
-      message_t1[msg_peer] <= msg_t1;
-      message_t2[msg_peer] <= msg_t2;
-      message_t3[msg_peer] <= msg_t3;
-      message_phase[msg_peer] <= msg_phase;
+    for (int peer = 0; peer < 8; peer++) begin
+      if (park_release && park_peer == 3'(peer)) begin
+        message_exchange[peer] <= park_exchange;
+        message_epoch[peer] <= park_epoch;
+        message_t1[peer] <= park_t1;
+        message_t2[peer] <= park_t2;
+        message_t3[peer] <= park_t3;
+        message_phase[peer] <= park_phase;
+      end else if (msg_direct[peer]) begin
+        message_exchange[peer] <= msg_exchange;
+        message_epoch[peer] <= msg_epoch;
+        message_t1[peer] <= msg_t1;
+        message_t2[peer] <= msg_t2;
+        message_t3[peer] <= msg_t3;
+        message_phase[peer] <= msg_phase;
+      end
     end
   end
 
@@ -794,11 +804,13 @@ module tte_diff (
   end
 
   always_ff @(posedge clk) begin
-    if (record_write) begin
-      report_exchange[segment_peer] <= segment_exchange;
-      report_epoch[segment_peer] <= segment_epoch;
-      report_t4[segment_peer] <= t4;
-      report_phase[segment_peer] <= segment_own_phase;
+    for (int peer = 0; peer < 8; peer++) begin
+      if (segment_report[peer]) begin
+        report_exchange[peer] <= segment_exchange;
+        report_epoch[peer] <= segment_epoch;
+        report_t4[peer] <= t4;
+        report_phase[peer] <= segment_own_phase;
+      end
     end
   end
 

@@ -12,7 +12,7 @@ module tte_msg_port (
   output logic           msg_out_valid,
   input  logic           msg_out_ready,
   output logic [127:0]   msg_out_data,
-  output logic           msg_valid,
+  output logic           msg_offered,
   output logic [2:0]     msg_peer,
   output logic [3:0]     msg_exchange,
   output logic [63:0]    msg_t1,
@@ -198,8 +198,8 @@ module tte_msg_port (
     end
   end
 
-  // Pass the exchange to the differencing unit
-  assign msg_valid = in_valid & header_held & gate_open & ~msg_hold;
+  // Offer the exchange to the differencing unit, which takes it unless it raises msg_hold
+  assign msg_offered = in_valid & header_held & gate_open;
   assign msg_epoch = beat_stalled ? stall_epoch : epoch;
   assign msg_peer = header_peer;
   assign msg_exchange = header_exchange;

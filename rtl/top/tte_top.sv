@@ -138,7 +138,7 @@ module tte_top (
   logic [1:0]     ts_read_valid;
   logic [511:0]   ts_read_data;
 
-  logic           msg_valid;
+  logic           msg_offered;
   logic [2:0]     msg_peer;
   logic [3:0]     msg_exchange;
   logic [63:0]    msg_t1;
@@ -966,7 +966,7 @@ module tte_top (
     .msg_out_valid     (msg_out_valid),
     .msg_out_ready     (msg_out_ready),
     .msg_out_data      (msg_out_data),
-    .msg_valid         (msg_valid),
+    .msg_offered       (msg_offered),
     .msg_peer          (msg_peer),
     .msg_exchange      (msg_exchange),
     .msg_t1            (msg_t1),
@@ -1006,7 +1006,7 @@ module tte_top (
     .cmd_time            (cmd_time),
     .cmd_epoch           (cmd_epoch),
     .cmd_mu              (cmd_mu),
-    .msg_valid           (msg_valid),
+    .msg_offered         (msg_offered),
     .msg_peer            (msg_peer),
     .msg_exchange        (msg_exchange),
     .msg_t1              (msg_t1),
