@@ -153,6 +153,9 @@ module tte_diff (
   // Selection
   logic [7:0]  summary_match;
   logic        claim;
+  logic        record_claim;
+  logic        park_claim;
+  logic [7:0]  park_claimed;
   logic [61:0] granted_summary;
   logic [63:0] granted_command;
   logic [15:0] granted_mu;
@@ -374,7 +377,7 @@ module tte_diff (
       park_valid <= 1'b0;
     end else if (msg_park) begin
       park_valid <= 1'b1;
-    end else if (park_release) begin
+    end else if (park_release || park_claim) begin
       park_valid <= 1'b0;
     end
   end
@@ -459,8 +462,23 @@ module tte_diff (
     end
   end
 
-  assign claim = time_valid
-                 && ((grant_summary_select & summary_match) | (grant_record_select & record_match)) != 8'd0;
+  // A summary also takes the park's message when that is of its peer and exchange and the record's is
+  // not: a message taken in the cycle before the summary's grant waits in the park while an older
+  // message of the peer is held, and is let go into the record only in the grant cycle.
+  assign record_claim = time_valid
+                        && ((grant_summary_select & summary_match) | (grant_record_select & record_match)) != 8'd0;
+  assign park_claim = time_valid && !record_claim && park_valid && grant_summary_select[park_peer]
+                      && park_exchange == granted_summary[61:58] && park_epoch == granted_epoch;
+  assign claim = record_claim || park_claim;
+
+  // Release the record that the park's message reaches in the grant cycle, once that message is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_claimed <= 8'd0;
+    end else begin
+      park_claimed <= park_claim ? 8'd1 << park_peer : 8'd0;
+    end
+  end
 
   // Mark each summary that leaves without a match until its report record is written
   always_ff @(posedge clk) begin
@@ -522,7 +540,7 @@ module tte_diff (
     select_matched <= claim;
     select_peer <= grant_peer;
     select_epoch <= granted_epoch;
-    select_peer_phase <= granted_peer_phase;
+    select_peer_phase <= park_claim ? park_phase : granted_peer_phase;
     select_half_turn <= (grant & half_turn) != 8'd0;
     select_phase_enable <= (grant & half_turn_set) != 8'd0;
     select_magnitude <= granted_summary[44:32];
@@ -534,11 +552,12 @@ module tte_diff (
     select_own_phase <= granted_summary[15:0] | granted_own_phase;
   end
 
-  // Copy the message with every job, so the copy waits for no compare
+  // Copy the message with every job, so the copy waits for no record compare; only a summary that
+  // takes the park's message waits for the park's compare
   always_ff @(posedge clk) begin
-    select_t1 <= granted_t1;
-    select_t2 <= granted_t2;
-    select_t3 <= granted_t3;
+    select_t1 <= park_claim ? park_t1 : granted_t1;
+    select_t2 <= park_claim ? park_t2 : granted_t2;
+    select_t3 <= park_claim ? park_t3 : granted_t3;
   end
 
   // Build the arrival rows, count x T_core - L x T_core + (position - mu) x T_sample + 1/2
@@ -756,7 +775,7 @@ module tte_diff (
       for (int peer = 0; peer < 8; peer++) begin
         if (msg_direct[peer] || (park_release && park_peer == 3'(peer))) begin
           message_held[peer] <= 1'b1;
-        end else if (claim && grant[peer]) begin
+        end else if ((claim && grant[peer]) || park_claimed[peer]) begin
           message_held[peer] <= 1'b0;
         end
       end
