@@ -123,7 +123,10 @@ TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=1
 # takes up to 455 ps at the slow corner with setup, so flat timing missed the one-period bound of 941 ps.
 # The trunk must reach every partition pin by 400 ps, which leaves 86 ps for the route against the
 # estimate. BUFx12f over spans of 80 um is the repeater that the clock trunk uses over similar spans.
+# Every signal net is routed again, as in the repair rounds, since run t19's incremental route of the
+# trunk's nets stopped on a pin with no access point and kept 180 violations.
 TOP_RESET_ENV := OPENROAD_EXE=$(OPENROAD) ECO_RESET_PORT=ring_rst_n ECO_RESET_KEEP="*_pin_buffer" \
-  ECO_RESET_BUFFER=BUFx12f_ASAP7_75t_R ECO_RESET_SPAN_UM=80 ECO_RESET_PIN_PS=400 ECO_NEIGHBOUR_UM=0.5
+  ECO_RESET_BUFFER=BUFx12f_ASAP7_75t_R ECO_RESET_SPAN_UM=80 ECO_RESET_PIN_PS=400 ECO_NEIGHBOUR_UM=0.5 \
+  ECO_REROUTE_ALL=1
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

@@ -312,6 +312,18 @@ foreach name [dict keys $touched] {
     incr rerouted
   }
 }
+
+# With ECO_REROUTE_ALL, every signal wire goes and the router starts again on the kept guides, as in the
+# repair rounds. On run t19 the incremental route of the 93 touched nets stopped on DRT-1231 at a scan
+# input beside a new trunk buffer, and its second try left 180 violations.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach other [$block getNets] {
+    if {[$other getSigType] ni {POWER GROUND} && [$other getWire] ne "NULL"} {
+      odb::dbWire_destroy [$other getWire]
+      incr rerouted
+    }
+  }
+}
 puts "eco_reset: [llength $changed_cells] cells added or changed, $rerouted nets rerouted, $neighbour_cells cells in reach"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_6_congestion.rpt
 write_db $::env(REPORT_DIR)/../5_6_reset_repaired.odb
