@@ -372,8 +372,11 @@ message's peer. The latter waits until the park is empty, so a record takes at m
 message per cycle: a parked message that completes a pair is in the record for a cycle
 before the next message of its peer can reach it, and that message is then parked behind
 the pair. Of two messages of one exchange taken after its summary, the first is therefore
-differenced and the second is kept. Each wait lasts at most 16 cycles and happens only
-under contention.
+differenced and the second is kept. A message taken in the summary's own cycle while an
+older message of the peer is held waits in the park through the summary's grant, so a
+summary whose record holds no match takes the park's message when it has the summary's
+peer, exchange and epoch, and the record that the park reaches in that cycle is released
+in the next. Each wait lasts at most 16 cycles and happens only under contention.
 
 Verification
 ------------
