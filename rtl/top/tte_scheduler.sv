@@ -324,10 +324,15 @@ module tte_scheduler (
 
   // The partitions' rpt_valid come late in the cycle, so each shared enable is split into them and
   // the rest, which the kept nets hold apart: the late inputs pass one short OR into each register.
+  // Each early term is formed from the sources, not from another kept term, so that no kept term
+  // waits on another.
   assign corr_enable_early = core_hold | (|collector_busy) | corr_read_pending;
-  assign servo_enable_early = corr_enable_early | exchange_pending | update_valid | ~servo_ready | meas_valid
-                            | ts_write_valid | corr_out_valid | mu_valid | top_cfg_copy | (servo_hold_count != 4'd0);
-  assign msg_enable_early = msg_in_seen | msg_busy | servo_enable_early;
+  assign servo_enable_early = core_hold | (|collector_busy) | corr_read_pending | exchange_pending | update_valid
+                            | ~servo_ready | meas_valid | ts_write_valid | corr_out_valid | mu_valid | top_cfg_copy
+                            | (servo_hold_count != 4'd0);
+  assign msg_enable_early = core_hold | (|collector_busy) | corr_read_pending | exchange_pending | update_valid
+                          | ~servo_ready | meas_valid | ts_write_valid | corr_out_valid | mu_valid | top_cfg_copy
+                          | (servo_hold_count != 4'd0) | msg_in_seen | msg_busy;
   assign corr_enable_next = report_any | corr_enable_early;
   assign servo_enable_next = report_any | servo_enable_early;
   assign msg_enable_next = report_any | msg_enable_early;
