@@ -209,7 +209,7 @@ With run ``test=rx_clock_stop``, added at commit 5b50552, all ten top runs
 pass and the mutant check catches 29 of 30 and 20 of 20 with the same
 coverage (``runs/bench_survivor92.txt``). With run ``test=message_park``,
 added at commit 617d4fd, all eleven top runs pass under the same sign-off on
-the RTL of commit 5f2aaee, with 99.3% of lines, 98.0% of branches and the
+the RTL of commit 22f9f5a, with 99.3% of lines, 98.0% of branches and the
 same mutant figures (``runs/bench_issue30.txt``).
 The earlier misses of ``test=exchange`` and ``test=tod`` came from a fault
 of the bench, which placed rx edges at ``$realtime * 1000.0``. The simulator

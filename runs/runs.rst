@@ -390,18 +390,18 @@ top figure is an estimate.
      - 38,571 synthesized
      - die 10,159 um2
    * - t19
-     - tte_top, the repaired RTL of commit f7a450e on p13, with the targeted rounds of commits 18eff3b to 3c68f53 and the trunk stage of c12e047, in stage 5_6_reset when recorded; its RTL is not the one to sign off, so it has no sign-off
-     - placement +0.6 ps; clock tree latencies 514.0 to 571.1 ps; global route with 0 overflow and 715,087 um of wire; detailed route with 1 violation; 5_3_eco with 596 cells, 12,184 nets touched and 0 router violations; 5_4_eco's incremental route left 330 violations, its whole new route 0, with 70 cells changed; 5_5_eco with 49 cells changed and 0 violations; 5_6_reset stopped on the port's two buffers and then on 180 violations of its incremental route
-     - -17.2 at global route, -41.9 extracted, -83.3 after 5_3_eco, -48.0 after 5_4_eco, -18.8 after 5_5_eco
+     - tte_top, the repaired RTL of commit f7a450e on p13, with the targeted rounds of commits 18eff3b to 3c68f53 and the trunk stage of c12e047, through 6_final; its RTL is not the one to sign off, so its sign-off was not run
+     - placement +0.6 ps; clock tree latencies 514.0 to 571.1 ps; global route with 0 overflow and 715,087 um of wire; detailed route with 1 violation; 5_3_eco with 596 cells, 12,184 nets touched and 0 router violations; 5_4_eco's incremental route left 330 violations, its whole new route 0, with 70 cells changed; 5_5_eco with 49 cells changed and 0 violations; 5_6_reset stopped on the port's two buffers and then on 180 violations of its incremental route, and with the whole route it gives 0 violations and u_peer_7's reset pin at 358.5 ps
+     - -17.2 at global route, -41.9 extracted, -83.3 after 5_3_eco, -48.0 after 5_4_eco, -18.8 after 5_5_eco, -25.1 at 6_final
      - -392.5 at global route
-     - -26.1 at FF at global route, -29.6 after 5_3_eco, +4.1 after 5_4_eco, +0.4 after 5_5_eco
-     - 3 pins after 5_5_eco
-     - 0 (router, after 5_5_eco)
+     - -26.1 at FF at global route, -29.6 after 5_3_eco, +4.1 after 5_4_eco, +0.4 after 5_5_eco, +0.6 after 5_6_reset
+     - 3 pins after 5_5_eco, 6 after 5_6_reset
+     - 0 (router, after 5_6_reset)
      - 59,094 placed
      - 322.272 x 349.380 um
    * - t20
-     - tte_top, the RTL of commit 5f2aaee on p13, ``make`` of the top's GDS in a new clone of c12e047 with p13's partition folder copied in, started in its first stages when recorded
-     - not yet placed when recorded
+     - tte_top, the RTL of commit 22f9f5a on p13, ``make`` of the top's GDS in a new clone with p13's partition folder copied in, in its first stages when recorded; tries at 617d4fd to c12e047 stopped at each RTL commit (``runs/t20_rebuild.txt``)
+     - placement of the try at c12e047 +2.4 ps with 60,211 cells; its clock tree stage began its setup repair at -273.2 ps at ``u_scheduler.msg_disable_register``
      - not yet
      - not yet
      - not yet

@@ -38,11 +38,11 @@ a parked message that completed an exchange could be replaced by the message
 held behind it, and a message held in the port took the epoch of the cycle
 that let it go. They also bring a message that completes an exchange after
 its summary to its correction word within 20 cycles, from 22. Commits
-4af822d and c0f848f restructure, with the same function, the scheduler's
-shared gate enables and the message records' write enables, whose paths
-missed setup on run t19. The RTL at 5f2aaee passes the top's function
-sign-off with the eleven bench runs, whose run `test=rx_clock_stop` catches
-every control mutant (`runs/bench_issue30.txt`).
+4af822d, c0f848f and 22f9f5a restructure, with the same function, the
+scheduler's shared gate enables and the message records' write enables,
+whose paths missed setup on runs t19 and t20. The RTL at 22f9f5a passes the
+top's function sign-off with the eleven bench runs, whose run
+`test=rx_clock_stop` catches every control mutant (`runs/bench_issue30.txt`).
 It has not yet been laid out to GDS and signed off, so the layout and
 sign-off figures below are release 1.0's, of the RTL before the repairs
 (Open items).**
@@ -99,15 +99,15 @@ estimates.
 | slew and capacitance | Liberty limits at every corner | no pin over at any corner | p11 and t17, release sign-off |
 | clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | 507.2 to 696.6 ps, skew 189.4 ps, 356 sinks over 595 ps (miss); port registers 544.2 to 551.6 ps (pass); sign-off's port-register skew passes | `make check-clock` on t17 with p11, as on t16 (`runs/t16_clock_report.txt`); t17, release sign-off clocks |
 | regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `make check-gates` on p11 and t17 |
-| report to correction | <= 20 core cycles | 16, `corr_out_valid` in cycle S + 16 with S the cycle in which the summary beat is accepted; 16 to 20 from a message that completes its exchange after the summary | sign-off bench at commit c12e047, RTL as 5f2aaee (top bench, runs test=workload and test=message_park, `runs/bench_issue30.txt`) |
-| peer update interval | <= 8 core cycles | 8 | sign-off bench at commit c12e047, RTL as 5f2aaee (top bench, run test=workload, `runs/bench_issue30.txt`) |
+| report to correction | <= 20 core cycles | 16, `corr_out_valid` in cycle S + 16 with S the cycle in which the summary beat is accepted; 16 to 20 from a message that completes its exchange after the summary | sign-off bench at commit 22f9f5a (top bench, runs test=workload and test=message_park, `runs/bench_issue30.txt`) |
+| peer update interval | <= 8 core cycles | 8 | sign-off bench at commit 22f9f5a (top bench, run test=workload, `runs/bench_issue30.txt`) |
 | dropped samples | 0 | 0 (partition), 0 (top, gating active) | p11 and t17, release sign-off bench |
 | gate lead before a window command | >= 32 core cycles | at least 32 over 1132 commands, and 40 in run test=gating | `make check-gate-lead` at commit ad89fd8 (`runs/bench_issue25.txt`) |
 | SLVT share | <= 28% of cells | 0% (SLVT is not used) | `make check-slvt` on p11 and t17 |
 | static IR drop | 1.0% partition, 1.5% top, per rail | partition 0.33%; top 1.49% (estimate, abstract SRAM power) | p11 and t17, release sign-off ir |
 | workload power | reported | partition 13.1 mW; top 142.3 mW at TT with the eight partitions (estimate, abstract SRAM power) | p11 and t17, release sign-off power |
-| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.0% | partition: p11, release sign-off coverage; top: sign-off coverage at commit c12e047, RTL as 5f2aaee (`runs/bench_issue30.txt`) |
-| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20; three survivors proved equivalent, one caught by run test=reduced_clock and one by run test=rx_clock_stop | partition: p11, release sign-off mutants; top: sign-off mutants at commit c12e047, RTL as 5f2aaee (`runs/bench_issue30.txt`); `make check-mutant-proofs` |
+| coverage | 90% of lines and branches | partition 99.5% / 99.2%; top 99.3% / 98.0% | partition: p11, release sign-off coverage; top: sign-off coverage at commit 22f9f5a (`runs/bench_issue30.txt`) |
+| mutants | 26 of 30, 14 of 20 control | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20; three survivors proved equivalent, one caught by run test=reduced_clock and one by run test=rx_clock_stop | partition: p11, release sign-off mutants; top: sign-off mutants at commit 22f9f5a (`runs/bench_issue30.txt`); `make check-mutant-proofs` |
 | scan shift | every chain flushes | 4 partition chains, 5,188 bits; 17 top chains, 52,018 bits; 0 misses | `make check-scan` on p11 and t17 |
 | reset state | no control output unknown | 10 of 10 known | `make check-xcheck` in t17's run |
 
@@ -143,16 +143,20 @@ None of these is a fault of the `signoff` command, so no row of `tb/pending`
 starts with 'tool:'. The file holds one row, `clock_report`, the project's
 own check, which the sign-off command does not read.
 
-- The RTL at commit 5f2aaee has not been through `make signoff`. Its
+- The RTL at commit 22f9f5a has not been through `make signoff`. Its
   partition is unchanged and signed off again from a clean checkout (p13,
   and again with `signoff run signoff/tte_peer.toml -j 4` in the same build
   folder: SIGNOFF PASS, every figure p11's). Run t20, the top from this RTL
-  on p13, runs in a new clone of commit c12e047 with p13's partition folder
-  copied in. It was in its first stages when this was written, and the top
-  takes about six hours of stages. Until t20 and the project's checks pass
+  on p13, runs in a new clone with p13's partition folder copied in. It was
+  in its first stages when this was written, and the top takes about six
+  hours of stages. Its try on the RTL of 5f2aaee began the clock tree
+  stage's setup repair at -273.2 ps at `u_scheduler.msg_disable_register`,
+  behind three chained early enable terms, which 22f9f5a forms each from its
+  sources (`runs/t20_rebuild.txt`). Until t20 and the project's checks pass
   on it, release 1.0 stands for the layout, with the faults above.
 - Run t19, the top from the RTL at f7a450e, went through the targeted
-  rounds and stopped in the ring reset's trunk stage (`runs/t19_rebuild.txt`).
+  rounds, the ring reset's trunk stage and the final stage
+  (`runs/t19_rebuild.txt`).
   - The first round's incremental route stopped on a pin with no access
     point (DRT-1231) and its second try kept 330 violations. The rounds now
     route every signal net again, which left none in both.
@@ -171,8 +175,11 @@ own check, which the sign-off command does not read.
   - The trunk stage (`5_6_reset`) stopped first on two buffers that the
     resizer had put on `ring_rst_n`'s port net before routing, which commit
     1470763 accepts, and then on 180 violations of its incremental route.
-    Since commit c12e047 it routes every signal net again, as the rounds do;
-    whether that route is clean was not known when this was written.
+    Since commit c12e047 it routes every signal net again, as the rounds do,
+    and t19's trunk then routes with 0 violations and reaches `u_peer_7`'s
+    reset pin at 358.5 ps. t19's final stage reads setup -25.1 ps and hold
+    +0.6 ps; its sign-off was not run, since its RTL is not the one to sign
+    off.
   - The second round crashed at commit b52727a on a cell name that the first
     round had used. Commit 3c68f53 names each new cell after the first free
     index.
