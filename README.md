@@ -152,8 +152,12 @@ own check, which the sign-off command does not read.
   hours of stages. Its try on the RTL of 5f2aaee began the clock tree
   stage's setup repair at -273.2 ps at `u_scheduler.msg_disable_register`,
   behind three chained early enable terms, which 22f9f5a forms each from its
-  sources (`runs/t20_rebuild.txt`). Until t20 and the project's checks pass
-  on it, release 1.0 stands for the layout, with the faults above.
+  sources. On 22f9f5a it begins at -213.3 ps at the same register, which is
+  clocked ahead of the regional gates and so has about 400 ps less than a
+  period from a regional register (`runs/t20_rebuild.txt`). Whether the
+  stage's repair closes it is not yet known. Until t20 and the project's
+  checks pass on it, release 1.0 stands for the layout, with the faults
+  above.
 - Run t19, the top from the RTL at f7a450e, went through the targeted
   rounds, the ring reset's trunk stage and the final stage
   (`runs/t19_rebuild.txt`).
