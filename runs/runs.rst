@@ -400,15 +400,15 @@ top figure is an estimate.
      - 59,094 placed
      - 322.272 x 349.380 um
    * - t20
-     - tte_top, the RTL of commit 22f9f5a on p13, ``make`` of the top's GDS in a new clone with p13's partition folder copied in, in its first stages when recorded; tries at 617d4fd to c12e047 stopped at each RTL commit (``runs/t20_rebuild.txt``)
-     - placement of the try at c12e047 +2.4 ps with 60,211 cells; its clock tree stage began its setup repair at -273.2 ps at ``u_scheduler.msg_disable_register``
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - tte_top, the RTL of commit 22f9f5a on p13, ``make`` of the top's GDS in a new clone with p13's partition folder copied in, through 5_5_eco, the second targeted round; tries at 617d4fd to c12e047 stopped at each RTL commit (``runs/t20_rebuild.txt``)
+     - placement +0.8 ps with 59,686 cells; clock tree latencies 505.8 to 592.8 ps, setup repair from -213.3 to -24.1 ps; global route with 0 overflow and 706,926 um of wire; detailed route with 0 violations; 5_3_eco with 655 cells, 13,599 nets touched and 0 router violations; 5_4_eco with 23 cells changed, 11 enable loads moved and 0 router violations; 5_5_eco with 54 cells changed, one useful-skew buffer and 0 router violations; 5_6_reset not yet run
+     - +1.8 at global route, -52.3 extracted, +2.8 after 5_3_eco, +4.4 after 5_4_eco, +5.6 after 5_5_eco
+     - 0.0 at global route
+     - -12.5 at FF at global route, -19.3 after 5_3_eco, -2.5 after 5_4_eco, +5.9 after 5_5_eco
+     - 0
+     - 0 (router)
+     - 59,686 placed
+     - 323.136 x 349.380 um
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of

@@ -147,17 +147,31 @@ own check, which the sign-off command does not read.
   partition is unchanged and signed off again from a clean checkout (p13,
   and again with `signoff run signoff/tte_peer.toml -j 4` in the same build
   folder: SIGNOFF PASS, every figure p11's). Run t20, the top from this RTL
-  on p13, runs in a new clone with p13's partition folder copied in. It was
-  in its first stages when this was written, and the top takes about six
-  hours of stages. Its try on the RTL of 5f2aaee began the clock tree
-  stage's setup repair at -273.2 ps at `u_scheduler.msg_disable_register`,
-  behind three chained early enable terms, which 22f9f5a forms each from its
-  sources. On 22f9f5a it begins at -213.3 ps at the same register, which is
-  clocked ahead of the regional gates and so has about 400 ps less than a
-  period from a regional register (`runs/t20_rebuild.txt`). Whether the
-  stage's repair closes it is not yet known. Until t20 and the project's
-  checks pass on it, release 1.0 stands for the layout, with the faults
-  above.
+  on p13, runs in a new clone with p13's partition folder copied in
+  (`runs/t20_rebuild.txt`). It has been through these stages, with these
+  figures from the stages' own reports and, where marked, from
+  `report_checks` on the stage's database with its extraction:
+  - Clock tree: setup -213.3 ps before repair and -24.1 ps after, from a
+    collector's `summary_pending` into the message port's job records.
+  - Global route: 0 overflow, setup +1.8 ps, hold -12.5 ps at FF on three
+    scan inputs that hang on gate enable nets, 3 pins over their slew limit.
+  - Detailed route: 0 violations.
+  - `5_3_eco`: setup -52.3 ps extracted before and +2.8 ps after, hold
+    -19.3 ps at FF on the same three scan inputs (report_checks), 3 slew
+    pins, 0 router violations.
+  - `5_4_eco`: the gate enables' other loads on buffers of their own, then
+    setup +4.4 ps, hold +17.3 ps at SS, +10.8 ps at TT and -2.5 ps at FF at
+    `u_collector_5.write_address[1]` (report_checks), 3 slew pins, 0 router
+    violations.
+  - `5_5_eco`: one useful-skew buffer and two drivers sized, then setup
+    +5.6 ps, hold +14.5 ps at SS, +14.3 ps at TT and +5.9 ps at FF, no pin
+    over its slew limit, 0 router violations.
+
+  Each of the three repair rounds changed the layout, so their scripts stay
+  in the build. Still to run: the ring reset's trunk (`5_6_reset`, about an
+  hour), the final stage with the GDS, the top's sign-off and `make
+  checks`. Until they pass, release 1.0 stands for the layout, with the
+  faults above.
 - Run t19, the top from the RTL at f7a450e, went through the targeted
   rounds, the ring reset's trunk stage and the final stage
   (`runs/t19_rebuild.txt`).
