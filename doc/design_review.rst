@@ -199,23 +199,18 @@ runs of ``design.json`` for the top and of ``designs/tte_peer.json`` for the
 partition, and you start one with that plusarg, for example
 ``+test=exchange``. Cases are named below as the bench prints them. The top
 bench tags a case with the finding it covers, R1 for DR1 up to R13 for DR13,
-and S1 to S6 for DR14 to DR19. Every partition run passes, and all eight top
+and S1 to S6 for DR14 to DR19. Every partition run passes, and all eleven top
 runs pass under ``signoff run signoff/tte_top.toml --only
-lock,design,bench,coverage,mutants`` at commits 579984e and 02559e1, the
-second with every ring frame timed through the ring. The top's coverage is
-99.3% of lines and 98.8% of branches, and the mutant check passes (29 of 30
-and 19 of 20, ``runs/bench_reduced_clock.txt``, ``runs/bench_ring_timing.txt``).
-With run ``test=rx_clock_stop``, added at commit 5b50552, all ten top runs
-pass and the mutant check catches 29 of 30 and 20 of 20 with the same
-coverage (``runs/bench_survivor92.txt``). With run ``test=message_park``,
-added at commit 617d4fd, all eleven top runs pass under the same sign-off on
-the RTL of commit 22f9f5a, with 99.3% of lines, 98.0% of branches and the
-same mutant figures (``runs/bench_issue30.txt``).
-The earlier misses of ``test=exchange`` and ``test=tod`` came from a fault
-of the bench, which placed rx edges at ``$realtime * 1000.0``. The simulator
-evaluated that product from whole nanoseconds, so an edge could come up to
-612 ps late. The bench now takes the time from its function ``now_ps()``,
-and no RTL changed.
+lock,design,bench,coverage,mutants`` on the RTL of commit 22f9f5a, with 99.3%
+of lines, 98.0% of branches, and 29 of 30 mutants and 20 of 20 control
+mutants caught (``runs/bench_issue30.txt``). The run records
+``runs/bench_reduced_clock.txt``, ``runs/bench_ring_timing.txt`` and
+``runs/bench_survivor92.txt`` give the runs that added ``test=reduced_clock``,
+the ring timing and ``test=rx_clock_stop``.
+The bench places each rx edge at a time from its function ``now_ps()``. A
+product such as ``$realtime * 1000.0`` is evaluated from whole nanoseconds and
+can put an edge up to 612 ps late, which made ``test=exchange`` and
+``test=tod`` fail with no fault in the RTL.
 
 Mutant survivors
    ``signoff run signoff/tte_peer.toml --only mutants`` catches 30 of 30

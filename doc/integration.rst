@@ -737,6 +737,16 @@ first built. The items below stand open, each with the run that measured it.
 The clock insertion and skew were missed after three attempts, so they stand
 in ``tb/pending``, and the block is not signed off in full while they do.
 
+Release 1.0's RTL carries four faults of the top: a complete exchange can be
+lost when a newer message or summary of its peer arrives while it waits for
+the differencing unit; a ``cross_latency`` applied while the servo region is
+idle reaches t4 after the first summary; ``msg_in_ready`` can rise in the
+second cycle after a read request; and the scheduler uses reset levels that
+assert asynchronously as data. The RTL at commit 22f9f5a mends them and passes
+the top's function sign-off, but no layout of it has yet been finished and
+signed off, so the views and figures here are those of release 1.0. Integrate
+release 1.0 only where these four behaviours are acceptable.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 52 22
