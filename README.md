@@ -21,31 +21,36 @@ strips on a 43.2 um pitch, one correlation buffer beside each strip facing a
 collector channel, and the timestamp buffers at the north-east corner.
 `runs/tte_peer_final.png` shows the routed partition.
 
-**Release 1.0 is commit 23cd34c (tag `v1.0`). Both levels give SIGNOFF PASS
-and pass the release bars of sign-off when built by `make signoff` from a
-clean checkout, and flat timing passes. The design is not signed off in full:
-the project's clock report misses its insertion and skew limits, which stand
-open in `tb/pending`.**
+**Release 1.0 is commit 23cd34c (tag `v1.0`), and it is the last layout that
+has been finished and signed off. Both levels give SIGNOFF PASS and pass the
+release bars of sign-off when built by `make signoff` from a clean checkout,
+and flat timing passes. The design is not signed off in full: the project's
+clock report misses its insertion and skew limits, which stand open in
+`tb/pending`.**
 
-**The top's RTL has changed since release 1.0 (commits 15f342c to f7a450e)
-to repair four faults: a complete exchange could be lost when its match
-waited and a newer part of that peer arrived, a `cross_latency` applied while
-the servo region was idle reached t4 only after the first summary,
-`msg_in_ready` could rise in the second cycle after a read request, and the
-scheduler took reset levels that assert asynchronously as data. Commits
-617d4fd, 76671dc and 5f2aaee mend two faults of that repair's message park:
-a parked message that completed an exchange could be replaced by the message
-held behind it, and a message held in the port took the epoch of the cycle
-that let it go. They also bring a message that completes an exchange after
-its summary to its correction word within 20 cycles, from 22. Commits
-4af822d, c0f848f and 22f9f5a restructure, with the same function, the
-scheduler's shared gate enables and the message records' write enables,
-whose paths missed setup on runs t19 and t20. The RTL at 22f9f5a passes the
-top's function sign-off with the eleven bench runs, whose run
-`test=rx_clock_stop` catches every control mutant (`runs/bench_issue30.txt`).
-It has not yet been laid out to GDS and signed off, so the layout and
-sign-off figures below are release 1.0's, of the RTL before the repairs
-(Open items).**
+**Release 1.0 carries four faults of the top's RTL:**
+
+1. **A complete exchange can be lost.** While a peer's matched report and
+   message wait for the differencing unit, a newer message or summary of
+   the same peer replaces them, and the exchange gets no correction, no
+   timestamp buffer write and no servo update.
+2. **A `cross_latency` applied while the servo region is idle reaches t4
+   late.** The four registered steps that scale it run on the servo region's
+   gated clock, so the first summary after the change, or after a core reset
+   and the first configuration, is differenced with the old value.
+3. **`msg_in_ready` can rise in the second cycle after a read request**, so
+   a second request is taken before the first is answered.
+4. **The scheduler uses reset levels that assert asynchronously as data**,
+   in `peer_ready`, its hold counters and the D inputs of the gate enable
+   registers, without a synchronizer.
+
+**The RTL at commit 22f9f5a mends all four, and the head commit has the same
+RTL. It passes the top's function sign-off, and the top bench holds a case of
+each fault that fails before its mend (`runs/bench_issue30.txt`). It has not
+yet been laid out to GDS and signed off: the new run of the top, t21,
+stopped in its second targeted repair round after routing (Open items).
+Until a layout of this RTL gives SIGNOFF PASS, the layout and sign-off
+figures below are release 1.0's, of the RTL with the four faults.**
 
 - The release run is runs p11 and t17: `make -k -j3 signoff` in a new clone
   with an empty build folder (`runs/t17_clean_rebuild.rst`,
@@ -143,76 +148,54 @@ None of these is a fault of the `signoff` command, so no row of `tb/pending`
 starts with 'tool:'. The file holds one row, `clock_report`, the project's
 own check, which the sign-off command does not read.
 
-- The RTL at commit 22f9f5a has not been through `make signoff`. Its
-  partition is unchanged and signed off again from a clean checkout (p13,
-  and again with `signoff run signoff/tte_peer.toml -j 4` in the same build
-  folder: SIGNOFF PASS, every figure p11's). Run t20, the top from this RTL
-  on p13, runs in a new clone with p13's partition folder copied in
-  (`runs/t20_rebuild.txt`). It has been through these stages, with these
-  figures from the stages' own reports and, where marked, from
-  `report_checks` on the stage's database with its extraction:
-  - Clock tree: setup -213.3 ps before repair and -24.1 ps after, from a
-    collector's `summary_pending` into the message port's job records.
-  - Global route: 0 overflow, setup +1.8 ps, hold -12.5 ps at FF on three
-    scan inputs that hang on gate enable nets, 3 pins over their slew limit.
-  - Detailed route: 0 violations.
-  - `5_3_eco`: setup -52.3 ps extracted before and +2.8 ps after, hold
-    -19.3 ps at FF on the same three scan inputs (report_checks), 3 slew
-    pins, 0 router violations.
-  - `5_4_eco`: the gate enables' other loads on buffers of their own, then
-    setup +4.4 ps, hold +17.3 ps at SS, +10.8 ps at TT and -2.5 ps at FF at
-    `u_collector_5.write_address[1]` (report_checks), 3 slew pins, 0 router
-    violations.
-  - `5_5_eco`: one useful-skew buffer and two drivers sized, then setup
-    +5.6 ps, hold +14.5 ps at SS, +14.3 ps at TT and +5.9 ps at FF, no pin
-    over its slew limit, 0 router violations.
-
-  Each of the three repair rounds changed the layout, so their scripts stay
-  in the build. Still to run: the ring reset's trunk (`5_6_reset`, about an
-  hour), the final stage with the GDS, the top's sign-off and `make
-  checks`. Until they pass, release 1.0 stands for the layout, with the
-  faults above.
-- Run t19, the top from the RTL at f7a450e, went through the targeted
-  rounds, the ring reset's trunk stage and the final stage
-  (`runs/t19_rebuild.txt`).
-  - The first round's incremental route stopped on a pin with no access
-    point (DRT-1231) and its second try kept 330 violations. The rounds now
-    route every signal net again, which left none in both.
-  - `u_collector_4.beat[47]/SI` missed hold by 29.6 ps at FF, since it hung
-    on a gate enable net that the flow keeps from repair. The round now
-    moves an enable register's other loads onto a buffer of their own, and
-    hold after it reads +4.1 ps at FF.
-  - After the second round, setup reads -18.8 ps at SS on peer 1's message
-    record, from peer 6's record compare through the select by `msg_peer`
-    into the records' write enables, and hold +0.4 ps at FF, with 3 pins
-    over their slew limit. Before it, `u_scheduler.msg_disable_register`
-    needed a useful-skew buffer, since the path from `u_peer_0/rpt_valid`
-    crossed ten cells of the scheduler's enable logic. Commits 4af822d and
-    c0f848f take the late `rpt_valid` and the select out of these paths in
-    the RTL that t20 lays out.
-  - The trunk stage (`5_6_reset`) stopped first on two buffers that the
-    resizer had put on `ring_rst_n`'s port net before routing, which commit
-    1470763 accepts, and then on 180 violations of its incremental route.
-    Since commit c12e047 it routes every signal net again, as the rounds do,
-    and t19's trunk then routes with 0 violations and reaches `u_peer_7`'s
-    reset pin at 358.5 ps. t19's final stage reads setup -25.1 ps and hold
-    +0.6 ps; its sign-off was not run, since its RTL is not the one to sign
-    off.
-  - The second round crashed at commit b52727a on a cell name that the first
-    round had used. Commit 3c68f53 names each new cell after the first free
-    index.
+- **The layout of the RTL at commit 22f9f5a.** The partition is unchanged,
+  and its rebuilds from a clean checkout give SIGNOFF PASS with every figure
+  of release 1.0 (p13, and p14 in run t21). The top from this RTL:
+  - Run t20, in a clone with p13's partition folder, went as far as the
+    second targeted round after routing (`5_5_eco`). There setup read
+    +5.6 ps at SS and hold +14.5 ps at SS, +14.3 ps at TT and +5.9 ps at FF,
+    with no pin over its slew limit and 0 router violations
+    (`runs/t20_rebuild.txt`). Its build folder was lost before its last
+    stages ran.
+  - Run t21, `make -k -j3 signoff` in a clean clone of commit dd0213d,
+    builds both levels again from an empty build folder
+    (`runs/t21_rebuild.txt`). Its top went through placement, the clock tree,
+    global route, detailed route and the first two repairs after routing
+    (`5_3_eco` and `5_4_eco`), each with every figure of t20's stage, and
+    stopped in the second targeted round (`5_5_eco`).
+  - Still to run on t21: `5_5_eco`, the ring reset's trunk (`5_6_reset`),
+    the final stage with the GDS, `signoff run signoff/tte_top.toml` with
+    and without `--release`, `make checks` with flat timing, and `make
+    views`. Where its build folder is kept, `make -k -j3 signoff` in it
+    goes on from `5_4_eco`; where it is not, the same command in a clean
+    clone builds every stage again.
+  - On t21's clock tree, before routing and with wires estimated from
+    placement, the clock report reads 534.8 to 626.8 ps of insertion and
+    92.0 ps of skew, and its latest port register, `u_tod.load_strobe`, at
+    601.4 ps is over the 570 ps limit. The second targeted round moves port
+    registers onto their port tree, so only the report on the final top
+    counts.
+  - Each repair stage after routing routes every signal net again on the
+    kept guides, since the incremental route of run t19 stopped on a pin
+    with no access point and then kept 330 violations. At 8 threads the
+    stages `5_3_eco` to `5_5_eco` took 2,777 to 3,400 s each on t20 and
+    3,482 to 4,151 s on t21, and the trunk stage 3,705 s on t19. The top's
+    stages from the clock tree to the final stage take 6.2 to 6.5 hours
+    (t20's and t21's stage times with t19's trunk stage), so a clean `make
+    signoff` of both levels takes longer than one working session.
 - The metastability model of the scheduler's gate enable registers and the
   longest wait of a message need probes inside the design, which the sign-off
   bench leaves out, so they run only in `make check-bench-probes`. There the
   runt check at the clock gates cannot fail in zero-delay simulation, and the
   16-cycle bound on a message's wait is derived, with 4 cycles in the park and
   2 in the port the longest seen (`runs/bench_issue30.txt`).
-- Clock insertion and skew (clock report, t16, `runs/t16_clock_report.txt`):
-  507.2 to 696.6 ps, skew 189.4 ps, against 595 ps and 100 ps, with 356 sinks
-  over 595 ps; the port registers pass at 544.2 to 551.6 ps. The branch
-  balance of t10, the trunk quarters and split leaves of t11 and the tree
-  rebuilt to its latency targets in t13 each missed these limits, so the
-  miss stays open in `tb/pending` with this figure. Three causes:
+- Clock insertion and skew (clock report on release 1.0, t16 and t17,
+  `runs/t16_clock_report.txt`): 507.2 to 696.6 ps, skew 189.4 ps, against
+  595 ps and 100 ps, with 356 sinks over 595 ps; the port registers pass at
+  544.2 to 551.6 ps. The branch balance of t10, the trunk quarters and split
+  leaves of t11 and the tree rebuilt to its latency targets in t13 each
+  missed these limits, so the miss stays open in `tb/pending` with this
+  figure. Three causes:
   - One always-on branch buffer, `clkbuf_3_7_0_u_clk_always_on_net9844`
     (BUFx12), drives 61 fF of wire to nine leaves, whose inputs see about
     262 ps of slew at SS, so their registers come at 606 to 616 ps. In a
@@ -222,30 +205,19 @@ own check, which the sign-off command does not read.
     to 159 um from their driver (`runs/t13_tree_leaves.txt`).
   - Three sinks sit behind clock buffers that the rounds after routing added:
     `u_scheduler.msg_disable_register` (696.6 ps) behind two useful-skew
-    buffers, since the path into it from `u_peer_1/rpt_valid` missed setup
-    by 38.7 ps on t14, and `u_scheduler.peer_disable_register[0]` and
+    buffers, and `u_scheduler.peer_disable_register[0]` and
     `u_diff.message_t2[1][36]` behind far-sink buffers.
-  - The ring reset's trunk of t16 runs beside the clock spine to the
-    partitions' gates. The spine's wire to the gates of `u_peer_0` to
-    `u_peer_3` now reads 2.1 fF more and 4 to 6 ps slower, so their latest
-    sinks went from 594.1 to 596.7 ps on t15 to 599.3 to 602.2 ps, which
-    added 257 sinks over 595 ps.
+  - The ring reset's trunk runs beside the clock spine to the partitions'
+    gates, which makes the spine's wire to the gates of `u_peer_0` to
+    `u_peer_3` 2.1 fF heavier and 4 to 6 ps slower and puts 257 more sinks
+    over 595 ps.
   The tree stage also counts as port registers only those behind buffers
   (243), where sign-off counts every register on a port path (384).
-- The release run's top was rebuilt from a clean checkout, but the
-  design's path through it was first found over runs t13 to t16, each stage
-  on the database of the one before. The clean rebuild (t17) follows that
-  path with every stage report equal, so the flow reproduces it; it was not
-  searched again from the start.
-- Parallel `make signoff` up to commit 20c43a6 could run a stage again, and
-  two makes could run it at once into one database, because every make
-  wrote its stage stamps through one shared file. In t17 the partition's
-  floorplan ran three more times with a byte-identical result, so no later
-  stage changed. Commit 23cd34c fixes it, and `make check-stamps` guards it
-  (`runs/t17_clean_rebuild.rst`, Stamps walked at once).
-- Repair after routing: the first stage (5_3_eco) still routes the whole top
-  again and touches 15,221 nets; the rounds touch 94, 51 and 4 cells and,
-  with the nets of their neighbours, route 2,308, 1,264 and 129 nets again.
+- The release run's top was rebuilt from a clean checkout, but the design's
+  path through it was first found over runs t13 to t16, each stage on the
+  database of the one before. The clean rebuild (t17) follows that path with
+  every stage report equal, so the flow reproduces it; it was not searched
+  again from the start.
 - The partition's abstract reads a reset path from a partition pin early by
   the partition's clock insertion, because the reset bound ignores clock
   latency and the abstract's setup arc does not; flat timing is the check
@@ -254,30 +226,24 @@ own check, which the sign-off command does not read.
   latest path), which flat timing covers. The hand-off views carry an early
   model for hold beside each Liberty view since commit d5e5f6d, after the
   release (`runs/t17_early_views.txt`); the flow's abstract does not.
-- Stage 2 of `u_peer_0`'s core reset synchronizer stuck at 1, a top mutant
-  that survived every sign-off up to commit f7a450e, is caught since commit
-  5b50552 by run `test=rx_clock_stop` (`runs/bench_survivor92.txt`). A
-  bounded search on the partition's front showed that it is seen when
-  `rx_clk` stops just after a core reset and restarts after the first
-  command (`formal/mutants/core_reset_stage2.toml`,
-  `runs/formal_core_reset.txt`); the earlier proof of equivalence could not
-  pass. The run drives this at a 2.0 ns core clock, since at 941 ps the
-  stopped chain is marked dead before its first command. It rests on the
-  design's own cycle of the apply copy and the slot count after a core reset,
-  which the specification does not give. Stage 1 of `u_peer_6`'s FIFO rx
-  reset synchronizer stuck at 1, the other survivor of the release sign-off
-  of t16 and of t17, is caught since commit 579984e by run
+- Two top mutants that survived earlier sign-offs are caught now.
+  Stage 2 of `u_peer_0`'s core reset synchronizer stuck at 1 is caught by run
+  `test=rx_clock_stop` (`runs/bench_survivor92.txt`), when `rx_clk` stops
+  just after a core reset and restarts after the first command, as a bounded
+  search on the partition's front showed (`formal/mutants/core_reset_stage2.toml`,
+  `runs/formal_core_reset.txt`). The run drives this at a 2.0 ns core clock,
+  since at 941 ps the stopped chain is marked dead before its first command,
+  and it rests on the design's own cycle of the apply copy and the slot count
+  after a core reset, which the specification does not give. Stage 1 of
+  `u_peer_6`'s FIFO rx reset synchronizer stuck at 1 is caught by run
   `test=reduced_clock` (`runs/bench_reduced_clock.txt`). The partition's
-  survivors in the release sign-off of p10 and p11, `u_peak.reduce_valid`
-  held at 1 and the value that `u_peak.issue_valid` takes in its reset and
-  clear branch, are proved equivalent
-  (`formal/mutants/peak_reduce_valid.toml`,
+  survivors, `u_peak.reduce_valid` held at 1 and the value that
+  `u_peak.issue_valid` takes in its reset and clear branch, are proved
+  equivalent (`formal/mutants/peak_reduce_valid.toml`,
   `formal/mutants/peak_issue_valid.toml`).
 - The scheduler marks a chain dead after 64 core cycles without a heartbeat
-  edge, as its RTL has done since it was written. Up to commit 579984e the
-  specification gave 32, the partition's abort limit, and no test told the
-  two apart. The specification now gives 64, and run `test=gating` holds it;
-  a copy of the RTL with 32 fails that case.
+  edge, as the specification gives, and run `test=gating` holds it; a copy
+  of the RTL with 32, the partition's abort limit, fails that case.
 - Three behaviours of the RTL differ from what the plan or the earlier
   specification asked for, and stay until an RTL change and a new layout
   (design review, Specification against the RTL). The top's apply is not
