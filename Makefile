@@ -58,7 +58,7 @@ CI_CORES := 7
 .PHONY: ci ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed
 
 ci: ci-function-peer ci-function-top ci-flow ci-early-peer ci-early-top ci-top-placed check-gate-lead check-reset-gating \
-  check-bench-probes \
+  check-bench-probes check-bench-reserved \
   check-pending-rows check-stamps
 	@echo "ci: every step passed"
 
@@ -271,6 +271,25 @@ check-bench-probes:
 	elif ! grep -q 'gate enable and open flag disagree' $(BENCH_PROBES)/fault.log; then \
 	  echo "checks: the bench failed the asynchronous reset levels, but not on the gate enable check"; exit 1; \
 	else echo "checks: the bench failed a scheduler that takes the reset levels as data, as it must"; fi
+
+# The top bench against a message port that sets a reserved bit of the correlation data beat
+# The specification sends every reserved bit of an output beat as 0; run test=readout must fail the copy
+# on the reserved bit check, and pass the RTL as it is (make ci-function-top runs every bench run on it).
+BENCH_RESERVED := build/bench_reserved
+
+.PHONY: check-bench-reserved
+check-bench-reserved:
+	@mkdir -p $(BENCH_RESERVED)
+	$(PYTHON) tests/cases/top/msg_port_corr_reserved.py rtl/top/tte_msg_port.sv $(BENCH_RESERVED)/tte_msg_port.sv
+	$(GATE_LEAD_VERILATOR) -j 4 --top-module tte_top_tb --Mdir $(BENCH_RESERVED)/fault -o fault \
+	  $$(echo $(TOP_BENCH_FILES) | tr ' ' '\n' | grep -v '^rtl/top/tte_msg_port.sv$$') $(BENCH_RESERVED)/tte_msg_port.sv \
+	  > $(BENCH_RESERVED)/fault_build.log 2>&1
+	@$(BENCH_RESERVED)/fault/fault $(BENCH_SEEDS) +test=readout +period_ns=0.941 > $(BENCH_RESERVED)/fault.log 2>&1; \
+	if grep -q '^BENCH PASS' $(BENCH_RESERVED)/fault.log; then \
+	  echo "checks: the bench passed a correlation data beat with reserved bit 120 set"; exit 1; \
+	elif ! grep -q 'correlation data beat for peer [0-9] has reserved bits set' $(BENCH_RESERVED)/fault.log; then \
+	  echo "checks: the bench failed the reserved bit, but not on the reserved bit check"; exit 1; \
+	else echo "checks: the bench failed a correlation data beat with reserved bit 120 set, as it must"; fi
 
 # The partition's report and busy gating releases no edge with core_rst_n, which the top's SDC relies on
 # The partition bench checks it; a copy of the RTL whose rpt_valid pulses after the release must fail it.

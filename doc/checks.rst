@@ -628,3 +628,20 @@ passes only when the bench fails on that check. It printed ``the partition
 bench failed an rpt_valid pulse after the core reset's release, as it must``;
 the bench itself passes its 11 items with the check in (sign-off ``--only
 bench`` on the partition).
+
+Reserved bits of the output beats
+---------------------------------
+
+The specification (Formats, Message beats) sends every reserved bit of a
+beat as 0. The top bench checks each output beat that ``msg_out`` hands over:
+bits [83:64] of a measurement (bit 84 is read as the aborted flag, which
+fails on its own), bit 120 and bits [111:64] of a correlation data beat, and
+bits [120:118] and [111:0] of the first beat of a timestamp read-out.
+``make check-bench-reserved`` (in ``make ci``) builds the top bench in
+Verilator with a copy of ``tte_msg_port.sv`` that sends bit 120 of the
+correlation data beat as 1 (``tests/cases/top/msg_port_corr_reserved.py``),
+runs ``+test=readout`` and passes only when the bench fails on the reserved
+bit check. It printed ``the bench failed a correlation data beat with
+reserved bit 120 set, as it must`` and took about a minute; the bench itself
+passes its 23 items with the checks in (sign-off ``--only bench`` on the
+top).

@@ -16,7 +16,7 @@ tte_peer,timed_endpoints,21146
 tte_peer,wire_length_um,166515
 tte_top,bench_dropped_samples_top,0
 tte_top,bench_peer_update_cycles,8
-tte_top,bench_report_to_correction_cycles,17
+tte_top,bench_report_to_correction_cycles,16
 tte_top,cell_area_um2,8607.04
 tte_top,core_area_um2,108371
 tte_top,die_area_um2,111237

@@ -1070,6 +1070,11 @@ module tte_top_tb;
               measurement.aborted = msg_out_data[84];
               measurement.t4 = msg_out_data[63:0];
               measurements.push_back(measurement);
+              // Specification, Message beats: reserved bits are sent as 0
+              if (msg_out_data[83:64] !== '0) begin
+                fail($sformatf("measurement beat for peer %0d has reserved bits [83:64] = 'h%0h",
+                               measurement.peer, msg_out_data[83:64]));
+              end
               if (measurement.aborted) begin
                 fail($sformatf("measurement beat for peer %0d marked aborted", measurement.peer));
               end
@@ -1081,12 +1086,20 @@ module tte_top_tb;
               data.address = int'(msg_out_data[119:112]);
               data.word = msg_out_data[63:0];
               corr_reads.push_back(data);
+              if (msg_out_data[120] !== 1'b0 || msg_out_data[111:64] !== '0) begin
+                fail($sformatf("correlation data beat for peer %0d has reserved bits set: [120] = %b, [111:64] = 'h%0h",
+                               data.peer, msg_out_data[120], msg_out_data[111:64]));
+              end
             end
             TYPE_TS_DATA: begin
               timestamp.cycle = core_cycle;
               timestamp.peer = int'(msg_out_data[123:121]);
               timestamp.address = int'(msg_out_data[117:112]);
               pending_timestamp = 2;
+              if (msg_out_data[120:118] !== '0 || msg_out_data[111:0] !== '0) begin
+                fail($sformatf("timestamp data beat 0 for peer %0d has reserved bits set: [120:118] = %b, [111:0] = 'h%0h",
+                               timestamp.peer, msg_out_data[120:118], msg_out_data[111:0]));
+              end
             end
             default: begin
               fail($sformatf("msg_out beat of unknown type %0d", msg_out_data[127:124]));
