@@ -27,6 +27,6 @@ tte_top,max_delays_ns,0.941
 tte_top,period_ns,0.941
 tte_top,power_mw,142.265
 tte_top,setup_slack_ns,0.009725
-tte_top,synth_cells,46308
+tte_top,synth_cells,52171
 tte_top,timed_endpoints,46242
 tte_top,wire_length_um,576317
