@@ -128,5 +128,16 @@ TOP_ECO_ROUND2_ENV := ECO_STAGE=5_5 ECO_REPAIR=1 ECO_BALANCE=0 ECO_REROUTE_ALL=1
 TOP_RESET_ENV := OPENROAD_EXE=$(OPENROAD) ECO_RESET_PORT=ring_rst_n ECO_RESET_KEEP="*_pin_buffer" \
   ECO_RESET_BUFFER=BUFx12f_ASAP7_75t_R ECO_RESET_SPAN_UM=80 ECO_RESET_PIN_PS=400 ECO_NEIGHBOUR_UM=0.5 \
   ECO_REROUTE_ALL=1
+# Clock pin slew at the typical corner on the routed top (flow/scripts/eco_clock_slew.tcl), after the
+# last stage that routes every signal net again. Sign-off holds each clock pin to 60 ps there, which
+# no earlier stage measures; a clean make signoff of commit 9d37863 left two pins at 63.0 ps. Pins
+# over 54 ps, the margin of 10% that the repair rounds keep on pin slews, get a larger driver, or a
+# repeater of the tree's largest leaf buffer halfway along the wire where a pin is over 60 ps and its
+# net reaches no partition or clock gate. Where a clock net changes, setup and hold are repaired with
+# the second round's margins of 6 ps, and every signal net is routed again on the kept guides, as in
+# the repair rounds.
+TOP_CLOCK_SLEW_ENV := OPENROAD_EXE=$(OPENROAD) ECO_STAGE=5_7_clock ECO_CLOCK_SLEW_PS=54 ECO_CLOCK_SLEW_LIMIT_PS=60 \
+  ECO_CLOCK_PASSES=3 ECO_CLOCK_REPEATER=BUFx12_ASAP7_75t_R ECO_NEIGHBOUR_UM=0.5 ECO_REROUTE_ALL=1 \
+  ECO_SETUP_MARGIN_PS=6 ECO_HOLD_MARGIN_PS=6
 TOP_FINAL_ENV := FILL_CELLS="$(FILL_CELLS)" RCX_RULES=$(RCX_RULES) SDC_FILES="$(TOP_SDC_FILES)" \
   SLOW_LIBS="$(TOP_LIBS_SLOW)" TYPICAL_LIBS="$(TOP_LIBS_TYPICAL)" FAST_LIBS="$(TOP_LIBS_FAST)"

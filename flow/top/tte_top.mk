@@ -187,12 +187,20 @@ $(TOP)/5_6_reset.odb: $(TOP)/5_6_reset.hash
 	$(call openroad_stage,eco_reset.tcl,5_6_reset,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) \
 	  $(TOP_RESET_ENV) INPUT_DB=$(TOP)/5_5_eco.odb)
 
+# 5.7 clock pin slew at the typical corner
+$(TOP)/5_7_clock.hash: $(TOP)/5_6_reset.odb $(TOP_SDC_FILES) flow/scripts/eco_clock_slew.tcl flow/scripts/extract.tcl FORCE
+	$(call stamp,$(TOP_PLACE_ENV) $(TOP_COMMON_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) $(TOP_CLOCK_SLEW_ENV))
+
+$(TOP)/5_7_clock.odb: $(TOP)/5_7_clock.hash
+	$(call openroad_stage,eco_clock_slew.tcl,5_7_clock,$(TOP_COMMON_ENV) $(TOP_PLACE_ENV) $(TOP_FINAL_ENV) $(TOP_ROUTE_ENV) \
+	  $(TOP_CLOCK_SLEW_ENV) INPUT_DB=$(TOP)/5_6_reset.odb)
+
 # 6 fill, extraction, netlists and DEF
-$(TOP)/6_final.hash: $(TOP)/5_6_reset.odb $(TOP_SDC_FILES) flow/scripts/final.tcl FORCE
+$(TOP)/6_final.hash: $(TOP)/5_7_clock.odb $(TOP_SDC_FILES) flow/scripts/final.tcl FORCE
 	$(call stamp,$(TOP_FINAL_ENV) $(TOP_COMMON_ENV))
 
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(call openroad_stage,final.tcl,6_final,$(TOP_COMMON_ENV) $(TOP_FINAL_ENV) INPUT_DB=$(TOP)/5_6_reset.odb \
+	$(call openroad_stage,final.tcl,6_final,$(TOP_COMMON_ENV) $(TOP_FINAL_ENV) INPUT_DB=$(TOP)/5_7_clock.odb \
 	  RESULT_SPEF=$(TOP)/6_final.spef RESULT_NETLIST=$(TOP)/6_final.v RESULT_POWER_NETLIST=$(TOP)/6_final_power.v \
 	  RESULT_DEF=$(TOP)/6_final.def)
 
