@@ -34,9 +34,15 @@ floorplan, power grid, placement and clock stages are in ``flow/top``.
    * - 5 global route, detailed route
      - ``global_route.tcl``, ``detail_route.tcl``
      - the same scripts, with ``top/balance.tcl`` at global route
-   * - 5.3 extracted timing after routing
+   * - 5.3 to 5.5 extracted timing after routing, and repair rounds
      - none
-     - ``eco.tcl``
+     - ``eco.tcl``, with ``eco_targets.tcl`` and ``eco_ports.tcl``
+   * - 5.6 ring reset trunk
+     - none
+     - ``eco_reset.tcl``
+   * - 5.7 clock pin slew at the typical corner
+     - none
+     - ``eco_clock_slew.tcl``
    * - 6 fill, extraction, netlists, GDS
      - ``final.tcl``, ``stream.sh``
      - the same scripts
@@ -510,7 +516,7 @@ the round's estimate had read within 2 ps. The two clock buffers make
 ``u_scheduler.msg_disable_register`` the latest clk_core sink of the clock
 report.
 
-The last stage before the final one, ``5_6_reset``
+The stage ``5_6_reset``
 (``flow/scripts/eco_reset.tcl``, ``TOP_RESET_ENV``), rebuilds the tree of
 ``ring_rst_n`` as a trunk. Each reset is bounded by one core period from its
 pin to every register, clock latency ignored, and inside the partition the
@@ -529,6 +535,46 @@ pin after 400 ps, because the placement estimate read the trunk at about half
 its routed delay on run t16. There the routed trunk reached ``u_peer_7`` at
 339.5 ps, with 4 cells changed and 129 nets routed again
 (``runs/t16_reset_trunk.rst``).
+
+The last stage before the final one, ``5_7_clock``
+(``flow/scripts/eco_clock_slew.tcl``, ``TOP_CLOCK_SLEW_ENV``), holds the clock
+pins to sign-off's slew limit, 60 ps at the typical corner on ASAP7. The tree
+builder and the repair rounds work to Liberty's limits, which bind at the slow
+corner, and the rounds after routing and the reset trunk route every signal
+net again, which moves the clock wires; a clean ``make signoff`` of commit
+9d37863, whose last stage before the final one was ``5_6_reset``, left
+``cmd_mu[12]/CLK`` and one more clock pin at 63.0 ps. The stage reads its
+input's extraction and measures every register, macro, clock gate and
+partition clock pin at the typical corner alone. A pin over 54 ps gets the
+smallest larger size of its net's driver that brings every pin of the net
+under 54 ps. Where none does and the pin is over 60 ps, a BUFx12 halfway along
+the wire drives the loads at least as far out as the pin, unless the net
+reaches a partition or a clock gate, whose whole region a repeater would make
+later. Up to three passes run, since a larger driver loads the net ahead of
+it. Where a clock net changed, the resizer repairs setup and hold with 6 ps of
+margin and every signal net is routed again on the kept guides, as in the
+repair rounds; otherwise the database passes on unchanged. It has not yet run
+in the flow on the top's final database. Probes of it (``runs/t22_rebuild.txt``):
+
+- on t22's detailed route of the top (``5_2_route``, before the repair rounds,
+  6 threads, the stage without its setup and hold repair): 11,694 clock pins,
+  the worst at 75.8 ps (``u_collector_5.write_address[1]``, the far sink that
+  ``5_4_eco`` puts on a buffer of its own). It sized the always-on leaf buffer
+  of ``cmd_mu[12]`` from BUFx8 to BUFx12 (59.3 to 52.4 ps), put one repeater
+  in front of the far sink and left ``u_peer_4/clk_core`` at 54.4 ps behind
+  its ICGx5 gate. Every net routed again with 0 violations, no clock pin was
+  over 60 ps after extraction (worst 54.5 ps), and hold moved by -1.5 to
+  -2.0 ps; 71 minutes;
+- on t22's routed partition with an aim of 33 ps, set low so that the stage
+  acts: one leaf buffer sized from BUFx16f to BUFx24, 3 hold buffers from the
+  resizer, 0 router violations, hold at FF +4.4 to +4.5 ps and setup +11.8 to
+  +11.0 ps. The new route moved another pin to 40.1 ps;
+- the same with the stage's first rules (a repeater at any pin over the aim,
+  no setup and hold repair): one repeater on a leaf of 16 registers took hold
+  at FF from +4.4 to -14.9 ps behind it, which is why the repeater is kept to
+  pins over the limit and the resizer repairs hold. With an aim of 26 ps,
+  15 sizings and 24 repeaters left 562 router violations, both on the touched
+  nets alone and after every net was routed again.
 
 The final stage writes the netlist, the netlist with supplies, the DEF and the
 database before extraction, which drops the router's patches, and then the

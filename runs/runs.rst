@@ -429,6 +429,26 @@ top figure is an estimate.
      - 0 (router)
      - 59,686 placed
      - 323.136 x 349.380 um
+   * - p15
+     - tte_peer, ``make -k -j3 signoff`` from a clean checkout of commit 9d37863, in run t22 (``runs/t22_rebuild.txt``)
+     - SIGNOFF PASS, every figure p14's
+     - +14.2
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 38,571 synthesized
+     - die 10,159 um2
+   * - t22
+     - tte_top, the RTL of commit 22f9f5a on p15, the same ``make -k -j3 signoff`` from an empty build folder, through 5_2_route; stopped by an out-of-memory kill in 5_3_eco beside probes of stage 5_7_clock (``runs/t22_rebuild.txt``)
+     - every stage report from placement to detailed route equal to t21's; the probe of 5_7_clock on its detailed route sized one clock leaf buffer, put in one repeater and left no clock pin over 60 ps at TT
+     - +1.8 at global route
+     - 0.0 at global route
+     - -12.5 at FF at global route
+     - 0
+     - 0 (router)
+     - 59,686 placed
+     - 323.136 x 349.380 um
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of

@@ -46,11 +46,14 @@ clock report misses its insertion and skew limits, which stand open in
 
 **The RTL at commit 22f9f5a mends all four, and the head commit has the same
 RTL. It passes the top's function sign-off, and the top bench holds a case of
-each fault that fails before its mend (`runs/bench_issue30.txt`). It has not
-yet been laid out to GDS and signed off: the new run of the top, t21,
-stopped in its second targeted repair round after routing (Open items).
-Until a layout of this RTL gives SIGNOFF PASS, the layout and sign-off
-figures below are release 1.0's, of the RTL with the four faults.**
+each fault that fails before its mend (`runs/bench_issue30.txt`). No layout
+of it has been signed off. A clean `make signoff` of commit 9d37863 built both
+levels to GDS, and the top's sign-off failed on two clock pins over the slew
+limit at the typical corner and on three figures of the record (Open items).
+The flow now holds clock pin slew at the typical corner in a stage of its own
+(`5_7_clock`), which has not yet run on the top's final database. Until a
+layout of this RTL gives SIGNOFF PASS, the layout and sign-off figures below
+are release 1.0's, of the RTL with the four faults.**
 
 - The release run is runs p11 and t17: `make -k -j3 signoff` in a new clone
   with an empty build folder (`runs/t17_clean_rebuild.rst`,
@@ -102,6 +105,7 @@ estimates.
 | global route overflow | 0 | 0, 689,857 um of wire | t13, the global route under t16, and t17's equals it |
 | router violations | 0 | 0; sign-off DRC and routing pass | t16 and t17 detailed route; p11 and t17, release sign-off |
 | slew and capacitance | Liberty limits at every corner | no pin over at any corner | p11 and t17, release sign-off |
+| clock pin slew | <= 60 ps at TT | release 1.0: no pin over; RTL of 22f9f5a: 63.045 ps at `cmd_mu[12]/CLK`, 2 pins over (miss, before stage `5_7_clock` existed) | t17, release sign-off clocks; a clean `make signoff` of commit 9d37863 |
 | clk_core insertion, skew, port registers | <= 595 ps, <= 100 ps, 520 to 570 ps | 507.2 to 696.6 ps, skew 189.4 ps, 356 sinks over 595 ps (miss); port registers 544.2 to 551.6 ps (pass); sign-off's port-register skew passes | `make check-clock` on t17 with p11, as on t16 (`runs/t16_clock_report.txt`); t17, release sign-off clocks |
 | regional gate coverage | >= 85% of clk_core flops | 96.3%, every enable straight from its register | `make check-gates` on p11 and t17 |
 | report to correction | <= 20 core cycles | 16, `corr_out_valid` in cycle S + 16 with S the cycle in which the summary beat is accepted; 16 to 20 from a message that completes its exchange after the summary | sign-off bench at commit 22f9f5a (top bench, runs test=workload and test=message_park, `runs/bench_issue30.txt`) |
@@ -145,44 +149,52 @@ utilization, derived in the specification (Floorplan), are:
 ## Open items
 
 None of these is a fault of the `signoff` command, so no row of `tb/pending`
-starts with 'tool:'. The file holds one row, `clock_report`, the project's
-own check, which the sign-off command does not read.
+starts with 'tool:'. The file holds two rows: `clock_report`, the project's
+own check, which the sign-off command does not read, and
+`tte_top:record:cell_area_um2`.
 
 - **The layout of the RTL at commit 22f9f5a.** The partition is unchanged,
   and its rebuilds from a clean checkout give SIGNOFF PASS with every figure
-  of release 1.0 (p13, and p14 in run t21). The top from this RTL:
-  - Run t20, in a clone with p13's partition folder, went as far as the
-    second targeted round after routing (`5_5_eco`). There setup read
-    +5.6 ps at SS and hold +14.5 ps at SS, +14.3 ps at TT and +5.9 ps at FF,
-    with no pin over its slew limit and 0 router violations
-    (`runs/t20_rebuild.txt`). Its build folder was lost before its last
-    stages ran.
-  - Run t21, `make -k -j3 signoff` in a clean clone of commit dd0213d,
-    builds both levels again from an empty build folder
-    (`runs/t21_rebuild.txt`). Its top went through placement, the clock tree,
-    global route, detailed route and the first two repairs after routing
-    (`5_3_eco` and `5_4_eco`), each with every figure of t20's stage, and
-    stopped in the second targeted round (`5_5_eco`).
-  - Still to run on t21: `5_5_eco`, the ring reset's trunk (`5_6_reset`),
-    the final stage with the GDS, `signoff run signoff/tte_top.toml` with
-    and without `--release`, `make checks` with flat timing, and `make
-    views`. Where its build folder is kept, `make -k -j3 signoff` in it
-    goes on from `5_4_eco`; where it is not, the same command in a clean
-    clone builds every stage again.
-  - On t21's clock tree, before routing and with wires estimated from
-    placement, the clock report reads 534.8 to 626.8 ps of insertion and
-    92.0 ps of skew, and its latest port register, `u_tod.load_strobe`, at
-    601.4 ps is over the 570 ps limit. The second targeted round moves port
-    registers onto their port tree, so only the report on the final top
-    counts.
+  of release 1.0 (p13, p14, and p15 in run t22).
+  - A clean `make signoff` of commit 9d37863 ran every stage of both levels
+    and ended with SIGNOFF FAIL at the top on five items, none of them in
+    `tb/pending`: `clocks:slew/func/TT` and `clocks:slew/shift/TT`, 63.045 ps
+    at `cmd_mu[12]/CLK` against 60 ps, 2 of 11,649 clock pins over; and
+    `record` for the report to correction (16 cycles, recorded 17), the
+    synthesised cells (52,171, recorded 46,308) and the cell area
+    (9,359.8 um2, recorded 8,607).
+  - Clock pin slew: no stage before the final one measured it at the typical
+    corner, where sign-off holds it. Stage `5_7_clock`
+    (`flow/scripts/eco_clock_slew.tcl`; Implementation, Routing and hand-off) now sizes
+    up the driver of any clock pin over 54 ps there, or puts a repeater
+    halfway along the wire of a pin over 60 ps, repairs setup and hold
+    where it changed a clock net, and routes the top again. On a copy of
+    run t22's detailed route of the top it sized `cmd_mu[12]`'s leaf buffer
+    from BUFx8 to BUFx12 (59.3 to 52.4 ps) and left no clock pin over 60 ps
+    and 0 router violations (`runs/t22_rebuild.txt`). It has not yet run on
+    the top's final database, so whether it clears the two pins there, and
+    what it does to setup and hold, is open.
+  - Record: the bench figures (report to correction 16 cycles) and the
+    synthesised cells (52,171) are renewed in `runs/signoff.csv` from
+    `signoff run --only bench --record` and `--only size --record` on the
+    RTL of 22f9f5a. The layout figures stay release 1.0's until a layout of
+    this RTL signs off; the cell area is already known to differ by more
+    than the record's 2%, so it stands in `tb/pending` with its figure.
+  - Still to run: the top through `5_7_clock` and the final stage,
+    `signoff run signoff/tte_top.toml` with and without `--release`, then
+    `signoff run --record` for the new layout's figures, `make checks` with
+    flat timing, and `make views`. Run t22, `make -k -j3 signoff` in a clean
+    clone of commit 9d37863, repeated t21's stages through detailed route,
+    gave the partition SIGNOFF PASS again (p15), and was stopped by an
+    out-of-memory kill in `5_3_eco`, with two probes of the new stage beside
+    it (`runs/t22_rebuild.txt`).
   - Each repair stage after routing routes every signal net again on the
-    kept guides, since the incremental route of run t19 stopped on a pin
-    with no access point and then kept 330 violations. At 8 threads the
-    stages `5_3_eco` to `5_5_eco` took 2,777 to 3,400 s each on t20 and
-    3,482 to 4,151 s on t21, and the trunk stage 3,705 s on t19. The top's
-    stages from the clock tree to the final stage take 6.2 to 6.5 hours
-    (t20's and t21's stage times with t19's trunk stage), so a clean `make
-    signoff` of both levels takes longer than one working session.
+    kept guides, since an incremental route of run t19 stopped on a pin
+    with no access point and then kept 330 violations. The top's stages from
+    the clock tree to the final stage take 6.2 to 6.5 hours at 8 threads
+    (runs t20 and t21), and `5_7_clock` took 71 minutes at 6 threads where
+    it changed a net on the probe, so a clean `make signoff` of both levels
+    takes longer than one working session.
 - The metastability model of the scheduler's gate enable registers and the
   longest wait of a message need probes inside the design, which the sign-off
   bench leaves out, so they run only in `make check-bench-probes`. There the
@@ -274,7 +286,7 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead, the partition's reset gating, the top bench with its probes in the design (`make check-bench-probes`), the rule for rows in `tb/pending` and stage stamps walked by four makes at once |
+| `make ci` | the test command: function, coverage and mutant checks of both levels, the partition through global placement with its floorplan check, the top placed by wire length with its floorplan check, the early constraint checks of both levels, the gate lead, the partition's reset gating, the top bench with its probes in the design (`make check-bench-probes`), the top bench against a message port that sets a reserved bit (`make check-bench-reserved`), the rule for rows in `tb/pending` and stage stamps walked by four makes at once |
 | `make peer-final` | the partition to GDS, in `build/tte_peer` |
 | `make top-final` | the top to GDS, in `build/tte_top`, after the partition and its abstract |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make checks`; with `-j3` the partition's sign-off and the checks run beside the top's stages |
