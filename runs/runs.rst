@@ -449,6 +449,26 @@ top figure is an estimate.
      - 0 (router)
      - 59,686 placed
      - 323.136 x 349.380 um
+   * - p16
+     - tte_peer, ``make -k -j3 signoff`` from an empty build folder at commit 140f04c, in run t24 (``runs/t24_rebuild.txt``)
+     - SIGNOFF PASS, every figure p15's, 28 checks with the lock
+     - +14.2
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 38,571 synthesized
+     - die 10,159 um2
+   * - t24
+     - tte_top, the RTL of commit 22f9f5a on p16, the same ``make -k -j3 signoff`` from an empty build folder, through 5_4_eco; stopped in 5_5_eco when its session stopped (``runs/t24_rebuild.txt``)
+     - every stage report from placement to 5_4_eco equal to t21's: placement +0.8 ps with 59,686 cells; clock tree -213.3 to -24.1 ps; global route with 0 overflow and 706,926 um of wire; detailed route with 0 violations; 5_3_eco with 655 cells, 13,599 nets touched and 0 router violations; 5_4_eco with 23 cells changed and 0 router violations
+     - +1.8 at global route, -52.3 extracted, +2.8 after 5_3_eco, +4.4 after 5_4_eco
+     - 0.0 at global route
+     - -12.5 at FF at global route, -19.3 after 5_3_eco, -2.5 after 5_4_eco
+     - 0
+     - 0 (router)
+     - 59,686 placed
+     - 323.136 x 349.380 um
 
 In p05 the placement stage gave +2.1 ps with 38,242 cells before the clock
 tree. In t03 the one failing endpoint is the functional-mode budget of

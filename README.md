@@ -28,32 +28,36 @@ and flat timing passes. The design is not signed off in full: the project's
 clock report misses its insertion and skew limits, which stand open in
 `tb/pending`.**
 
-**Release 1.0 carries four faults of the top's RTL:**
+**Release 1.0 carries faults 1, 3, 4 and 5 of the top's RTL below. Fault 2
+came with the first repair of fault 1 and was never in a release.**
 
 1. **A complete exchange can be lost.** While a peer's matched report and
    message wait for the differencing unit, a newer message or summary of
    the same peer replaces them, and the exchange gets no correction, no
    timestamp buffer write and no servo update.
-2. **A `cross_latency` applied while the servo region is idle reaches t4
+2. **A held message takes the epoch of the cycle that lets it go**, so a
+   message held in the port across a time load is differenced with a
+   report whose command came after the load.
+3. **A `cross_latency` applied while the servo region is idle reaches t4
    late.** The four registered steps that scale it run on the servo region's
    gated clock, so the first summary after the change, or after a core reset
    and the first configuration, is differenced with the old value.
-3. **`msg_in_ready` can rise in the second cycle after a read request**, so
+4. **`msg_in_ready` can rise in the second cycle after a read request**, so
    a second request is taken before the first is answered.
-4. **The scheduler uses reset levels that assert asynchronously as data**,
+5. **The scheduler uses reset levels that assert asynchronously as data**,
    in `peer_ready`, its hold counters and the D inputs of the gate enable
    registers, without a synchronizer.
 
-**The RTL at commit 22f9f5a mends all four, and the head commit has the same
+**The RTL at commit 22f9f5a mends all five, and the head commit has the same
 RTL. It passes the top's function sign-off, and the top bench holds a case of
 each fault that fails before its mend (`runs/bench_issue30.txt`). No layout
-of it has been signed off. A clean `make signoff` of commit 9d37863 built both
-levels to GDS, and the top's sign-off failed on two clock pins over the slew
-limit at the typical corner and on three figures of the record (Open items).
-The flow now holds clock pin slew at the typical corner in a stage of its own
-(`5_7_clock`), which has not yet run on the top's final database. Until a
-layout of this RTL gives SIGNOFF PASS, the layout and sign-off figures below
-are release 1.0's, of the RTL with the four faults.**
+of it has been signed off yet. The last run of it, t24, a clean
+`make -k -j3 signoff` of commit 140f04c, signed the partition off again (p16)
+and built the top through `5_4_eco` with every stage report equal to run t21's (setup +4.4 ps, hold -2.5 ps at FF, 0 router violations), and was stopped in `5_5_eco` when its session stopped (`runs/t24_rebuild.txt`). Still to run on the top:
+`5_5_eco`, `5_6_reset`, `5_7_clock` and the final stage, the top's sign-off with and without `--release`, the record's layout
+figures, `make checks` with flat timing, and `make views`. Until a layout of
+this RTL gives SIGNOFF PASS, the layout and sign-off figures below are
+release 1.0's, of the RTL with faults 1, 3, 4 and 5.**
 
 - The release run is runs p11 and t17: `make -k -j3 signoff` in a new clone
   with an empty build folder (`runs/t17_clean_rebuild.rst`,
@@ -155,46 +159,46 @@ own check, which the sign-off command does not read, and
 
 - **The layout of the RTL at commit 22f9f5a.** The partition is unchanged,
   and its rebuilds from a clean checkout give SIGNOFF PASS with every figure
-  of release 1.0 (p13, p14, and p15 in run t22).
+  of release 1.0 (p13 to p16). The top has no signed-off layout.
   - A clean `make signoff` of commit 9d37863 ran every stage of both levels
-    and ended with SIGNOFF FAIL at the top on five items, none of them in
-    `tb/pending`: `clocks:slew/func/TT` and `clocks:slew/shift/TT`, 63.045 ps
-    at `cmd_mu[12]/CLK` against 60 ps, 2 of 11,649 clock pins over; and
-    `record` for the report to correction (16 cycles, recorded 17), the
-    synthesised cells (52,171, recorded 46,308) and the cell area
-    (9,359.8 um2, recorded 8,607).
-  - Clock pin slew: no stage before the final one measured it at the typical
-    corner, where sign-off holds it. Stage `5_7_clock`
-    (`flow/scripts/eco_clock_slew.tcl`; Implementation, Routing and hand-off) now sizes
-    up the driver of any clock pin over 54 ps there, or puts a repeater
-    halfway along the wire of a pin over 60 ps, repairs setup and hold
-    where it changed a clock net, and routes the top again. On a copy of
-    run t22's detailed route of the top it sized `cmd_mu[12]`'s leaf buffer
-    from BUFx8 to BUFx12 (59.3 to 52.4 ps) and left no clock pin over 60 ps
-    and 0 router violations (`runs/t22_rebuild.txt`). It has not yet run on
-    the top's final database, so whether it clears the two pins there, and
-    what it does to setup and hold, is open.
+    as they stood then and ended with SIGNOFF FAIL at the top on five items,
+    none of them in `tb/pending`: `clocks:slew/func/TT` and
+    `clocks:slew/shift/TT`, 63.045 ps at `cmd_mu[12]/CLK` against 60 ps, 2 of
+    11,649 clock pins over; and `record` for the report to correction
+    (16 cycles, recorded 17), the synthesised cells (52,171, recorded
+    46,308) and the cell area (9,359.8 um2, recorded 8,607).
+  - Clock pin slew: stage `5_7_clock` (`flow/scripts/eco_clock_slew.tcl`;
+    Implementation, Routing and hand-off) sizes up the driver of any clock
+    pin over 54 ps at the typical corner, or puts a repeater halfway along
+    the wire of a pin over 60 ps, repairs setup and hold where it changed a
+    clock net, and routes the top again. On a copy of run t22's detailed
+    route it sized `cmd_mu[12]`'s leaf buffer from BUFx8 to BUFx12 (59.3 to
+    52.4 ps) and left no clock pin over 60 ps and 0 router violations
+    (`runs/t22_rebuild.txt`). It has not run on the top's final database,
+    so whether it clears the two pins there, and what it does to setup,
+    hold and the clock report, is open.
   - Record: the bench figures (report to correction 16 cycles) and the
     synthesised cells (52,171) are renewed in `runs/signoff.csv` from
     `signoff run --only bench --record` and `--only size --record` on the
     RTL of 22f9f5a. The layout figures stay release 1.0's until a layout of
     this RTL signs off; the cell area is already known to differ by more
     than the record's 2%, so it stands in `tb/pending` with its figure.
-  - Still to run: the top through `5_7_clock` and the final stage,
-    `signoff run signoff/tte_top.toml` with and without `--release`, then
-    `signoff run --record` for the new layout's figures, `make checks` with
-    flat timing, and `make views`. Run t22, `make -k -j3 signoff` in a clean
-    clone of commit 9d37863, repeated t21's stages through detailed route,
-    gave the partition SIGNOFF PASS again (p15), and was stopped by an
-    out-of-memory kill in `5_3_eco`, with two probes of the new stage beside
-    it (`runs/t22_rebuild.txt`).
+  - Run t24 (`runs/t24_rebuild.txt`) built the top through `5_4_eco`; every stage
+    report it wrote equals run t21's. Its global route took 3,530 s, its
+    detailed route 2,677 s, `5_3_eco` 3,793 s and `5_4_eco` 3,382 s at
+    8 threads. The top's stages from the clock tree to the final stage take
+    about 7 hours at 8 threads, and `5_7_clock` took 71 minutes at 6 threads
+    where it changed a net on the probe, so a clean `make signoff` of both
+    levels takes longer than one working session. A build folder can be
+    taken on only in a checkout at the same path as the one that built it:
+    the stamps of the top's stages from the floorplan on hash the flow's
+    folder (`FLOW_DIR` in `TOP_COMMON_ENV`), so a clean `make signoff` of the
+    same commit in another folder runs those stages again and writes other
+    stamps; that it gives the same databases has not been checked. Taking the folder out of them
+    changes every top stamp, so it waits for a build that starts again.
   - Each repair stage after routing routes every signal net again on the
     kept guides, since an incremental route of run t19 stopped on a pin
-    with no access point and then kept 330 violations. The top's stages from
-    the clock tree to the final stage take 6.2 to 6.5 hours at 8 threads
-    (runs t20 and t21), and `5_7_clock` took 71 minutes at 6 threads where
-    it changed a net on the probe, so a clean `make signoff` of both levels
-    takes longer than one working session.
+    with no access point and then kept 330 violations.
 - The metastability model of the scheduler's gate enable registers and the
   longest wait of a message need probes inside the design, which the sign-off
   bench leaves out, so they run only in `make check-bench-probes`. There the
